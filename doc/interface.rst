@@ -257,7 +257,10 @@ A read of a mapped block issues a DRAM read of the block's units and returns
 the block on ``west_rdata`` with the request's tag, unshifted, with
 ``west_rdata_raw`` set for a 128-unit block. A mapped read gives no
 response on ``west_rsp``. A read of an unmapped block gives only a response
-with status ``UNMAPPED``.
+with status ``UNMAPPED``. Read bursts leave on ``west_rdata`` in the order in
+which the fabric returns them, which can differ from the order of the
+requests. ``west_rdata_tag`` and ``west_rdata_raw`` hold on every beat of a
+burst.
 
 A write either rewrites the block in place or appends it:
 
@@ -287,6 +290,10 @@ Every accepted write with valid ``units`` increments the block's version by
 one (modulo 256) and sets its length to ``units``. Its DRAM write command
 addresses the new location with ``units`` units, and its data follows on
 ``east_wdata`` in the order of write commands.
+
+A write with ``units`` of 0 has no data burst. The burst of a write with
+``units`` above 128 is taken and dropped. A write answered with ``ERROR``
+changes no translation entry, and a relocation of its block goes on.
 
 An appended block goes to the append frame at the append pointer. When it
 does not fit before the end of the frame, the rest of the append frame is
@@ -356,6 +363,9 @@ Requests that meet
    * - flush and host writes
      - order is free; every word that is dirty when the flush starts is
        written back before ``STATUS.flush_busy`` falls
+   * - appends and staging drains taking free frames
+     - which free frame each gets is free. A frame has one owner from
+       leaving the pool until it is pushed into it again.
 
 DRAM tags
 ---------
@@ -400,6 +410,11 @@ data goes. Write tags are informative only.
      - log record
      - 0
 
+Metadata fills and write-backs move one unit. Free-list refills and spills,
+job descriptor reads and log records move two units. A repack drain write
+moves at most 32 units. Host commands and repack reads of a live block move
+the block's length.
+
 Structures in DRAM
 ------------------
 
@@ -410,7 +425,7 @@ Translation table
 
 One 16-byte word per block pair, at unit ``{TABLE_BASE, 8'b0} + pair``, where
 ``pair`` is the block number without its bit 0. The metadata cache holds the
-same words.
+same words. Block 0 of a word is the block whose number has bit 0 clear.
 
 .. list-table::
    :header-rows: 1
@@ -679,14 +694,18 @@ Counters wrap at 2^32.
 Resets
 ------
 
-``core_rst_n`` resets the core domain within three cycles of the pin. The
+``core_rst_n`` resets the core domain within three cycles of the pin, and
+the domain leaves reset within three cycles of the pin rising. The
 engine drops all traffic in flight and the contents of the metadata cache,
 and its neighbors drop theirs, so no burst is owed across the reset. While
 the core is in reset, no west or east port accepts a transfer
 (``west_req_ready``, ``west_wdata_ready``, ``west_rsp_valid``,
 ``west_rdata_valid``, ``east_cmd_valid``, ``east_wdata_valid`` and
 ``east_rdata_ready`` are 0), and the ring node answers register accesses
-with status 1. After the reset, the engine clears the metadata cache, which
+with status 1. The node sees the end of a core reset through a
+synchronizer, so an access that reaches it within four ``ring_clk`` cycles
+after the core leaves reset may still be answered with status 1. After the
+reset, the engine clears the metadata cache, which
 takes 256 cycles with ``STATUS.clearing`` set and ``west_req_ready`` at 0.
 Registers return to their reset values, so software configures the engine
 again. A planned reset is preceded by a flush.
