@@ -1,0 +1,150 @@
+# Synthesis and layout through placement
+
+ifndef LAYOUT_COMMAND
+include tools/tools.mk
+endif
+
+FLOW_TOP := cressida_rce
+FLOW_DESIGN ?= design.json
+FLOW_BUILD_DIR ?= build/flow
+SYN_DIR := $(FLOW_BUILD_DIR)/syn
+PNR_DIR := $(FLOW_BUILD_DIR)/pnr
+FLOW_NETLIST := $(SYN_DIR)/$(FLOW_TOP).v
+FLOW_SYNCHRONIZERS := $(SYN_DIR)/synchronizers.txt
+FLOW_STAMP := python3 flow/stamp.py
+
+# RTL sources and include folders of the design description
+FLOW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))')
+FLOW_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)")).get("inc") or []))')
+
+# environment of synthesis and of the layout stages
+SYNTH_ENV = SYN_DIR=$(SYN_DIR) FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(FLOW_RTL)" RTL_INCLUDES="$(FLOW_INCLUDES)"
+LAYOUT_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SYNCHRONIZERS=$(FLOW_SYNCHRONIZERS)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-picture flow-check flow-ci flow-clean FORCE
+
+flow-synth: $(FLOW_NETLIST) $(FLOW_SYNCHRONIZERS)
+flow-floorplan: $(PNR_DIR)/1_floorplan.odb
+flow-place: $(PNR_DIR)/2_place.odb
+flow-picture: $(PNR_DIR)/place.png
+flow-check: $(PNR_DIR)/check_floorplan.log
+flow-ci: flow-check
+
+$(SYN_DIR) $(PNR_DIR):
+	mkdir -p $@
+
+FORCE:
+
+# Synthesis reruns when the RTL, its scripts, settings or constraints change in content.
+$(SYN_DIR)/synth.stamp: FORCE | $(SYN_DIR)
+	@$(FLOW_STAMP) $@ $(FLOW_DESIGN) $(FLOW_RTL) tools/synth.tcl tools/tools.mk flow/settings.tcl constraints/func.sdc
+
+$(FLOW_NETLIST): $(SYN_DIR)/synth.stamp
+	@echo "synthesis, log in $(SYN_DIR)/synth.log"
+	@rm -rf $(SYN_DIR)/stages
+	@$(SYNTH_ENV) $(SYNTH_COMMAND) > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack) " $(SYN_DIR)/synth.log
+
+# Instances of the synchronizer modules, from the hierarchy of the elaborated design.
+$(FLOW_SYNCHRONIZERS): $(SYN_DIR)/synth.stamp flow/hierarchy.py tools/hierarchy.tcl
+	@echo "synchronizer list, log in $(SYN_DIR)/elab.log"
+	@$(SYNTH_ENV) $(ELAB_COMMAND) > $(SYN_DIR)/elab.log 2>&1 || (tail -20 $(SYN_DIR)/elab.log; exit 1)
+	@python3 flow/hierarchy.py $(SYN_DIR)/hierarchy.v $(FLOW_TOP) rce_sync rce_reset_sync > $@
+
+# A layout stage: name, script, the stage before it, other inputs.
+# Its stamp hashes every input, and the stage reruns only when that stamp changes.
+define layout_stage
+$(PNR_DIR)/$(1).stamp: $(2) $(3) $(4) flow/settings.tcl flow/common.tcl tools/tools.mk FORCE | $(PNR_DIR)
+	@$$(FLOW_STAMP) $$@ $(2) $(3) $(4) flow/settings.tcl flow/common.tcl tools/tools.mk
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
+	@echo "stage $(1), log in $(PNR_DIR)/$(1).log"
+	@$$(LAYOUT_ENV) $$(LAYOUT_COMMAND) -log $(PNR_DIR)/$(1).log $(2) > /dev/null 2>&1 || (grep -E "FLOW-ERROR|ERROR|Error" $(PNR_DIR)/$(1).log | tail -20; exit 1)
+	@grep -E "^(worst slack|every|[0-9]+ (macros|flops|chains|supply|vias|masters|ports))|^core |^placed|^SLVT|reserved tracks" $(PNR_DIR)/$(1).log || true
+endef
+
+$(eval $(call layout_stage,1_1_floorplan,flow/floorplan.tcl,$(FLOW_NETLIST),constraints/func.sdc))
+$(eval $(call layout_stage,1_2_tracks,flow/tracks.tcl,$(PNR_DIR)/1_1_floorplan.odb,))
+$(eval $(call layout_stage,1_3_macros,flow/macros.tcl,$(PNR_DIR)/1_2_tracks.odb,))
+$(eval $(call layout_stage,1_4_pins,flow/pins.tcl,$(PNR_DIR)/1_3_macros.odb,))
+$(eval $(call layout_stage,1_5_taps,flow/taps.tcl,$(PNR_DIR)/1_4_pins.odb,))
+$(eval $(call layout_stage,1_6_power,flow/power.tcl,$(PNR_DIR)/1_5_taps.odb,flow/rules.tcl))
+$(eval $(call layout_stage,1_7_rules,flow/apply_rules.tcl,$(PNR_DIR)/1_6_power.odb,flow/rules.tcl))
+$(eval $(call layout_stage,1_8_scan,flow/scan_swap.tcl,$(PNR_DIR)/1_7_rules.odb,))
+$(eval $(call layout_stage,2_1_global,flow/global_place.tcl,$(PNR_DIR)/1_8_scan.odb,flow/rules.tcl constraints/func.sdc))
+$(eval $(call layout_stage,2_2_stitch,flow/scan_stitch.tcl,$(PNR_DIR)/2_1_global.odb,$(FLOW_SYNCHRONIZERS)))
+$(eval $(call layout_stage,2_3_detail,flow/detail_place.tcl,$(PNR_DIR)/2_2_stitch.odb,flow/rules.tcl constraints/func.sdc))
+
+# The floorplan ends with the scan swap, the placement with timing repair.
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_8_scan.odb
+	cp $< $@
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/2_3_detail.odb
+	@test -f $@ || (echo "$@ is missing; remove $(PNR_DIR)/2_3_detail.stamp to place again"; exit 1)
+
+# picture of the placed layout, drawn by OpenROAD from the DEF
+$(PNR_DIR)/place.png: $(PNR_DIR)/2_place.def flow/picture.tcl
+	@echo "picture $@"
+	@FLOW_BUILD=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || (tail -20 $(PNR_DIR)/picture.log; exit 1)
+	@test -s $@
+
+# The placed design against the floorplan and scan targets.
+$(PNR_DIR)/check_floorplan.log: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt $(FLOW_SYNCHRONIZERS) scripts/check_floorplan.py flow/settings.tcl
+	@python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def --settings flow/settings.tcl \
+		--chains $(PNR_DIR)/scan_chains.txt --floorplan $(PNR_DIR)/floorplan.rpt --synchronizers $(FLOW_SYNCHRONIZERS) > $@.new 2>&1 || (cat $@.new; exit 1)
+	@mv $@.new $@
+	@cat $@
+
+flow-clean:
+	rm -rf $(SYN_DIR) $(PNR_DIR)
+
+# Clock tree, routing, ECO and hand-off views
+
+# The later stages load both repair corners and share the trunk and port register procedures.
+BACK_INPUTS := flow/corners.tcl flow/rules.tcl flow/port_registers.tcl constraints/func.sdc
+BACK_HOOKS = $(wildcard tools/hooks/*.tcl)
+
+.PHONY: flow-cts flow-groute flow-route flow-eco flow-final flow-views flow-gds flow-final-picture flow-handoff
+
+flow-cts: $(PNR_DIR)/3_cts.odb
+flow-groute: $(PNR_DIR)/4_1_groute.odb
+flow-route: $(PNR_DIR)/4_2_route.odb
+flow-eco: $(PNR_DIR)/5_eco.odb
+flow-final: $(PNR_DIR)/6_final.odb
+flow-views: $(foreach corner,SS TT FF,$(PNR_DIR)/6_final_$(corner).lib)
+flow-gds: $(PNR_DIR)/6_final.gds
+flow-final-picture: $(PNR_DIR)/final.png
+flow-handoff: flow-views flow-gds flow-final-picture
+
+$(eval $(call layout_stage,3_cts,flow/cts.tcl,$(PNR_DIR)/2_place.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
+$(eval $(call layout_stage,4_1_groute,flow/route.tcl,$(PNR_DIR)/3_cts.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
+$(eval $(call layout_stage,4_2_route,flow/route.tcl,$(PNR_DIR)/4_1_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
+$(eval $(call layout_stage,5_eco,flow/eco.tcl,$(PNR_DIR)/4_2_route.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
+$(eval $(call layout_stage,6_final,flow/final.tcl,$(PNR_DIR)/5_eco.odb,$(BACK_INPUTS)))
+
+# One script routes in two sessions, each saving its database.
+$(PNR_DIR)/4_1_groute.odb: LAYOUT_ENV += ROUTE_STEP=global
+$(PNR_DIR)/4_2_route.odb: LAYOUT_ENV += ROUTE_STEP=detail
+$(PNR_DIR)/6_final.odb: LAYOUT_ENV += FINAL_STEP=layout
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.sdc $(PNR_DIR)/6_final.lef: $(PNR_DIR)/6_final.odb
+	@test -f $@ || (echo "$@ is missing; remove $(PNR_DIR)/6_final.stamp to finish again"; exit 1)
+
+# Each corner's parasitics and timing view come from a session that loads that corner alone.
+$(PNR_DIR)/6_final_%.lib $(PNR_DIR)/6_final_%.spef: $(PNR_DIR)/6_final.odb flow/final.tcl
+	$(LAYOUT_ENV) FINAL_STEP=view FINAL_CORNER=$* $(LAYOUT_COMMAND) -log $(PNR_DIR)/6_view_$*.log flow/final.tcl > /dev/null 2>&1 \
+		|| (grep -E "FLOW-ERROR|ERROR|Error" $(PNR_DIR)/6_view_$*.log | tail -20; exit 1)
+	@grep -E "^view " $(PNR_DIR)/6_view_$*.log
+
+# GDS merged by KLayout from the final DEF and the kit's cell layouts
+FLOW_KIT := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(FLOW_KIT)/lef/fakeram_256x128.lef $(FLOW_KIT)/lef/fakeram7_256x32.lef
+FLOW_CELL_GDS := $(foreach tag,L R SL,$(FLOW_KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(FLOW_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_LEFS)) \
+		$(addprefix --gds ,$(FLOW_CELL_GDS)) --out $@ > $(PNR_DIR)/gds.log 2>&1 || (tail -20 $(PNR_DIR)/gds.log; exit 1)
+	tail -1 $(PNR_DIR)/gds.log
+
+# picture of the routed layout, drawn by OpenROAD from the DEF
+$(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
+	FLOW_BUILD=$(PNR_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+		> $(PNR_DIR)/final_picture.log 2>&1 || (tail -20 $(PNR_DIR)/final_picture.log; exit 1)
+	test -s $@

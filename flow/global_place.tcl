@@ -1,0 +1,26 @@
+# Global placement
+
+source flow/common.tcl
+source flow/rules.tcl
+open_stage 1_8_scan
+read_constraints $sdc_func
+set_dont_use $slvt_dont_use
+
+# Hold the floorplan to its rules before any cell moves.
+check_endpoints
+check_macros
+check_supplies -floorplanning
+
+# signal layers and padding
+set_routing_layers -signal $signal_layers -clock $clock_layers
+apply_padding
+
+# timing-driven placement with the ports fixed
+global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_io
+
+# The placement may add and resize cells, so the constraints are checked again.
+check_endpoints
+estimate_parasitics -placement
+puts "worst slack [format %.1f [sta::worst_slack -max]] ps, total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
+
+save_stage 2_1_global

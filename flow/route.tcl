@@ -1,0 +1,78 @@
+# Global and detailed routing
+
+# ROUTE_STEP=global routes the clock tree stage globally, repairs timing on the routes and saves 4_1_groute.
+# ROUTE_STEP=detail routes that in detail and saves 4_2_route; it refuses a global route that overflows.
+
+source flow/common.tcl
+source flow/rules.tcl
+source flow/corners.tcl
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+if {$step ni {global detail}} {
+    fail "ROUTE_STEP is $step, not global or detail"
+}
+open_stage_corners [expr {$step eq "global" ? "3_cts" : "4_1_groute"}]
+read_constraints_after_tree $sdc_func
+set_dont_use $slvt_dont_use
+apply_padding
+
+# Signals use M2 to M7 beside the reserved tracks' blockages, and M8 and M9 carry power alone. Clock nets that reach
+# no register or macro pin stay on M6 and M7; the tool's settings hold the trunk nets there too, since the clock
+# gates' pins count as register pins.
+set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
+set trunks [assign_trunk_rule]
+set route_options {}
+source_tool_hook route
+
+if {$step eq "global"} {
+
+    # Global route with a congestion report, which the router writes only where gcells overflow.
+    file delete -force $build_dir/congestion.rpt $build_dir/congestion_repaired.rpt
+    global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion -verbose
+    estimate_parasitics -global_routing
+    set before [timing_summary "global route"]
+
+    # Repair setup and hold on the global routes, then route what moved.
+    set hold_margin 10
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt -allow_congestion
+    estimate_parasitics -global_routing
+    set after [timing_summary "global route, repaired"]
+
+    set report [open $build_dir/groute.rpt w]
+    puts $report $before
+    puts $report $after
+    puts $report "trunk_nets [llength $trunks]"
+    puts $report "slvt_share [format %.4f [slvt_share]]"
+    close $report
+    report_design_area
+    save_stage 4_1_groute
+    exit 0
+}
+
+# A gcell over its capacity is an entry of the congestion report.
+set overflow 0
+set congestion $build_dir/congestion_repaired.rpt
+if {[file exists $congestion]} {
+    set file [open $congestion]
+    set overflow [llength [lsearch -all -regexp [split [read $file] \n] {\S}]]
+    close $file
+}
+if {$overflow} {
+    fail "the global routes overflow ($overflow lines in [file tail $congestion]), so they are not routed in detail"
+}
+
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 {*}$route_options
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations left"
+
+# Write the database and DEF before any extraction, which drops the router's patches.
+save_stage 4_2_route
+write_def $build_dir/4_2_route.def
+set report [open $build_dir/route.rpt w]
+puts $report "route_violations $violations"
+close $report
