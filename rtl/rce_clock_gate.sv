@@ -1,0 +1,18 @@
+// Clock gate
+
+module rce_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gated_clk
+);
+
+    // The kit's integrated gate is instantiated so that synthesis keeps it and timing sees a gating check.
+    ICGx1_ASAP7_75t_R u_cell (
+        .CLK (clk),
+        .ENA (enable),
+        .SE  (scan_en),
+        .GCLK(gated_clk)
+    );
+
+endmodule
