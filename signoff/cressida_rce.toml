@@ -1,0 +1,94 @@
+# Cressida-RCE sign-off
+include = "signoff/cressida_rce.limits.toml"
+design = "design.json"
+
+# netlist and layout from the flow
+[files]
+synth = "build/flow/syn/cressida_rce.v"
+def = "build/flow/pnr/final.def"
+gds = "build/flow/pnr/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit's models OR each write into the old word and drive X after an idle cycle, so the project's models serve.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after placement, and the RTL ties scan_out low"
+
+# reset pins
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "in test mode each reset pin drives its domain's reset directly, so the tester controls it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "each reset pin enters its own two-flop reset synchronizer"
+
+# register access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.reg_request*"]
+reason = "the ring node's request, synchronized in the core clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.reg_acknowledge*"]
+reason = "the acknowledge of the register access, synchronized in the ring clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage_n*"]
+reason = "the synchronized core reset, synchronized again in the ring clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_write*", "u_ring_node.reg_address*"]
+reason = "access fields held by the ring node from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_read_data*"]
+reason = "read data held by the registers while the acknowledge is high, taken only once the acknowledge is seen"
+
+# static pins
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+reason = "the node number is strapped and does not change while the ring runs"
+
+# unread pins
+[[allow]]
+what = "unread_input"
+names = ["east_rdata_tag[8]", "east_rdata_tag[9]", "east_rdata_tag[10]"]
+reason = "DRAM tag bits 10 to 8 carry no information for any destination"
+
+[[allow]]
+what = "constant_output"
+names = ["east_cmd_tag[8]", "east_cmd_tag[9]", "east_cmd_tag[10]"]
+reason = "DRAM tag bits 10 to 8 are zero in every command that the engine issues"
+
+[[allow]]
+what = "constant_output"
+names = ["east_cmd_units[8]"]
+reason = "no command that the engine issues is longer than 128 units, while the port carries up to 256"
