@@ -852,12 +852,63 @@ requests per cycle.
 Protocol models
 ---------------
 
-Two Murphi models check the protocols of the engine. The message model covers
-the messages of relocation against host reads, in-place writes and growing
-writes. The pipeline model follows the metadata pipeline cycle by cycle, with
-its lock table, forwarding, write buffer, replay and stalls, at two lock
-entries and two pairs in one set. Their findings, what they leave out and
-the choices they fixed are recorded here once they have run.
+Two Murphi models check the relocation protocol and the metadata pipeline.
+You run them with ``make model``, which builds each verifier with Rumur in
+``build/model/`` and runs it on four threads. The target fails when a model
+finds an error or runs for more than five minutes. CI does not run it.
+
+The relocation model (``model/relocation.m``) follows the messages of one
+repack job against host reads, in-place writes and growing writes. A message
+that a state does not expect is an error. Metadata operations are single
+steps, and the fabric completes commands that do not overlap in any order.
+The model checks that no free frame or spare holds a live block, that every
+read returns the last write, and that the job and all traffic can finish.
+
+The pipeline model (``model/pipeline.m``) runs P0 to P4 cycle by cycle with
+the lock table, the posted write buffer, the write history, miss squash and
+replay with a dirty write-back, the hold of a growing write that finds no
+frame, and backpressure on ``east_cmd``. Two pairs share one set of a one-way
+cache, so that a miss replaces the other pair. Each operation is compared at
+its resolve with a table that is updated in resolve order. The model also
+checks locks, append space, lost updates and that the pipeline drains.
+
+==========  ====================================================  =========  =====
+Model       Size                                                  States     Time
+==========  ====================================================  =========  =====
+relocation  3 blocks, 4 frames of 3 units, a job, 3 host writes   2,345,140  1 min
+pipeline    3 pairs, 2 lock entries, 2 buffer entries, a job of   1,029,064  3 min
+            2 blocks, 2 host requests
+==========  ====================================================  =========  =====
+
+The figures come from the ``make model`` run on the first full RTL version, on
+four threads. The relocation model has no metadata cache. The pipeline model
+has one bank and no choice among four ways. Neither covers the freed-space
+log, flush, reset or error writes. With 4 host writes and 3 host requests the
+models pass their safety checks in 13.4 and 12.5 million states, but their
+liveness checks were not run at that size.
+
+The models found five faults in the plan and one gap in the job rules. Each
+fix below is a rule of this specification.
+
+- A job listed while its frame still took appends missed a later block, and
+  the frame was freed under it. Software lists a frame only after its retire
+  record is in the freed-space log.
+- A write one to three cycles behind a lock operation missed its entry, which
+  was written at the lock's resolve, and went in place. The commit was
+  dropped and the source frame freed under the block. A lock operation takes
+  its entry at the compare stage and records the version at its resolve.
+- A write that hit a lock marked it stale at the compare. That dropped an
+  older commit and, after a replay, let the write go in place. The entry is
+  marked stale when the write resolves.
+- While P4 waited for ``east_cmd_ready`` the history shifted, and a held
+  operation lost a write to its pair. In this design P4 never waits, because
+  the command arbiter queues every front-end command, and the write history
+  is kept as entries of the posted write buffer that stay visible for two
+  cycles after they reach their macro.
+- A direct write left an older posted word of its pair in the buffer, which
+  later retired over it. A direct write replaces the posted word of its pair.
+- A fill read its victim while the victim's newest word was still posted. A
+  fill is written only once the write buffer and the pipeline are empty.
 
 Decisions
 ---------
