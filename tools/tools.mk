@@ -21,3 +21,7 @@ LAYOUT_COMMAND = $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS)
 # Simulation compiles and runs at once, and equivalence runs a job file.
 SIM_COMMAND = $(SIM_TOOL) sim
 EQUIV_COMMAND = $(EQUIV_TOOL) --config
+
+# simulator command lines for the own checks, with {top} and {files} filled in by the check
+SIM_RTL_RUN = $(SIM_COMMAND) --top {top} -f {files}
+SIM_NETLIST_RUN = $(SIM_COMMAND) -nospecify --top {top} -f {files}
