@@ -111,7 +111,15 @@ proc pad_clock_root {clock_name pins parasitics} {
     set bterm [$block findBTerm $clock_name]
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {double([$pin_box xMax]) / $dbu + 4.0}] [expr {double([$pin_box yMin]) / $dbu}]]
+
+    # The pads stand 6 um inside the core from the port's pin, on whichever edge that is.
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set core [$block getCoreArea]
+    set inset 6.0
+    set x [expr {min(max($x, [$core xMin] / double($dbu) + $inset), [$core xMax] / double($dbu) - $inset)}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu) + $inset), [$core yMax] / double($dbu) - $inset)}]
+    set location [list $x $y]
     set mean [mean_port_latency $clock_name $pins SS]
     puts "$clock_name: [llength $pins] port registers, mean insertion [format %.1f $mean] ps at SS"
     set pads 0
@@ -126,8 +134,8 @@ proc pad_clock_root {clock_name pins parasitics} {
         set step [expr {$mean - $before}]
         puts "$clock_name: pad $pads, mean insertion [format %.1f $mean] ps at SS"
     }
-    if {$mean > $aim + 30.0} {
-        puts "$clock_name: mean insertion [format %.1f $mean] ps is over the specification's window"
+    if {$mean > 380.0} {
+        puts "$clock_name: mean insertion [format %.1f $mean] ps is over the specification's window of 320 to 380 ps"
     }
     return $pads
 }

@@ -1,8 +1,7 @@
 # Timing ECO on the routed database
 
-# One round: extracted parasitics at both corners, repairs, placement of the new and resized cells alone, and
-# routing of the nets that they touch. ECO_SPEF_DIR may name a folder of SS.spef and FF.spef from sign-off, which
-# then stand in for the flow's own extraction.
+# ECO_SPEF_DIR may name a folder of SS.spef and FF.spef from sign-off, which then stand in for the flow's own
+# extraction.
 
 source flow/common.tcl
 source flow/rules.tcl

@@ -1,9 +1,7 @@
 # GDS merge
 
-# Run it with the Python that has KLayout's module:
-#   $PYTHON_EXE flow/gds.py --def FINAL.def --tech PLATFORM.lyt --lef TECH.lef --lef CELLS.lef ... --gds CELLS.gds ... --out FINAL.gds
-# The routed DEF is read with the platform's layer map, every cell is taken from the kit's GDS as an instance, and
-# macros without a layout stay empty cells of their LEF outline.
+# It runs in the Python that has KLayout's module ($PYTHON_EXE). The routed DEF is read with the platform's layer
+# map, every cell comes from the kit's GDS as an instance, and macros without a layout stay empty cells.
 
 import argparse
 import pathlib

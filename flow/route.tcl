@@ -24,7 +24,6 @@ set route_options {}
 source_tool_hook route
 
 if {$step eq "global"} {
-
     # Global route with a congestion report, which the router writes only where gcells overflow.
     file delete -force $build_dir/congestion.rpt $build_dir/congestion_repaired.rpt
     global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion -verbose
@@ -69,6 +68,79 @@ if {$overflow} {
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 {*}$route_options
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations left"
+
+# Markers between nets that a second try leaves are pin access knots at a cell: such a cell moves by one site, where
+# that is legal, and every net within a micron of the marker is routed again. Markers between fixed shapes stay.
+proc marker_boxes {report_file} {
+    set boxes {}
+    set file [open $report_file]
+    set text [read $file]
+    close $file
+    foreach {all sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        if {[string match *net:* $sources]} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+    }
+    return $boxes
+}
+
+proc insts_near {box margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set reach [expr {round($margin * $dbu)}]
+    set found {}
+    foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x0 - $reach || [$other xMin] > $x1 + $reach || [$other yMax] < $y0 - $reach || [$other yMin] > $y1 + $reach} continue
+        lappend found $inst
+    }
+    return $found
+}
+
+proc clear_wires {insts} {
+    set cleared 0
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+for {set round 1} {$violations && $round <= 3} {incr round} {
+    set boxes [marker_boxes $build_dir/route_drc.rpt]
+    if {![llength $boxes]} break
+    set moved 0
+    set cleared 0
+    foreach box $boxes {
+        if {$round > 1} {
+            foreach inst [insts_near $box 0.0] {
+                if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+                lassign [$inst getLocation] x y
+                set site [[[$inst getMaster] getSite] getWidth]
+                foreach step [list [expr {-$site}] $site] {
+                    $inst setLocation [expr {$x + $step}] $y
+                    if {![catch {check_placement}]} {
+                        incr moved
+                        break
+                    }
+                    $inst setLocation $x $y
+                }
+            }
+        }
+        incr cleared [clear_wires [insts_near $box 1.0]]
+    }
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 {*}$route_options
+    set violations [detailed_route_num_drvs]
+    puts "detailed route, round $round: $moved cells moved, $cleared nets again, $violations violations left"
+}
+check_placement
 
 # Write the database and DEF before any extraction, which drops the router's patches.
 save_stage 4_2_route
