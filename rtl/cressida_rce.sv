@@ -1,7 +1,7 @@
 // Cressida-RCE top
 
 module cressida_rce #(
-    parameter int LOCK_ENTRIES = 32
+    parameter int LOCK_ENTRIES = 48
 ) (
     // clocks and resets
     input  logic         core_clk,

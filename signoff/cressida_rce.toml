@@ -5,8 +5,8 @@ design = "design.json"
 # netlist and layout from the flow
 [files]
 synth = "build/flow/syn/cressida_rce.v"
-def = "build/flow/pnr/final.def"
-gds = "build/flow/pnr/final.gds"
+def = "build/flow/pnr/6_final.def"
+gds = "build/flow/pnr/6_final.gds"
 
 # modes
 [[mode]]
