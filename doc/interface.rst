@@ -241,6 +241,12 @@ The fabric and the host must keep these rules:
   requests, each burst of ``ceil(units/2)`` beats ending with
   ``west_wdata_last``. ``west_wdata_ready`` stays 0 for a beat whose request
   has not been accepted.
+- The engine shows the first beat of a write burst no earlier than the
+  cycle in which its command is first valid on ``east_cmd``, often in the
+  same cycle. The fabric takes a write command no later than the first beat
+  of its burst, so it holds ``east_wdata_ready`` at 0 for a beat whose
+  command it has not yet taken, and it pairs bursts with write commands in
+  the order of the commands.
 - The fabric keeps in order any two commands whose 16-byte ranges overlap.
   Commands that do not overlap may complete in any order.
 - The fabric returns each read burst whole, not interleaved with another,

@@ -134,6 +134,7 @@ module rce_repack #(
     logic [7:0]           lookup_length [LOOKUP_DEPTH];
     logic [2:0]           lookup_count;
     logic                 lookup_push;
+    logic                 lookup_room;
     logic                 lookup_nonempty;
     logic [SLOT_BITS-1:0] head_slot;
     logic [JOB_BITS-1:0]  head_job;
@@ -383,7 +384,8 @@ module rce_repack #(
     // The commit pick is registered. A slot committed at one edge has left the pick by the
     // next load, because the operation register stays full for at least one cycle.
     assign commit_go = ~op_valid & (drain_state == DRAIN_COMMIT) & commit_pick_valid & slot_staged[commit_pick];
-    assign lock_go = ~op_valid & ~commit_go & lock_active & (({1'b0, lock_inflight} + {1'b0, lookup_count}) < 4'(LOOKUP_DEPTH));
+    assign lookup_room = ({1'b0, lock_inflight} + {1'b0, lookup_count}) < 4'(LOOKUP_DEPTH);
+    assign lock_go = ~op_valid & ~commit_go & lock_active & lookup_room;
     assign op_load = commit_go | lock_go;
     assign op_slot_next = commit_go ? commit_pick : lock_slot;
 

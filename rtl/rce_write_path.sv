@@ -57,6 +57,7 @@ module rce_write_path (
     logic [3:0]              accept_read_index;
     logic [4:0]              accept_count;
     logic [4:0]              accept_count_next;
+    logic                    accept_push;
     logic                    accept_pop;
     logic                    head_drop;
     logic                    head_odd;
@@ -129,7 +130,7 @@ module rce_write_path (
 
     rce_clock_gate u_accept_gate (
         .clk      (clk),
-        .enable   (write_accept_valid | rst),
+        .enable   (accept_push | rst),
         .scan_en  (scan_en),
         .gated_clk(accept_clock)
     );
@@ -177,13 +178,15 @@ module rce_write_path (
     );
 
     // queue accepted bursts
+    // A write of 0 units has no burst, so it takes no entry. A burst above 128 units is dropped.
+    assign accept_push = write_accept_valid & (write_accept_units != 8'd0);
     assign head_drop = accept_drop[accept_read_index];
     assign head_odd = accept_odd[accept_read_index];
     assign accept_pop = west_take & west_wdata_last;
-    assign accept_count_next = accept_count + {4'd0, write_accept_valid} - {4'd0, accept_pop};
+    assign accept_count_next = accept_count + {4'd0, accept_push} - {4'd0, accept_pop};
 
     always_ff @(posedge accept_clock) begin
-        accept_drop[accept_write_index] <= (write_accept_units == 8'd0) | (write_accept_units > 8'd128);
+        accept_drop[accept_write_index] <= write_accept_units > 8'd128;
         accept_odd[accept_write_index] <= write_accept_units[0];
     end
 
@@ -313,7 +316,7 @@ module rce_write_path (
             third_skid_valid <= 1'b0;
             east_wdata_valid <= 1'b0;
         end else begin
-            accept_write_index <= accept_write_index + {3'd0, write_accept_valid};
+            accept_write_index <= accept_write_index + {3'd0, accept_push};
             accept_read_index <= accept_read_index + {3'd0, accept_pop};
             accept_count <= accept_count_next;
             write_accept_full <= accept_count_next == 5'(ACCEPT_DEPTH);
