@@ -298,8 +298,8 @@ module rce_cmd_arbiter (
     end
 
     // check neighbor contracts
-    front_room: assert property (@(posedge clk) disable iff (rst)
+    front_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(front_push & ~front_pop & (front_count == 5'(FRONT_DEPTH))));
-    order_match: assert property (@(posedge clk) disable iff (rst) !(order_done & ~order_valid));
+    order_match: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(order_done & ~order_valid));
 
 endmodule

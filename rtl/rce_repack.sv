@@ -838,9 +838,9 @@ module rce_repack #(
     end
 
     // check results and macro accesses
-    lock_result_expected: assert property (@(posedge clk) disable iff (rst) !(lock_result & (lock_inflight == 3'd0)));
-    commit_result_expected: assert property (@(posedge clk) disable iff (rst)
+    lock_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lock_result & (lock_inflight == 3'd0)));
+    commit_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(commit_result & (commits_outstanding == '0)));
-    stage_access: assert property (@(posedge clk) disable iff (rst) !(|(stage_write & stage_read)));
+    stage_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(|(stage_write & stage_read)));
 
 endmodule

@@ -334,6 +334,6 @@ module rce_write_path (
     end
 
     // check the front end's contract
-    accept_room: assert property (@(posedge clk) disable iff (rst) !(write_accept_valid & write_accept_full));
+    accept_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_accept_valid & write_accept_full));
 
 endmodule
