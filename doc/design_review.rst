@@ -4,19 +4,32 @@ Cressida-RCE design review
 The plan of Cressida-RCE was reviewed before design work, against its
 requirements only. The review worked concrete cases through the plan, in
 ordinary operation, at its limits, under errors and across mode changes, and
-checked it against its budgets. Each fault below was shown with a failing case, and
-the plan was fixed before the specification was written. The specification
-carries every fix.
+checked it against its budgets. Each fault below was shown with a failing
+case, and the plan was fixed before the specification was written. Rows 13
+to 18 are the counterexamples that the protocol models found afterwards,
+fixed in the specification before the RTL was written. The specification
+carries every fix, in the form that the RTL implements.
 
-The last column names the run that covers the case. A run named
-``test=NAME`` is a run of the top-level testbench. The message model and the
-pipeline model are the two protocol models of the specification, section
-Protocol models. The placed database, the routed database and the sign-off
-run are stages of the flow.
+The last column names the runs that cover the case:
+
+- ``test=NAME`` is a run of the top-level testbench, started with the
+  plusarg ``+test=NAME``. The runs are ``workload``, ``directed``, ``miss``,
+  ``relocate``, ``pool``, ``ordering``, ``reset_core``, ``reset_ring``,
+  ``errors`` and ``stalls``.
+- The relocation model and the pipeline model are the protocol models of the
+  specification, section Protocol models, run by ``make model``.
+- The placed database and the routed database are the flow's stages through
+  placement and to the final layout.
+- ``make checks`` runs the project's own checks on the routed design:
+  ``check-rules`` (the three rule counts), ``check-clock`` (insertion and
+  skew at each corner), ``check-vt``, ``check-utilization``, ``check-scan``
+  (a pattern through every chain of the final netlist) and ``check-x`` (no
+  control output unknown after reset, in a four-state simulation).
+- The sign-off run is ``make signoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 34 20
+   :widths: 4 32 8 32 24
 
    * - No.
      - Failing case
@@ -30,12 +43,12 @@ run are stages of the flow.
        for one bank, where one per cycle was needed.
      - high
      - A posted write buffer of eight entries retires into a bank that is
-       not read, merges updates to one location and takes part in
-       forwarding. The lookup rate is measured on hits to random pairs with
-       one write in four requests. The rate of 0.5 for writes confined to
-       one bank is stated as a limit.
+       not read, keeps one entry per pair and serves forwarding. The lookup
+       rate is measured on hits to random pairs with one write in four
+       requests. The rate of 0.5 for writes confined to one bank is stated
+       as a limit.
      - ``test=workload`` (``lookup_rate``), ``test=directed`` (one-bank
-       write stream at 0.5)
+       write stream, held between 0.45 and 0.62 requests per cycle)
    * - 2
      - Two growing writes in consecutive cycles both took the append pointer
        before it moved, and wrote the same DRAM space. A read, write or
@@ -43,13 +56,16 @@ run are stages of the flow.
        version check from the old word, because forwarding reached only P4,
        after the command was formed.
      - high
-     - A resolve cycle overlays the write buffer, the words written at the
-       last three edges and P4 on the SRAM word before the command is
-       formed. The append pointer and the spare frame are read and advanced
-       in that cycle.
-     - pipeline model, ``test=directed`` (growing writes back to back, write
-       then read of one block), ``test=relocate`` (write, then commit of the
-       other block of the pair, in consecutive cycles)
+     - Resolve takes the newest word of the pair before the command is
+       formed. The plan overlaid the write buffer, the words written at the
+       last three edges and P4. The RTL keeps every recent word in a write
+       buffer entry that stays visible for two cycles after it reaches its
+       macro. The append pointer and the spare frame are read and advanced
+       in the resolve cycle.
+     - pipeline model, ``test=directed`` (growing writes back to back,
+       write then read of one block, writes to the partners of blocks under
+       relocation), ``test=ordering`` (read after write at distances of 0
+       to 8 requests)
    * - 3
      - A miss held younger operations that had already read the set. The
        replacement chose the way that one of them hit, and its later write
@@ -58,8 +74,8 @@ run are stages of the flow.
      - A miss squashes every younger operation and replays it from P0 after
        the fill, in the original order. The pipeline model has two pairs in
        one set.
-     - pipeline model, ``test=miss`` (dirty victim, younger hits to the same
-       set)
+     - pipeline model, ``test=miss`` (dirty victims, younger hits to the
+       same set, misses back to back, a miss on a write)
    * - 4
      - A host write in place to a locked block made its commit fail. The job
        counted the block as dropped and freed the source frame while the
@@ -68,8 +84,8 @@ run are stages of the flow.
      - A host write to a locked block is always appended, so the block
        leaves the source frame. The frame is freed only when every lock of
        its job is released, and no block then maps into it.
-     - message model, ``test=relocate`` (a write at each step of a
-       relocation)
+     - relocation model, ``test=relocate`` (a write before the fetch, while
+       locked, while staged, while draining and after the commit)
    * - 5
      - A core reset alone in mid-burst left the fabric owed write beats, let
        a stale read return reach a reused tag, and could complete a ring
@@ -79,17 +95,20 @@ run are stages of the flow.
        west engines and the fabric port, and abandons all traffic and the
        cache contents. A planned reset is preceded by a flush. A ring access
        cut by a core reset never completes with reset data.
-     - ``test=reset_core``, ``test=reset_ring`` (each reset alone in
-       mid-traffic, and an access in the first cycle after it)
+     - ``test=reset_core`` (a planned reset after a flush, a reset in
+       mid-traffic with a ring access across it), ``test=reset_ring`` (ring
+       resets across register writes). Each has an access in the first
+       cycle after the reset.
    * - 6
      - Growing writes used every frame. A repack job then waited for a
        destination frame that only its own commits could free, and held its
        locks.
      - high
      - Two frames are kept for repack destinations. A growing write without
-       a frame is squashed and held while internal operations keep flowing.
-       A staging frame takes blocks from several jobs.
-     - ``test=pool`` (pool and free list emptied, writes resume)
+       a frame is squashed and held while relocation operations keep
+       flowing. A staging frame takes blocks from several jobs.
+     - ``test=pool`` (appends until the pool is at its reserve, relocation
+       while appends wait, refill, spill)
    * - 7
      - With DRAM beats aligned to 32 bytes, a block at an odd offset put
        half of each write beat on the east pins in cycle 5, and the plan
@@ -99,7 +118,8 @@ run are stages of the flow.
        request leads its data by at least one cycle. No latency exception
        is taken.
      - ``test=workload`` (``write_latency_cycles`` and
-       ``read_latency_cycles`` over odd and even offsets)
+       ``read_latency_cycles``), ``test=directed`` (latency limits over odd
+       and even offsets)
    * - 8
      - Power straps of 0.16 um on M6 and M7 between reserved tracks sit
        0.032 um from a spine wire where 0.072 um is needed, so every strap
@@ -109,8 +129,9 @@ run are stages of the flow.
        unreserved tracks, and M8 and M9 carry the lateral current. The
        checker counts shapes that crowd a reserved track, not only shapes on
        it.
-     - routed database (rule checker counts), sign-off run (DRC and IR
-       drop)
+     - placed database (the power grid stage stops on a wide or misplaced
+       M6 or M7 supply shape), routed database with ``make checks``
+       (``check-rules``), sign-off run (DRC and IR drop)
    * - 9
      - Insertion delay was budgeted at 350 ps at most, while the neighbors
        are balanced at 350 ps. A tree of 270 ps passed block sign-off and
@@ -118,7 +139,7 @@ run are stages of the flow.
      - medium
      - The mean insertion delay to the port registers is 350 ps within
        30 ps at the slow corner. A short tree is padded at the root.
-     - routed database (clock report), sign-off run
+     - routed database with ``make checks`` (``check-clock``), sign-off run
    * - 10
      - The fabric had to keep in order only commands to one address. A read
        of a committed block could overtake the drain write that covers it
@@ -128,7 +149,7 @@ run are stages of the flow.
        committed only after the write command that covers its new location
        is on ``east_cmd``.
      - ``test=ordering`` (a fabric model that reorders commands that do not
-       overlap)
+       overlap, reads during relocation)
    * - 11
      - Clock gates that opened only on traffic gave their registers no edge
        during a synchronous reset. A gate-level simulation from a random
@@ -136,11 +157,71 @@ run are stages of the flow.
      - medium
      - A synchronized reset forces every clock-gate enable of its domain
        on, and synchronizers are never gated.
-     - sign-off run (gate-level simulation from random and all-ones
-       states), the four-state reset check
+     - sign-off run (every bench run on the synthesized and final netlists,
+       from random and all-ones states), ``make checks`` (``check-x``)
    * - 12
      - The metadata word was counted as 121 bits. The fields add up to 119.
      - low
      - The count is corrected. The word still fits in 128 bits, with bits
        127 to 119 at zero.
      - ``test=miss`` (written-back words checked field by field)
+   * - 13
+     - R1 of the relocation model. A job listed while its frame still took
+       appends missed a later block, and the frame was freed under it.
+     - high
+     - Software lists a frame only after its retire record is in the
+       freed-space log. The engine drops whole a job whose source frame is
+       the append frame or the spare.
+     - relocation model. The bench keeps the rule: ``test=relocate`` and
+       ``test=pool`` list only frames that take no appends. No run lists
+       the append frame or the spare, so the engine's drop of such a job is
+       not exercised.
+   * - 14
+     - P1 of the pipeline model. A write one to three cycles behind a lock
+       operation missed its entry, which was written at the lock's resolve,
+       and went in place. The commit was dropped and the source frame freed
+       under the block.
+     - high
+     - A lookup fills its lock entry as it enters P0, ahead of every younger
+       compare, and records the version at its resolve.
+     - pipeline model, ``test=relocate`` (jobs under random traffic),
+       ``test=directed`` (writes to the partners of blocks under
+       relocation). No run places a write exactly one to three cycles
+       behind a lookup.
+   * - 15
+     - P2 of the pipeline model. A write that hit a lock marked it stale at
+       the compare. That dropped an older commit and, after a replay, let
+       the write go in place.
+     - high
+     - The entry is marked stale when the write resolves. Only the first
+       write counts as locked.
+     - pipeline model, ``test=relocate`` (writes to locked blocks, with
+       ``DROPS`` checked, and jobs under random traffic)
+   * - 16
+     - P3 of the pipeline model. While P4 waited for ``east_cmd_ready`` the
+       history shifted, and a held operation lost a write to its pair.
+     - high
+     - No resolved operation waits, because the arbiter queues every
+       front-end command. Recent words stay visible as write buffer entries
+       for two cycles after they reach their macro.
+     - pipeline model, ``test=stalls`` (``east_cmd_ready`` at 60%, jobs and
+       a flush), ``test=relocate`` and ``test=ordering`` (``east_cmd_ready``
+       at 85% and 90%)
+   * - 17
+     - P4 of the pipeline model. A direct write left an older posted word of
+       its pair in the buffer, which later retired over it.
+     - high
+     - A word goes straight into its macro only when no older word of its
+       pair is pending, and otherwise replaces the pending word.
+     - pipeline model, ``test=directed`` (write streams to one bank and to
+       both banks, write then read of one block), ``test=ordering``
+       (overlapping traffic on a few blocks)
+   * - 18
+     - P5 of the pipeline model. A fill read its victim while the victim's
+       newest word was still posted.
+     - high
+     - The victim is read through the pipeline, where it sees forwarding,
+       and the fill is written only once the write buffer and the pipeline
+       are empty.
+     - pipeline model, ``test=miss`` (dirty victims with younger writes to
+       the same set, random traffic on conflicting sets with a flush)

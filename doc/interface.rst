@@ -311,8 +311,10 @@ logged as free (see `Freed-space log`_).
 
 A write that must append while no spare frame is available is held, and
 ``west_req_ready`` stays 0, until the pool can give a frame. Relocation
-keeps running meanwhile. The pool gives host appends no frame once it holds
-two or fewer, which are kept for relocation.
+keeps running meanwhile. Such a write is also held, for a few cycles, while
+the record for the rest of the previous append frame waits to be written,
+and ``STATUS`` bit 3 then shows 1 as well. The pool gives host appends no
+frame once it holds two or fewer, which are kept for relocation.
 
 Host responses
 ~~~~~~~~~~~~~~
@@ -358,7 +360,10 @@ Requests that meet
      - the commit succeeds only when the write came after it; otherwise the
        relocation is dropped and the write's location stands
    * - host write to a block whose relocation has locked it
-     - appended; the lock is marked stale and the commit is dropped
+     - appended; the lock is marked stale and the commit is dropped. Only
+       the first such write counts as locked. A later write to the block
+       is placed by the rules above, since the block has left the source
+       frame.
    * - host read of a locked block
      - served from the old location
    * - a miss with younger requests to the same set
@@ -368,7 +373,10 @@ Requests that meet
        it
    * - flush and host writes
      - order is free; every word that is dirty when the flush starts is
-       written back before ``STATUS.flush_busy`` falls
+       written back before ``STATUS.flush_busy`` falls. A write-back counts
+       as written back once its command is on ``east_cmd`` and its beat has
+       reached the ``east_wdata`` register, where it may still wait for
+       ``east_wdata_ready``.
    * - appends and staging drains taking free frames
      - which free frame each gets is free. A frame has one owner from
        leaving the pool until it is pushed into it again.
@@ -497,7 +505,10 @@ is 1.
 Software lists every live block of the source frame. A listed block that no
 longer lives in the source frame is skipped. The source frame is pushed to
 the pool when every lock of its job is released. A job whose source frame is
-the append frame or the spare is dropped whole.
+the append frame or the spare is dropped whole. So is a job whose block
+count is 0 or above 8, and a job whose source frame is the destination of
+the staging drain in progress. A dropped job takes no lock and pushes no
+frame, and ``JOB_HEAD`` counts it like any other.
 
 Freed-space log
 ~~~~~~~~~~~~~~~
@@ -613,7 +624,9 @@ reads 0.
      - ``POOL_COUNT``
      - RO
      - 0
-     - bits 9:0 frames in the on-chip pool
+     - bits 9:0 frames in the two pool macros. Frames already popped into
+       the allocator's spare and destination registers, and refill frames
+       not yet pushed, are not counted.
    * - 0x07
      - ``POOL_MARKS``
      - RW
@@ -701,9 +714,11 @@ Resets
 ------
 
 ``core_rst_n`` resets the core domain within three cycles of the pin, and
-the domain leaves reset within three cycles of the pin rising. The
-engine drops all traffic in flight and the contents of the metadata cache,
-and its neighbors drop theirs, so no burst is owed across the reset. While
+the domain leaves reset within three cycles of the pin rising. The pin must
+stay low for at least two ``ring_clk`` periods (20 ns), so that the ring
+node sees the reset. The engine drops all traffic in flight and the contents
+of the metadata cache, and its neighbors drop theirs, so no burst is owed
+across the reset. While
 the core is in reset, no west or east port accepts a transfer
 (``west_req_ready``, ``west_wdata_ready``, ``west_rsp_valid``,
 ``west_rdata_valid``, ``east_cmd_valid``, ``east_wdata_valid`` and

@@ -15,75 +15,138 @@ controller carries two.
 What you see at the ports and registers is fixed by the interface
 specification. This document describes how the engine produces that
 behavior. The block is built flat as one level, ``cressida_rce``, on ASAP7 at
-1.0 GHz, with about 48,000 standard cells and 12 SRAM macros. There is no
+1.0 GHz, with 12 SRAM macros and a planned 48,000 standard cells. There is no
 hardened partition, so the timing of the block is its flat timing.
 
 Units
 -----
 
-The engine has five units, each in its own module under the top level, and
-shares five more parts between them. The cell figures are the budget at the
-first synthesis, 48,000 in all.
+The engine has five units and shares five more parts between them. The lock
+table and commit control sit inside the front end, because both work on the
+operations of its pipeline. The cell figures are the plan's budget, 48,000 in
+all, with the lock table at 32 entries.
 
-.. table::
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 44
 
-   =====================  ====================================  ======  ====================================================
-   Unit                   Module and instance                   Cells   Job and macros
-   =====================  ====================================  ======  ====================================================
-   Translation front end  ``rce_front``, ``u_front``            10,000  request intake, metadata lookup from P0 to P3, miss
-                                                                        handling and replay. 8 of ``fakeram_256x128``
-                                                                        (4 ways, 2 banks).
-   Line-lock table        ``rce_lock_table``, ``u_lock``        9,000   ``LOCK_ENTRIES`` entries, one per block in
-                                                                        relocation, compared with every operation
-   Free-frame allocator   ``rce_frame_alloc``, ``u_alloc``      2,500   pool of free frames with a repack reserve, refilled
-                                                                        from and spilled to DRAM. 2 of ``fakeram7_256x32``.
-   Repack data path       ``rce_repack``, ``u_repack``          6,000   job fetch, live block reads, realignment into a
-                                                                        staging macro, drain into a fresh frame. 2 of
-                                                                        ``fakeram_256x128``.
-   Commit control         ``rce_commit``, ``u_commit``          7,000   resolve stage: forwarding, version check, new word,
-                                                                        append reservation, write buffer, relocation
-                                                                        commits, freed-space log
-   Write path             ``rce_write_path``, ``u_write_path``  3,500   host write data, west to east, four stages
-   Read path              ``rce_read_path``, ``u_read_path``    3,500   DRAM read data, east to west, four stages
-   Command arbiter        ``rce_cmd_arbiter``, ``u_arbiter``    2,500   command arbitration, write order, east write mux
-   Ring node              ``rce_ring_node``, ``u_ring``         4,000   register ring on ``ring_clk``, its crossing side
-   Registers              ``rce_regs``, ``u_regs``                      configuration, status and counters on ``core_clk``
-   =====================  ====================================  ======  ====================================================
+   * - Unit
+     - Module and instance
+     - Budget
+     - Job and macros
+   * - Translation front end
+     - ``rce_front``, ``u_front``
+     - 10,000
+     - Request intake, admission, metadata lookup from P0 to P3, miss engine
+       and replay store (``rce_replay_store``, ``u_front/u_replay_store``),
+       flush, host responses. 8 of ``fakeram_256x128`` (4 ways, 2 banks).
+   * - Line-lock table
+     - ``rce_lock_table``, ``u_front/u_lock_table``
+     - 9,000
+     - ``LOCK_ENTRIES`` entries, one per block in relocation, compared with
+       every operation in P0
+   * - Commit control
+     - ``rce_commit``, ``u_front/u_commit``
+     - 7,000
+     - Resolve stage with forwarding, the version check, the new word,
+       append space and the spare frame, relocation results, the freed-space
+       log, and the front end's commands and one-beat write data. It holds
+       the posted write buffer (``rce_write_buffer``,
+       ``u_front/u_commit/u_write_buffer``).
+   * - Free-frame allocator
+     - ``rce_frame_alloc``, ``u_frame_alloc``
+     - 2,500
+     - Pool of free frames with a repack reserve, refilled from and spilled
+       to DRAM. 2 of ``fakeram7_256x32``.
+   * - Repack data path
+     - ``rce_repack``, ``u_repack``
+     - 6,000
+     - Job fetch, lock lookups, live block reads, staging, drain into a fresh
+       frame, commits. 2 of ``fakeram_256x128``.
+   * - Write path
+     - ``rce_write_path``, ``u_write_path``
+     - 3,500
+     - Host write data west to east, and the east write mux
+   * - Read path
+     - ``rce_read_path``, ``u_read_path``
+     - 3,500
+     - DRAM read data east to west, returns for the engine
+   * - Command arbiter
+     - ``rce_cmd_arbiter``, ``u_cmd_arbiter``
+     - 2,500
+     - ``east_cmd``, the front end's command queue, the write order queue
+   * - Ring node
+     - ``rce_ring_node``, ``u_ring_node``
+     - 4,000
+     - Register ring on ``ring_clk``, its side of the crossing
+   * - Registers
+     - ``rce_regs``, ``u_regs``
+     -
+     - Configuration, status and counters on ``core_clk``
 
-The ring node and the registers share a budget of 4,000 cells, and the lock
-table figure is for 32 entries.
+The ring node and the registers share a budget of 4,000 cells. Each reset pin
+has its own synchronizer at the top level, ``u_core_reset_sync`` and
+``u_ring_reset_sync``.
 
 Every SRAM, clock gate and synchronizer is instantiated only through one of
 these wrappers:
 
 .. table::
 
-   ====================  ===================  ===============================================
-   Wrapper               Holds                Behavior
-   ====================  ===================  ===============================================
-   ``rce_sram_256x128``  ``fakeram_256x128``  read data holds until the next read, also across writes
-   ``rce_sram_256x32``   ``fakeram7_256x32``  read data holds until the next read, also across writes
-   ``rce_clock_gate``    an ``ICGx*`` cell    enable, with SE driven from ``scan_en``
-   ``rce_sync``          two flops            brings a level into the destination clock
-   ``rce_reset_sync``    two flops            brings a reset pin into its domain
-   ====================  ===================  ===============================================
+   ====================  ======================  ==============================================
+   Wrapper               Holds                   Behavior
+   ====================  ======================  ==============================================
+   ``rce_sram_256x128``  ``fakeram_256x128``     ``ce_in`` is the enable and ``we_in`` the write.
+                                                 The macro clock passes only on an access or
+                                                 during reset, so read data holds until the
+                                                 next access.
+   ``rce_sram_256x32``   ``fakeram7_256x32``     the same
+   ``rce_clock_gate``    ``ICGx1_ASAP7_75t_R``   enable, with SE driven from ``scan_en``
+   ``rce_sync``          two flops               brings a level into the destination clock
+   ``rce_reset_sync``    two flops               brings a reset pin into its domain, and passes
+                                                 the pin straight through while ``test_mode``
+                                                 is 1
+   ====================  ======================  ==============================================
 
-While ``test_mode`` is 1 the SRAM wrappers keep ``ce_in`` at 0, so shifting
-never writes a macro. The kit ships a typical view of the macros only, and
-its behavioral models OR each write into the old word and drive X after a
-cycle with ``ce_in`` at 0. The project therefore uses its own behavioral
-models of the two macros.
+The kit ships a typical view of the macros only, and its behavioral models OR
+each write into the old word and drive X after a cycle with ``ce_in`` at 0.
+The project therefore uses its own behavioral models of the two macros. They
+read before they write and give no X after idle cycles.
+
+The wrappers do not look at ``test_mode``. While the chains shift, the macro
+clocks pass and ``ce_in`` follows whatever the shifted flops give, so a scan
+test leaves the contents of every macro undefined. The cache clear after the
+next core reset writes zero into the metadata macros, and no other macro
+holds state that outlives a reset.
 
 The macro wrappers carry these instance names, which the floorplan finds by
 query: ``u_front/u_way<way>_bank<bank>`` for the metadata macros,
 ``u_repack/u_stage_a`` and ``u_repack/u_stage_b`` for staging, and
-``u_alloc/u_pool_even`` and ``u_alloc/u_pool_odd`` for the pool. Inside each
-wrapper the macro is ``u_macro``.
+``u_frame_alloc/u_pool_even`` and ``u_frame_alloc/u_pool_odd`` for the pool.
+Inside each wrapper the macro is ``u_macro``. In the flat netlist and the DEF
+the levels are joined with a period, as in ``u_front.u_way0_bank0.u_macro``.
 
-``LOCK_ENTRIES`` is the sizing parameter. It is 32 and may be set to 16, 24,
-40 or 48 after the first synthesis, to bring the cell count nearest 48,000.
-It is always a multiple of 8, because the lock table is handed out to
-relocation jobs in groups of eight entries.
+Lock table size
+~~~~~~~~~~~~~~~
+
+``LOCK_ENTRIES`` is the sizing parameter, and it is set to 48. The plan
+started at 32 and allowed 16 to 48 after trial synthesis, to bring the cell
+count nearest the planned 48,000. The value must be a multiple of 8, because
+job slot ``j`` owns lock entries ``8*j`` to ``8*j + 7``.
+
+.. table::
+
+   ==============  =======  ===========================================================
+   Entries         Cells    Run
+   ==============  =======  ===========================================================
+   16              30,137   trial synthesis runs of the first full RTL version
+   32              33,733   trial synthesis runs of the first full RTL version
+   48              38,192   synthesis with ``LOCK_ENTRIES`` 48
+   ==============  =======  ===========================================================
+
+48 entries come nearest the plan. They give six job slots, so six frames can
+be in relocation at once. The block stays below the planned 48,000 cells, and
+no logic is added to reach that figure.
 
 Metadata cache
 --------------
@@ -97,8 +160,8 @@ The cache has 512 sets of four ways, and each way holds the word of one
 pair. The bank is pair bit 0, the macro address is pair bits 8 to 1, and the
 tag is pair bits 25 to 9. A pair is the block number without its bit 0, and
 block 0 of a word is the block whose number has bit 0 clear. The full
-translation table lives in DRAM, one word per pair. Replacement is
-pseudo-random.
+translation table lives in DRAM, one word per pair. Replacement takes the
+lowest invalid way, and otherwise a pseudo-random way.
 
 Metadata pipeline
 -----------------
@@ -106,168 +169,233 @@ Metadata pipeline
 Host requests and internal operations share one in-order pipeline. Edge
 ``k`` is the rising edge of ``core_clk`` that ends cycle ``k``. An operation
 is accepted into P0 at edge 0, so a host request is on the west pins in
-cycle 0.
+cycle 0. No stage between P0 and resolve ever stalls. An operation either
+moves on at every edge or is squashed, and every wait happens before P0.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 12 76
 
    * - Stage
      - Loaded at
      - Work
    * - P0
      - edge 0
-     - Request register beside the west pins. The arbiter has picked the
-       operation in cycle 0.
+     - Request register beside the west pins. Admission picked the source
+       in cycle 0.
    * - SRAM read
      - edge 1
-     - The four macros of the bank selected by the pair sample the macro
-       address from P0. In the same cycle the lock table compares the block
-       in P0 with every entry and registers which entries match.
+     - The four macros of P0's bank sample the macro address. In the same
+       cycle the lock table compares the block in P0 with every held entry,
+       and the match is registered at edge 1.
    * - P2
      - edge 2
-     - In the channel of each way, the read word of the selected bank and
-       its tag compare are registered.
+     - For each way, the word of the selected bank and its hit bit (valid
+       and tag equal), and the lock match.
    * - P3
      - edge 3
-     - The hit way is selected and P3 holds its whole word, the half that
-       holds the block, and the lock match.
+     - The hit word, the half that holds the block, the way, the pair, the
+       miss flag and the valid bits of all four ways. So that resolve only
+       selects, P3 also registers the write buffer's match on the pair,
+       including the entry written at edge 3, the lock result (any match,
+       more than one, which entry, and whether it is shared with the write
+       one ahead), and the commit's lock entry (held, stale, version and
+       length).
    * - Resolve
      - cycle 4
-     - Forwarding, checks, new word, append reservation, DRAM command and
-       response. Resolve has no register of its own.
-   * - P4
+     - Combinational. It selects the newest word, checks the version, forms
+       the new word, places an appended block, drives the front end's
+       command to the arbiter, and writes its macro at edge 4 or posts the
+       word to the write buffer.
+   * - Results
      - edge 4
-     - The new word of the resolved operation with its location. Its DRAM
-       command is loaded into the ``east_cmd`` register at the same edge,
-       so it is on the pins in cycle 5, unless another command holds that
-       register, in which case it goes into the command queue. The new word
-       is written to its macro at edge 4 when its bank is not read at edge
-       4, and is otherwise posted to the write buffer.
+     - The response, the results for the repack path, the event pulses and
+       the freed-space record are registered. The lock table updates and
+       the response wait in registers for one edge and take effect at
+       edge 5.
 
-On a hit the command is on ``east_cmd`` in cycle 5, which meets the 5-cycle
-bound from request to command with no spare stage. Because the word is
-checked and written in the same cycle, the version check and forwarding
-resolve in the cycle that writes the macro.
+The arbiter loads the resolve's command into the ``east_cmd`` register at
+edge 4 when that register is free and no older front-end command waits, so
+on a hit the command is on the pins in cycle 5. This meets the 5-cycle bound
+from request to command with no spare stage. Because the word is checked and
+written in the same cycle, the version check and forwarding resolve in the
+cycle that writes the macro.
 
 Operations
 ~~~~~~~~~~
 
-.. table::
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
 
-   ==============  ===================  ==============  =========================================================
-   Operation       Issued by            Word written    Resolve
-   ==============  ===================  ==============  =========================================================
-   host read       west port            no              A mapped block gives a read command with the tag of the
-                                                        interface specification, section DRAM tags. An unmapped
-                                                        block gives the response ``UNMAPPED``.
-   host write      west port            yes, dirty      Placement, version, length, append reservation, write
-                                                        command, response and freed-space records, as the
-                                                        interface specification gives in section Host requests.
-                                                        A write answered with ``ERROR`` changes nothing.
-   repack lookup   repack path          no              When the block is mapped into the source frame of its job,
-                                                        its version goes into its lock entry and its offset and
-                                                        length go to the repack path. Otherwise the entry is
-                                                        released and the block skipped.
-   commit          repack path          on success,     The version check of section `Relocation`_. On success
-                                        dirty           the block gets its new frame and offset. Either way the
-                                                        lock entry is released.
-   flush step      ``CONTROL.flush``    when dirty      A valid, dirty word gives a write-back command and its
-                                                        dirty bit is cleared.
-   ==============  ===================  ==============  =========================================================
+   * - Operation
+     - Issued by
+     - Word written
+     - Resolve
+   * - host read
+     - west port
+     - no
+     - A mapped block gives a read command with the tag of the interface
+       specification, section DRAM tags. An unmapped block gives the
+       response ``UNMAPPED``.
+   * - host write
+     - west port
+     - yes, dirty
+     - Placement, version, length, append space, write command, response
+       and freed-space record, as the interface specification gives in
+       section Host requests.
+   * - error write
+     - west port
+     - no
+     - A write whose ``units`` is 0 or above 128 reads no macro and changes
+       nothing. It gives the response ``ERROR``.
+   * - repack lookup
+     - repack path
+     - no
+     - When the block is mapped into the source frame of its job, its
+       version and length go into its lock entry, and its offset and length
+       go to the repack path. Otherwise the entry is released and the block
+       is skipped.
+   * - commit
+     - repack path
+     - on success, dirty
+     - The version check of section `Relocation`_. On success the block
+       gets its new frame and offset, with length and version unchanged.
+       Either way the lock entry is released.
+   * - flush step
+     - flush sweep
+     - when dirty
+     - A valid, dirty word gives a write-back command with its data beat,
+       and its dirty bit is cleared.
+   * - victim read
+     - miss engine
+     - no
+     - Reads the victim location of a miss. A valid, dirty word gives a
+       write-back command with its data beat.
 
-A flush walks every location, one step per bank, macro address and way, so
-it takes 2,048 steps. ``STATUS.flush_busy`` falls after the last write-back
-has left on ``east_wdata``.
+Writing 1 to ``CONTROL.flush`` starts a sweep over every location, one step
+per bank, macro address and way, 2,048 steps in all. Up to two steps are in
+flight, also while a miss waits for its fill beat. A squash drops the steps
+in flight, and the sweep goes on from the last step that resolved. A start
+while a sweep runs begins a new sweep once the steps in flight have
+resolved. ``STATUS.flush_busy`` falls when every step has resolved and the
+last write-back beat has left the front end for the ``east_wdata`` register.
 
 Forwarding
 ~~~~~~~~~~
 
-Each operation resolves against the newest value of its word. A location is
-the bank, the macro address and the way. Resolve starts from the word that
-the SRAM read returned and overlays, newest last:
+Each operation resolves against the newest value of its pair. The only source
+of newer values is the posted write buffer. Every word that resolve writes
+passes through an entry of the buffer, including a word that goes straight
+into its macro. An entry holds the pair's newest whole word, its set and its
+way. It stays pending until it reaches its macro, and then stays visible for
+exactly two more cycles. An operation that read the macro before the write
+resolves within those two cycles, so every such operation sees the entry.
 
-1. the write buffer entry for the same location,
-2. the words written to the macros at edges 1, 2 and 3, whether written by
-   an operation or retired from the buffer,
-3. the word in P4, which the operation one ahead produced in cycle 3.
+The compare of the operation in P2 against the entries is made in cycle 3,
+with the changes of edge 3 folded in (the entry that the resolving operation
+writes, and an entry whose last visible cycle ends), and registered in P3.
+Resolve then takes the matched entry's word, or else the word from the
+macro. The plan kept a separate history of the words written at the last
+three edges and a P4 overlay. The visible entries give the same result with
+fewer registers.
 
-The compare covers every older operation whose word had not reached the
-macro when the younger one read it. The tag and valid bit of a location
-change only when a fill writes it, and a fill is written only while the
-pipeline is empty and the buffer has drained. Matching on the location is
-therefore the same as matching on the pair, and the hit found at P3 never
-needs a correction.
+Entries match on the pair, that is the tag and the set. The tag and valid
+bit of a location change only when a fill writes it, and a fill is written
+only while the pipeline is empty and the buffer has drained. The way of an
+entry therefore stays correct, and the hit found at P3 never needs a
+correction.
 
 The append pointer and the spare frame are registers, read and advanced in
 the resolve cycle. Two appending writes in consecutive cycles therefore get
-different space.
+different space. For a host write the new length is compared with the length
+in every entry and in the macro word at once, and both candidate places come
+from registers.
 
 Write buffer
 ~~~~~~~~~~~~
 
 Every host write changes its word, and every lookup reads all four ways of
 its bank, so the single-port macros need a posted write buffer. The buffer
-has eight entries. An entry holds a location and a whole word.
+has eight entries, at most one per pair.
 
-- A new word for a location that already has an entry replaces that entry's
-  word. The entry keeps its age, and is not retired in the cycle it is
-  updated.
 - A new word goes straight into its macro only when its bank is not read at
-  that edge and the buffer holds no entry for its location.
+  that edge and no older word of its pair is pending. It then takes or
+  refreshes the pair's entry, which is visible but not pending.
+- Otherwise the new word replaces the word of the pair's entry, or takes a
+  free entry, and is pending.
 - At most one word is written into the macros in a cycle. When the resolving
-  operation does not write its macro directly, the oldest entry whose bank
-  is not read at that edge retires.
+  operation does not write its macro directly, the pending entry with the
+  lowest index whose bank is not read at that edge retires. While resolve
+  has a word to write, an entry retires only into the bank that P0 reads and
+  resolve cannot write, so the entry that resolve updates never retires in
+  the same cycle.
 
 With reads and writes spread over both banks, the pipeline takes one
 operation per cycle. A stream of writes confined to one bank needs a read and
-a write of that bank for every request. P0 then leaves a cycle empty every
-other cycle so the buffer can retire, and the stream runs at 0.5 requests per
+a write of that bank for every request. The buffer then fills, P0 admits an
+operation only as entries retire, and the stream runs at 0.5 requests per
 cycle.
 
 Admission at P0
 ~~~~~~~~~~~~~~~
 
-P0 takes operations in this order of priority: the replay queue, commits,
-repack lookups, flush steps and host requests. Internal operations thus win
-over host requests. ``west_req_ready`` comes from a register. It is set for a
-cycle only when P0 will take a host request in that cycle, so a request seen
-with ready at 1 always enters P0 at that edge, and an internal operation that
-arrives meanwhile waits one cycle.
+P0 takes operations in this order of priority: the miss engine's victim
+read, replays from the replay store, relocation operations (lookups and
+commits, from one register of the repack path), flush steps and host
+requests. Internal operations thus win over host requests.
 
-P0 takes no operation while a fill is outstanding. It takes an operation
-only when the write buffer has room for the word of every writing operation
-between P0 and resolve, this one included, and when the command queue, the
-response queue and the freed-space log queue have room for what those
-operations can add. An operation adds at most one command, one response and
-two records. The pipeline therefore never stops between P0 and P4, and every
-stall happens at P0.
+Admission is decided one cycle ahead and registered. P0 takes an operation
+only when no cache clear runs, no miss is foreseen from the hit bits in P2,
+the write buffer has room for the word of every writing operation between P0
+and resolve, the freed-space log queue has room for the records of every
+operation in flight, and the arbiter shows room for front-end commands. An
+operation entering P0 is counted as a writer and a logger whatever it is,
+so the late handshakes only select between counts made beforehand.
+
+``west_req_ready`` is the AND of a registered host slot and the write path's
+registered burst queue flag. The host slot is given only when no other
+source can claim P0 in that cycle, ``CONTROL.enable`` is 1, the replay store
+is empty, no miss is pending, and a response credit is free (eight credits,
+one for each host request in flight or response queued). An internal
+operation that arrives while the slot is given waits one cycle. A request
+seen with ready at 1 is always accepted. It enters P0, or the replay store
+when a hold for a free frame squashes at that edge.
+
+The arbiter's room flag is 1 while at least eight of its 16 front-end places
+are free. From the cycle in which it is sampled to the resolve of the
+admitted operation at most six front-end commands can be added, so the
+queue never overflows.
 
 Misses
 ~~~~~~
 
-A miss is found when an operation enters resolve with no hit way in P3. The
+A miss is found when a lookup enters resolve with no hit way in P3. The
 engine then does these steps:
 
-1. It squashes the missing operation and every younger one in P0 to P3, and
-   puts them into the replay queue, oldest first. P0 takes no operation at
-   the edge that ends the resolve cycle of a miss. The registered
-   ``west_req_ready`` foresees that edge from the tag compare in P2. A squashed operation has
-   had no effect, except that a squashed lookup keeps its lock entry.
-2. It retires every write buffer entry. No reads compete, so one entry
-   retires per cycle.
-3. It picks the victim way of the set. The lowest invalid way is taken
-   first, and otherwise a pseudo-random way from a free-running linear
+1. It squashes the missing operation and every younger one in P0 to P2 and
+   puts them into the replay store, which has six slots, oldest first.
+   Flush steps are not stored, since the sweep goes on from its last
+   resolved step. Nothing enters P0 at the edge that ends the resolve cycle
+   of a miss, because admission and ``west_req_ready`` foresee the miss from
+   the hit bits in P2. A squashed operation has had no effect, except that a
+   squashed lookup keeps its lock entry and fills it again when it replays.
+2. It picks the victim way from the valid bits in P3. The lowest invalid way
+   is taken first, and otherwise a way from a free-running 8-bit linear
    feedback shift register.
-4. It reads the victim word from its macro and issues the fill read of the
-   missing pair (one unit, DRAM tag 2). When the victim is valid and dirty,
-   it then issues the write-back of the victim word (one unit) to the table
-   address of the victim pair.
-5. When the fill beat arrives, it writes the word into the victim location
-   with the tag of the missing pair, valid at 1 and dirty at 0. The tag,
-   valid and dirty bits of the DRAM word are ignored.
-6. From the next cycle it replays the queue from P0 in the original order.
-   The operation that missed comes first and hits, so every fill lets at
-   least one operation finish.
+3. It issues the fill read of the missing pair (one unit, DRAM tag 2).
+4. It sends a victim read of the victim location through the pipeline, once
+   the pipeline is empty, so the victim read sees forwarding. When the
+   newest victim word is valid and dirty, its write-back (one unit, DRAM
+   tag 2) goes to the table address of the victim pair.
+5. When the fill beat has arrived, the write buffer is empty and the
+   pipeline is empty, it writes the word into the victim location with the
+   tag of the missing pair, valid at 1 and dirty at 0. The tag, valid and
+   dirty bits of the DRAM word are ignored. Waiting for an empty buffer
+   keeps an older posted word of the victim from retiring over the fill.
+6. From the next cycle the replay store issues into P0. The operation that
+   missed comes first and hits, so every fill lets at least one operation
+   finish. The rest follow oldest first.
 
 ``MISSES`` counts each miss, including a second miss of a replayed
 operation.
@@ -275,15 +403,17 @@ operation.
 Holding for a free frame
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write that must append, whose block does not fit in the rest of the append
-frame, needs the spare frame. When the spare register is empty, the write is
-squashed with every younger operation in the same way as a miss, but nothing
-is fetched. The host operations among them wait in the replay queue in their
-order, ``west_req_ready`` stays 0 and ``STATUS`` bit 3 is 1. The internal
-operations among them are replayed at once, and new internal operations keep
-entering P0, so commits that free frames are never held behind the write.
-When the spare register is loaded, the held write is replayed first and the
-host operations behind it follow.
+A host write that must append, whose block does not fit in the rest of the
+append frame, needs the spare frame. The write is held when no spare is
+held, or when the record for the rest of the last replaced append frame has
+not been written yet. It is squashed with the younger host requests and
+flush steps, and nothing is fetched. Relocation operations are not held.
+Those already in the pipeline go on, and new ones enter P0 one at a time
+while host requests wait. The host operations wait in the replay store in
+their order, ``west_req_ready`` stays 0 and ``STATUS`` bit 3 is 1. Commits
+that free frames therefore never wait behind the write. When the spare
+register is loaded and the record is written, the held write replays first
+and the host operations behind it follow.
 
 Appends and freed space
 -----------------------
@@ -291,12 +421,13 @@ Appends and freed space
 The append frame (``APPEND_FRAME``) and the append pointer (``APPEND_UNIT``)
 say where the next appended block goes. A spare frame register holds the
 frame that follows. An appended block of ``n`` units goes to the pointer when
-the pointer plus ``n`` is at most 256. Otherwise the rest of the append
-frame, if any, is logged as free, the spare becomes the append frame, the
-block goes to unit 0 of it, and the spare register is emptied. The spare
-register is loaded from the pool whenever it is empty and the pool holds more
-than two frames. After a reset neither register is valid, so the first
-append takes the spare.
+the pointer plus ``n`` is at most 256. Otherwise the spare becomes the append
+frame, the block goes to unit 0 of it, and the spare register is emptied. The
+rest of the old append frame, if any, goes into a register of its own and is
+logged with reason 4 ahead of the log queue. The spare register takes a frame
+from the allocator whenever it is empty and the allocator offers one, which
+it does only above its reserve. After a reset neither register is valid, so
+the first append takes the spare.
 
 Freed space is reported as records in the freed-space log, one 32-byte write
 each. These events write a record:
@@ -309,13 +440,21 @@ each. These events write a record:
    an appended write of a mapped block              0       old location
    an in-place write shorter than the block was     1       tail behind the new length
    a committed relocation                           2       old location
-   a dropped relocation                             3       location in the destination frame
+   a dropped relocation                             3       location in the destination frame,
+                                                            with the length held in the lock
+                                                            entry
    the append frame is replaced                     4       rest of the frame, if any
    a staging frame drains without filling a frame   5       rest of the destination frame
    ===============================================  ======  ==================================
 
-The records wait in the log queue and are written in order, each at the head
-of the log ring.
+The record of a resolving operation is registered at edge 4 and then joins
+the log queue of six entries, in the same cycle ahead of a record from the
+repack path. The front end writes the records in order, each at the head of
+the log ring, with a two-unit write command (DRAM tag 4) in a cycle where
+resolve has no command and no fill read waits. Each record's beat waits in
+the front end's write data queue of two places, which it shares with the
+write-backs. A flush step or victim read claims its place when it enters P0,
+so a write-back always finds room.
 
 Relocation
 ----------
@@ -326,11 +465,12 @@ location into the translation table. The host keeps reading and writing the
 blocks meanwhile, so relocation is guarded twice, by the lock table and by
 the block version.
 
-The lock table has ``LOCK_ENTRIES`` entries, handed out as ``LOCK_ENTRIES/8``
-job slots of eight entries. Block ``i`` of the job in slot ``s`` uses entry
-``8*s + i``. An entry holds the block number, a held bit, a stale bit and the
-version read by the lookup. With 32 entries, four frames are in relocation
-at once.
+The lock table has ``LOCK_ENTRIES`` entries, handed out as
+``LOCK_ENTRIES/8`` job slots of eight entries. Block ``i`` of the job in slot
+``s`` uses entry ``8*s + i``, which is also the repack slot of DRAM tag 1. An
+entry holds the block number, a held bit, a stale bit, and the version and
+length read by the lookup. Each job slot keeps its whole descriptor. With 48
+entries, six frames are in relocation at once.
 
 Normal operation
 ~~~~~~~~~~~~~~~~
@@ -338,39 +478,50 @@ Normal operation
 1. When a job slot is free, ``CONTROL.repack`` is 1 and ``JOB_HEAD`` differs
    from ``JOB_TAIL``, the repack path reads the next descriptor. One
    descriptor read is outstanding at a time. ``JOB_HEAD`` advances when the
-   descriptor arrives. A job whose source frame is the append frame or the
-   spare frame is dropped whole, with no locks and no push of its frame.
-2. For each listed block, the repack path fills its lock entry and sets the
-   held bit at the edge where the lookup enters P0. Every operation behind
-   the lookup therefore sees the lock.
+   descriptor arrives. A job is dropped whole, with no locks and no push of
+   its frame, when its block count is 0 or above 8, or when its source frame
+   is the append frame, the spare frame or the destination of the drain in
+   progress.
+2. For each listed block, the repack path issues a lookup. The lookup fills
+   its lock entry and sets the held bit at the edge where it enters P0, so
+   every operation behind it sees the lock. Lookups are issued only while
+   every result finds room in a lookup queue of four entries, and commits go
+   before new lookups.
 3. The lookup resolves. When the block is mapped into the source frame, its
-   version goes into the entry and its offset and length go to the repack
-   path. Otherwise the entry is released and the block is skipped.
+   version and length go into the entry, and its offset and length join the
+   lookup queue. Otherwise the entry is released and the block is skipped.
 4. The repack path reads the live block and packs it into a staging frame,
    as section `Repack data path`_ describes.
-5. Once the write command that covers the new location of the block is on
-   ``east_cmd``, the repack path issues the commit.
-6. The commit resolves. It succeeds when the entry is not stale, the block
-   is still valid and its version equals the version in the entry. On
-   success the word gets the new frame and offset, with length and version
-   unchanged, and the old location is logged. A dropped relocation logs its
-   new location instead. ``COMMITS`` or ``DROPS`` counts it, and the entry is
-   released.
+5. Once every drain piece of the staging frame is on ``east_cmd``, the repack
+   path issues the commits of the frame's blocks.
+6. The commit resolves. It succeeds when the entry is held and not stale,
+   the block is still valid and its version equals the version in the entry.
+   On success the word gets the new frame and offset, with length and
+   version unchanged, and the old location is logged. A dropped relocation
+   logs its new location instead. ``COMMITS`` or ``DROPS`` counts it, and the
+   entry is released.
 7. When every entry that the job used has been released, the source frame is
    pushed into the pool and the slot is free.
+
+A released entry is not filled again for four cycles. The front end holds a
+new lookup meanwhile, so a match registered before the release never points
+at a new owner.
 
 Host operations on a locked block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lock compare registers which entries match the block. In resolve the
-operation counts as locked when one of those entries is still held. A
-released entry is not given to another block for four cycles, so a
-registered match never points at a new owner.
+The lock compare registers which entries match the block. In resolve a write
+counts as locked when one of those entries is still held and not yet marked
+stale.
 
 - A host write that counts as locked is always appended, never written in
-  place, even when it keeps or shrinks the length. It marks the entry stale
-  and increments the version as every write does, so the block has left the
-  source frame and its commit will be dropped.
+  place, even when it keeps or shrinks the length. It increments the version
+  as every write does, and the entry is marked stale when the write
+  resolves. The block has left the source frame, and its commit will be
+  dropped.
+- A later write to the same block finds the entry stale, does not count as
+  locked, and is placed as if the block had no lock. The block no longer
+  lives in the source frame, so the relocation has no further claim on it.
 - A host read of a locked block is served from the location in the word,
   which is the old location until the commit resolves.
 - A write answered with ``ERROR`` changes neither the version nor the stale
@@ -392,57 +543,83 @@ Repack data path
 
 The two staging macros hold one 4 KiB frame each, as 256 words of 16 bytes.
 A word holds one unit, so packing blocks at unit boundaries needs no
-shifting. One macro fills while the other drains, and each moves 16 bytes
-per cycle.
+shifting. One macro fills while the other drains.
 
-Staging offsets are given in the order in which lookups resolve. A block
-goes at the fill pointer of the filling macro. When it does not fit, the
-filling macro is closed and the block goes to unit 0 of the other macro once
-that macro has drained. A staging frame takes blocks from several jobs. A
-staging frame that holds blocks is also closed when no block is waiting, no
-lookup is in the pipeline and the job queue is empty.
+Staging places are given in the order in which lookups resolve. When the
+block at the head of the lookup queue fits in the filling macro, the repack
+path issues its live block read (DRAM tag 1, with the lock entry as the
+repack slot) and reserves its place at the fill pointer. When it does not
+fit, the filling frame is closed, and the block goes to unit 0 of the other
+macro once that macro has drained. A staging frame takes blocks from several
+jobs. A frame that holds blocks also closes when nothing more can join it,
+because no lookup waits or is in flight and no descriptor can be fetched,
+which includes the case where no job slot is free.
 
-The live block read carries DRAM tag 1 with the lock entry as the repack
-slot. Its beats leave the read path at the east input register and are
-written into staging one unit per cycle. The read path holds the next beat
-meanwhile, so a repack burst occupies the read bus for two cycles per beat.
+The repack path writes an arriving block into staging one unit per cycle.
+The read path holds each beat at its east input register while its two
+units are written, so a repack burst takes two cycles per beat there. The
+first beat of a block waits one cycle for its place.
 
-A closed staging frame drains once all of its data has arrived. The drain
-pops a destination frame from the pool, which may use the reserve, and
-writes the used units in pieces of at most 32 units (512 bytes), starting at
-unit 0. Each piece is its own write command with DRAM tag 1, so host writes
-interleave with the drain. After each piece command is on ``east_cmd``, the
-blocks that lie wholly inside the pieces issued so far are committed. When
-the used part ends below unit 256, the rest of the destination frame is
-logged with reason 5. The macro is free once the last piece has left it.
+A closed staging frame drains once all of its blocks have arrived. The drain
+takes the allocator's destination frame when it starts, which may come from
+the reserve. It writes the used units in pieces of at most 32 units (512
+bytes), starting at unit 0, at 16 bytes per cycle, so each 32-byte beat
+takes two cycles. Each piece is its own write command with DRAM tag 1, so
+host writes interleave with the drain. Once every piece of the frame is on
+``east_cmd``, the repack path commits the frame's blocks, and then sends the
+reason-5 record when the used part ends below unit 256. Committing after
+the last piece keeps the rule that a block is committed only after the write
+that covers its new location is on ``east_cmd``. The macro is free once its
+data has left, its record is taken and every commit has resolved.
 
 Free-frame allocator
 --------------------
 
-The pool holds up to 512 frame numbers as two stacks, one in each macro. A
-pop reads the macro that holds more frames and a push writes the other, so a
-push and a pop always proceed in the same cycle and the two counts never
-differ by more than two. ``POOL_COUNT`` holds the number of frames in the
-pool. The spare frame and the destination frame in use are not counted.
+The pool holds up to 512 frame numbers as two stacks, one in each macro
+(``u_pool_even`` and ``u_pool_odd``). A pop reads the macro that holds more
+frames and a push writes the other, so a push and a pop always proceed in
+the same cycle and the two counts never differ by more than two. Popped
+frames wait in two registers, one offered as the spare frame to the front end
+and one offered as the destination to the repack path. One register of eight
+lanes serves refills and spills, and one of them runs at a time.
 
-.. table::
+``POOL_COUNT`` holds the number of frames in the two macros, and the water
+marks compare against it. The two frames kept for repack destinations are
+counted over every frame that the allocator holds, offered ones included.
+The spare is offered only while that count is above 2, so host appends see
+the pool as empty at two.
 
-   =============  =============================================  ===================================================
-   Event          Condition                                      Action
-   =============  =============================================  ===================================================
-   spare pop      spare register empty, pool above 2             a frame to the spare register
-   drain pop      staging frame ready to drain, pool above 0     a frame to the drain
-   push           every lock of a job released                   the source frame
-   refill         pool below ``POOL_MARKS.low`` and at most      read the top beat of the free list, push its lanes
-                  504, ``FREE_COUNT`` at least 8                 from lane 0, subtract 8 from ``FREE_COUNT``
-   spill          pool above ``POOL_MARKS.high``                 pop eight frames, write them as one beat above
-                                                                 the top of the free list, add 8 to ``FREE_COUNT``
-   =============  =============================================  ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
 
-Two frames are kept for repack destinations, so host appends see the pool as
-empty at two. Eight places stay free from a refill command until its lanes
-are written. One refill read is outstanding at a time, and ``FREE_COUNT``
-changes when its command is issued.
+   * - Event
+     - Condition
+     - Action
+   * - destination pop
+     - destination register empty, pool not empty
+     - a frame to the destination register
+   * - spare pop
+     - spare register empty, pool not empty
+     - a frame to the spare register, offered above the reserve
+   * - push
+     - every lock of a job released
+     - the source frame, ahead of refill lanes
+   * - refill
+     - ``POOL_COUNT`` below ``POOL_MARKS.low`` and at most 504,
+       ``FREE_COUNT`` at least 8
+     - read the top beat of the free list, push its lanes one per cycle
+       from lane 0, subtract 8 from ``FREE_COUNT``
+   * - spill
+     - no refill due, ``POOL_COUNT`` above ``POOL_MARKS.high`` and at least 9
+     - pop eight frames into the lanes, write them as one beat above the
+       top of the free list, add 8 to ``FREE_COUNT``
+
+A spill's pops go first, then the destination's, then the spare's. Eight
+places stay free from a refill command until its lanes are written.
+``FREE_COUNT`` changes one cycle after the arbiter takes the refill or spill
+command, and no new command starts in that cycle. A write of ``FREE_COUNT``
+from the ring goes first.
 
 The reserve prevents a deadlock between appends and relocation. Blocks come
 from one source frame, so a job fits into an empty staging frame, and a job
@@ -456,25 +633,31 @@ DRAM commands and write order
 -----------------------------
 
 Every command goes out through ``east_cmd``. The command arbiter loads the
-``east_cmd`` register from one of these sources:
+``east_cmd`` register from three sources:
 
-- the pipeline, for host reads and writes, fill reads, write-backs and flush
-  write-backs,
-- the repack path, for descriptor reads, live block reads and drain pieces,
-- the allocator, for refills and spills,
-- the freed-space log queue.
+- the front end, for host reads and writes, fill reads, write-backs of
+  victims and flush steps, and freed-space records,
+- the repack path, for drain pieces, live block reads and descriptor reads,
+  in that order of priority,
+- the allocator, for refills and spills.
 
-The pipeline has priority. A pipeline command that cannot be placed goes
-into the command queue, and later pipeline commands follow it. The other
-sources take turns in cycles where the pipeline has no command. A source
-that has waited 16 cycles goes ahead of the pipeline once, so a stream of
-host requests cannot starve relocation.
+The front end has priority. Its command of the cycle goes straight into the
+register when the register is free and no older front-end command waits, and
+otherwise into a queue of 16 entries. The repack path and the allocator take
+turns in cycles where the front end has nothing to send. A source that has
+waited 16 cycles goes ahead of the front end once, so a stream of host
+requests cannot starve relocation.
 
-Each write command, when it is on ``east_cmd``, puts its source into the
-write order queue of 32 entries. The east write mux sends the bursts in the
-order of that queue, so a burst never starts before its command and the
-write bursts follow the order of the write commands. The arbiter issues a
-write command only while the write order queue has room.
+Each write command records the source of its data in the write order queue
+of 32 entries when it loads into ``east_cmd``. The sources are host data,
+the front end's one-beat writes, drain pieces and spills. A write command
+waits while the queue is full. A front-end write is shown to the write path
+in the cycle in which it loads, so its first beat can load into
+``east_wdata`` at the same edge. Repack and allocator writes join the queue,
+and reach the write path one cycle after they load. The east write mux in
+the write path sends the bursts in the order of the queue, so a burst never
+starts before its command and the write bursts follow the order of the
+write commands.
 
 The interface specification gives the tag and the length of every command
 in section DRAM tags.
@@ -483,28 +666,42 @@ Data paths
 ----------
 
 The write path carries host write data west to east, and the read path
-carries DRAM read data east to west. Each path has four register stages, from
-an input register beside one edge to an output register beside the other.
-Every stage has a second register that takes the beat in flight when ready
-falls, so the ready of each stage, and ``west_wdata_ready`` and
-``east_rdata_ready`` at the pins, come from registers. A beat on the input
-pins in cycle 0 is on the output pins in cycle 4 when nothing stalls it.
+carries DRAM read data east to west. A beat on the input pins in cycle 0 is
+on the output pins in cycle 4 when nothing stalls it.
 
-A write request leads its data by at least one cycle, so its command is on
-``east_cmd`` no later than its first beat reaches the east output register.
-The write path keeps a queue of 16 burst descriptors, so the engine accepts
-16 write requests ahead of their data. When the queue is full,
-``west_req_ready`` is 0. Whether a write is answered with ``ERROR`` depends
-only on its ``units``, so the write path knows it at acceptance. Such a burst
-is taken at the west input register and dropped there. The output register of
-the write path is the east write mux, which also takes the drain pieces,
-write-backs, spills and freed-space records.
+.. table::
 
-The read path decodes the DRAM tag at its east input register. Host read
-beats go on through the remaining three stages to ``west_rdata``, with the
-tag, the raw flag and, on the last beat of an odd length, the mask
-``2'b01``. Fill, refill and descriptor beats leave for their unit after the
-input register, and repack beats go to staging as described above.
+   ==========  ==============================================================
+   Path        Registers, from input pins to output pins
+   ==========  ==============================================================
+   write path  input register with a skid register, middle stage, third stage
+               with a skid register, ``east_wdata`` register behind a 4-way
+               mux (host, front end, drain, spill)
+   read path   input register with a skid register, stages 2 and 3, output
+               register with a skid register
+   ==========  ==============================================================
+
+The skid registers take a beat in flight when the stage ahead stops, so
+``west_wdata_ready``, ``east_rdata_ready`` and the write path's burst queue
+flag all come from registers.
+
+The write path keeps a queue of 16 accepted write requests, each with a drop
+bit and an odd bit, so the engine accepts 16 write requests ahead of their
+data. A write of 0 units has no burst and takes no entry. When the queue is
+full, ``west_req_ready`` is 0 for every request. ``west_wdata_ready`` is 1
+only while an accepted burst waits for its data and the input skid register
+is free. A burst is framed by ``west_wdata_last``, and the mask ``2'b01`` of
+its last beat comes from the odd bit. A burst of a write above 128 units is
+taken at the input register and dropped there. A write request leads its
+data by at least one cycle, so its command is on ``east_cmd`` no later than
+its first beat reaches the east output register.
+
+The read path decodes the DRAM tag at its east input register and does not
+store tag bits 10 to 8. Host read beats go on through stages 2 and 3 to
+``west_rdata``, with the tag, the raw flag and, on the last beat of an odd
+length, the mask ``2'b01``. Fill, refill and descriptor beats leave for
+their unit from the input register, and repack beats go to staging as
+described above. Beats with destinations 5 to 7 are dropped.
 
 Register ring node
 ------------------
@@ -516,28 +713,47 @@ registers sit on ``core_clk``. The node carries each access to them across a
 four-phase handshake:
 
 1. The node holds the address, the write flag and the write data stable and
-   raises its request.
+   raises its request one ring cycle after it has loaded them.
 2. The core sees the request through ``rce_sync``. It carries out the
-   access, puts the response data into a register, and raises its
-   acknowledge.
-3. The node sees the acknowledge through ``rce_sync``, takes the response
-   data, and lowers its request.
+   access, puts the read data into a register, and raises its acknowledge.
+3. The node sees the acknowledge through ``rce_sync``, takes the read data,
+   and lowers its request.
 4. The core lowers its acknowledge when it sees the request low. The node
-   raises a new request only when it sees the acknowledge low.
+   takes a new request off the ring only when it sees the acknowledge low.
 
 Data crosses only while it is held stable by the handshake, so only the
-request and the acknowledge are synchronized. Every path between the clocks
-is bounded by ``set_max_delay`` of 1.0 ns.
+request, the acknowledge and the core's reset are synchronized. Every path
+between the clocks is bounded by ``set_max_delay`` of 1.0 ns.
 
-The core also passes a ready level to the node through ``rce_sync``. Ready is
-0 during a core reset and stays 0 after it until the core has seen the
-request low once. While the node sees ready at 0, it answers every access
-with status 1 and data 0, and it ends a handshake that it had opened in the
-same way. A request held high across a core reset therefore is never carried
-out by the core with reset registers. The response data register of the
-crossing is neither reset nor loaded during a core reset, so an acknowledge
-already on its way through the synchronizer always comes with the data from
-before the reset.
+The node also brings the core's synchronized reset into its own domain,
+through the same ``rce_sync`` as the acknowledge. It fails an access, with
+status 1 and data 0, when it sees the core in reset before it raises its
+request, while it waits for the acknowledge (it then lowers its request), or
+before the acknowledge falls. The access stays open until its response has
+gone out.
+
+Three rules keep a reset on one side from completing an access with wrong
+data:
+
+- Neither the node's synchronizer nor the registers' request synchronizer is
+  cleared by a reset. After a ring reset the node sees at once an
+  acknowledge still high from an abandoned access, and waits for it to fall
+  before it takes a new request. After a core reset the registers see at
+  once a request still high.
+- After a core reset the registers carry out no access until they have seen
+  the request low once. A request held high across a core reset is
+  therefore never carried out with reset registers.
+- The read data register of the crossing is not reset and is loaded only on
+  a read access, so an acknowledge already on its way through the
+  synchronizer comes with the data from before the reset. A reset that the
+  node sees before the acknowledge falls still fails the access.
+
+``core_rst_n`` must stay low for at least two ``ring_clk`` periods (20 ns),
+so that the node sees the reset. After a shorter pulse the registers could
+wait for a request low that the node, unaware of the reset, never gives. For
+up to about three ring cycles after a core reset ends, the node can still
+answer status 1, within the window that the interface specification gives in
+section Resets.
 
 Clocks, resets and modes
 ------------------------
@@ -565,18 +781,20 @@ uses a synchronous reset. Each reset pin enters through its own
 falling and leaves it within three cycles of the pin rising. A test that
 accesses a port in the first cycle after a reset uses the fourth cycle after
 the pin rises. While ``test_mode`` is 1, each synchronized reset follows its
-pin directly.
+pin directly, through a kept net that synthesis cannot merge into the
+functional reset.
 
 A reset of one domain leaves the other running.
 
 ``core_rst_n`` belongs to the core domain of the whole controller, which also
-holds the west engines and the fabric port. The engine abandons every
-operation, burst and queued command and the contents of the metadata cache,
-and its neighbors abandon theirs, so no burst is owed across the reset. A
-planned reset is preceded by a flush. After the reset the engine writes zero
-into all eight metadata macros at one address per cycle, which takes 256
-cycles with ``STATUS.clearing`` at 1. Registers return to their reset values,
-and the lock table, pool, replay queue and write buffer are empty.
+holds the west engines and the fabric port. It must be low for at least 20 ns
+(section `Register ring node`_). The engine abandons every operation, burst
+and queued command and the contents of the metadata cache, and its neighbors
+abandon theirs, so no burst is owed across the reset. A planned reset is
+preceded by a flush. After the reset the engine writes zero into all eight
+metadata macros at one address per cycle, which takes 256 cycles with
+``STATUS.clearing`` at 1. Registers return to their reset values, and the
+lock table, pool, replay store and write buffer are empty.
 
 ``ring_rst_n`` resets the ring node alone. The core keeps its registers and
 its traffic. The core side of a handshake cut by this reset sees the request
@@ -596,10 +814,9 @@ done, and its response is lost.
    ==========================================  =============  ============  ===============
 
 While the core is in reset, the ring node passes flits on and answers
-accesses to this node with status 1 and data 0. The node sees the ready
-level through a synchronizer, so an access that arrives just after the core
-leaves reset can still get status 1, within the window that the interface
-specification gives in section Resets. The sender then repeats it.
+accesses to this node with status 1 and data 0. An access that arrives just
+after the core leaves reset can still get status 1, and the sender then
+repeats it.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -608,17 +825,19 @@ Every register and every macro clock pin sits behind an ``rce_clock_gate``,
 so the clock from each root to the gates is a trunk. The SE pin of each gate
 is driven from ``scan_en``. A synchronized reset forces every gate enable of
 its domain on, so every register sees the edges that reset it. The flops of
-``rce_sync`` and ``rce_reset_sync`` hang off gates whose enable is tied on,
-so synchronizers are never gated.
+``rce_sync`` and ``rce_reset_sync`` are the exception. They sit on the clock
+before any gate, so synchronizers are never gated.
 
 Scan
 ~~~~
 
-Scan flops are ``SDFH*`` cells. The design has 64 chains, from ``scan_in[n]``
-to ``scan_out[n]``, each of at most 300 flops. No chain mixes the two clocks.
-The flops on ``ring_clk`` fill chains from chain 63 downward, and the flops on
-``core_clk`` are spread evenly over the rest. No chain ends on the first
-stage of a synchronizer.
+Scan flops are ``SDFH*`` cells, swapped in for the plain flops after the
+floorplan and stitched by location after a first global placement. The
+design has 64 chains, from ``scan_in[n]`` to ``scan_out[n]``, each of at most
+300 flops. No chain mixes the two clocks. The flops on ``ring_clk`` fill
+chains from chain 63 downward, and the flops on ``core_clk`` are spread
+evenly over the rest. No chain ends on the first stage of a synchronizer.
+The RTL ties ``scan_out`` to 0, and the chains exist only in the layout.
 
 An ``SDFH*`` flop has only an inverted output, so each flop inverts the
 chain. A bit shifted in leaves a chain of ``n`` flops inverted when ``n`` is
@@ -632,77 +851,91 @@ Outline
 
 The core is a rectangle of height to width 4:3, with the long edges west and
 east, sized for 52% utilization of standard cells and macros at the first
-placement:
+placement. The floorplan stage derives it from the netlist on every run:
 
-.. table::
+1. It adds the area of the synthesized cells, the growth of each flop into
+   its scan twin, and the area of the macros.
+2. It divides the sum by 0.52 to get the core area.
+3. The width is the square root of the core area times 3/4, rounded to a
+   whole number of two-site steps (0.108 um).
+4. The row count is the width times 4/3 over the row height (0.27 um),
+   rounded, and then lowered to the next count that is 4 more than a
+   multiple of 8.
+5. The die adds a margin of 2.16 um on each side.
+
+.. table:: Outline from the floorplan stage on the netlist of synthesis with ``LOCK_ENTRIES`` 48
 
    ==========================  =============================================
-   Figure                      Derivation
+   Figure                      Value
    ==========================  =============================================
-   Macro area                  10 x 1,404.48 + 2 x 351.12 = 14,747 um2
-   Cell area                   7,500 um2, an estimate
-   Core area                   (7,500 + 14,747) / 0.52 = 42,783 um2
-   Width                       square root of 42,783 x 3/4 = 179.1 um
-   Height                      179.1 x 4/3 = 238.8 um
-   Core, rounded               179.28 um (3,320 sites) by 238.68 um (884 rows)
-   Utilization, rounded        51.99%
-   Margin, core to die         2.16 um on each side
-   Die                         183.60 um by 243.00 um
+   Synthesized cells           6,590.3 um2
+   Scan flops, growth          14,242 flops, 1,038.2 um2
+   Macros                      10 x 1,404.48 + 2 x 351.12 = 14,747.0 um2
+   Sum                         22,375.5 um2
+   Core area wanted            22,375.5 / 0.52 = 43,029.8 um2
+   Width                       square root of 43,029.8 x 3/4 = 179.65 um,
+                               rounded to 179.604 um (3,326 sites)
+   Rows                        179.604 x 4/3 / 0.27 = 886.9, so 887, then
+                               884 rows, 238.680 um
+   Utilization                 22,375.5 / (179.604 x 238.680) = 52.20%
+   Die                         183.924 um by 243.000 um
    ==========================  =============================================
 
-These figures are estimates until the frozen netlist gives the cell area.
-The core is then sized again from the same rule. The height is a whole number
-of rows, and the row count is 4 more than a multiple of 8. The margin of
-2.16 um is a whole number of rows and of M4 tracks. Together these put the
-pins of every macro on M4 tracks, for the orientations given below. Standard
-cells fill only about 27% of the core area outside the macros. The rest is
-left for the two buses, the padding and the reserved tracks.
+These figures are estimates until the netlist is frozen, and every new
+netlist changes them. The frozen netlist sizes the core again by the same
+rule. The margin of 2.16 um is a whole number of rows and of M4 and M5
+pitches, and the row count of 4 more than a multiple of 8 puts the pins of
+the north macros on M4 tracks too. Standard cells fill only about 27% of the
+core area outside the macros. The rest is left for the two buses, the
+padding and the reserved tracks.
 
 Macros
 ~~~~~~
 
 The pins of both macro types lie on one long edge on M4, with read data at
 the far end from the address pins. A macro in orientation R0 has its pins on
-its west edge with the address at the top. The eight metadata macros sit in
-the west half, four flush with the south edge of the core and four flush
-with the north edge, with their address pins toward the middle band. The
-two banks of a way face each other across a pin channel. Each channel starts
-at 8 um and is sized again from the first routing. Channels carry only
-routing, and the cells that drive and take the macro pins sit at the mouth
-of each channel in the middle band.
+its west edge with the address at the top. The macro script places the
+macros by query, with these rules:
 
-.. table:: Macro origins in die coordinates, in um
+- The eight metadata macros sit in the west half, ways 0 and 1 flush with
+  the south edge of the core and ways 2 and 3 flush with the north edge, with
+  their address pins toward the middle band.
+- The two banks of a way face each other across a pin channel of 8 um,
+  rounded up to the macro grid of 0.048 um in x.
+- Neighboring pairs stand back to back, where no macro has pins. Their M4
+  obstructions cover the whole macro and count as wide metal, so the pairs
+  stand at least 0.072 um apart, rounded up to the grid.
+- The staging pair sits in the south-east corner beside the east pins.
+- The pool pair sits on the north edge, 4 um east of the way 3 pair.
+- Every macro has a placement keep-out of 2 um, and the pin channels are
+  blocked for cells. The cells that drive and take the macro pins sit at the
+  mouth of each channel in the middle band.
+
+.. table:: Macro origins in die coordinates, in um, from the final DEF of the layout run on the netlist of synthesis with ``LOCK_ENTRIES`` 48
 
    ======================  =========  =========  ===========
    Instance                x          y          Orientation
    ======================  =========  =========  ===========
    ``u_way0_bank0``        2.160      2.160      MY
-   ``u_way0_bank1``        26.892     2.160      R0
-   ``u_way1_bank0``        45.792     2.160      MY
-   ``u_way1_bank1``        70.524     2.160      R0
+   ``u_way0_bank1``        26.880     2.160      R0
+   ``u_way1_bank0``        43.680     2.160      MY
+   ``u_way1_bank1``        68.400     2.160      R0
    ``u_way2_bank0``        2.160      156.840    R180
-   ``u_way2_bank1``        26.892     156.840    MX
-   ``u_way3_bank0``        45.792     156.840    R180
-   ``u_way3_bank1``        70.524     156.840    MX
-   ``u_pool_even``         101.304    198.840    R180
-   ``u_pool_odd``          117.666    198.840    MX
-   ``u_stage_a``           139.968    2.160      MY
-   ``u_stage_b``           164.700    2.160      R0
+   ``u_way2_bank1``        26.880     156.840    MX
+   ``u_way3_bank0``        43.680     156.840    R180
+   ``u_way3_bank1``        68.400     156.840    MX
+   ``u_pool_even``         89.136     198.840    R180
+   ``u_pool_odd``          105.504    198.840    MX
+   ``u_stage_a``           140.256    2.160      MY
+   ``u_stage_b``           164.976    2.160      R0
    ======================  =========  =========  ===========
 
-Each origin is on the site grid. The pairs of ways 0 and 1, and of ways 2 and
-3, stand back to back 2.16 um apart, and that gap is blocked for placement.
-Every macro has a placement halo of 2.16 um. The staging pair sits in the
-south-east corner beside the east ports. The pool pair sits on the north
-edge between the front end and the east, at least 14 um from the macros of
-way 3, so the rows between them get tap cells.
-
-The middle band runs from y = 86.16 um to y = 156.84 um. It holds the
-request register, the lock table beside the west request pins, resolve and
-commit control between the two macro rows, so that the path to the write
-pins of all eight macros is short, and the command arbiter and repack logic
-in its east half. The ring node and the registers sit in the north-east
-corner.
+The origins follow from the core size, so they move with it. The middle band
+runs between the macro rows. It holds the request register, the lock table
+beside the west request pins, resolve and commit control between the two
+macro rows, so that the path to the write pins of all eight macros is short,
+and the command arbiter and repack logic in its east half. The ring node and
+the registers sit in the north-east corner.
 
 Pins
 ~~~~
@@ -718,15 +951,17 @@ Pins
    south     0
    ========  ======  ====================================================
 
-The west and east pins lie within the middle band. ``core_clk`` and
-``core_rst_n`` sit at the middle of the west edge. Each bit of a bus has its
-west pin and its east pin at the same height, so the buses run straight
-across. ``west_wdata`` and ``east_wdata`` use M4, and ``east_rdata`` and
-``west_rdata`` use M6. The read buses take the south half of the band, near
-the staging pair. The request, response and command pins take the middle,
-and the write buses the north half. North pins use M5 and M7.
-The ring pins sit above the north-east corner, and the scan pins are spread
-over the rest of the north edge. No pin lies on a reserved track.
+The west and east pins use M4 and lie within the middle band, two tracks
+apart. ``core_clk`` and ``core_rst_n`` sit at the middle of the west edge.
+The pin script pairs the west and east ports of each interface slot by slot,
+so each bit of a bus has its west pin and its east pin at the same height,
+and the buses run straight across. The read buses take the south half of the
+band, near the staging pair, and the write buses and then the request,
+response and command pins take the north half. The north pins use M5, two
+tracks apart, starting 2 um east of the pool pair. The scan pins come first,
+in chain order, and then ``scan_en``, ``test_mode``, ``ring_clk``,
+``ring_rst_n``, ``ring_node_id`` and the ring data. No pin lies on a
+reserved track. The integration notes give the exact place of every pin.
 
 Power grid
 ~~~~~~~~~~
@@ -736,32 +971,36 @@ Power grid
    =========  ===========  ==============================================
    Layer      Direction    Use
    =========  ===========  ==============================================
-   M1, M2     horizontal   rails along the rows
-   M3         vertical     straps over the standard cells
+   M1, M2     horizontal   rails along the rows, 0.018 um
+   M3         vertical     straps 0.234 um wide, a VDD and VSS pair every
+                           10.752 um
    M4                      supply pins of the macros
-   M5         vertical     straps over cells and macros, joined to the
-                           macro pins
-   M6, M7                  via stacks only, of minimum-width (0.032 um)
-                           pads on unreserved tracks
-   M8         horizontal   straps carrying the lateral current
-   M9         vertical     straps carrying the lateral current, supply pins
+   M5         vertical     straps 0.12 um wide, a pair every 10.752 um over
+                           the cells, and every 2.688 um over each macro,
+                           joined to its M4 pins
+   M6         horizontal   minimum-width (0.032 um) wires on unreserved
+                           tracks, under the M8 straps
+   M7         vertical     minimum-width wires on unreserved tracks, over
+                           the M5 straps
+   M8         horizontal   straps 1.6 um wide, a pair every 10.24 um
+   M9         vertical     straps 1.6 um wide, a pair every 21.504 um, the
+                           supply pins
    =========  ===========  ==============================================
 
 M6 and M7 carry no power straps, because any shape wider than the minimum
 needs 0.072 um to a neighbor and would close the reserved tracks beside it
-to the controller top. The grid starts from these values, and the static
-IR-drop analysis sets the final ones:
+to the controller top. Their wires sit on the first track after a reserved
+one, so that each M5 to M8 crossing is one stack of vias. The M5 and M8
+pitches are multiples of four M6 and M7 tracks (0.256 um) for the same
+reason. No via rule of the kit joins a wide M5 strap to a minimum-width M6
+wire, so two of the kit's M5 to M6 vias are placed at each crossing of one
+net. The grid script stops when a supply shape on M6 or M7 is wider than the
+minimum or off an unreserved track.
 
-- M3 straps 0.036 um wide, a VDD and VSS pair every 10.8 um,
-- M5 straps 0.12 um wide, a pair every 5.4 um,
-- M8 and M9 straps 0.24 um wide, a pair every 10.8 um,
-- a via stack from M5 to M8 wherever an M5 strap crosses an M8 strap of the
-  same net, with its M6 and M7 pads on the unreserved tracks inside the
-  crossing.
-
-The limit is 2.5% of the supply per rail. For analysis each 256x128 macro
-draws 3 mW and each 256x32 macro 1.5 mW at full rate, 33 mW in all, and the
-logic about 40 mW. These figures are estimates.
+The limit is 2.5% of the supply per rail, for the block and the controller
+top together, since their drops add. For analysis each 256x128 macro draws
+3 mW and each 256x32 macro 1.5 mW at full rate, 33 mW in all, and the logic
+about 40 mW. These figures are estimates.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -770,16 +1009,16 @@ One script builds the rules from the technology LEF of the kit and the
 track grids of the database:
 
 - Every fourth M6 and M7 track, counted from the first track of the grid of
-  each layer at the die origin, is blocked across the whole block. These
-  are the reserved tracks.
+  each layer at the die origin, is blocked across the whole die, as wide as
+  a minimum wire. These are the reserved tracks.
 - Every master with five or more signal pins, scan flops included, gets one
   site of padding on each side.
 - The clock nets from each root to the clock gates get a double-spacing rule
   on M6 and M7.
 
-Signals use M1 to M7, minus the reserved tracks. M8 and M9 carry power only.
-On the routed database a checker counts three things, and each count must be
-zero:
+Signals are routed on M2 to M7, minus the reserved tracks, and M1 holds only
+the shapes of the cells. M8 and M9 carry power only. On the routed database
+a checker counts three things, and each count must be zero:
 
 - shapes on reserved tracks, where a shape counts when it overlaps the track
   or sits closer to it than a minimum-width wire on the track may,
@@ -789,20 +1028,22 @@ zero:
 Clock tree
 ~~~~~~~~~~
 
-The trunk from each root to the clock gates runs on M6 and M7 at double
-spacing, on the middle track of each group of three unreserved tracks. Leaf
-nets below the gates use M2 to M5. The mean insertion delay to the port
-registers is 350 ps within 30 ps at the slow corner, so the block balances
-with its neighbors. A short tree is padded at the root. Skew is at most 80
-ps.
+The tree is built of LVT buffers below each clock port. The trunk from each
+root to the clock gates runs on M6 and M7 at double spacing. A trunk net that
+also drives registers gets a buffer for those registers, so that every trunk
+net ends on clock gates. The nets below the gates may use M2 to M7. The mean
+insertion delay to the port registers is 350 ps within 30 ps at the slow
+corner, so the block balances with its neighbors. A short tree is padded at
+the root. Skew is at most 80 ps.
 
 Timing budgets
 --------------
 
 The core clock has a 1,000 ps period, with 30 ps setup and 8 ps hold
-uncertainty. The macro timing carries a 10% derate on the typical view, and
-every figure that rests on it is an estimate. Setup is checked at the slow
-corner (0.63 V, 100 C), and hold at the slow and the fast corner.
+uncertainty. Every cell and wire carries a 5% derate for on-chip variation,
+and the macro timing 10%, because the macros have a typical view only. Every
+figure that rests on the macro timing is an estimate. Setup is checked at the
+slow corner (0.63 V, 100 C), and hold at the slow and the fast corner.
 
 .. table::
 
@@ -815,12 +1056,15 @@ corner (0.63 V, 100 C), and hold at the slow and the fast corner.
    SRAM read to P2             under 400 ps to the bank mux     240 ps from clock to read data, 60 um of wire,
                                output                           bank mux. Tag compare and the P2 setup take the
                                                                 rest of the cycle.
-   Resolve to SRAM write       under 700 ps                     forwarding compare, word merge, 80 um of wire to
-                                                                the farthest of the eight macros, 55 ps setup
+   Resolve to SRAM write       under 700 ps                     selects from registered compares, word merge,
+                                                                80 um of wire to the farthest of the eight
+                                                                macros, 55 ps setup. The macro enable comes from
+                                                                early signals, and only the write pin waits.
    Clock crossings, resets     ``set_max_delay`` 1.0 ns         two-flop synchronizers with held data
    ==========================  ===============================  ==================================================
 
-SLVT cells are at most 25% of the instances, and LVT is unrestricted.
+The port budgets count from the mean clock arrival at the registers. SLVT
+cells are at most 25% of the instances, and LVT is unrestricted.
 
 Throughput and latency
 ----------------------
@@ -864,10 +1108,11 @@ steps, and the fabric completes commands that do not overlap in any order.
 The model checks that no free frame or spare holds a live block, that every
 read returns the last write, and that the job and all traffic can finish.
 
-The pipeline model (``model/pipeline.m``) runs P0 to P4 cycle by cycle with
-the lock table, the posted write buffer, the write history, miss squash and
-replay with a dirty write-back, the hold of a growing write that finds no
-frame, and backpressure on ``east_cmd``. Two pairs share one set of a one-way
+The pipeline model (``model/pipeline.m``) runs the plan's pipeline cycle by
+cycle, with P0 to P4, the lock table, the posted write buffer, a history of
+the words written at the last three edges, miss squash and replay with a
+dirty write-back, the hold of a growing write that finds no frame, and
+backpressure on ``east_cmd`` at P4. Two pairs share one set of a one-way
 cache, so that a miss replaces the other pair. Each operation is compared at
 its resolve with a table that is updated in resolve order. The model also
 checks locks, append space, lost updates and that the pipeline drains.
@@ -887,67 +1132,112 @@ log, flush, reset or error writes. With 4 host writes and 3 host requests the
 models pass their safety checks in 13.4 and 12.5 million states, but their
 liveness checks were not run at that size.
 
-The models found five faults in the plan and one gap in the job rules. Each
-fix below is a rule of this specification.
+The pipeline model keeps the plan's structure where the RTL differs. The RTL
+forwards only from write buffer entries that stay visible for two cycles
+after they reach their macro, in place of the history and P4, and never
+holds a resolved command, because the arbiter queues every front-end
+command. Its miss engine reads the victim through the pipeline, where the
+model's fill reads the victim once the posted words of its set have retired.
+The model therefore checks the rules that the RTL keeps, not the RTL's own
+registers. The testbench runs cover the RTL's versions.
 
-- A job listed while its frame still took appends missed a later block, and
-  the frame was freed under it. Software lists a frame only after its retire
-  record is in the freed-space log.
-- A write one to three cycles behind a lock operation missed its entry, which
-  was written at the lock's resolve, and went in place. The commit was
-  dropped and the source frame freed under the block. A lock operation takes
-  its entry at the compare stage and records the version at its resolve.
-- A write that hit a lock marked it stale at the compare. That dropped an
-  older commit and, after a replay, let the write go in place. The entry is
-  marked stale when the write resolves.
-- While P4 waited for ``east_cmd_ready`` the history shifted, and a held
-  operation lost a write to its pair. In this design P4 never waits, because
-  the command arbiter queues every front-end command, and the write history
-  is kept as entries of the posted write buffer that stay visible for two
-  cycles after they reach their macro.
-- A direct write left an older posted word of its pair in the buffer, which
-  later retired over it. A direct write replaces the posted word of its pair.
-- A fill read its victim while the victim's newest word was still posted. A
-  fill is written only once the write buffer and the pipeline are empty.
+The models found five faults in the plan and one gap in the job rules. Each
+fix below is a rule of this specification, and the design review keeps each
+one with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - Case
+     - Counterexample
+     - Fix
+   * - R1
+     - A job listed while its frame still took appends missed a later block,
+       and the frame was freed under it.
+     - Software lists a frame only after its retire record is in the
+       freed-space log. The engine drops whole a job whose source frame is
+       the append frame or the spare.
+   * - P1
+     - A write one to three cycles behind a lock operation missed its entry,
+       which was written at the lock's resolve, and went in place. The
+       commit was dropped and the source frame freed under the block.
+     - A lookup fills its entry as it enters P0, ahead of every younger
+       compare, and records the version at its resolve.
+   * - P2
+     - A write that hit a lock marked it stale at the compare. That dropped
+       an older commit and, after a replay, let the write go in place.
+     - The entry is marked stale when the write resolves.
+   * - P3
+     - While P4 waited for ``east_cmd_ready`` the history shifted, and a
+       held operation lost a write to its pair.
+     - No resolved operation waits, because the arbiter queues every
+       front-end command, and recent words stay visible as write buffer
+       entries for two cycles after they reach their macro.
+   * - P4
+     - A direct write left an older posted word of its pair in the buffer,
+       which later retired over it.
+     - A word goes straight into its macro only when no older word of its
+       pair is pending, and otherwise replaces the pending word.
+   * - P5
+     - A fill read its victim while the victim's newest word was still
+       posted.
+     - The victim is read through the pipeline, where it sees forwarding,
+       and the fill is written only once the write buffer and the pipeline
+       are empty.
 
 Decisions
 ---------
 
-The plan left these choices open. They are fixed as follows, in agreement
-with the interface specification:
+The plan left these choices open, or the RTL changed them. They are fixed as
+follows, in agreement with the interface specification:
 
-- Forwarding matches on the location. Tags change only at fills.
+- ``LOCK_ENTRIES`` is 48, six job slots of eight entries.
+- Forwarding has one source, the write buffer of eight entries, one per
+  pair, each visible for two cycles after it reaches its macro. Direct
+  writes pass through an entry too.
 - One word is written into the metadata macros per cycle at most, the
-  resolving word first when it may go straight in.
-- P0 admits an operation only when the write buffer of eight entries and
-  the output queues have room for every operation in flight.
-- P0 priority is replay, commit, lookup, flush step, host request.
-  ``west_req_ready`` is registered.
-- A miss drains the write buffer, takes the lowest invalid way or else a
-  pseudo-random one, issues the fill before the write-back, and replays from
-  the cycle after the fill is written. No operation enters P0 at the edge
+  resolving word first when it may go straight in. A pending entry retires
+  lowest index first into a bank that is not read.
+- P0 admits an operation only when the write buffer, the log queue and the
+  arbiter's front-end queue have room for every operation in flight.
+  Admission is registered one cycle ahead.
+- P0 priority is victim read, replay, relocation operation, flush step,
+  host request. ``west_req_ready`` is a register ANDed with the write
+  path's registered burst queue flag.
+- A miss squashes into a replay store of six slots, issues the fill read,
+  reads the victim through the pipeline and writes it back when dirty,
+  writes the fill once the write buffer and the pipeline are empty, and
+  replays the missed operation first. No operation enters P0 at the edge
   where a miss is found.
-- A hold for a free frame replays the squashed internal operations at once.
+- A hold for a free frame squashes only host requests and flush steps.
+  Relocation operations go on, and new ones enter one at a time.
 - A lock entry is filled when its lookup enters P0. A write counts as locked
-  when its registered match still points to a held entry in resolve.
-  Released entries wait four cycles before reuse.
+  only on a held entry that is not yet stale, and marks it stale when it
+  resolves. Released entries wait four cycles before reuse.
 - Block ``i`` of job slot ``s`` uses lock entry ``8*s + i``, which is also
   the repack slot of DRAM tag 1.
 - A write answered with ``ERROR`` changes no version, stale bit or log.
-- A commit keeps the length and version of the block.
-- One descriptor read and one refill read are outstanding at a time.
+- A commit keeps the length and version of the block. Each lock entry also
+  keeps the length, for a dropped relocation's record.
+- One descriptor read, and one refill or spill, is outstanding at a time.
 - The pool is two stacks, one per macro, and which frame an append or a
   drain gets is free.
-- A drain pops its frame when it starts. Its pieces start at unit 0 and hold
-  at most 32 units.
-- A flush visits each of the 2,048 locations once.
-- Pipeline commands have priority on ``east_cmd``, except for a source that
-  has waited 16 cycles. The write order queue holds 32 entries.
-- ``test_mode`` holds ``ce_in`` of every macro at 0 and passes each reset pin
-  around its synchronizer.
-- Synchronizers hang off clock gates whose enable is tied on.
-- The core passes a ready level to the ring node, and the response data
-  register of the crossing is neither reset nor loaded during a core reset.
+- A drain takes its frame when it starts. Its pieces start at unit 0 and
+  hold at most 32 units. The frame's commits go out after its last piece is
+  on ``east_cmd``, and then its reason-5 record.
+- A flush visits each of the 2,048 locations once, with up to two steps in
+  flight.
+- Front-end commands have priority on ``east_cmd``, except for a source that
+  has waited 16 cycles. The front-end queue holds 16 commands and the write
+  order queue 32 entries.
+- ``test_mode`` passes each reset pin around its synchronizer. The macros
+  are not held while the chains shift.
+- Synchronizers sit on the clock ahead of every gate. Those of the ring node
+  and the registers are not cleared by reset.
+- The ring node synchronizes the core's reset, and the registers wait to see
+  the request low after a reset. ``core_rst_n`` is low for at least 20 ns.
 - The ring domain fills scan chains from chain 63 downward.
-- The die is 183.60 um by 243.00 um, with the macro origins, orientations
-  and pin layers given in section `Floorplan and clocking`_.
+- The floorplan stage sizes the die from the netlist, and the macro and pin
+  scripts place by query, with the rules of section `Floorplan and
+  clocking`_.
