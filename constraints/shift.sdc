@@ -100,8 +100,11 @@ set_input_delay -clock ring_clk 0 [get_ports {ring_node_id[*]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {ring_node_id[*]}]
 set_false_path -hold -from [get_ports {ring_node_id[*]}]
 
-# Paths from core_clk to ring_clk end in two-flop synchronizers or carry data held stable by the handshake, so only their wires are bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Paths from core_clk registers to ring_clk end in two-flop synchronizers or carry data held stable by the handshake,
+# so only their wires are bounded. The bound starts at the registers, since test mode also passes core_rst_n to the
+# ring node's synchronizer of the core reset: that path keeps the pin's budget and is timed to the next ring_clk edge,
+# because counted from the 4.5 ns input delay a 1 ns bound could never be met. Hold is cut on every crossing.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Paths from ring_clk to core_clk end in two-flop synchronizers or carry data held stable by the handshake, so only their wires are bounded.

@@ -43,9 +43,21 @@ proc save_stage {name} {
     puts "wrote $name.odb"
 }
 
-# Read constraints, stopping on any object that they name and the design lacks, then set wire estimates and barred cells.
-proc read_constraints {sdc} {
-    tee -variable log [list read_sdc $sdc]
+# Source the tool's own settings for a stage, where the tools folder has them.
+proc source_tool_hook {stage} {
+    set folder [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : "tools/hooks"}]
+    set hook $folder/$stage.tcl
+    if {[file exists $hook]} {
+        puts "tool settings from $hook"
+        uplevel #0 [list source $hook]
+    }
+}
+
+# Read constraints, into a mode if one is named, stopping on any object that they name and the design lacks, then set
+# wire estimates and barred cells.
+proc read_constraints {sdc {mode ""}} {
+    set command [expr {$mode eq "" ? [list read_sdc $sdc] : [list read_sdc -mode $mode $sdc]}]
+    tee -variable log $command
     set missing [regexp -all -line -inline {^.*(?:not found|matches nothing|no objects|STA-0366|STA-0367|STA-0368).*$} $log]
     if {[llength $missing]} {
         fail "constraints name objects that the design lacks:\n[join $missing \n]"

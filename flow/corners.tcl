@@ -1,8 +1,17 @@
-# Two-corner sessions of the later stages
+# Two-corner, two-mode sessions of the later stages
 
 # Setup is repaired at the slow corner and hold at both, so these stages load the kit at SS and FF.
 # The SRAM macros have a typical view only, which serves both corners under the constraints' derate.
 set repair_corners {SS FF}
+
+# The functional mode's scenes take the corners' names, and the scan shift mode has scenes of its own at the same
+# corners. Shift times the reset pins as inputs, so their hold checks exist in that mode alone.
+set shift_prefix shift_
+
+# Names of the scenes of both modes at one corner.
+proc corner_scenes {corner} {
+    return [list $corner $::shift_prefix$corner]
+}
 
 # Read the kit's views at the repair corners and open the database that an earlier stage saved.
 proc open_stage_corners {name} {
@@ -36,6 +45,40 @@ proc read_constraints_after_tree {sdc} {
     free_scan_enable
 }
 
+# Read both modes as after the tree, for the repairs. The shift mode's scenes are made once its constraints exist,
+# and commands then return to the functional mode.
+proc read_modes_after_tree {} {
+    set ::clock_tree_built 1
+    read_constraints $::sdc_func func
+    read_constraints $::sdc_shift shift
+    if {![info exists ::shift_scenes]} {
+        foreach corner $::repair_corners {
+            set libs {}
+            foreach vt $::layout_vts {
+                lappend libs {*}[kit_libs $vt $corner]
+            }
+            lappend libs {*}$::macro_libs
+            define_scene $::shift_prefix$corner -mode shift -liberty $libs
+            lappend ::shift_scenes $::shift_prefix$corner
+        }
+    }
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
+    set_propagated_clock [all_clocks]
+    free_scan_enable
+    puts "constraints of modes func and shift, scenes [join [concat $::repair_corners $::shift_scenes] {, }]"
+}
+
+# Read one parasitics file into the scenes of both modes.
+proc read_parasitics {spef} {
+    foreach corner $::repair_corners {
+        foreach scene [corner_scenes $corner] {
+            read_spef -corner $scene $spef
+        }
+    }
+}
+
 # The functional constraints hold the scan enable at 0, which leaves the shift paths from each QN to the next SI
 # untimed. Repairs leave it free, so that those paths get hold repair too; sign-off's shift mode holds it at 1.
 # The enable's own setup is left out here: the shift mode times it at 100 MHz, where it has 5.5 ns.
@@ -44,24 +87,18 @@ proc free_scan_enable {} {
     set_false_path -setup -from [get_ports $::scan_enable_port]
 }
 
-# Source the tool's own settings for a stage, where the tools folder has them.
-proc source_tool_hook {stage} {
-    set folder [expr {[info exists ::env(FLOW_HOOKS)] ? $::env(FLOW_HOOKS) : "tools/hooks"}]
-    set hook $folder/$stage.tcl
-    if {[file exists $hook]} {
-        puts "tool settings from $hook"
-        uplevel #0 [list source $hook]
-    }
-}
-
-# Worst setup and hold slack, total negative slack and their corners, as one line for the run table.
+# Worst setup and hold slack and total negative slack of each scene, as one line for the run table.
 proc timing_summary {label} {
     set line "$label:"
-    foreach corner $::repair_corners {
-        set setup [worst_slack -corner $corner -max]
-        set hold [worst_slack -corner $corner -min]
-        set tns [total_negative_slack -corner $corner -max]
-        append line " $corner setup [format %.1f $setup] tns [format %.1f $tns] hold [format %.1f $hold];"
+    set scenes $::repair_corners
+    if {[info exists ::shift_scenes]} {
+        lappend scenes {*}$::shift_scenes
+    }
+    foreach scene $scenes {
+        set setup [worst_slack -corner $scene -max]
+        set hold [worst_slack -corner $scene -min]
+        set tns [total_negative_slack -corner $scene -max]
+        append line " $scene setup [format %.1f $setup] tns [format %.1f $tns] hold [format %.1f $hold];"
     }
     puts $line
     return $line

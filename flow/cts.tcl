@@ -70,7 +70,7 @@ foreach clock_name {core_clk ring_clk} {
 set trunks [assign_trunk_rule]
 
 # Port budgets follow the tree, so the constraints are read again before timing repair.
-read_constraints_after_tree $sdc_func
+read_modes_after_tree
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 timing_summary "after the tree"
@@ -86,10 +86,10 @@ estimate_parasitics -placement
 
 # reports
 set summary [timing_summary "after repair"]
-report_clock_latency -clock core_clk
-report_clock_skew -clock core_clk
-report_clock_latency -clock ring_clk
-report_clock_skew -clock ring_clk
+report_clock_latency -clocks core_clk
+report_clock_skew -clocks core_clk
+report_clock_latency -clocks ring_clk
+report_clock_skew -clocks ring_clk
 set report [open $build_dir/cts.rpt w]
 puts $report $summary
 foreach clock_name {core_clk ring_clk} {

@@ -17,8 +17,10 @@ foreach port [list $scan_enable_port test_mode] {
 set_dont_touch [port_buffers]
 
 # slew, load and fan-out, the scan enable tree included
+set repair_design_options {}
+source_tool_hook detail_place
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 detailed_placement
 check_placement
 

@@ -8,7 +8,7 @@ source flow/rules.tcl
 source flow/corners.tcl
 set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "4_2_route"}]
 open_stage_corners $source_stage
-read_constraints_after_tree $sdc_func
+read_modes_after_tree
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 apply_padding
 set trunks [assign_trunk_rule]
@@ -18,14 +18,14 @@ source_tool_hook eco
 # parasitics of the routed wires
 if {[info exists ::env(ECO_SPEF_DIR)]} {
     foreach corner $repair_corners {
-        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+        foreach scene [corner_scenes $corner] {
+            read_spef -corner $scene $::env(ECO_SPEF_DIR)/$corner.spef
+        }
     }
 } else {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/eco_in.spef
-    foreach corner $repair_corners {
-        read_spef -corner $corner $build_dir/eco_in.spef
-    }
+    read_parasitics $build_dir/eco_in.spef
 }
 set before [timing_summary "routed"]
 
@@ -101,8 +101,9 @@ foreach inst [$block getInsts] {
 puts "$rerouted nets lose their wires"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt -allow_congestion
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
+set trunk_off [separate_trunk_pins [trunk_nets] $route_options]
 set violations [detailed_route_num_drvs]
-puts "detailed route after the ECO: $violations violations left"
+puts "detailed route after the ECO: $violations violations and $trunk_off trunk wires below the trunk layers left"
 
 # Write the database and DEF before extraction, which drops the router's patches.
 save_stage 5_eco
@@ -111,9 +112,7 @@ write_def $build_dir/5_eco.def
 # timing on the new wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_out.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/eco_out.spef
-}
+read_parasitics $build_dir/eco_out.spef
 set after [timing_summary "after the ECO"]
 set report [open $build_dir/eco.rpt w]
 puts $report $before
@@ -121,5 +120,6 @@ puts $report $after
 puts $report "changed_cells [dict size $changed]"
 puts $report "rerouted_nets $rerouted"
 puts $report "route_violations $violations"
+puts $report "trunk_off_layers $trunk_off"
 puts $report "slvt_share [format %.4f [slvt_share]]"
 close $report

@@ -47,7 +47,10 @@ if {$step eq "layout"} {
     # Netlist without fillers, decaps and taps, and the constraints as read after the tree.
     write_verilog -remove_cells [concat $fill_masters [list $tap_master]] $build_dir/6_final.v
     write_sdc $build_dir/6_final.sdc
-    write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
+
+    # Write the abstract's obstructions as drawn, not bloated over whole layers, so that the reserved M6 and M7
+    # tracks stay open for the controller top's spine.
+    write_abstract_lef $build_dir/6_final.lef
     report_design_area
     exit 0
 }

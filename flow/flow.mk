@@ -70,9 +70,9 @@ $(eval $(call layout_stage,1_5_taps,flow/taps.tcl,$(PNR_DIR)/1_4_pins.odb,))
 $(eval $(call layout_stage,1_6_power,flow/power.tcl,$(PNR_DIR)/1_5_taps.odb,flow/rules.tcl))
 $(eval $(call layout_stage,1_7_rules,flow/apply_rules.tcl,$(PNR_DIR)/1_6_power.odb,flow/rules.tcl))
 $(eval $(call layout_stage,1_8_scan,flow/scan_swap.tcl,$(PNR_DIR)/1_7_rules.odb,))
-$(eval $(call layout_stage,2_1_global,flow/global_place.tcl,$(PNR_DIR)/1_8_scan.odb,flow/rules.tcl constraints/func.sdc))
+$(eval $(call layout_stage,2_1_global,flow/global_place.tcl,$(PNR_DIR)/1_8_scan.odb,flow/rules.tcl constraints/func.sdc tools/hooks/global_place.tcl))
 $(eval $(call layout_stage,2_2_stitch,flow/scan_stitch.tcl,$(PNR_DIR)/2_1_global.odb,$(FLOW_SYNCHRONIZERS)))
-$(eval $(call layout_stage,2_3_detail,flow/detail_place.tcl,$(PNR_DIR)/2_2_stitch.odb,flow/rules.tcl constraints/func.sdc))
+$(eval $(call layout_stage,2_3_detail,flow/detail_place.tcl,$(PNR_DIR)/2_2_stitch.odb,flow/rules.tcl constraints/func.sdc tools/hooks/detail_place.tcl))
 
 # The floorplan ends with the scan swap, the placement with timing repair.
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_8_scan.odb
@@ -98,8 +98,8 @@ flow-clean:
 
 # Clock tree, routing, ECO and hand-off views
 
-# The later stages load both repair corners and share the trunk and port register procedures.
-BACK_INPUTS := flow/corners.tcl flow/rules.tcl flow/port_registers.tcl constraints/func.sdc
+# The later stages load both repair corners and both modes, and share the trunk and port register procedures.
+BACK_INPUTS := flow/corners.tcl flow/rules.tcl flow/port_registers.tcl constraints/func.sdc constraints/shift.sdc
 BACK_HOOKS = $(wildcard tools/hooks/*.tcl)
 
 .PHONY: flow-cts flow-groute flow-route flow-eco flow-final flow-views flow-gds flow-final-picture flow-handoff
@@ -148,3 +148,10 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
 	FLOW_BUILD=$(PNR_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 		> $(PNR_DIR)/final_picture.log 2>&1 || (tail -20 $(PNR_DIR)/final_picture.log; exit 1)
 	test -s $@
+
+# small picture of the routed layout for the README, committed as doc/layout.png
+.PHONY: readme-picture
+readme-picture: $(PNR_DIR)/6_final.def flow/picture.tcl
+	FLOW_BUILD=$(PNR_DIR) PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1 || (tail -20 $(PNR_DIR)/readme_picture.log; exit 1)
+	test -s doc/layout.png

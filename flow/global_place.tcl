@@ -16,7 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_padding
 
 # timing-driven placement with the ports fixed
-global_placement -timing_driven -density $place_density -random_seed $place_seed -skip_io
+set place_options {}
+source_tool_hook global_place
+global_placement -timing_driven -density $place_density -skip_io {*}$place_options
 
 # The placement may add and resize cells, so the constraints are checked again.
 check_endpoints

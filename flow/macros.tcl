@@ -129,5 +129,29 @@ foreach {row x0 x1 height} $channels {
     }
 }
 
+# Stop where macros side by side neither abut nor keep the spacing of their obstructions.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set least_gap [expr {round($pair_gap * $dbu)}]
+foreach west_box $macro_boxes {
+    lassign $west_box west_name x0 y0 x1 y1
+    foreach east_box $macro_boxes {
+        lassign $east_box east_name a0 b0 a1 b1
+        if {$a0 < $x1 || $b0 >= $y1 || $y0 >= $b1} continue
+        set gap [expr {$a0 - $x1}]
+        if {$gap > 0 && $gap < $least_gap} {
+            fail "macros $west_name and $east_name stand [format %.3f [expr {double($gap) / $dbu}]] um apart, under $pair_gap um"
+        }
+        if {$gap < round($macro_channel * $dbu)} {
+            puts "$west_name and $east_name stand [format %.3f [expr {double($gap) / $dbu}]] um apart"
+        }
+    }
+}
+
 check_macros
 save_stage 1_3_macros

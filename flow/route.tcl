@@ -11,7 +11,7 @@ if {$step ni {global detail}} {
     fail "ROUTE_STEP is $step, not global or detail"
 }
 open_stage_corners [expr {$step eq "global" ? "3_cts" : "4_1_groute"}]
-read_constraints_after_tree $sdc_func
+read_modes_after_tree
 set_dont_use $slvt_dont_use
 apply_padding
 
@@ -140,6 +140,11 @@ for {set round 1} {$violations && $round <= 3} {incr round} {
     set violations [detailed_route_num_drvs]
     puts "detailed route, round $round: $moved cells moved, $cleared nets again, $violations violations left"
 }
+
+# Trunk pins that the router joined below the trunk layers move apart.
+set trunk_off [separate_trunk_pins $trunks $route_options]
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations and $trunk_off trunk wires below the trunk layers left"
 check_placement
 
 # Write the database and DEF before any extraction, which drops the router's patches.
@@ -147,4 +152,5 @@ save_stage 4_2_route
 write_def $build_dir/4_2_route.def
 set report [open $build_dir/route.rpt w]
 puts $report "route_violations $violations"
+puts $report "trunk_off_layers $trunk_off"
 close $report

@@ -204,3 +204,146 @@ proc assign_trunk_rule {{nets {}}} {
     puts "[llength $nets] clock trunk nets follow rule $::trunk_rule"
     return $nets
 }
+
+# Shapes of a routed net's wire, each as its layers and box in database units.
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+# Trunk wire on other metal layers than the trunk layers, outside the via stacks at the net's pins, as a list of
+# net and box. A via stack may step to the second trunk track of the reserved pattern, two periods from the pin.
+proc trunk_wire_off_layers {nets} {
+    set tech [ord::get_db_tech]
+    set margin 0
+    foreach layer_name $::trunk_layers {
+        set margin [expr {max($margin, 2 * [[$tech findLayer $layer_name] getPitch] * $::reserved_period)}]
+    }
+    set found {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set windows {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+        foreach shape [wire_shapes $wire] {
+            lassign $shape layers x0 y0 x1 y1
+            set off 0
+            foreach layer_name $layers {
+                if {[regexp {^M[0-9]+$} $layer_name] && $layer_name ni $::trunk_layers} {
+                    set off 1
+                }
+            }
+            if {!$off} continue
+            set inside 0
+            foreach window $windows {
+                lassign $window a0 b0 a1 b1
+                if {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                lappend found [list $net [list $x0 $y0 $x1 $y1]]
+            }
+        }
+    }
+    return $found
+}
+
+# Move the cells at such wire apart and route their nets again, up to three rounds with a longer move each.
+# Two trunk pins a micron or less apart can be joined by the router on the pin layers, below the trunk layers. The
+# load pin at the wire moves away from the other pins, and the legalizer moves no other cell.
+proc separate_trunk_pins {nets route_options} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found [trunk_wire_off_layers $nets]
+    for {set round 1} {[llength $found] && $round <= 3} {incr round} {
+        set step [expr {round(2.0 * $round * $dbu)}]
+        set moved {}
+        foreach item $found {
+            lassign $item net box
+            lassign $box x0 y0 x1 y1
+            set near {}
+            foreach iterm [$net getITerms] {
+                set pin [$iterm getBBox]
+                set dx [expr {max(0, [$pin xMin] - $x1, $x0 - [$pin xMax])}]
+                set dy [expr {max(0, [$pin yMin] - $y1, $y0 - [$pin yMax])}]
+                if {max($dx, $dy) <= 0.1 * $dbu} {
+                    lappend near [list $iterm [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+                }
+            }
+            set load ""
+            foreach entry $near {
+                lassign $entry iterm x
+                if {[$iterm isInputSignal] && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+                    set load $iterm
+                    set load_x $x
+                    break
+                }
+            }
+            if {$load eq "" || [llength $near] < 2} {
+                puts "trunk net [$net getName]: no load pin to move at the wire"
+                continue
+            }
+            set others [lmap entry $near { expr {[lindex $entry 0] ne $load ? [lindex $entry 1] : [continue]} }]
+            set direction [expr {$load_x < [tcl::mathop::+ {*}$others] / double([llength $others]) ? -1 : 1}]
+            set inst [$load getInst]
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + $direction * $step}] $y
+            dict set moved [$inst getName] $inst
+        }
+        if {![dict size $moved]} break
+
+        # Legalize the moved cells alone.
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
+
+        # Route every net of a moved cell again.
+        dict for {name inst} $moved {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -start_incremental
+        global_route -end_incremental -allow_congestion
+        detailed_route -output_drc $::build_dir/trunk_drc.rpt -verbose 1 {*}$route_options
+        set found [trunk_wire_off_layers $nets]
+        puts "trunk pins apart, round $round: [dict size $moved] cells moved, [llength $found] trunk wires below the trunk layers left"
+    }
+    return [llength $found]
+}

@@ -73,8 +73,9 @@ set north_ways {2 3}
 # Pin channel between the two banks of a pair, and the keep-out around each macro.
 set macro_channel 8.0
 set macro_halo 2.0
-# Neighboring pairs stand back to back, where no macro has pins, so no gap is left between them.
-set pair_gap 0.0
+# Neighboring pairs stand back to back, where no macro has pins. Their M4 obstructions cover the whole macro and count
+# as wide metal, which needs 0.072 um of spacing, so the pairs stand at least that far apart, rounded up to the macro grid.
+set pair_gap 0.072
 # The allocator pair's west edge lies this far east of the north metadata pairs.
 set allocator_offset 4.0
 # Macros sit on the M5 pitch in x.
