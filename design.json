@@ -47,14 +47,33 @@
   ],
   "bench": {
     "top": "cressida_rce_tb",
-    "files": [],
+    "files": [
+      "tb/rce_reference_pkg.sv",
+      "tb/rce_bench_pins.sv",
+      "tb/rce_host_model.sv",
+      "tb/rce_fabric_model.sv",
+      "tb/rce_ring_master.sv",
+      "tb/rce_test_runner.sv",
+      "tb/cressida_rce_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=miss",
+      "+test=relocate",
+      "+test=pool",
+      "+test=ordering",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=errors",
+      "+test=stalls"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/rce_ref_model.sv",
+  "model": "tb/rce_reference_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32"

@@ -177,7 +177,11 @@ module cressida_rce_tb;
   rce_test_runner runner (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
-    .west_req_ready (west_req_ready)
+    .west_req_ready (west_req_ready),
+    .east_cmd_valid (east_cmd_valid),
+    .east_cmd_ready (east_cmd_ready),
+    .east_cmd_write (east_cmd_write),
+    .east_cmd_tag   (east_cmd_tag)
   );
 
   // Settle bench state before the first edge
@@ -224,6 +228,11 @@ module cressida_rce_tb;
     fabric_hold_repack_reads = 0;
     fabric_hold_job_reads = 0;
     fabric_hold_wdata = 0;
+    fabric_cmd_stop = 0;
+    fabric_hold_request = null;
+    fabric_hold_cmd_cycles = 0;
+    job_beat_cycle = -1;
+    drain_accept_cycle = -1;
     fabric_queue_size = 0;
     fabric_returns_pending = 0;
     host_req_gap_percent = 0;

@@ -27,6 +27,7 @@ module rce_fabric_model
   read_return returns[$];
   longint serial;
   longint command_valid_since;
+  int hold_cycles_left;
   bit checks_armed;
 
   // mid-cycle samples
@@ -67,6 +68,7 @@ module rce_fabric_model
     east_rdata_tag = '0;
     serial = 0;
     command_valid_since = -1;
+    hold_cycles_left = -1;
     checks_armed = 0;
     held_cmd_valid = 1'b0;
     held_cmd_payload = '0;
@@ -129,10 +131,12 @@ module rce_fabric_model
     case (c.kind())
       KIND_HOST: model.host_command(c);
       KIND_REPACK: begin
-        if (c.write)
+        if (c.write) begin
+          drain_accept_cycle = cycle;
           model.drain_command(c);
-        else
+        end else begin
           model.repack_read(c);
+        end
       end
       KIND_METADATA: begin
         if (c.tag[12:0] != 0 || c.units != 1)
@@ -158,6 +162,8 @@ module rce_fabric_model
       end
       default: fail($sformatf("command addr %0h with unknown tag %0h", c.address, c.tag));
     endcase
+    if (c.write)
+      model.check_write_overlap(c);
     queue.push_back(c);
     if (c.write)
       write_order.push_back(c);
@@ -176,11 +182,7 @@ module rce_fabric_model
         break;
       end
     if (c == null) begin
-      if (seen_cmd_valid === 1'b1 && seen_cmd_write)
-        fail($sformatf("write beat on east_wdata while its command (addr %0h units %0d tag %0h) waits on east_cmd with ready low",
-                       seen_cmd_addr, seen_cmd_units, seen_cmd_tag));
-      else
-        fail("write beat on east_wdata with no write command on east_cmd");
+      fail("write beat on east_wdata taken with no write command taken at or before it");
       return;
     end
     beat = c.beats_received;
@@ -290,6 +292,16 @@ module rce_fabric_model
     end
   endfunction
 
+  // Count commands owed data
+  function automatic int bursts_owed();
+    int count;
+    count = 0;
+    foreach (write_order[i])
+      if (!write_order[i].data_complete)
+        count++;
+    return count;
+  endfunction
+
   // Check held outputs
   function automatic void check_holds();
     logic [58:0] cmd_payload;
@@ -308,6 +320,8 @@ module rce_fabric_model
   endfunction
 
   always @(posedge core_clk) begin
+    bit cmd_ready_next;
+    bit wdata_ready_next;
     if (core_reset_asserted) begin
       // Bursts already delivered reach the memory, and everything else is abandoned.
       foreach (queue[i])
@@ -318,6 +332,7 @@ module rce_fabric_model
       write_order.delete();
       returns.delete();
       command_valid_since = -1;
+      hold_cycles_left = -1;
       checks_armed = 0;
       held_cmd_valid = 1'b0;
       held_wdata_valid = 1'b0;
@@ -328,6 +343,10 @@ module rce_fabric_model
     end else begin
       if (checks_armed)
         check_holds();
+
+      // A burst may start in the cycle in which its command is first valid, never before.
+      if (seen_wdata_valid === 1'b1 && bursts_owed() == 0 && !(seen_cmd_valid === 1'b1 && seen_cmd_write))
+        fail("write beat on east_wdata before its command on east_cmd");
 
       // transfers at this edge
       if (seen_cmd_valid === 1'b1 && seen_cmd_ready)
@@ -341,8 +360,10 @@ module rce_fabric_model
           burst.command.request.east_beat_cycles.push_back(cycle);
         burst.next_beat++;
         if (burst.next_beat == burst.beats.size()) begin
-          if (burst.command.kind() == KIND_JOB_LOG)
+          if (burst.command.kind() == KIND_JOB_LOG) begin
+            job_beat_cycle = cycle;
             model.job_delivered();
+          end
           void'(returns.pop_front());
         end
       end
@@ -363,10 +384,30 @@ module rce_fabric_model
         end
       end
 
-      // drive ready with back-pressure
-      east_cmd_ready <= (queue.size() < ((queue_depth_override > 0) ? queue_depth_override : fabric_queue_depth)) &&
-                        ($urandom_range(99, 0) < ((cmd_ready_override >= 0) ? cmd_ready_override : fabric_cmd_ready_percent));
-      east_wdata_ready <= !fabric_hold_wdata && ($urandom_range(99, 0) < fabric_wdata_ready_percent);
+      // Drive ready with back-pressure. A beat is taken only with its command or after it, so east_wdata_ready
+      // needs a taken command that is owed data, or east_cmd_ready in the same cycle.
+      cmd_ready_next = (queue.size() < ((queue_depth_override > 0) ? queue_depth_override : fabric_queue_depth)) &&
+                       ($urandom_range(99, 0) < ((cmd_ready_override >= 0) ? cmd_ready_override : fabric_cmd_ready_percent));
+      wdata_ready_next = !fabric_hold_wdata && ($urandom_range(99, 0) < fabric_wdata_ready_percent);
+      if (fabric_cmd_stop)
+        cmd_ready_next = 1'b0;
+
+      // Hold east_cmd_ready low until a chosen host write is on east_cmd, and for a set number of cycles from then.
+      if (fabric_hold_request != null) begin
+        if (hold_cycles_left < 0 && fabric_hold_request.offer_cycle >= 0 && seen_cmd_valid === 1'b1 &&
+            seen_cmd_write && seen_cmd_tag == {8'd0, fabric_hold_request.tag})
+          hold_cycles_left = fabric_hold_cmd_cycles - 1;
+        if (hold_cycles_left != 0)
+          cmd_ready_next = 1'b0;
+        if (hold_cycles_left > 0)
+          hold_cycles_left--;
+        if (hold_cycles_left == 0) begin
+          fabric_hold_request = null;
+          hold_cycles_left = -1;
+        end
+      end
+      east_cmd_ready <= cmd_ready_next;
+      east_wdata_ready <= wdata_ready_next && (bursts_owed() > 0 || cmd_ready_next);
       checks_armed = 1;
     end
     fabric_queue_size = queue.size();

@@ -132,6 +132,15 @@ module rce_host_model
     return -1;
   endfunction
 
+  // A request may wait for a cycle, or for a gap behind an earlier request
+  function automatic bit may_offer(host_request r);
+    if (r.offer_not_before > cycle + 1)
+      return 0;
+    if (r.follow == null)
+      return 1;
+    return r.follow.accept_cycle >= 0 && r.follow.accept_cycle + longint'(r.follow_gap) <= cycle + 1;
+  endfunction
+
   // Build a write beat
   function automatic bit [255:0] write_beat(host_request r, int i);
     bit [255:0] beat;
@@ -223,7 +232,7 @@ module rce_host_model
       // present the next request
       if (presented == null) begin
         west_req_valid <= 1'b0;
-        if (host_queue.size() > 0 && !chance(host_req_gap_percent)) begin
+        if (host_queue.size() > 0 && may_offer(host_queue[0]) && !chance(host_req_gap_percent)) begin
           int t;
           t = free_tag();
           if (t >= 0) begin

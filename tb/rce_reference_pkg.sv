@@ -80,6 +80,10 @@ package rce_reference_pkg;
   bit fabric_hold_repack_reads;
   bit fabric_hold_job_reads;
   bit fabric_hold_wdata;
+  bit fabric_cmd_stop;
+  int fabric_hold_cmd_cycles;
+  longint job_beat_cycle;
+  longint drain_accept_cycle;
   int fabric_queue_size;
   int fabric_returns_pending;
 
@@ -215,6 +219,9 @@ package rce_reference_pkg;
     bit measure;
     longint accept_cycle;
     longint offer_cycle;
+    longint offer_not_before;
+    host_request follow;
+    int follow_gap;
     longint present_cycle;
     bit resolved;
     bit has_response;
@@ -241,6 +248,9 @@ package rce_reference_pkg;
       measure = 0;
       accept_cycle = -1;
       offer_cycle = -1;
+      offer_not_before = 0;
+      follow = null;
+      follow_gap = 0;
       present_cycle = -1;
       resolved = 0;
       has_response = 0;
@@ -392,6 +402,7 @@ package rce_reference_pkg;
     bit [24:0] append_frame;
     int append_pointer;
     bit free_frames[bit [24:0]];
+    bit taken_frames[bit [24:0]];
     int source_frame_job[bit [24:0]];
     bit [255:0] drained_units[bit [24:0]];
     block_list_t frame_members[bit [24:0]];
@@ -423,6 +434,7 @@ package rce_reference_pkg;
     function void clear_all();
       blocks.delete();
       free_frames.delete();
+      taken_frames.delete();
       source_frame_job.delete();
       drained_units.delete();
       frame_members.delete();
@@ -645,9 +657,23 @@ package rce_reference_pkg;
         return 0;
       end
       free_frames.delete(frame);
+      taken_frames[frame] = 1;
       if (overlapping_block(frame, 0, 256, 27'h7ffffff, found))
         fail($sformatf("%s uses frame %0h while block %0h lives in it", purpose, frame, found));
       return 1;
+    endfunction
+
+    // Check that a write lands on no live block but the one it writes
+    function void check_write_overlap(dram_command c);
+      bit [26:0] own;
+      bit [26:0] found;
+      own = 27'h7ffffff;
+      if (c.kind() == KIND_HOST && c.request != null)
+        own = c.request.block;
+      if (overlapping_block(c.address[32:8], int'(c.address[7:0]), int'(c.units), own, found))
+        fail($sformatf("write command addr %0h units %0d tag %0h overlaps live block %0h at %0h+%0h length %0d",
+                       c.address, c.units, c.tag, found, blocks[found].frame, blocks[found].offset,
+                       blocks[found].length));
     endfunction
 
     // A reused source frame means that every block listed in it was committed.
@@ -1130,6 +1156,7 @@ package rce_reference_pkg;
 
     function void spill_data(dram_command c);
       bit [255:0] beat;
+      bit [26:0] found;
       beat = {c.write_units[1], c.write_units[0]};
       for (int l = 0; l < 8; l++) begin
         bit [24:0] frame;
@@ -1143,6 +1170,8 @@ package rce_reference_pkg;
         end
         if (!free_frames.exists(frame))
           fail($sformatf("spilled frame %0h was not free", frame));
+        else if (overlapping_block(frame, 0, 256, 27'h7ffffff, found))
+          fail($sformatf("spilled frame %0h holds live block %0h", frame, found));
       end
     endfunction
 
@@ -1168,20 +1197,40 @@ package rce_reference_pkg;
       fail("job descriptor delivered with no job waiting for it");
     endfunction
 
-    // Write a job descriptor
-    function void write_job(bit [24:0] source, block_list_t listed);
-      job_record job;
+    // Put a descriptor at the tail
+    function void put_descriptor(bit [24:0] source, block_list_t listed);
       bit [255:0] descriptor;
       bit [32:0] address;
-      job = new();
-      job.index = job_tail;
-      job.source_frame = source;
       descriptor = '0;
       descriptor[24:0] = source;
       descriptor[28:25] = 4'(listed.size());
+      foreach (listed[i])
+        descriptor[32 + 27 * i +: 27] = listed[i];
+      address = unit_address(job_base, 0) + 33'(2 * int'(job_tail & int'(job_mask)));
+      dram[address] = descriptor[127:0];
+      dram[address + 1] = descriptor[255:128];
+    endfunction
+
+    // A job whose source frame is the append frame is dropped whole, so it locks and frees nothing.
+    function void write_dropped_job(bit [24:0] source, block_list_t listed);
+      job_record job;
+      job = new();
+      job.index = job_tail;
+      job.source_frame = source;
+      put_descriptor(source, listed);
+      jobs.push_back(job);
+      job_tail++;
+    endfunction
+
+    // Write a job descriptor
+    function void write_job(bit [24:0] source, block_list_t listed);
+      job_record job;
+      job = new();
+      job.index = job_tail;
+      job.source_frame = source;
+      put_descriptor(source, listed);
       foreach (listed[i]) begin
         block_state b;
-        descriptor[32 + 27 * i +: 27] = listed[i];
         job.blocks.push_back(listed[i]);
         b = get_block(listed[i]);
         if (b.mapped && b.located && b.frame == source && b.relocation == RELOCATION_NONE) begin
@@ -1197,9 +1246,6 @@ package rce_reference_pkg;
           b.outcome = 0;
         end
       end
-      address = unit_address(job_base, 0) + 33'(2 * int'(job_tail & int'(job_mask)));
-      dram[address] = descriptor[127:0];
-      dram[address + 1] = descriptor[255:128];
       jobs.push_back(job);
       source_frame_job[source] = job.index;
       job_tail++;
@@ -1381,6 +1427,7 @@ package rce_reference_pkg;
       jobs.delete();
       source_frame_job.delete();
       free_frames.delete();
+      taken_frames.delete();
       drained_units.delete();
       host_reads = 0;
       host_writes = 0;
@@ -1399,6 +1446,7 @@ package rce_reference_pkg;
 
   rce_reference_model model;
   host_request host_queue[$];
+  host_request fabric_hold_request;
   ring_access ring_queue[$];
 
 endpackage

@@ -103,16 +103,19 @@ module rce_ring_master
   // Check one output slot
   function automatic void check_slot();
     bit passed;
+    bit previous_is_access;
     if (is_request_for_node(previous_in_valid, previous_in_data)) begin
       passed = (seen_out_valid === 1'b1) && (seen_out_data === previous_in_data);
       if (passed) begin
         if (taken.size() == 0)
           fail($sformatf("ring node passed on %s with no access open", describe(1'b1, previous_in_data)));
-        if (sent_previous != null) begin
+        if (sent_previous != null)
           sent_previous.in_flight = 0;
-          if (!sent_previous.probe)
-            resend_wait.push_back(sent_previous);
-        end
+        previous_is_access = 0;
+        if (sent_previous != null)
+          previous_is_access = !sent_previous.probe;
+        if (previous_is_access)
+          resend_wait.push_back(sent_previous);
       end else begin
         if (seen_out_valid === 1'b1) begin
           if (seen_out_data[63:60] == ring_node_id && seen_out_data[59])
@@ -164,6 +167,7 @@ module rce_ring_master
   endfunction
 
   always @(posedge ring_clk) begin
+    bit previous_is_access;
     ring_cycle <= ring_cycle + 1;
     ring_rst_n <= !ring_reset_asserted;
 
@@ -224,13 +228,16 @@ module rce_ring_master
       if (resend_wait.size() > 0 && chance(30))
         void'(resend_wait.pop_front());
       sent_now = next_access();
-      if (sent_now == null && ring_collisions && sent_previous != null) begin
-        if (!sent_previous.probe && chance(50)) begin
-          // A second requester right behind the access must be passed on.
-          sent_now = new();
-          sent_now.probe = 1;
-          sent_now.address = REG_ID;
-        end
+
+      // Read the field apart, because Verilator evaluated it in a nested condition before the null test.
+      previous_is_access = 0;
+      if (sent_previous != null)
+        previous_is_access = !sent_previous.probe;
+      if (sent_now == null && ring_collisions && previous_is_access && chance(50)) begin
+        // A second requester right behind the access must be passed on.
+        sent_now = new();
+        sent_now.probe = 1;
+        sent_now.address = REG_ID;
       end
       if (sent_now != null) begin
         sent_now.in_flight = 1;

@@ -3,1654 +3,2144 @@
 module rce_test_runner
   import rce_reference_pkg::*;
 (
-  input logic core_clk,
-  input logic ring_clk,
-  input logic west_req_ready
+  input logic        core_clk,
+  input logic        ring_clk,
+  input logic        west_req_ready,
+  input logic        east_cmd_valid,
+  input logic        east_cmd_ready,
+  input logic        east_cmd_write,
+  input logic [15:0] east_cmd_tag
 );
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam bit [24:0] FREE_LIST_FRAME = 25'h100000;
-  localparam bit [24:0] JOB_FRAME = 25'h100100;
-  localparam bit [24:0] LOG_FRAME = 25'h100200;
-  localparam bit [31:0] MARKS_RESET = 32'h01C00040;
+  // Sequences live in a class because Verilator inlines every task of a module into its caller, which
+  // made the main initial block one function of about 100,000 lines of C++.
+  class test_sequences;
 
-  string test_name;
-  bit [24:0] next_fresh_frame;
-  bit [31:0] control_value;
-  bit [31:0] pool_marks_value;
-  block_list_t hot_blocks;
-  block_list_t cold_blocks;
-  block_list_t added_blocks;
-  bit [24:0] data_frames[$];
-  bit job_source_used[bit [24:0]];
-  int set_pairs[512];
-  bit [24:0] pack_frame;
-  int pack_unit;
-  int pack_count;
+    localparam bit [24:0] FREE_LIST_FRAME = 25'h100000;
+    localparam bit [24:0] JOB_FRAME = 25'h100100;
+    localparam bit [24:0] LOG_FRAME = 25'h100200;
+    localparam bit [31:0] MARKS_RESET = 32'h01C00040;
 
-  // background traffic
-  bit traffic_on;
-  int traffic_depth;
-  int traffic_read_percent;
-  int traffic_cold_percent;
-  int traffic_grow_percent;
-  int traffic_shrink_percent;
-  int traffic_error_percent;
-  bit traffic_same_only;
-  block_list_t traffic_blocks;
+    string test_name;
+    bit [24:0] next_fresh_frame;
+    bit [31:0] control_value;
+    bit [31:0] pool_marks_value;
+    block_list_t hot_blocks;
+    block_list_t cold_blocks;
+    block_list_t added_blocks;
+    bit [24:0] data_frames[$];
+    bit job_source_used[bit [24:0]];
+    int set_pairs[512];
+    bit [24:0] pack_frame;
+    int pack_unit;
+    int pack_count;
 
-  // figures
-  real lookup_rate;
-  real write_bytes_per_cycle;
-  real read_bytes_per_cycle;
-  real mix_start_ns;
-  real mix_end_ns;
+    // background traffic
+    bit traffic_on;
+    int traffic_depth;
+    int traffic_read_percent;
+    int traffic_cold_percent;
+    int traffic_grow_percent;
+    int traffic_shrink_percent;
+    int traffic_error_percent;
+    bit traffic_same_only;
+    block_list_t traffic_blocks;
 
-  function automatic bit chance(int percent);
-    return $urandom_range(99, 0) < percent;
-  endfunction
+    // figures
+    real lookup_rate;
+    real write_bytes_per_cycle;
+    real read_bytes_per_cycle;
+    real mix_start_ns;
+    real mix_end_ns;
 
-  task automatic cycles(int count);
-    repeat (count) @(posedge core_clk);
-  endtask
+    virtual rce_bench_pins pins;
 
-  function automatic bit [24:0] fresh_frame();
-    next_fresh_frame = next_fresh_frame + 25'd1;
-    return next_fresh_frame - 25'd1;
-  endfunction
+    function new(virtual rce_bench_pins pins_value);
+      pins = pins_value;
+      next_fresh_frame = 25'h200000;
+      control_value = 32'h1;
+      pool_marks_value = MARKS_RESET;
+      pack_frame = '0;
+      pack_unit = 256;
+      pack_count = 0;
+      for (int s = 0; s < 512; s++)
+        set_pairs[s] = 0;
+      lookup_rate = 0.0;
+      write_bytes_per_cycle = 0.0;
+      read_bytes_per_cycle = 0.0;
+      mix_start_ns = 0.0;
+      mix_end_ns = 0.0;
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      traffic_on = 0;
+      traffic_depth = 4;
+      traffic_read_percent = 55;
+      traffic_cold_percent = 0;
+      traffic_grow_percent = 30;
+      traffic_shrink_percent = 20;
+      traffic_error_percent = 0;
+      traffic_same_only = 0;
+    endfunction
 
-  // Access registers
-  task automatic ring_wait(ring_access a);
-    longint start;
-    start = ring_cycle;
-    ring_queue.push_back(a);
-    while (!a.done) begin
-      @(posedge ring_clk);
-      if (ring_cycle - start > 1000) begin
-        fail($sformatf("ring %s of register %0h did not complete", access_word(a.write), a.address));
-        return;
+    function bit chance(int percent);
+      return $urandom_range(99, 0) < percent;
+    endfunction
+
+    task cycles(int count);
+      repeat (count) @(posedge pins.core_clk);
+    endtask
+
+    function bit [24:0] fresh_frame();
+      next_fresh_frame = next_fresh_frame + 25'd1;
+      return next_fresh_frame - 25'd1;
+    endfunction
+
+    // Access registers
+    task ring_wait(ring_access a);
+      longint start;
+      start = ring_cycle;
+      ring_queue.push_back(a);
+      while (!a.done) begin
+        @(posedge pins.ring_clk);
+        if (ring_cycle - start > 1000) begin
+          fail($sformatf("ring %s of register %0h did not complete", access_word(a.write), a.address));
+          return;
+        end
       end
-    end
-  endtask
+    endtask
 
-  // An access answered with status 1 just after a core reset, or cut by a ring reset, is repeated.
-  task automatic reg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] result);
-    ring_access a;
-    result = '0;
-    for (int attempt = 0; attempt < 12; attempt++) begin
-      a = new();
-      a.write = write;
-      a.address = address;
-      a.data = data;
-      ring_wait(a);
-      if (!a.done)
-        return;
-      if (!a.lost && a.status == 2'd0) begin
-        result = a.read_data;
-        return;
+    // An access answered with status 1 just after a core reset, or cut by a ring reset, is repeated.
+    task reg_access(bit write, bit [7:0] address, bit [31:0] data, output bit [31:0] result);
+      ring_access a;
+      result = '0;
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        a = new();
+        a.write = write;
+        a.address = address;
+        a.data = data;
+        ring_wait(a);
+        if (!a.done)
+          return;
+        if (!a.lost && a.status == 2'd0) begin
+          result = a.read_data;
+          return;
+        end
+        repeat (3) @(posedge pins.ring_clk);
       end
-      repeat (3) @(posedge ring_clk);
-    end
-    fail($sformatf("ring %s of register %0h kept failing", access_word(write), address));
-  endtask
+      fail($sformatf("ring %s of register %0h kept failing", access_word(write), address));
+    endtask
 
-  task automatic reg_write(bit [7:0] address, bit [31:0] data);
-    bit [31:0] ignored;
-    reg_access(1'b1, address, data, ignored);
-  endtask
+    task reg_write(bit [7:0] address, bit [31:0] data);
+      bit [31:0] ignored;
+      reg_access(1'b1, address, data, ignored);
+    endtask
 
-  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
-    reg_access(1'b0, address, '0, data);
-  endtask
+    task reg_read(bit [7:0] address, output bit [31:0] data);
+      reg_access(1'b0, address, '0, data);
+    endtask
 
-  task automatic reg_expect(bit [7:0] address, bit [31:0] expected, string what);
-    bit [31:0] value;
-    reg_read(address, value);
-    if (value != expected)
-      fail($sformatf("register %0h (%s) reads %0h, expected %0h", address, what, value, expected));
-  endtask
+    task reg_expect(bit [7:0] address, bit [31:0] expected, string what);
+      bit [31:0] value;
+      reg_read(address, value);
+      if (value != expected)
+        fail($sformatf("register %0h (%s) reads %0h, expected %0h", address, what, value, expected));
+    endtask
 
-  // Release both resets
-  task automatic wait_clearing();
-    bit [31:0] status;
-    for (int i = 0; i < 60; i++) begin
-      reg_read(REG_STATUS, status);
-      if (!status[2])
-        return;
-    end
-    fail("STATUS.clearing did not fall after reset");
-  endtask
+    // Release both resets
+    task wait_clearing();
+      bit [31:0] status;
+      for (int i = 0; i < 60; i++) begin
+        reg_read(REG_STATUS, status);
+        if (!status[2])
+          return;
+      end
+      fail("STATUS.clearing did not fall after reset");
+    endtask
 
-  task automatic start_run();
-    cycles(120);
-    @(negedge ring_clk);
-    ring_reset_asserted = 0;
-    @(negedge core_clk);
-    core_reset_asserted = 0;
-    core_release_ring_cycle = ring_cycle;
-    repeat (6) @(posedge ring_clk);
-    wait_clearing();
-    reg_expect(REG_ID, ID_VALUE, "ID");
-  endtask
+    task start_run();
+      cycles(120);
+      @(negedge pins.ring_clk);
+      ring_reset_asserted = 0;
+      @(negedge pins.core_clk);
+      core_reset_asserted = 0;
+      core_release_ring_cycle = ring_cycle;
+      repeat (6) @(posedge pins.ring_clk);
+      wait_clearing();
+      reg_expect(REG_ID, ID_VALUE, "ID");
+    endtask
 
-  // Configure the engine
-  task automatic configure(int free_frame_count, bit [31:0] marks);
-    bit [24:0] frames[$];
-    model.table_base = '0;
-    model.free_base = FREE_LIST_FRAME;
-    model.job_base = JOB_FRAME;
-    model.log_base = LOG_FRAME;
-    model.job_mask = 16'd15;
-    model.log_mask = 16'd255;
-    for (int i = 0; i < free_frame_count; i++)
-      frames.push_back(fresh_frame());
-    model.add_free_frames(frames);
-    pool_marks_value = marks;
-    reg_write(REG_TABLE_BASE, 32'h0);
-    reg_write(REG_FREE_BASE, 32'(FREE_LIST_FRAME));
-    reg_write(REG_POOL_MARKS, marks);
-    reg_write(REG_JOB_BASE, 32'(JOB_FRAME));
-    reg_write(REG_JOB_MASK, 32'd15);
-    reg_write(REG_LOG_BASE, 32'(LOG_FRAME));
-    reg_write(REG_LOG_MASK, 32'd255);
-    reg_write(REG_FREE_COUNT, 32'(model.free_count));
-    control_value = 32'h5;
-    reg_write(REG_CONTROL, control_value);
-  endtask
+    // Configure the engine
+    task configure(int free_frame_count, bit [31:0] marks);
+      bit [24:0] frames[$];
+      model.table_base = '0;
+      model.free_base = FREE_LIST_FRAME;
+      model.job_base = JOB_FRAME;
+      model.log_base = LOG_FRAME;
+      model.job_mask = 16'd15;
+      model.log_mask = 16'd255;
+      for (int i = 0; i < free_frame_count; i++)
+        frames.push_back(fresh_frame());
+      model.add_free_frames(frames);
+      pool_marks_value = marks;
+      reg_write(REG_TABLE_BASE, 32'h0);
+      reg_write(REG_FREE_BASE, 32'(FREE_LIST_FRAME));
+      reg_write(REG_POOL_MARKS, marks);
+      reg_write(REG_JOB_BASE, 32'(JOB_FRAME));
+      reg_write(REG_JOB_MASK, 32'd15);
+      reg_write(REG_LOG_BASE, 32'(LOG_FRAME));
+      reg_write(REG_LOG_MASK, 32'd255);
+      reg_write(REG_FREE_COUNT, 32'(model.free_count));
+      control_value = 32'h5;
+      reg_write(REG_CONTROL, control_value);
+    endtask
 
-  // Give frames while the list is idle
-  task automatic give_frames(int count);
-    bit [24:0] frames[$];
-    for (int i = 0; i < count; i++)
-      frames.push_back(fresh_frame());
-    model.add_free_frames(frames);
-    reg_write(REG_FREE_COUNT, 32'(model.free_count));
-  endtask
+    // Give frames while the list is idle
+    task give_frames(int count);
+      bit [24:0] frames[$];
+      for (int i = 0; i < count; i++)
+        frames.push_back(fresh_frame());
+      model.add_free_frames(frames);
+      reg_write(REG_FREE_COUNT, 32'(model.free_count));
+    endtask
 
-  // Pack blocks into frames
-  function automatic void start_pack_frame();
-    pack_frame = fresh_frame();
-    pack_unit = 0;
-    pack_count = 0;
-    data_frames.push_back(pack_frame);
-  endfunction
+    // Pack blocks into frames
+    function void start_pack_frame();
+      pack_frame = fresh_frame();
+      pack_unit = 0;
+      pack_count = 0;
+      data_frames.push_back(pack_frame);
+    endfunction
 
-  function automatic void place_block(bit [26:0] number, int length);
-    if (pack_unit + length > 256 || pack_count >= 8)
-      start_pack_frame();
-    model.prepopulate(number, pack_frame, 8'(pack_unit), 8'(length), 8'($urandom));
-    pack_unit += length;
-    pack_count++;
-  endfunction
+    function void place_block(bit [26:0] number, int length);
+      if (pack_unit + length > 256 || pack_count >= 8)
+        start_pack_frame();
+      model.prepopulate(number, pack_frame, 8'(pack_unit), 8'(length), 8'($urandom));
+      pack_unit += length;
+      pack_count++;
+    endfunction
 
-  function automatic int random_length(int max_units);
-    if (max_units >= 128 && chance(10))
-      return 128;
-    return $urandom_range((max_units < 102) ? max_units : 102, 1);
-  endfunction
+    function int random_length(int max_units);
+      if (max_units >= 128 && chance(10))
+        return 128;
+      return $urandom_range((max_units < 102) ? max_units : 102, 1);
+    endfunction
 
-  function automatic bit [25:0] new_pair(int set_index);
-    bit [25:0] pair;
-    do
-      pair = {17'($urandom), 9'(set_index)};
-    while (model.blocks.exists({pair, 1'b0}) || model.blocks.exists({pair, 1'b1}));
-    set_pairs[set_index]++;
-    return pair;
-  endfunction
-
-  // Add pairs to random sets
-  function automatic void add_pairs(int pair_count, int per_set, int mapped_percent, int max_units, int bank);
-    added_blocks.delete();
-    for (int p = 0; p < pair_count; p++) begin
-      int set_index;
+    function bit [25:0] new_pair(int set_index);
       bit [25:0] pair;
       do
-        set_index = $urandom_range(511, 0);
-      while (set_pairs[set_index] >= per_set || (bank >= 0 && set_index % 2 != bank));
-      pair = new_pair(set_index);
-      for (int b = 0; b < 2; b++) begin
-        bit [26:0] number;
-        number = {pair, 1'(b)};
-        if (chance(mapped_percent))
-          place_block(number, random_length(max_units));
-        else
-          void'(model.get_block(number));
-        added_blocks.push_back(number);
+        pair = {17'($urandom), 9'(set_index)};
+      while (model.blocks.exists({pair, 1'b0}) || model.blocks.exists({pair, 1'b1}));
+      set_pairs[set_index]++;
+      return pair;
+    endfunction
+
+    // Add pairs to random sets
+    function void add_pairs(int pair_count, int per_set, int mapped_percent, int max_units, int bank);
+      added_blocks.delete();
+      for (int p = 0; p < pair_count; p++) begin
+        int set_index;
+        bit [25:0] pair;
+        do
+          set_index = $urandom_range(511, 0);
+        while (set_pairs[set_index] >= per_set || (bank >= 0 && set_index % 2 != bank));
+        pair = new_pair(set_index);
+        for (int b = 0; b < 2; b++) begin
+          bit [26:0] number;
+          number = {pair, 1'(b)};
+          if (chance(mapped_percent))
+            place_block(number, random_length(max_units));
+          else
+            void'(model.get_block(number));
+          added_blocks.push_back(number);
+        end
+        model.store_table_word(pair);
       end
-      model.store_table_word(pair);
-    end
-  endfunction
+    endfunction
 
-  // Make requests
-  function automatic host_request make_read(bit [26:0] number);
-    host_request r;
-    r = new();
-    r.write = 0;
-    r.block = number;
-    return r;
-  endfunction
-
-  function automatic host_request make_write(bit [26:0] number, int units);
-    host_request r;
-    int count;
-    r = new();
-    r.write = 1;
-    r.block = number;
-    r.units = 8'(units);
-    count = (units >= 1 && units <= 128) ? units : 2 * ((units + 1) / 2);
-    for (int i = 0; i < count; i++)
-      r.data.push_back(random_unit());
-    r.filler = random_unit();
-    return r;
-  endfunction
-
-  function automatic void issue(host_request r);
-    host_queue.push_back(r);
-  endfunction
-
-  function automatic int same_units(bit [26:0] number);
-    block_state b;
-    b = model.get_block(number);
-    return b.mapped ? int'(b.length) : random_length(128);
-  endfunction
-
-  function automatic int grow_units(bit [26:0] number);
-    block_state b;
-    b = model.get_block(number);
-    if (!b.mapped)
-      return random_length(128);
-    if (b.length >= 8'd102)
-      return 128;
-    if (chance(15))
-      return 128;
-    return $urandom_range(int'(b.length) + 12 > 102 ? 102 : int'(b.length) + 12, int'(b.length) + 1);
-  endfunction
-
-  function automatic int shrink_units(bit [26:0] number);
-    block_state b;
-    b = model.get_block(number);
-    if (!b.mapped || b.length <= 8'd1)
-      return same_units(number);
-    return $urandom_range(int'(b.length) - 1, 1);
-  endfunction
-
-  function automatic int error_units();
-    case ($urandom_range(3, 0))
-      0: return 0;
-      1: return 129;
-      2: return $urandom_range(254, 130);
-      default: return 255;
-    endcase
-  endfunction
-
-  function automatic host_request random_request();
-    bit [26:0] number;
-    int roll;
-    if (traffic_blocks.size() > 0)
-      number = traffic_blocks[$urandom_range(traffic_blocks.size() - 1, 0)];
-    else if (cold_blocks.size() > 0 && chance(traffic_cold_percent))
-      number = cold_blocks[$urandom_range(cold_blocks.size() - 1, 0)];
-    else
-      number = hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)];
-    if (chance(traffic_read_percent))
-      return make_read(number);
-    if (chance(traffic_error_percent))
-      return make_write(number, error_units());
-    if (traffic_same_only)
-      return make_write(number, same_units(number));
-    roll = $urandom_range(99, 0);
-    if (roll < traffic_grow_percent)
-      return make_write(number, grow_units(number));
-    if (roll < traffic_grow_percent + traffic_shrink_percent)
-      return make_write(number, shrink_units(number));
-    return make_write(number, same_units(number));
-  endfunction
-
-  // Run background traffic
-  initial begin
-    traffic_on = 0;
-    traffic_depth = 4;
-    traffic_read_percent = 55;
-    traffic_cold_percent = 0;
-    traffic_grow_percent = 30;
-    traffic_shrink_percent = 20;
-    traffic_error_percent = 0;
-    traffic_same_only = 0;
-    forever begin
-      @(posedge core_clk);
-      if (traffic_on && !core_reset_asserted && host_queue.size() < traffic_depth)
-        issue(random_request());
-    end
-  end
-
-  // Wait for traffic
-  function automatic int busy_tags();
-    int count;
-    count = 0;
-    for (int t = 0; t < 256; t++)
-      if (tag_busy[t])
-        count++;
-    return count;
-  endfunction
-
-  function automatic bit traffic_idle();
-    if (host_queue.size() != 0 || busy_tags() != 0)
-      return 0;
-    if (model.pending.size() != 0 || model.response_order.size() != 0 || model.responses_seen.size() != 0)
-      return 0;
-    if (fabric_queue_size != 0 || fabric_returns_pending != 0)
-      return 0;
-    return 1;
-  endfunction
-
-  function automatic string traffic_state();
-    return $sformatf("queued %0d, tags busy %0d, unresolved %0d, responses owed %0d, responses unmatched %0d, fabric commands %0d, read bursts %0d",
-                     host_queue.size(), busy_tags(), model.pending.size(), model.response_order.size(),
-                     model.responses_seen.size(), fabric_queue_size, fabric_returns_pending);
-  endfunction
-
-  task automatic wait_idle(int limit, string what);
-    int quiet;
-    int waited;
-    quiet = 0;
-    waited = 0;
-    while (quiet < 32) begin
-      @(posedge core_clk);
-      waited++;
-      quiet = traffic_idle() ? quiet + 1 : 0;
-      if (waited > limit) begin
-        fail($sformatf("%s did not finish in %0d cycles: %s", what, limit, traffic_state()));
-        return;
-      end
-    end
-  endtask
-
-  // Wait for host requests alone
-  task automatic wait_hosts_done(int limit, string what);
-    int waited;
-    waited = 0;
-    while (host_queue.size() != 0 || busy_tags() != 0) begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("%s did not finish in %0d cycles: %s", what, limit, traffic_state()));
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_accepted(host_request r, int limit);
-    int waited;
-    waited = 0;
-    while (r.accept_cycle < 0) begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("%s of block %0h was not accepted in %0d cycles", access_word(r.write), r.block, limit));
-        return;
-      end
-    end
-  endtask
-
-  // Measure a burst's rate
-  task automatic burst_rate(host_request requests[$], output real rate);
-    foreach (requests[i])
-      issue(requests[i]);
-    foreach (requests[i])
-      wait_accepted(requests[i], 4000);
-    rate = real'(requests.size()) /
-           real'(requests[requests.size() - 1].accept_cycle - requests[0].offer_cycle + 1);
-  endtask
-
-  // Flush the cache
-  task automatic flush();
-    bit [31:0] status;
-    longint start;
-    longint writebacks_before;
-    start = cycle;
-    writebacks_before = model.writebacks;
-    reg_write(REG_CONTROL, control_value | 32'h2);
-    while (cycle - start < 60000) begin
-      reg_read(REG_STATUS, status);
-      if (!status[0]) begin
-        note($sformatf("flush done in %0d cycles with %0d write-backs", cycle - start,
-                       model.writebacks - writebacks_before));
-        return;
-      end
-    end
-    fail($sformatf("STATUS.flush_busy still 1 after %0d cycles, %0d write-backs seen, traffic %s", cycle - start,
-                   model.writebacks - writebacks_before, traffic_on ? "on" : "off"));
-  endtask
-
-  // Pick and start jobs
-  function automatic bit pick_job_frame(output bit [24:0] frame);
-    bit [24:0] candidates[$];
-    foreach (data_frames[i]) begin
-      bit [24:0] f;
-      int live;
-      bit usable;
-      block_list_t members;
-      f = data_frames[i];
-      if (job_source_used.exists(f) || !model.frame_members.exists(f))
-        continue;
-      if (model.append_known && model.append_frame == f)
-        continue;
-      live = 0;
-      usable = 1;
-      members = model.live_blocks(f);
-      foreach (members[m]) begin
-        live++;
-        if (model.blocks[members[m]].relocation != RELOCATION_NONE)
-          usable = 0;
-      end
-      if (usable && live >= 1 && live <= 8)
-        candidates.push_back(f);
-    end
-    if (candidates.size() == 0)
-      return 0;
-    frame = candidates[$urandom_range(candidates.size() - 1, 0)];
-    return 1;
-  endfunction
-
-  function automatic void list_job(bit [24:0] frame);
-    block_list_t live;
-    live = model.live_blocks(frame);
-    live.shuffle();
-    model.write_job(frame, live);
-    job_source_used[frame] = 1;
-  endfunction
-
-  task automatic start_job(bit [24:0] frame);
-    list_job(frame);
-    reg_write(REG_JOB_TAIL, 32'(model.job_tail));
-  endtask
-
-  task automatic start_random_jobs(int count);
-    bit [24:0] frame;
-    int listed;
-    listed = 0;
-    for (int j = 0; j < count; j++)
-      if (model.job_tail - model.job_head < 12 && pick_job_frame(frame)) begin
-        list_job(frame);
-        listed++;
-      end
-    if (listed > 0)
-      reg_write(REG_JOB_TAIL, 32'(model.job_tail));
-  endtask
-
-  task automatic wait_jobs_done(int polls);
-    bit [31:0] head;
-    bit [31:0] status;
-    int quiet;
-    quiet = 0;
-    for (int i = 0; i < polls; i++) begin
-      reg_read(REG_JOB_HEAD, head);
-      reg_read(REG_STATUS, status);
-      if (head[15:0] == 16'(model.job_tail) && !status[1])
-        quiet++;
-      else
-        quiet = 0;
-      if (quiet >= 2)
-        return;
-    end
-    fail($sformatf("relocation did not finish: JOB_HEAD %0d, JOB_TAIL %0d, STATUS %0h", head, model.job_tail, status));
-  endtask
-
-  // Check the end state
-  task automatic read_back();
-    foreach (model.blocks[n]) begin
-      block_state b;
-      b = model.blocks[n];
-      if (b.was_listed || b.relocation != RELOCATION_NONE || b.history.size() > 1 || chance(20))
-        issue(make_read(n));
-    end
-    wait_idle(200000, "read-back of every block");
-  endtask
-
-  task automatic check_table();
-    int checked;
-    checked = 0;
-    foreach (model.blocks[n]) begin
-      unit_t word;
-      word = dram_read(model.table_address(n[26:1]));
-      model.check_word_fields(n, word[19 + 50 * n[0] +: 50], "translation table after flush", 1);
-      checked++;
-    end
-    note($sformatf("translation table matches the model for %0d blocks", checked));
-  endtask
-
-  task automatic check_counters();
-    reg_expect(REG_HOST_READS, 32'(model.host_reads), "HOST_READS");
-    reg_expect(REG_HOST_WRITES, 32'(model.host_writes), "HOST_WRITES");
-    reg_expect(REG_ERRORS, 32'(model.error_writes), "ERRORS");
-    reg_expect(REG_MISSES, 32'(model.fills), "MISSES");
-    reg_expect(REG_LOG_HEAD, 32'(model.log_head), "LOG_HEAD");
-    reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT");
-    reg_expect(REG_JOB_HEAD, 32'(model.job_head), "JOB_HEAD");
-    reg_expect(REG_COMMITS, 32'(model.commits_logged), "COMMITS");
-    reg_expect(REG_DROPS, 32'(model.drops_logged), "DROPS");
-    if (model.append_known) begin
-      reg_expect(REG_APPEND_FRAME, {1'b1, 6'd0, model.append_frame}, "APPEND_FRAME");
-      reg_expect(REG_APPEND_UNIT, 32'(model.append_pointer), "APPEND_UNIT");
-    end
-  endtask
-
-  task automatic final_checks();
-    note("final checks");
-    traffic_on = 0;
-    wait_idle(100000, "traffic");
-    wait_jobs_done(200);
-    wait_idle(100000, "relocation traffic");
-    read_back();
-    flush();
-    wait_idle(20000, "flush");
-    check_table();
-    foreach (model.log_expected[i])
-      if (i < 4)
-        fail($sformatf("log record reason %0d frame %0h first %0d units %0d block %0h never written",
-                       model.log_expected[i].reason, model.log_expected[i].frame, model.log_expected[i].first,
-                       model.log_expected[i].units, model.log_expected[i].block));
-    check_counters();
-    note($sformatf("host reads %0d, writes %0d (appended %0d, in place %0d, error %0d), misses %0d, commits %0d, drops %0d, log records %0d",
-                   model.host_reads, model.host_writes, model.appends, model.in_place_writes, model.error_writes,
-                   model.fills, model.commits_logged, model.drops_logged, model.log_head));
-  endtask
-
-  // Warm the cache
-  task automatic warm(block_list_t blocks);
-    bit seen_pair[bit [25:0]];
-    foreach (blocks[i]) begin
-      if (seen_pair.exists(blocks[i][26:1]))
-        continue;
-      seen_pair[blocks[i][26:1]] = 1;
-      issue(make_read(blocks[i]));
-    end
-    wait_idle(100000, "warm-up");
-  endtask
-
-  // Select mapped blocks
-  function automatic void mapped_blocks(block_list_t from, int min_length, int max_length, int offset_parity,
-                                         output block_list_t found);
-    found.delete();
-    foreach (from[i]) begin
-      block_state b;
-      b = model.get_block(from[i]);
-      if (!b.mapped || !b.located || b.relocation != RELOCATION_NONE)
-        continue;
-      if (int'(b.length) < min_length || int'(b.length) > max_length)
-        continue;
-      if (offset_parity >= 0 && int'(b.offset[0]) != offset_parity)
-        continue;
-      found.push_back(from[i]);
-    end
-  endfunction
-
-  // Measure uncontended latency
-  task automatic measure_latencies(int count);
-    block_list_t odd_blocks;
-    block_list_t even_blocks;
-    mapped_blocks(hot_blocks, 1, 128, 1, odd_blocks);
-    mapped_blocks(hot_blocks, 1, 128, 0, even_blocks);
-    if (odd_blocks.size() == 0 || even_blocks.size() == 0) begin
-      fail("working set has no blocks at odd or even offsets");
-      return;
-    end
-    for (int i = 0; i < count; i++) begin
-      bit [26:0] number;
+    // Make requests
+    function host_request make_read(bit [26:0] number);
       host_request r;
-      number = (i % 2 == 1) ? odd_blocks[$urandom_range(odd_blocks.size() - 1, 0)]
-                            : even_blocks[$urandom_range(even_blocks.size() - 1, 0)];
-      if (i % 3 == 0)
-        r = make_write(number, same_units(number));
-      else
-        r = make_read(number);
-      r.measure = 1;
-      host_wdata_delay_max = i % 3;
-      issue(r);
-      wait_idle(5000, "latency request");
-    end
-    host_wdata_delay_max = 0;
-    note($sformatf("uncontended latency: hit %0d, write beat %0d, read beat %0d cycles", max_hit_latency,
-                   max_write_latency, max_read_latency));
-  endtask
+      r = new();
+      r.write = 0;
+      r.block = number;
+      return r;
+    endfunction
 
-  // Run at full rate
-  function automatic void full_rate();
-    fabric_cmd_ready_percent = 100;
-    fabric_wdata_ready_percent = 100;
-    fabric_rdata_valid_percent = 100;
-    fabric_read_latency_min = 4;
-    fabric_read_latency_max = 8;
-    host_req_gap_percent = 0;
-    host_wdata_gap_percent = 0;
-    host_wdata_delay_max = 0;
-    host_rdata_ready_percent = 100;
-    host_rsp_ready_percent = 100;
-    host_early_data = 0;
-  endfunction
+    function host_request make_write(bit [26:0] number, int units);
+      host_request r;
+      int count;
+      r = new();
+      r.write = 1;
+      r.block = number;
+      r.units = 8'(units);
+      count = (units >= 1 && units <= 128) ? units : 2 * ((units + 1) / 2);
+      for (int i = 0; i < count; i++)
+        r.data.push_back(random_unit());
+      r.filler = random_unit();
+      return r;
+    endfunction
 
-  // Workload run
-  task automatic test_workload();
-    host_request requests[$];
-    block_list_t candidates;
-    block_list_t unmapped;
-    real rate;
+    function void issue(host_request r);
+      host_queue.push_back(r);
+    endfunction
 
-    start_run();
-    configure(320, MARKS_RESET);
-    add_pairs(320, 2, 90, 128, -1);
-    hot_blocks = added_blocks;
-    add_pairs(200, 6, 90, 64, -1);
-    cold_blocks = added_blocks;
-    full_rate();
-    warm(hot_blocks);
-    note("working set warm");
+    function int same_units(bit [26:0] number);
+      block_state b;
+      b = model.get_block(number);
+      return b.mapped ? int'(b.length) : random_length(128);
+    endfunction
 
-    // measure latency
-    measure_latencies(48);
-    $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
-    $display("FIGURE write_latency_cycles %0d", max_write_latency);
-    $display("FIGURE read_latency_cycles %0d", max_read_latency);
+    function int grow_units(bit [26:0] number);
+      block_state b;
+      b = model.get_block(number);
+      if (!b.mapped)
+        return random_length(128);
+      if (b.length >= 8'd102)
+        return 128;
+      if (chance(15))
+        return 128;
+      return $urandom_range(int'(b.length) + 12 > 102 ? 102 : int'(b.length) + 12, int'(b.length) + 1);
+    endfunction
 
-    // measure the lookup rate
-    mapped_blocks(hot_blocks, 1, 24, -1, candidates);
-    requests.delete();
-    for (int i = 0; i < 64; i++) begin
-      bit [26:0] number;
-      number = candidates[$urandom_range(candidates.size() - 1, 0)];
-      if (i % 4 == 3)
-        requests.push_back(make_write(number, same_units(number)));
-      else
-        requests.push_back(make_read(number));
-    end
-    burst_rate(requests, lookup_rate);
-    wait_idle(20000, "lookup burst");
-    $display("FIGURE lookup_rate %.3f", lookup_rate);
+    function int shrink_units(bit [26:0] number);
+      block_state b;
+      b = model.get_block(number);
+      if (!b.mapped || b.length <= 8'd1)
+        return same_units(number);
+      return $urandom_range(int'(b.length) - 1, 1);
+    endfunction
 
-    // stream host writes
-    mapped_blocks(hot_blocks, 48, 128, -1, candidates);
-    unmapped.delete();
-    foreach (cold_blocks[i])
-      if (!model.get_block(cold_blocks[i]).mapped)
-        unmapped.push_back(cold_blocks[i]);
-    requests.delete();
-    for (int i = 0; i < 64; i++) begin
-      bit [26:0] number;
-      if (i % 2 == 0 && unmapped.size() > 0) begin
-        number = unmapped.pop_front();
-        requests.push_back(make_write(number, $urandom_range(128, 64)));
-      end else begin
-        number = candidates[$urandom_range(candidates.size() - 1, 0)];
-        requests.push_back(make_write(number, same_units(number)));
-      end
-    end
-    east_host_first_cycle = -1;
-    foreach (requests[i])
-      issue(requests[i]);
-    wait_idle(40000, "write stream");
-    write_bytes_per_cycle = real'(east_bytes_through_host - east_bytes_before_host) /
-                            real'(east_host_last_cycle - east_host_first_cycle + 1);
-    $display("FIGURE write_bytes_per_cycle %.2f", write_bytes_per_cycle);
-
-    // stream host reads
-    mapped_blocks(hot_blocks, 64, 128, -1, candidates);
-    requests.delete();
-    for (int i = 0; i < 64; i++)
-      requests.push_back(make_read(candidates[$urandom_range(candidates.size() - 1, 0)]));
-    west_read_bytes = 0;
-    west_read_first_cycle = -1;
-    foreach (requests[i])
-      issue(requests[i]);
-    wait_idle(40000, "read stream");
-    read_bytes_per_cycle = real'(west_read_bytes) / real'(west_read_last_cycle - west_read_first_cycle + 1);
-    $display("FIGURE read_bytes_per_cycle %.2f", read_bytes_per_cycle);
-
-    // run the sustained mix
-    fabric_read_latency_min = 8;
-    fabric_read_latency_max = 40;
-    fabric_cmd_ready_percent = 95;
-    host_req_gap_percent = 25;
-    traffic_read_percent = 60;
-    traffic_cold_percent = 15;
-    traffic_grow_percent = 25;
-    traffic_shrink_percent = 20;
-    traffic_depth = 6;
-    mix_start_ns = $realtime;
-    traffic_on = 1;
-    start_random_jobs(3);
-    cycles(3000);
-    flush();
-    start_random_jobs(2);
-    cycles(3000);
-    traffic_on = 0;
-    mix_end_ns = $realtime;
-    $display("FIGURE mix_start_ns %.0f", mix_start_ns);
-    $display("FIGURE mix_end_ns %.0f", mix_end_ns);
-
-    final_checks();
-  endtask
-
-  // Directed run
-  task automatic test_directed();
-    host_request requests[$];
-    block_list_t bank_blocks;
-    block_list_t spread_blocks;
-    block_list_t candidates;
-    bit used_pair[bit [25:0]];
-    real rate;
-
-    start_run();
-    configure(320, MARKS_RESET);
-    add_pairs(256, 2, 88, 128, -1);
-    hot_blocks = added_blocks;
-    add_pairs(80, 3, 100, 2, 0);
-    bank_blocks = added_blocks;
-    add_pairs(80, 3, 100, 2, -1);
-    spread_blocks = added_blocks;
-    full_rate();
-    warm(hot_blocks);
-    warm(bank_blocks);
-    warm(spread_blocks);
-
-    // stream writes to one bank
-    note("one-bank write stream");
-    requests.delete();
-    used_pair.delete();
-    foreach (bank_blocks[i])
-      if (requests.size() < 64 && !used_pair.exists(bank_blocks[i][26:1])) begin
-        used_pair[bank_blocks[i][26:1]] = 1;
-        requests.push_back(make_write(bank_blocks[i], same_units(bank_blocks[i])));
-      end
-    burst_rate(requests, rate);
-    wait_idle(20000, "one-bank write stream");
-    note($sformatf("one-bank write stream taken at %.3f requests per cycle", rate));
-    if (rate < 0.45 || rate > 0.62)
-      fail($sformatf("one-bank write stream taken at %.3f requests per cycle, expected 0.5", rate));
-
-    // stream writes to both banks
-    requests.delete();
-    used_pair.delete();
-    foreach (spread_blocks[i])
-      if (requests.size() < 64 && !used_pair.exists(spread_blocks[i][26:1])) begin
-        used_pair[spread_blocks[i][26:1]] = 1;
-        requests.push_back(make_write(spread_blocks[i], same_units(spread_blocks[i])));
-      end
-    burst_rate(requests, rate);
-    wait_idle(20000, "two-bank write stream");
-    note($sformatf("write stream over both banks taken at %.3f requests per cycle", rate));
-
-    // grow blocks back to back
-    note("growing writes back to back");
-    for (int i = 0; i < 32; i++) begin
-      bit [26:0] number;
-      number = hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)];
-      issue(make_write(number, grow_units(number)));
-    end
-    for (int i = 0; i < 12; i++)
-      issue(make_write(hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)], 128));
-    wait_idle(40000, "growing writes");
-
-    // write then read
-    note("write then read of one block");
-    for (int i = 0; i < 30; i++) begin
-      bit [26:0] number;
-      number = hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)];
-      case (i % 5)
-        0: issue(make_write(number, grow_units(number)));
-        1: issue(make_write(number, shrink_units(number)));
-        2: issue(make_write(number, same_units(number)));
-        3: issue(make_write(number ^ 27'd1, grow_units(number ^ 27'd1)));
-        default: issue(make_write(number, grow_units(number)));
+    function int error_units();
+      case ($urandom_range(3, 0))
+        0: return 0;
+        1: return 129;
+        2: return $urandom_range(254, 130);
+        default: return 255;
       endcase
-      issue(make_read(number));
-      if (i % 3 == 0)
-        issue(make_read(number ^ 27'd1));
-      if (i % 4 == 0)
+    endfunction
+
+    function host_request random_request();
+      bit [26:0] number;
+      int roll;
+      if (traffic_blocks.size() > 0)
+        number = traffic_blocks[$urandom_range(traffic_blocks.size() - 1, 0)];
+      else if (cold_blocks.size() > 0 && chance(traffic_cold_percent))
+        number = cold_blocks[$urandom_range(cold_blocks.size() - 1, 0)];
+      else
+        number = hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)];
+      if (chance(traffic_read_percent))
+        return make_read(number);
+      if (chance(traffic_error_percent))
+        return make_write(number, error_units());
+      if (traffic_same_only)
+        return make_write(number, same_units(number));
+      roll = $urandom_range(99, 0);
+      if (roll < traffic_grow_percent)
+        return make_write(number, grow_units(number));
+      if (roll < traffic_grow_percent + traffic_shrink_percent)
+        return make_write(number, shrink_units(number));
+      return make_write(number, same_units(number));
+    endfunction
+
+
+    // Wait for traffic
+    function int busy_tags();
+      int count;
+      count = 0;
+      for (int t = 0; t < 256; t++)
+        if (tag_busy[t])
+          count++;
+      return count;
+    endfunction
+
+    function bit traffic_idle();
+      if (host_queue.size() != 0 || busy_tags() != 0)
+        return 0;
+      if (model.pending.size() != 0 || model.response_order.size() != 0 || model.responses_seen.size() != 0)
+        return 0;
+      if (fabric_queue_size != 0 || fabric_returns_pending != 0)
+        return 0;
+      return 1;
+    endfunction
+
+    function string traffic_state();
+      return $sformatf("queued %0d, tags busy %0d, unresolved %0d, responses owed %0d, responses unmatched %0d, fabric commands %0d, read bursts %0d",
+                       host_queue.size(), busy_tags(), model.pending.size(), model.response_order.size(),
+                       model.responses_seen.size(), fabric_queue_size, fabric_returns_pending);
+    endfunction
+
+    task wait_idle(int limit, string what);
+      int quiet;
+      int waited;
+      quiet = 0;
+      waited = 0;
+      while (quiet < 32) begin
+        @(posedge pins.core_clk);
+        waited++;
+        quiet = traffic_idle() ? quiet + 1 : 0;
+        if (waited > limit) begin
+          fail($sformatf("%s did not finish in %0d cycles: %s", what, limit, traffic_state()));
+          return;
+        end
+      end
+    endtask
+
+    // Wait for host requests alone
+    task wait_hosts_done(int limit, string what);
+      int waited;
+      waited = 0;
+      while (host_queue.size() != 0 || busy_tags() != 0) begin
+        @(posedge pins.core_clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s did not finish in %0d cycles: %s", what, limit, traffic_state()));
+          return;
+        end
+      end
+    endtask
+
+    task wait_accepted(host_request r, int limit);
+      int waited;
+      waited = 0;
+      while (r.accept_cycle < 0) begin
+        @(posedge pins.core_clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s of block %0h was not accepted in %0d cycles", access_word(r.write), r.block, limit));
+          return;
+        end
+      end
+    endtask
+
+    // Measure a burst's rate
+    task burst_rate(host_request requests[$], output real rate);
+      foreach (requests[i])
+        issue(requests[i]);
+      foreach (requests[i])
+        wait_accepted(requests[i], 4000);
+      rate = real'(requests.size()) /
+             real'(requests[requests.size() - 1].accept_cycle - requests[0].offer_cycle + 1);
+    endtask
+
+    // Flush the cache
+    task flush();
+      bit [31:0] status;
+      longint start;
+      longint writebacks_before;
+      start = cycle;
+      writebacks_before = model.writebacks;
+      reg_write(REG_CONTROL, control_value | 32'h2);
+      while (cycle - start < 60000) begin
+        reg_read(REG_STATUS, status);
+        if (!status[0]) begin
+          note($sformatf("flush done in %0d cycles with %0d write-backs", cycle - start,
+                         model.writebacks - writebacks_before));
+          return;
+        end
+      end
+      fail($sformatf("STATUS.flush_busy still 1 after %0d cycles, %0d write-backs seen, traffic %s", cycle - start,
+                     model.writebacks - writebacks_before, traffic_on ? "on" : "off"));
+    endtask
+
+    // Pick and start jobs
+    function bit pick_job_frame(output bit [24:0] frame);
+      bit [24:0] candidates[$];
+      foreach (data_frames[i]) begin
+        bit [24:0] f;
+        int live;
+        bit usable;
+        block_list_t members;
+        f = data_frames[i];
+        if (job_source_used.exists(f) || !model.frame_members.exists(f))
+          continue;
+        if (model.append_known && model.append_frame == f)
+          continue;
+        live = 0;
+        usable = 1;
+        members = model.live_blocks(f);
+        foreach (members[m]) begin
+          live++;
+          if (model.blocks[members[m]].relocation != RELOCATION_NONE)
+            usable = 0;
+        end
+        if (usable && live >= 1 && live <= 8)
+          candidates.push_back(f);
+      end
+      if (candidates.size() == 0)
+        return 0;
+      frame = candidates[$urandom_range(candidates.size() - 1, 0)];
+      return 1;
+    endfunction
+
+    function void list_job(bit [24:0] frame);
+      block_list_t live;
+      live = model.live_blocks(frame);
+      live.shuffle();
+      model.write_job(frame, live);
+      job_source_used[frame] = 1;
+    endfunction
+
+    // The JOB_TAIL write is sent and not waited for, so that the bench can act on east_cmd meanwhile.
+    function ring_access post_job(bit [24:0] frame);
+      ring_access a;
+      list_job(frame);
+      a = new();
+      a.write = 1;
+      a.address = REG_JOB_TAIL;
+      a.data = 32'(model.job_tail);
+      ring_queue.push_back(a);
+      return a;
+    endfunction
+
+    task wait_access(ring_access a);
+      int waited;
+      waited = 0;
+      while (!a.done && waited < 1000) begin
+        @(posedge pins.ring_clk);
+        waited++;
+      end
+      if (!a.done || a.lost || a.status != 2'd0)
+        fail($sformatf("ring %s of register %0h did not complete", access_word(a.write), a.address));
+    endtask
+
+    task start_job(bit [24:0] frame);
+      list_job(frame);
+      reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+    endtask
+
+    task start_random_jobs(int count);
+      bit [24:0] frame;
+      int listed;
+      listed = 0;
+      for (int j = 0; j < count; j++)
+        if (model.job_tail - model.job_head < 12 && pick_job_frame(frame)) begin
+          list_job(frame);
+          listed++;
+        end
+      if (listed > 0)
+        reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+    endtask
+
+    task wait_jobs_done(int polls);
+      bit [31:0] head;
+      bit [31:0] status;
+      int quiet;
+      quiet = 0;
+      for (int i = 0; i < polls; i++) begin
+        reg_read(REG_JOB_HEAD, head);
+        reg_read(REG_STATUS, status);
+        if (head[15:0] == 16'(model.job_tail) && !status[1])
+          quiet++;
+        else
+          quiet = 0;
+        if (quiet >= 2)
+          return;
+      end
+      fail($sformatf("relocation did not finish: JOB_HEAD %0d, JOB_TAIL %0d, STATUS %0h", head, model.job_tail, status));
+    endtask
+
+    // Check the end state
+    task read_back();
+      foreach (model.blocks[n]) begin
+        block_state b;
+        b = model.blocks[n];
+        if (b.was_listed || b.relocation != RELOCATION_NONE || b.history.size() > 1 || chance(20))
+          issue(make_read(n));
+      end
+      wait_idle(200000, "read-back of every block");
+    endtask
+
+    task check_table();
+      int checked;
+      checked = 0;
+      foreach (model.blocks[n]) begin
+        unit_t word;
+        word = dram_read(model.table_address(n[26:1]));
+        model.check_word_fields(n, word[19 + 50 * n[0] +: 50], "translation table after flush", 1);
+        checked++;
+      end
+      note($sformatf("translation table matches the model for %0d blocks", checked));
+    endtask
+
+    task check_counters();
+      reg_expect(REG_HOST_READS, 32'(model.host_reads), "HOST_READS");
+      reg_expect(REG_HOST_WRITES, 32'(model.host_writes), "HOST_WRITES");
+      reg_expect(REG_ERRORS, 32'(model.error_writes), "ERRORS");
+      reg_expect(REG_MISSES, 32'(model.fills), "MISSES");
+      reg_expect(REG_LOG_HEAD, 32'(model.log_head), "LOG_HEAD");
+      reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT");
+      reg_expect(REG_JOB_HEAD, 32'(model.job_head), "JOB_HEAD");
+      reg_expect(REG_COMMITS, 32'(model.commits_logged), "COMMITS");
+      reg_expect(REG_DROPS, 32'(model.drops_logged), "DROPS");
+      if (model.append_known) begin
+        reg_expect(REG_APPEND_FRAME, {1'b1, 6'd0, model.append_frame}, "APPEND_FRAME");
+        reg_expect(REG_APPEND_UNIT, 32'(model.append_pointer), "APPEND_UNIT");
+      end
+    endtask
+
+    task final_checks();
+      note("final checks");
+      traffic_on = 0;
+      wait_idle(100000, "traffic");
+      wait_jobs_done(200);
+      wait_idle(100000, "relocation traffic");
+      read_back();
+      flush();
+      wait_idle(20000, "flush");
+      check_table();
+      foreach (model.log_expected[i])
+        if (i < 4)
+          fail($sformatf("log record reason %0d frame %0h first %0d units %0d block %0h never written",
+                         model.log_expected[i].reason, model.log_expected[i].frame, model.log_expected[i].first,
+                         model.log_expected[i].units, model.log_expected[i].block));
+      check_counters();
+      note($sformatf("host reads %0d, writes %0d (appended %0d, in place %0d, error %0d), misses %0d, commits %0d, drops %0d, log records %0d",
+                     model.host_reads, model.host_writes, model.appends, model.in_place_writes, model.error_writes,
+                     model.fills, model.commits_logged, model.drops_logged, model.log_head));
+    endtask
+
+    // Warm the cache
+    task warm(block_list_t blocks);
+      bit seen_pair[bit [25:0]];
+      foreach (blocks[i]) begin
+        if (seen_pair.exists(blocks[i][26:1]))
+          continue;
+        seen_pair[blocks[i][26:1]] = 1;
+        issue(make_read(blocks[i]));
+      end
+      wait_idle(100000, "warm-up");
+    endtask
+
+    // Select mapped blocks
+    function void mapped_blocks(block_list_t from, int min_length, int max_length, int offset_parity,
+                                           output block_list_t found);
+      found.delete();
+      foreach (from[i]) begin
+        block_state b;
+        b = model.get_block(from[i]);
+        if (!b.mapped || !b.located || b.relocation != RELOCATION_NONE)
+          continue;
+        if (int'(b.length) < min_length || int'(b.length) > max_length)
+          continue;
+        if (offset_parity >= 0 && int'(b.offset[0]) != offset_parity)
+          continue;
+        found.push_back(from[i]);
+      end
+    endfunction
+
+    // Measure uncontended latency
+    task measure_latencies(int count);
+      block_list_t odd_blocks;
+      block_list_t even_blocks;
+      mapped_blocks(hot_blocks, 1, 128, 1, odd_blocks);
+      mapped_blocks(hot_blocks, 1, 128, 0, even_blocks);
+      if (odd_blocks.size() == 0 || even_blocks.size() == 0) begin
+        fail("working set has no blocks at odd or even offsets");
+        return;
+      end
+      for (int i = 0; i < count; i++) begin
+        bit [26:0] number;
+        host_request r;
+        number = (i % 2 == 1) ? odd_blocks[$urandom_range(odd_blocks.size() - 1, 0)]
+                              : even_blocks[$urandom_range(even_blocks.size() - 1, 0)];
+        if (i % 3 == 0)
+          r = make_write(number, same_units(number));
+        else
+          r = make_read(number);
+        r.measure = 1;
+        host_wdata_delay_max = i % 3;
+        issue(r);
+        wait_idle(5000, "latency request");
+      end
+      host_wdata_delay_max = 0;
+      note($sformatf("uncontended latency: hit %0d, write beat %0d, read beat %0d cycles", max_hit_latency,
+                     max_write_latency, max_read_latency));
+    endtask
+
+    // Run at full rate
+    function void full_rate();
+      fabric_cmd_ready_percent = 100;
+      fabric_wdata_ready_percent = 100;
+      fabric_rdata_valid_percent = 100;
+      fabric_read_latency_min = 4;
+      fabric_read_latency_max = 8;
+      host_req_gap_percent = 0;
+      host_wdata_gap_percent = 0;
+      host_wdata_delay_max = 0;
+      host_rdata_ready_percent = 100;
+      host_rsp_ready_percent = 100;
+      host_early_data = 0;
+    endfunction
+
+    // Workload run
+    task test_workload();
+      host_request requests[$];
+      block_list_t candidates;
+      block_list_t unmapped;
+      real rate;
+
+      start_run();
+      configure(320, MARKS_RESET);
+      add_pairs(320, 2, 90, 128, -1);
+      hot_blocks = added_blocks;
+      add_pairs(200, 6, 90, 64, -1);
+      cold_blocks = added_blocks;
+      full_rate();
+      warm(hot_blocks);
+      note("working set warm");
+
+      // measure latency
+      measure_latencies(48);
+      $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
+      $display("FIGURE write_latency_cycles %0d", max_write_latency);
+      $display("FIGURE read_latency_cycles %0d", max_read_latency);
+
+      // measure the lookup rate
+      mapped_blocks(hot_blocks, 1, 24, -1, candidates);
+      requests.delete();
+      for (int i = 0; i < 64; i++) begin
+        bit [26:0] number;
+        number = candidates[$urandom_range(candidates.size() - 1, 0)];
+        if (i % 4 == 3)
+          requests.push_back(make_write(number, same_units(number)));
+        else
+          requests.push_back(make_read(number));
+      end
+      burst_rate(requests, lookup_rate);
+      wait_idle(20000, "lookup burst");
+      $display("FIGURE lookup_rate %.3f", lookup_rate);
+
+      // stream host writes
+      mapped_blocks(hot_blocks, 48, 128, -1, candidates);
+      unmapped.delete();
+      foreach (cold_blocks[i])
+        if (!model.get_block(cold_blocks[i]).mapped)
+          unmapped.push_back(cold_blocks[i]);
+      requests.delete();
+      for (int i = 0; i < 64; i++) begin
+        bit [26:0] number;
+        if (i % 2 == 0 && unmapped.size() > 0) begin
+          number = unmapped.pop_front();
+          requests.push_back(make_write(number, $urandom_range(128, 64)));
+        end else begin
+          number = candidates[$urandom_range(candidates.size() - 1, 0)];
+          requests.push_back(make_write(number, same_units(number)));
+        end
+      end
+      east_host_first_cycle = -1;
+      foreach (requests[i])
+        issue(requests[i]);
+      wait_idle(40000, "write stream");
+      write_bytes_per_cycle = real'(east_bytes_through_host - east_bytes_before_host) /
+                              real'(east_host_last_cycle - east_host_first_cycle + 1);
+      $display("FIGURE write_bytes_per_cycle %.2f", write_bytes_per_cycle);
+
+      // stream host reads
+      mapped_blocks(hot_blocks, 64, 128, -1, candidates);
+      requests.delete();
+      for (int i = 0; i < 64; i++)
+        requests.push_back(make_read(candidates[$urandom_range(candidates.size() - 1, 0)]));
+      west_read_bytes = 0;
+      west_read_first_cycle = -1;
+      foreach (requests[i])
+        issue(requests[i]);
+      wait_idle(40000, "read stream");
+      read_bytes_per_cycle = real'(west_read_bytes) / real'(west_read_last_cycle - west_read_first_cycle + 1);
+      $display("FIGURE read_bytes_per_cycle %.2f", read_bytes_per_cycle);
+
+      // run the sustained mix
+      fabric_read_latency_min = 8;
+      fabric_read_latency_max = 40;
+      fabric_cmd_ready_percent = 95;
+      host_req_gap_percent = 25;
+      traffic_read_percent = 60;
+      traffic_cold_percent = 15;
+      traffic_grow_percent = 25;
+      traffic_shrink_percent = 20;
+      traffic_depth = 6;
+      mix_start_ns = $realtime;
+      traffic_on = 1;
+      start_random_jobs(3);
+      cycles(3000);
+      flush();
+      start_random_jobs(2);
+      cycles(3000);
+      traffic_on = 0;
+      mix_end_ns = $realtime;
+      $display("FIGURE mix_start_ns %.0f", mix_start_ns);
+      $display("FIGURE mix_end_ns %.0f", mix_end_ns);
+
+      final_checks();
+    endtask
+
+    // Directed run
+    task test_directed();
+      host_request requests[$];
+      block_list_t bank_blocks;
+      block_list_t spread_blocks;
+      block_list_t candidates;
+      bit used_pair[bit [25:0]];
+      real rate;
+
+      start_run();
+      configure(320, MARKS_RESET);
+      add_pairs(256, 2, 88, 128, -1);
+      hot_blocks = added_blocks;
+      add_pairs(80, 3, 100, 2, 0);
+      bank_blocks = added_blocks;
+      add_pairs(80, 3, 100, 2, -1);
+      spread_blocks = added_blocks;
+      full_rate();
+      warm(hot_blocks);
+      warm(bank_blocks);
+      warm(spread_blocks);
+
+      // stream writes to one bank
+      note("one-bank write stream");
+      requests.delete();
+      used_pair.delete();
+      foreach (bank_blocks[i])
+        if (requests.size() < 64 && !used_pair.exists(bank_blocks[i][26:1])) begin
+          used_pair[bank_blocks[i][26:1]] = 1;
+          requests.push_back(make_write(bank_blocks[i], same_units(bank_blocks[i])));
+        end
+      burst_rate(requests, rate);
+      wait_idle(20000, "one-bank write stream");
+      note($sformatf("one-bank write stream taken at %.3f requests per cycle", rate));
+      if (rate < 0.45 || rate > 0.62)
+        fail($sformatf("one-bank write stream taken at %.3f requests per cycle, expected 0.5", rate));
+
+      // stream writes to both banks
+      requests.delete();
+      used_pair.delete();
+      foreach (spread_blocks[i])
+        if (requests.size() < 64 && !used_pair.exists(spread_blocks[i][26:1])) begin
+          used_pair[spread_blocks[i][26:1]] = 1;
+          requests.push_back(make_write(spread_blocks[i], same_units(spread_blocks[i])));
+        end
+      burst_rate(requests, rate);
+      wait_idle(20000, "two-bank write stream");
+      note($sformatf("write stream over both banks taken at %.3f requests per cycle", rate));
+
+      // write a pair around a busy bank
+      note("writes of one pair around a busy bank");
+      for (int i = 0; i < 4; i++)
+        posted_word_case(i >= 2);
+
+      // grow blocks back to back
+      note("growing writes back to back");
+      for (int i = 0; i < 32; i++) begin
+        bit [26:0] number;
+        number = hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)];
         issue(make_write(number, grow_units(number)));
-      wait_idle(5000, "write then read");
-    end
+      end
+      for (int i = 0; i < 12; i++)
+        issue(make_write(hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)], 128));
+      wait_idle(40000, "growing writes");
 
-    // write beside commits
-    note("writes to the partners of blocks under relocation");
-    for (int j = 0; j < 4; j++)
-      adjacent_commit_case(j);
+      // write then read
+      note("write then read of one block");
+      for (int i = 0; i < 30; i++) begin
+        bit [26:0] number;
+        number = hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)];
+        case (i % 5)
+          0: issue(make_write(number, grow_units(number)));
+          1: issue(make_write(number, shrink_units(number)));
+          2: issue(make_write(number, same_units(number)));
+          3: issue(make_write(number ^ 27'd1, grow_units(number ^ 27'd1)));
+          default: issue(make_write(number, grow_units(number)));
+        endcase
+        issue(make_read(number));
+        if (i % 3 == 0)
+          issue(make_read(number ^ 27'd1));
+        if (i % 4 == 0)
+          issue(make_write(number, grow_units(number)));
+        wait_idle(5000, "write then read");
+      end
 
-    // check latency limits
-    note("latency over odd and even offsets");
-    full_rate();
-    max_hit_latency = 0;
-    max_write_latency = 0;
-    max_read_latency = 0;
-    measure_latencies(36);
-    if (max_hit_latency > 5)
-      fail($sformatf("hit latency %0d cycles, the specification allows 5", max_hit_latency));
-    if (max_write_latency > 4)
-      fail($sformatf("write beat latency %0d cycles, the specification allows 4", max_write_latency));
-    if (max_read_latency > 4)
-      fail($sformatf("read beat latency %0d cycles, the specification allows 4", max_read_latency));
+      // write beside commits
+      note("writes to the partners of blocks under relocation");
+      for (int j = 0; j < 4; j++)
+        adjacent_commit_case(j);
 
-    final_checks();
-  endtask
+      // check latency limits
+      note("latency over odd and even offsets");
+      full_rate();
+      max_hit_latency = 0;
+      max_write_latency = 0;
+      max_read_latency = 0;
+      measure_latencies(36);
+      if (max_hit_latency > 5)
+        fail($sformatf("hit latency %0d cycles, the specification allows 5", max_hit_latency));
+      if (max_write_latency > 4)
+        fail($sformatf("write beat latency %0d cycles, the specification allows 4", max_write_latency));
+      if (max_read_latency > 4)
+        fail($sformatf("read beat latency %0d cycles, the specification allows 4", max_read_latency));
 
-  // Write partners of relocated blocks
-  task automatic adjacent_commit_case(int round);
-    bit [24:0] source;
-    bit [24:0] other;
-    block_list_t partners;
-    int unit;
-    int other_unit;
-    source = fresh_frame();
-    other = fresh_frame();
-    unit = 0;
-    other_unit = 0;
-    for (int i = 0; i < 6; i++) begin
-      bit [25:0] pair;
+      final_checks();
+    endtask
+
+    // Write partners of relocated blocks
+    task adjacent_commit_case(int round);
+      bit [24:0] source;
+      bit [24:0] other;
+      block_list_t partners;
+      int unit;
+      int other_unit;
+      source = fresh_frame();
+      other = fresh_frame();
+      unit = 0;
+      other_unit = 0;
+      for (int i = 0; i < 6; i++) begin
+        bit [25:0] pair;
+        int set_index;
+        int length;
+        do
+          set_index = $urandom_range(511, 0);
+        while (set_pairs[set_index] >= 3);
+        pair = new_pair(set_index);
+        length = $urandom_range(20, 1);
+        model.prepopulate({pair, 1'b1}, source, 8'(unit), 8'(length), 8'($urandom));
+        unit += length;
+        length = $urandom_range(4, 1);
+        model.prepopulate({pair, 1'b0}, other, 8'(other_unit), 8'(length), 8'($urandom));
+        other_unit += length;
+        model.store_table_word(pair);
+        partners.push_back({pair, 1'b0});
+      end
+      warm(partners);
+      fabric_read_latency_min = 2 + 6 * round;
+      fabric_read_latency_max = 6 + 10 * round;
+      traffic_blocks = partners;
+      traffic_read_percent = 0;
+      traffic_same_only = 1;
+      traffic_depth = 3;
+      traffic_on = 1;
+      start_job(source);
+      wait_jobs_done(200);
+      traffic_on = 0;
+      traffic_same_only = 0;
+      traffic_blocks.delete();
+      wait_idle(20000, "partner writes");
+      foreach (partners[i]) begin
+        issue(make_read(partners[i]));
+        issue(make_read(partners[i] | 27'd1));
+      end
+      wait_idle(20000, "read-back of relocated pairs");
+    endtask
+
+    // Miss run
+    task test_miss();
+      bit [25:0] set_members[$];
+      int sets[$];
+
+      start_run();
+      configure(256, MARKS_RESET);
+      full_rate();
+      fabric_read_latency_min = 6;
+      fabric_read_latency_max = 30;
+
+      // fill eight sets
+      for (int s = 0; s < 8; s++) begin
+        int set_index;
+        do
+          set_index = $urandom_range(511, 0);
+        while (set_pairs[set_index] != 0);
+        sets.push_back(set_index);
+        for (int p = 0; p < 7; p++) begin
+          bit [25:0] pair;
+          pair = new_pair(set_index);
+          place_block({pair, 1'b0}, random_length(24));
+          place_block({pair, 1'b1}, random_length(24));
+          model.store_table_word(pair);
+          hot_blocks.push_back({pair, 1'b0});
+          hot_blocks.push_back({pair, 1'b1});
+        end
+      end
+
+      foreach (sets[s]) begin
+        block_list_t blocks;
+        blocks.delete();
+        foreach (hot_blocks[i])
+          if (int'(hot_blocks[i][9:1]) == sets[s])
+            blocks.push_back(hot_blocks[i]);
+
+        // dirty four pairs
+        note($sformatf("set %0d: four dirty pairs", sets[s]));
+        for (int p = 0; p < 4; p++)
+          issue(make_write(blocks[2 * p], same_units(blocks[2 * p])));
+        wait_idle(5000, "dirty pairs");
+
+        // miss with younger hits
+        issue(make_read(blocks[8]));
+        issue(make_read(blocks[0]));
+        issue(make_write(blocks[2], same_units(blocks[2])));
+        issue(make_read(blocks[5]));
+        issue(make_write(blocks[6], grow_units(blocks[6])));
+        issue(make_read(blocks[6]));
+        issue(make_read(blocks[9]));
+        wait_idle(5000, "miss with younger hits");
+
+        // miss back to back
+        issue(make_write(blocks[10], grow_units(blocks[10])));
+        issue(make_read(blocks[12]));
+        issue(make_read(blocks[10]));
+        issue(make_write(blocks[1], shrink_units(blocks[1])));
+        issue(make_write(blocks[12], same_units(blocks[12])));
+        issue(make_read(blocks[3]));
+        wait_idle(5000, "misses back to back");
+
+        // miss on a write
+        issue(make_write(blocks[4], grow_units(blocks[4])));
+        issue(make_read(blocks[4]));
+        issue(make_write(blocks[4], same_units(blocks[4])));
+        issue(make_read(blocks[5]));
+        wait_idle(5000, "missing write then read");
+      end
+
+      // miss behind writes to its set
+      note("miss right behind four writes to its set");
+      for (int i = 0; i < 6; i++)
+        victim_case();
+
+      // run conflicting traffic
+      note("random traffic on conflicting sets");
+      traffic_read_percent = 50;
+      traffic_depth = 6;
+      host_req_gap_percent = 10;
+      traffic_on = 1;
+      cycles(2000);
+      flush();
+      cycles(1500);
+      traffic_on = 0;
+      final_checks();
+    endtask
+
+    // Relocation run
+    task test_relocate();
+      bit [24:0] frames[$];
+      host_request r;
+      block_state b;
+      bit [24:0] frame;
+      block_list_t members;
+      int waited;
+      longint drains;
+
+      start_run();
+      configure(256, MARKS_RESET);
+      full_rate();
+      for (int f = 0; f < 14; f++) begin
+        start_pack_frame();
+        frames.push_back(pack_frame);
+        for (int i = 0; i < 6; i++) begin
+          int set_index;
+          bit [25:0] pair;
+          do
+            set_index = $urandom_range(511, 0);
+          while (set_pairs[set_index] >= 3);
+          pair = new_pair(set_index);
+          place_block({pair, 1'b0}, $urandom_range(40, 3));
+          void'(model.get_block({pair, 1'b1}));
+          model.store_table_word(pair);
+          hot_blocks.push_back({pair, 1'b0});
+        end
+      end
+      warm(hot_blocks);
+
+      // write before the fetch
+      note("relocation step 1: job not fetched");
+      fabric_hold_job_reads = 1;
+      members = frame_blocks(frames[0]);
+      start_job(frames[0]);
+      cycles(200);
+      r = make_write(members[0], same_units(members[0]));
+      issue(r);
+      issue(make_write(members[1], grow_units(members[1])));
+      issue(make_read(members[2]));
+      wait_hosts_done(5000, "step 1 requests");
+      if (r.expected_status != STATUS_IN_PLACE)
+        fail("in-place write before the job was fetched was not written in place");
+      fabric_hold_job_reads = 0;
+      wait_jobs_done(200);
+      wait_idle(20000, "step 1 job");
+      read_blocks(members);
+
+      // write while locked
+      note("relocation step 2: block locked, read pending");
+      fabric_hold_repack_reads = 1;
+      members = frame_blocks(frames[1]);
+      start_job(frames[1]);
+      foreach (members[i]) begin
+        b = model.get_block(members[i]);
+        waited = 0;
+        while (b.lock_seen_cycle < 0 && waited < 5000) begin
+          @(posedge pins.core_clk);
+          waited++;
+        end
+        if (b.lock_seen_cycle < 0)
+          fail($sformatf("no repack read of block %0h after its job was written", members[i]));
+      end
+      r = make_write(members[0], same_units(members[0]));
+      issue(r);
+      issue(make_read(members[1]));
+      issue(make_write(members[2], shrink_units(members[2])));
+      cycles(300);
+      fabric_hold_repack_reads = 0;
+      wait_idle(5000, "step 2 writes");
+      if (r.expected_status != STATUS_APPENDED)
+        fail("write to a locked block was not appended");
+      wait_jobs_done(200);
+      wait_idle(20000, "step 2 job");
+      read_blocks(members);
+      reg_expect(REG_DROPS, 32'(model.drops_logged), "DROPS");
+      if (model.drops_logged < 2)
+        fail($sformatf("%0d relocations dropped after writes to two locked blocks", model.drops_logged));
+
+      // write while staged
+      note("relocation step 3: block staged");
+      members = frame_blocks(frames[2]);
+      fabric_hold_repack_reads = 1;
+      start_job(frames[2]);
+      b = model.get_block(members[members.size() - 1]);
+      waited = 0;
+      while (b.lock_seen_cycle < 0 && waited < 5000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      fabric_hold_repack_reads = 0;
+      waited = 0;
+      while (fabric_queue_size != 0 && waited < 2000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      issue(make_write(members[0], same_units(members[0])));
+      issue(make_write(members[1], same_units(members[1])));
+      wait_jobs_done(200);
+      wait_idle(20000, "step 3 job");
+      read_blocks(members);
+
+      // write while draining
+      note("relocation step 4: drain on east_cmd");
+      members = frame_blocks(frames[3]);
+      fabric_hold_wdata = 1;
+      drains = model.relocation_commands;
+      start_job(frames[3]);
+      waited = 0;
+      while (model.relocation_commands < drains + longint'(members.size()) + 1 && waited < 5000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      issue(make_write(members[0], same_units(members[0])));
+      issue(make_write(members[members.size() - 1], shrink_units(members[members.size() - 1])));
+      cycles(100);
+      fabric_hold_wdata = 0;
+      wait_jobs_done(200);
+      wait_idle(20000, "step 4 job");
+      read_blocks(members);
+
+      // write after the commit
+      note("relocation step 5: committed");
+      members = frame_blocks(frames[4]);
+      start_job(frames[4]);
+      b = model.get_block(members[0]);
+      waited = 0;
+      while (b.outcome == 0 && waited < 8000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      if (b.outcome != 1)
+        fail($sformatf("no commit record for block %0h", members[0]));
+      r = make_write(members[0], same_units(members[0]));
+      issue(r);
+      issue(make_read(members[0]));
+      wait_idle(5000, "step 5 write");
+      if (r.expected_status != STATUS_IN_PLACE)
+        fail("write after the commit was not written in place at the new location");
+      wait_jobs_done(200);
+      wait_idle(20000, "step 5 job");
+      read_blocks(members);
+
+      // Run the cases of the protocol models with a small pool, so that pushed frames are taken again soon. The
+      // marks are eight apart, or a spill and a refill of the same beat would follow each other for ever.
+      reg_write(REG_POOL_MARKS, {6'd0, 10'd16, 6'd0, 10'd4});
+      append_frame_job_case();
+      lock_sweep_case();
+      commit_sweep_case(0);
+      commit_sweep_case(1);
+      reg_write(REG_POOL_MARKS, pool_marks_value);
+
+      // run jobs under traffic
+      note("jobs under random traffic");
+      fabric_read_latency_min = 2;
+      fabric_read_latency_max = 50;
+      fabric_cmd_ready_percent = 85;
+      traffic_read_percent = 50;
+      traffic_grow_percent = 20;
+      traffic_shrink_percent = 20;
+      traffic_on = 1;
+      for (int j = 5; j < frames.size(); j++) begin
+        start_job(frames[j]);
+        cycles(150);
+      end
+      cycles(1500);
+      final_checks();
+      if (model.commits_logged < 20)
+        fail($sformatf("only %0d relocations committed", model.commits_logged));
+    endtask
+
+    function block_list_t frame_blocks(bit [24:0] frame);
+      return model.live_blocks(frame);
+    endfunction
+
+    task read_blocks(block_list_t blocks);
+      foreach (blocks[i])
+        issue(make_read(blocks[i]));
+      wait_idle(20000, "read-back");
+    endtask
+
+    // Wait for a falling edge of the core clock
+    task falling_edge();
+      @(negedge pins.core_clk);
+    endtask
+
+    // Make a frame that holds one block
+    function bit [26:0] single_block_frame(int length, output bit [24:0] frame);
       int set_index;
-      int length;
+      bit [25:0] pair;
       do
         set_index = $urandom_range(511, 0);
       while (set_pairs[set_index] >= 3);
       pair = new_pair(set_index);
-      length = $urandom_range(20, 1);
-      model.prepopulate({pair, 1'b1}, source, 8'(unit), 8'(length), 8'($urandom));
-      unit += length;
-      length = $urandom_range(4, 1);
-      model.prepopulate({pair, 1'b0}, other, 8'(other_unit), 8'(length), 8'($urandom));
-      other_unit += length;
+      frame = fresh_frame();
+      job_source_used[frame] = 1;
+      model.prepopulate({pair, 1'b0}, frame, 8'd0, 8'(length), 8'($urandom));
+      void'(model.get_block({pair, 1'b1}));
       model.store_table_word(pair);
-      partners.push_back({pair, 1'b0});
-    end
-    warm(partners);
-    fabric_read_latency_min = 2 + 6 * round;
-    fabric_read_latency_max = 6 + 10 * round;
-    traffic_blocks = partners;
-    traffic_read_percent = 0;
-    traffic_same_only = 1;
-    traffic_depth = 3;
-    traffic_on = 1;
-    start_job(source);
-    wait_jobs_done(200);
-    traffic_on = 0;
-    traffic_same_only = 0;
-    traffic_blocks.delete();
-    wait_idle(20000, "partner writes");
-    foreach (partners[i]) begin
-      issue(make_read(partners[i]));
-      issue(make_read(partners[i] | 27'd1));
-    end
-    wait_idle(20000, "read-back of relocated pairs");
-  endtask
+      return {pair, 1'b0};
+    endfunction
 
-  // Miss run
-  task automatic test_miss();
-    bit [25:0] set_members[$];
-    int sets[$];
-
-    start_run();
-    configure(256, MARKS_RESET);
-    full_rate();
-    fabric_read_latency_min = 6;
-    fabric_read_latency_max = 30;
-
-    // fill eight sets
-    for (int s = 0; s < 8; s++) begin
+    // Make an unmapped block whose pair is in the table
+    function bit [26:0] unmapped_block();
       int set_index;
+      bit [25:0] pair;
+      do
+        set_index = $urandom_range(511, 0);
+      while (set_pairs[set_index] >= 3);
+      pair = new_pair(set_index);
+      void'(model.get_block({pair, 1'b0}));
+      void'(model.get_block({pair, 1'b1}));
+      model.store_table_word(pair);
+      return {pair, 1'b0};
+    endfunction
+
+    // Read a block and wait
+    task warm_block(bit [26:0] number);
+      issue(make_read(number));
+      wait_idle(5000, "read of one block");
+    endtask
+
+    // Wait until the job queue has been read up to its tail
+    task wait_job_fetched(int limit);
+      int waited;
+      waited = 0;
+      while (model.job_head != model.job_tail && waited < limit) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      if (model.job_head != model.job_tail)
+        fail($sformatf("job %0d was not read in %0d cycles", model.job_tail - 1, limit));
+    endtask
+
+    // Check the outcome of a write that met a relocation
+    function string check_relocation_outcome(string name, bit [26:0] number, host_request r, int offset);
+      block_state b;
+      b = model.get_block(number);
+      if (r.expected_status == STATUS_IN_PLACE && b.outcome != 1)
+        fail($sformatf("%s at offset %0d: block %0h written in place, but its relocation %s", name, offset, number,
+                       (b.outcome == 2) ? "was dropped" : "left no record"));
+      if (r.expected_status == STATUS_APPENDED && b.outcome != 2)
+        fail($sformatf("%s at offset %0d: block %0h appended while locked, but its relocation %s", name, offset,
+                       number, (b.outcome == 1) ? "was committed" : "left no record"));
+      if (r.expected_status == STATUS_IN_PLACE)
+        return $sformatf(" %0d commit", offset);
+      return $sformatf(" %0d drop", offset);
+    endfunction
+
+    // Append full blocks until the listed frames have been taken again. A frame can stay near the bottom of the
+    // pool's emptier stack for long, so the rounds are limited and the frames left are only reported.
+    task reuse_frames(bit [24:0] frames[$], int rounds);
+      int missing;
+      for (int round = 0; round < rounds; round++) begin
+        missing = 0;
+        foreach (frames[i])
+          if (!model.taken_frames.exists(frames[i]))
+            missing++;
+        if (missing == 0)
+          break;
+        if (model.free_count < 64)
+          give_frames(64);
+        for (int i = 0; i < 8; i++)
+          issue(make_write(unmapped_block(), 128));
+        wait_idle(20000, "appends that reuse frames");
+      end
+      missing = 0;
+      foreach (frames[i])
+        if (!model.taken_frames.exists(frames[i]))
+          missing++;
+      note($sformatf("%0d of %0d freed source frames taken again", frames.size() - missing, frames.size()));
+    endtask
+
+    // A job listing the append frame is dropped whole.
+    task append_frame_job_case();
+      bit [26:0] number;
+      bit [24:0] frame;
+      host_request r;
+      longint commits;
+      longint drops;
+      note("relocation: job for the append frame");
+      number = unmapped_block();
+      warm_block(number);
+      r = make_write(number, 1);
+      issue(r);
+      wait_hosts_done(5000, "write into the append frame");
+      if (r.expected_status != STATUS_APPENDED || !model.append_known) begin
+        fail("write of an unmapped block was not appended");
+        return;
+      end
+      frame = model.append_frame;
+      commits = model.commits_logged;
+      drops = model.drops_logged;
+      model.write_dropped_job(frame, model.live_blocks(frame));
+      reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+      wait_jobs_done(200);
+      wait_idle(20000, "job for the append frame");
+      if (!model.append_known || model.append_frame != frame)
+        fail($sformatf("append frame %0h was replaced before its job was read, so the case did not run", frame));
+      if (model.commits_logged != commits || model.drops_logged != drops)
+        fail($sformatf("job for append frame %0h gave commit or drop records", frame));
+      warm_block(number);
+    endtask
+
+    // Sweep an in-place write over the lock of its block, from the descriptor's last beat to two cycles after
+    // the repack read.
+    task lock_sweep_case();
+      bit [24:0] sources[$];
+      block_list_t moved;
+      int window;
+      int covered[$];
+      int refused[$];
+      string outcomes;
+      window = 12;
+      outcomes = "";
+      note("relocation: in-place write swept over the lock");
+      for (int k = 0; k <= window && k < 40; k++) begin
+        bit [24:0] frame;
+        bit [26:0] number;
+        block_state b;
+        host_request r;
+        longint release_cycle;
+        number = single_block_frame($urandom_range(24, 2), frame);
+        sources.push_back(frame);
+        moved.push_back(number);
+        warm_block(number);
+        fabric_hold_job_reads = 1;
+        start_job(frame);
+        wait_job_fetched(5000);
+        cycles(2);
+
+        // release the descriptor and place the write behind its beat
+        falling_edge();
+        fabric_hold_job_reads = 0;
+        release_cycle = cycle;
+        r = make_write(number, same_units(number));
+        r.offer_not_before = release_cycle + 1 + k;
+        issue(r);
+        wait_hosts_done(5000, "write swept over the lock");
+        wait_jobs_done(200);
+        wait_idle(20000, "job of the lock sweep");
+        b = model.get_block(number);
+        if (b.lock_seen_cycle >= 0 && b.lock_seen_cycle - job_beat_cycle + 2 > window)
+          window = int'(b.lock_seen_cycle - job_beat_cycle) + 2;
+        covered.push_back(int'(r.accept_cycle - job_beat_cycle));
+        if (r.accept_cycle > release_cycle + 1 + k)
+          refused.push_back(int'(release_cycle + 1 + k - job_beat_cycle));
+        outcomes = {outcomes, check_relocation_outcome("write over the lock", number, r,
+                                                       int'(r.accept_cycle - job_beat_cycle))};
+      end
+      note($sformatf("writes accepted%s cycles after the descriptor's last beat, refused at %p, window %0d",
+                     outcomes, refused, window));
+      for (int k = 0; k <= window; k++)
+        if (!(k inside {covered}) && !(k inside {refused}))
+          fail($sformatf("no write of the lock sweep was offered %0d cycles after the descriptor", k));
+      reuse_frames(sources, 6);
+      read_blocks(moved);
+    endtask
+
+    // Sweep an in-place write over the commit of its block, from the accept of the drain write that covers it
+    task commit_sweep_case(bit with_miss);
+      bit [24:0] sources[$];
+      block_list_t moved;
+      int covered[$];
+      int refused[$];
+      string outcomes;
+      outcomes = "";
+      note($sformatf("relocation: in-place write swept over the commit%s", with_miss ? ", behind a miss" : ""));
+      for (int k = 0; k <= 8; k++) begin
+        bit [24:0] frame;
+        bit [26:0] number;
+        block_state b;
+        host_request r;
+        host_request miss_read;
+        ring_access tail_write;
+        longint base;
+        int waited;
+        number = single_block_frame($urandom_range(32, 2), frame);
+        sources.push_back(frame);
+        moved.push_back(number);
+        warm_block(number);
+        falling_edge();
+        fabric_cmd_stop = 1;
+        tail_write = post_job(frame);
+
+        // pass every command but the drain
+        waited = 0;
+        while (waited < 5000) begin
+          falling_edge();
+          waited++;
+          if (pins.east_cmd_valid === 1'b1 && pins.east_cmd_ready === 1'b0 && pins.east_cmd_write === 1'b1 &&
+              pins.east_cmd_tag[15:13] == KIND_REPACK)
+            break;
+          fabric_cmd_stop = !(pins.east_cmd_valid === 1'b1 && pins.east_cmd_ready === 1'b0);
+        end
+        if (waited >= 5000)
+          fail($sformatf("no drain write of block %0h came to east_cmd", number));
+
+        // take the drain at base + 2 and place the write k cycles behind it
+        base = cycle;
+        if (with_miss) begin
+          miss_read = make_read(unmapped_block());
+          miss_read.offer_not_before = base + 1 + k;
+          issue(miss_read);
+        end
+        r = make_write(number, same_units(number));
+        r.offer_not_before = base + 2 + k;
+        issue(r);
+        falling_edge();
+        fabric_cmd_stop = 0;
+        wait_access(tail_write);
+        wait_hosts_done(5000, "write swept over the commit");
+        wait_jobs_done(200);
+        wait_idle(20000, "job of the commit sweep");
+        covered.push_back(int'(r.accept_cycle - drain_accept_cycle));
+        if (r.accept_cycle > base + 2 + k)
+          refused.push_back(int'(base + 2 + k - drain_accept_cycle));
+        outcomes = {outcomes, check_relocation_outcome("write over the commit", number, r,
+                                                       int'(r.accept_cycle - drain_accept_cycle))};
+      end
+      note($sformatf("writes accepted%s cycles after the drain write, refused at %p", outcomes, refused));
+      for (int k = 0; k <= 8; k++)
+        if (!(k inside {covered}) && !(k inside {refused}))
+          fail($sformatf("no write of the commit sweep was offered %0d cycles after the drain write", k));
+      reuse_frames(sources, 6);
+      read_blocks(moved);
+    endtask
+
+    // Hold east_cmd behind a growing write, with a read of the block behind it
+    task held_command_case();
+      block_list_t candidates;
+      note("growing write held on east_cmd, read behind it");
+      for (int hold = 1; hold <= 4; hold++)
+        for (int distance = 1; distance <= 3; distance++) begin
+          bit [26:0] number;
+          host_request w;
+          host_request r;
+          mapped_blocks(hot_blocks, 1, 100, -1, candidates);
+          number = candidates[$urandom_range(candidates.size() - 1, 0)];
+          w = make_write(number, grow_units(number));
+          r = make_read(number);
+          r.follow = w;
+          r.follow_gap = distance;
+          fabric_hold_cmd_cycles = hold;
+          fabric_hold_request = w;
+          issue(w);
+          issue(r);
+          wait_idle(5000, "held growing write");
+          if (r.accept_cycle - w.accept_cycle != distance)
+            fail($sformatf("read accepted %0d cycles behind the held write, planned %0d", r.accept_cycle - w.accept_cycle,
+                           distance));
+        end
+    endtask
+
+    // Check pairs in the table after a flush
+    function void check_pairs(bit [25:0] pairs[$], string what);
+      foreach (pairs[p])
+        for (int i = 0; i < 2; i++) begin
+          unit_t word;
+          word = dram_read(model.table_address(pairs[p]));
+          model.check_word_fields({pairs[p], 1'(i)}, word[19 + 50 * i +: 50], what, 1);
+        end
+    endfunction
+
+    // Write block 1 of a pair, then block 0 three cycles later while the bank is busy
+    task posted_word_case(bit fill_buffer);
+      block_list_t bank_mapped;
+      bit [25:0] pairs[$];
+      bit [25:0] pair;
+      bit [26:0] others[$];
+      host_request stream[$];
+      host_request w1;
+      host_request w0;
+      host_request first;
+      host_request second;
+      host_request back;
+      bit bank;
+      mapped_blocks(hot_blocks, 1, 128, -1, bank_mapped);
+      do
+        pair = bank_mapped[$urandom_range(bank_mapped.size() - 1, 0)][26:1];
+      while (!model.get_block({pair, 1'b0}).mapped || !model.get_block({pair, 1'b1}).mapped ||
+             model.get_block({pair, 1'b0}).relocation != RELOCATION_NONE ||
+             model.get_block({pair, 1'b1}).relocation != RELOCATION_NONE);
+      bank = pair[0];
+      foreach (bank_mapped[i])
+        if (bank_mapped[i][1] == bank && bank_mapped[i][26:1] != pair && others.size() < 6)
+          others.push_back(bank_mapped[i]);
+      pairs.push_back(pair);
+
+      // fill the buffer with a one-bank stream
+      if (fill_buffer)
+        for (int i = 2; i < others.size(); i++) begin
+          host_request s;
+          s = make_write(others[i], same_units(others[i]));
+          if (stream.size() > 0) begin
+            s.follow = stream[stream.size() - 1];
+            s.follow_gap = 1;
+          end
+          stream.push_back(s);
+          issue(s);
+          pairs.push_back(others[i][26:1]);
+        end
+      w1 = make_write({pair, 1'b1}, same_units({pair, 1'b1}));
+      if (stream.size() > 0) begin
+        w1.follow = stream[stream.size() - 1];
+        w1.follow_gap = 1;
+      end
+      w0 = make_write({pair, 1'b0}, same_units({pair, 1'b0}));
+      w0.follow = w1;
+      w0.follow_gap = 3;
+      first = make_read(others[0]);
+      first.follow = w1;
+      first.follow_gap = 4;
+      second = make_read(others[1]);
+      second.follow = w1;
+      second.follow_gap = 5;
+      back = make_read({pair, 1'b0});
+      back.follow = w1;
+      back.follow_gap = 10;
+      issue(w1);
+      issue(w0);
+      issue(first);
+      issue(second);
+      issue(back);
+      issue(make_read({pair, 1'b1}));
+      wait_idle(5000, "writes around a busy bank");
+      if (w0.accept_cycle - w1.accept_cycle != 3 || first.accept_cycle - w1.accept_cycle != 4 ||
+          second.accept_cycle - w1.accept_cycle != 5)
+        fail($sformatf("writes around a busy bank accepted at %0d, %0d, %0d behind the first, planned 3, 4, 5",
+                       w0.accept_cycle - w1.accept_cycle, first.accept_cycle - w1.accept_cycle,
+                       second.accept_cycle - w1.accept_cycle));
+      flush();
+      wait_idle(20000, "flush after writes around a busy bank");
+      check_pairs(pairs, "table word after writes around a busy bank");
+    endtask
+
+    // Write four pairs of a set back to back, then miss in that set right behind
+    task victim_case();
+      bit [25:0] pairs[$];
+      block_list_t blocks;
+      host_request writes[$];
+      host_request miss_read;
+      int set_index;
+      int latency_min;
+      int latency_max;
       do
         set_index = $urandom_range(511, 0);
       while (set_pairs[set_index] != 0);
-      sets.push_back(set_index);
-      for (int p = 0; p < 7; p++) begin
+      for (int p = 0; p < 5; p++) begin
         bit [25:0] pair;
         pair = new_pair(set_index);
         place_block({pair, 1'b0}, random_length(24));
         place_block({pair, 1'b1}, random_length(24));
         model.store_table_word(pair);
-        hot_blocks.push_back({pair, 1'b0});
-        hot_blocks.push_back({pair, 1'b1});
+        pairs.push_back(pair);
       end
-    end
-
-    foreach (sets[s]) begin
-      block_list_t blocks;
-      blocks.delete();
-      foreach (hot_blocks[i])
-        if (int'(hot_blocks[i][9:1]) == sets[s])
-          blocks.push_back(hot_blocks[i]);
-
-      // dirty four pairs
-      note($sformatf("set %0d: four dirty pairs", sets[s]));
       for (int p = 0; p < 4; p++)
-        issue(make_write(blocks[2 * p], same_units(blocks[2 * p])));
-      wait_idle(5000, "dirty pairs");
+        blocks.push_back({pairs[p], 1'($urandom_range(1, 0))});
+      warm(blocks);
 
-      // miss with younger hits
-      issue(make_read(blocks[8]));
-      issue(make_read(blocks[0]));
-      issue(make_write(blocks[2], same_units(blocks[2])));
-      issue(make_read(blocks[5]));
-      issue(make_write(blocks[6], grow_units(blocks[6])));
-      issue(make_read(blocks[6]));
-      issue(make_read(blocks[9]));
-      wait_idle(5000, "miss with younger hits");
-
-      // miss back to back
-      issue(make_write(blocks[10], grow_units(blocks[10])));
-      issue(make_read(blocks[12]));
-      issue(make_read(blocks[10]));
-      issue(make_write(blocks[1], shrink_units(blocks[1])));
-      issue(make_write(blocks[12], same_units(blocks[12])));
-      issue(make_read(blocks[3]));
-      wait_idle(5000, "misses back to back");
-
-      // miss on a write
-      issue(make_write(blocks[4], grow_units(blocks[4])));
-      issue(make_read(blocks[4]));
-      issue(make_write(blocks[4], same_units(blocks[4])));
-      issue(make_read(blocks[5]));
-      wait_idle(5000, "missing write then read");
-    end
-
-    // run conflicting traffic
-    note("random traffic on conflicting sets");
-    traffic_read_percent = 50;
-    traffic_depth = 6;
-    host_req_gap_percent = 10;
-    traffic_on = 1;
-    cycles(2000);
-    flush();
-    cycles(1500);
-    traffic_on = 0;
-    final_checks();
-  endtask
-
-  // Relocation run
-  task automatic test_relocate();
-    bit [24:0] frames[$];
-    host_request r;
-    block_state b;
-    bit [24:0] frame;
-    block_list_t members;
-    int waited;
-    longint drains;
-
-    start_run();
-    configure(256, MARKS_RESET);
-    full_rate();
-    for (int f = 0; f < 14; f++) begin
-      start_pack_frame();
-      frames.push_back(pack_frame);
-      for (int i = 0; i < 6; i++) begin
-        int set_index;
-        bit [25:0] pair;
-        do
-          set_index = $urandom_range(511, 0);
-        while (set_pairs[set_index] >= 3);
-        pair = new_pair(set_index);
-        place_block({pair, 1'b0}, $urandom_range(40, 3));
-        void'(model.get_block({pair, 1'b1}));
-        model.store_table_word(pair);
-        hot_blocks.push_back({pair, 1'b0});
+      // return the fill at the fabric's least latency
+      latency_min = fabric_read_latency_min;
+      latency_max = fabric_read_latency_max;
+      fabric_read_latency_min = 0;
+      fabric_read_latency_max = 0;
+      foreach (blocks[p]) begin
+        host_request w;
+        w = make_write(blocks[p], (p % 2 == 0) ? same_units(blocks[p]) : shrink_units(blocks[p]));
+        if (writes.size() > 0) begin
+          w.follow = writes[writes.size() - 1];
+          w.follow_gap = 1;
+        end
+        writes.push_back(w);
+        issue(w);
       end
-    end
-    warm(hot_blocks);
+      miss_read = make_read({pairs[4], 1'b0});
+      miss_read.follow = writes[3];
+      miss_read.follow_gap = 1;
+      issue(miss_read);
+      wait_idle(5000, "miss behind four writes");
+      fabric_read_latency_min = latency_min;
+      fabric_read_latency_max = latency_max;
+      if (miss_read.accept_cycle - writes[0].accept_cycle != 4)
+        fail($sformatf("miss accepted %0d cycles behind the first write, planned 4",
+                       miss_read.accept_cycle - writes[0].accept_cycle));
+      flush();
+      wait_idle(20000, "flush after the miss behind four writes");
+      check_pairs(pairs, "table word after a miss behind four writes");
+      read_blocks(blocks);
+    endtask
 
-    // write before the fetch
-    note("relocation step 1: job not fetched");
-    fabric_hold_job_reads = 1;
-    members = frame_blocks(frames[0]);
-    start_job(frames[0]);
-    cycles(200);
-    r = make_write(members[0], same_units(members[0]));
-    issue(r);
-    issue(make_write(members[1], grow_units(members[1])));
-    issue(make_read(members[2]));
-    wait_hosts_done(5000, "step 1 requests");
-    if (r.expected_status != STATUS_IN_PLACE)
-      fail("in-place write before the job was fetched was not written in place");
-    fabric_hold_job_reads = 0;
-    wait_jobs_done(200);
-    wait_idle(20000, "step 1 job");
-    read_blocks(members);
+    // Pool run
+    task test_pool();
+      block_list_t fresh;
+      bit [24:0] frame;
+      bit [31:0] status;
+      bit [31:0] value;
+      longint writes_before;
+      int waited;
 
-    // write while locked
-    note("relocation step 2: block locked, read pending");
-    fabric_hold_repack_reads = 1;
-    members = frame_blocks(frames[1]);
-    start_job(frames[1]);
-    foreach (members[i]) begin
-      b = model.get_block(members[i]);
+      start_run();
+      configure(24, MARKS_RESET);
+      full_rate();
+      add_pairs(40, 2, 100, 6, -1);
+      hot_blocks = added_blocks;
+      add_pairs(60, 2, 0, 1, -1);
+      fresh = added_blocks;
+      warm(hot_blocks);
+      warm(fresh);
+
+      // exhaust the pool
+      note("appending until the pool is at its reserve");
+      for (int i = 0; i < 72; i++)
+        issue(make_write(fresh[i], 128));
       waited = 0;
-      while (b.lock_seen_cycle < 0 && waited < 5000) begin
-        @(posedge core_clk);
-        waited++;
+      writes_before = -1;
+      while (waited < 400) begin
+        cycles(1);
+        if (model.host_writes != writes_before) begin
+          writes_before = model.host_writes;
+          waited = 0;
+        end else begin
+          waited++;
+        end
       end
-      if (b.lock_seen_cycle < 0)
-        fail($sformatf("no repack read of block %0h after its job was written", members[i]));
-    end
-    r = make_write(members[0], same_units(members[0]));
-    issue(r);
-    issue(make_read(members[1]));
-    issue(make_write(members[2], shrink_units(members[2])));
-    cycles(300);
-    fabric_hold_repack_reads = 0;
-    wait_idle(5000, "step 2 writes");
-    if (r.expected_status != STATUS_APPENDED)
-      fail("write to a locked block was not appended");
-    wait_jobs_done(200);
-    wait_idle(20000, "step 2 job");
-    read_blocks(members);
-    reg_expect(REG_DROPS, 32'(model.drops_logged), "DROPS");
-    if (model.drops_logged < 2)
-      fail($sformatf("%0d relocations dropped after writes to two locked blocks", model.drops_logged));
+      if (host_queue.size() == 0)
+        fail("every append was taken although the pool held 24 frames");
+      reg_read(REG_STATUS, status);
+      if (!status[3])
+        fail($sformatf("STATUS %0h does not show a write waiting for a frame", status));
+      reg_read(REG_POOL_COUNT, value);
+      if (value > 2)
+        fail($sformatf("writes wait for a frame while POOL_COUNT is %0d", value));
+      note($sformatf("appends held after %0d writes, POOL_COUNT %0d", model.host_writes, value));
 
-    // write while staged
-    note("relocation step 3: block staged");
-    members = frame_blocks(frames[2]);
-    fabric_hold_repack_reads = 1;
-    start_job(frames[2]);
-    b = model.get_block(members[members.size() - 1]);
-    waited = 0;
-    while (b.lock_seen_cycle < 0 && waited < 5000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    fabric_hold_repack_reads = 0;
-    waited = 0;
-    while (fabric_queue_size != 0 && waited < 2000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    issue(make_write(members[0], same_units(members[0])));
-    issue(make_write(members[1], same_units(members[1])));
-    wait_jobs_done(200);
-    wait_idle(20000, "step 3 job");
-    read_blocks(members);
-
-    // write while draining
-    note("relocation step 4: drain on east_cmd");
-    members = frame_blocks(frames[3]);
-    fabric_hold_wdata = 1;
-    drains = model.relocation_commands;
-    start_job(frames[3]);
-    waited = 0;
-    while (model.relocation_commands < drains + longint'(members.size()) + 1 && waited < 5000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    issue(make_write(members[0], same_units(members[0])));
-    issue(make_write(members[members.size() - 1], shrink_units(members[members.size() - 1])));
-    cycles(100);
-    fabric_hold_wdata = 0;
-    wait_jobs_done(200);
-    wait_idle(20000, "step 4 job");
-    read_blocks(members);
-
-    // write after the commit
-    note("relocation step 5: committed");
-    members = frame_blocks(frames[4]);
-    start_job(frames[4]);
-    b = model.get_block(members[0]);
-    waited = 0;
-    while (b.outcome == 0 && waited < 8000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    if (b.outcome != 1)
-      fail($sformatf("no commit record for block %0h", members[0]));
-    r = make_write(members[0], same_units(members[0]));
-    issue(r);
-    issue(make_read(members[0]));
-    wait_idle(5000, "step 5 write");
-    if (r.expected_status != STATUS_IN_PLACE)
-      fail("write after the commit was not written in place at the new location");
-    wait_jobs_done(200);
-    wait_idle(20000, "step 5 job");
-    read_blocks(members);
-
-    // run jobs under traffic
-    note("jobs under random traffic");
-    fabric_read_latency_min = 2;
-    fabric_read_latency_max = 50;
-    fabric_cmd_ready_percent = 85;
-    traffic_read_percent = 50;
-    traffic_grow_percent = 20;
-    traffic_shrink_percent = 20;
-    traffic_on = 1;
-    for (int j = 5; j < frames.size(); j++) begin
-      start_job(frames[j]);
-      cycles(150);
-    end
-    cycles(1500);
-    final_checks();
-    if (model.commits_logged < 20)
-      fail($sformatf("only %0d relocations committed", model.commits_logged));
-  endtask
-
-  function automatic block_list_t frame_blocks(bit [24:0] frame);
-    return model.live_blocks(frame);
-  endfunction
-
-  task automatic read_blocks(block_list_t blocks);
-    foreach (blocks[i])
-      issue(make_read(blocks[i]));
-    wait_idle(20000, "read-back");
-  endtask
-
-  // Pool run
-  task automatic test_pool();
-    block_list_t fresh;
-    bit [24:0] frame;
-    bit [31:0] status;
-    bit [31:0] value;
-    longint writes_before;
-    int waited;
-
-    start_run();
-    configure(24, MARKS_RESET);
-    full_rate();
-    add_pairs(40, 2, 100, 6, -1);
-    hot_blocks = added_blocks;
-    add_pairs(60, 2, 0, 1, -1);
-    fresh = added_blocks;
-    warm(hot_blocks);
-    warm(fresh);
-
-    // exhaust the pool
-    note("appending until the pool is at its reserve");
-    for (int i = 0; i < 72; i++)
-      issue(make_write(fresh[i], 128));
-    waited = 0;
-    writes_before = -1;
-    while (waited < 400) begin
-      cycles(1);
-      if (model.host_writes != writes_before) begin
-        writes_before = model.host_writes;
-        waited = 0;
-      end else begin
-        waited++;
-      end
-    end
-    if (host_queue.size() == 0)
-      fail("every append was taken although the pool held 24 frames");
-    reg_read(REG_STATUS, status);
-    if (!status[3])
-      fail($sformatf("STATUS %0h does not show a write waiting for a frame", status));
-    reg_read(REG_POOL_COUNT, value);
-    if (value > 2)
-      fail($sformatf("writes wait for a frame while POOL_COUNT is %0d", value));
-    note($sformatf("appends held after %0d writes, POOL_COUNT %0d", model.host_writes, value));
-
-    // free frames by relocation
-    note("relocation while appends wait");
-    writes_before = model.host_writes;
-    start_random_jobs(4);
-    wait_jobs_done(300);
-    cycles(200);
-    if (model.host_writes == writes_before)
-      fail("appends did not resume after relocation freed frames");
-
-    // refill from the free list
-    note("refill from the free list");
-    for (int round = 0; round < 20 && (host_queue.size() > 0 || busy_tags() > 0); round++) begin
+      // free frames by relocation
+      note("relocation while appends wait");
       writes_before = model.host_writes;
+      start_random_jobs(4);
+      wait_jobs_done(300);
+      cycles(200);
+      if (model.host_writes == writes_before)
+        fail("appends did not resume after relocation freed frames");
+
+      // refill from the free list
+      note("refill from the free list");
+      for (int round = 0; round < 20 && (host_queue.size() > 0 || busy_tags() > 0); round++) begin
+        writes_before = model.host_writes;
+        cycles(300);
+        if (model.host_writes == writes_before && busy_tags() > 0)
+          give_frames(16);
+      end
+      wait_idle(20000, "appends after refill");
+
+      // spill and refill
+      note("spill above the high-water mark");
+      give_frames(40);
+      cycles(600);
+      reg_write(REG_POOL_MARKS, {6'd0, 10'd8, 6'd0, 10'd4});
+      cycles(600);
+      reg_read(REG_POOL_COUNT, value);
+      if (value > 8)
+        fail($sformatf("POOL_COUNT %0d above the high-water mark 8 after spills", value));
+      reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after spills");
+      reg_write(REG_POOL_MARKS, MARKS_RESET);
+      cycles(600);
+      reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after refills");
+
+      traffic_read_percent = 40;
+      traffic_grow_percent = 40;
+      traffic_on = 1;
+      cycles(1500);
+      final_checks();
+    endtask
+
+    // Ordering run
+    task test_ordering();
+      block_list_t hot_few;
+
+      start_run();
+      configure(256, MARKS_RESET);
+      add_pairs(200, 3, 85, 96, -1);
+      hot_blocks = added_blocks;
+      full_rate();
+      warm(hot_blocks);
+      fabric_read_latency_min = 1;
+      fabric_read_latency_max = 70;
+      fabric_cmd_ready_percent = 90;
+
+      // read after write
+      note("read after write at short distances");
+      for (int d = 0; d <= 8; d++)
+        for (int k = 0; k < 4; k++) begin
+          bit [26:0] number;
+          number = hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)];
+          issue(make_write(number, (k % 2 == 1) ? grow_units(number) : shrink_units(number)));
+          for (int i = 0; i < d; i++)
+            issue(make_read(hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)]));
+          issue(make_read(number));
+          issue(make_write(number, grow_units(number)));
+          issue(make_read(number));
+        end
+      wait_idle(40000, "read after write");
+      held_command_case();
+
+      // hammer a few blocks
+      note("overlapping traffic on a few blocks");
+      for (int i = 0; i < 16; i++)
+        hot_few.push_back(hot_blocks[i]);
+      traffic_blocks = hot_few;
+      traffic_read_percent = 50;
+      traffic_depth = 8;
+      traffic_on = 1;
+      cycles(2000);
+      traffic_on = 0;
+      traffic_blocks.delete();
+      wait_idle(20000, "hot set");
+
+      // read during relocation
+      note("reads during relocation");
+      traffic_read_percent = 85;
+      traffic_on = 1;
+      start_random_jobs(6);
+      cycles(2500);
+      final_checks();
+    endtask
+
+    // Core reset run
+    task release_core_reset(host_request first);
+      @(negedge pins.core_clk);
+      core_reset_asserted = 0;
+      core_release_ring_cycle = ring_cycle;
+      repeat (3) @(posedge pins.core_clk);
+      @(negedge pins.core_clk);
+      if (first != null)
+        issue(first);
+    endtask
+
+    task test_reset_core();
+      bit [49:0] fields_before[bit [26:0]];
+      ring_access during;
+      ring_access crossing;
+      ring_access first_ring;
+      host_request first;
+      block_list_t candidates;
+      int waited;
+
+      start_run();
+      configure(192, MARKS_RESET);
+      add_pairs(200, 2, 90, 64, -1);
+      hot_blocks = added_blocks;
+      full_rate();
+      warm(hot_blocks);
+      traffic_read_percent = 50;
+      traffic_on = 1;
+      start_random_jobs(2);
+      cycles(1500);
+      traffic_on = 0;
+      wait_jobs_done(200);
+      wait_idle(20000, "traffic");
+
+      // reset after a flush
+      note("planned core reset");
+      read_back();
+      flush();
+      wait_idle(20000, "flush");
+      foreach (model.blocks[n])
+        fields_before[n] = model.blocks[n].fields();
+      @(negedge pins.core_clk);
+      core_reset_asserted = 1;
+      core_reset_epoch++;
+      cycles(8);
+      during = new();
+      during.address = REG_ID;
+      ring_wait(during);
+      if (during.status != 2'd1 || during.read_data != 0)
+        fail($sformatf("ring read during core reset gave status %0d data %0h", during.status, during.read_data));
+      model.clear_traffic();
+      model.resync_from_dram();
+      foreach (fields_before[n])
+        if (model.blocks[n].fields() != fields_before[n])
+          fail($sformatf("block %0h after the flush: table gives %0h, the engine had %0h", n,
+                         model.blocks[n].fields(), fields_before[n]));
+      mapped_blocks(hot_blocks, 1, 128, -1, candidates);
+      first = make_read(candidates[0]);
+      release_core_reset(first);
+      first_ring = new();
+      first_ring.address = REG_STATUS;
+      ring_wait(first_ring);
+      wait_clearing();
+      reg_expect(REG_CONTROL, 32'h1, "CONTROL after reset");
+      reg_expect(REG_FREE_COUNT, 32'h0, "FREE_COUNT after reset");
+      reg_expect(REG_POOL_MARKS, MARKS_RESET, "POOL_MARKS after reset");
+      wait_idle(5000, "first read after reset");
+      configure(128, MARKS_RESET);
+
+      // reset in mid-traffic
+      note("core reset in mid-traffic");
+      traffic_read_percent = 45;
+      traffic_on = 1;
       cycles(300);
-      if (model.host_writes == writes_before && busy_tags() > 0)
-        give_frames(16);
-    end
-    wait_idle(20000, "appends after refill");
+      waited = 0;
+      while ((fabric_returns_pending == 0 || host_queue.size() == 0) && waited < 2000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      crossing = new();
+      crossing.address = REG_FREE_BASE;
+      ring_queue.push_back(crossing);
+      cycles($urandom_range(40, 0));
+      traffic_on = 0;
+      @(negedge pins.core_clk);
+      core_reset_asserted = 1;
+      core_reset_epoch++;
+      host_queue.delete();
+      cycles(30);
+      during = new();
+      during.write = 1;
+      during.address = REG_TABLE_BASE;
+      during.data = 32'h00000123;
+      ring_wait(during);
+      if (during.status != 2'd1 || during.read_data != 0)
+        fail($sformatf("ring write during core reset gave status %0d data %0h", during.status, during.read_data));
+      waited = 0;
+      while (!crossing.done && waited < 3000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      if (!crossing.done)
+        fail("ring read cut by a core reset never completed");
+      else if (!(crossing.status == 2'd0 && crossing.read_data == 32'(FREE_LIST_FRAME)) &&
+               !(crossing.status == 2'd1 && crossing.read_data == 0))
+        fail($sformatf("ring read of FREE_BASE across a core reset gave status %0d data %0h", crossing.status,
+                       crossing.read_data));
+      model.clear_traffic();
+      model.resync_from_dram();
+      mapped_blocks(hot_blocks, 1, 128, -1, candidates);
+      first = make_write(candidates[0], same_units(candidates[0]));
+      release_core_reset(first);
+      first_ring = new();
+      first_ring.write = 1;
+      first_ring.address = REG_LOG_MASK;
+      first_ring.data = 32'd255;
+      ring_queue.push_back(first_ring);
+      wait_clearing();
+      reg_expect(REG_TABLE_BASE, 32'h0, "TABLE_BASE after reset");
+      configure(128, MARKS_RESET);
+      wait_idle(5000, "first write after reset");
 
-    // spill and refill
-    note("spill above the high-water mark");
-    give_frames(40);
-    cycles(600);
-    reg_write(REG_POOL_MARKS, {6'd0, 10'd8, 6'd0, 10'd4});
-    cycles(600);
-    reg_read(REG_POOL_COUNT, value);
-    if (value > 8)
-      fail($sformatf("POOL_COUNT %0d above the high-water mark 8 after spills", value));
-    reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after spills");
-    reg_write(REG_POOL_MARKS, MARKS_RESET);
-    cycles(600);
-    reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after refills");
+      traffic_read_percent = 55;
+      traffic_on = 1;
+      start_random_jobs(2);
+      cycles(1500);
+      final_checks();
+    endtask
 
-    traffic_read_percent = 40;
-    traffic_grow_percent = 40;
-    traffic_on = 1;
-    cycles(1500);
-    final_checks();
-  endtask
+    // Ring reset run
+    task test_reset_ring();
+      ring_access cut;
+      ring_access first;
+      bit [31:0] value;
+      bit [31:0] marks_new;
 
-  // Ordering run
-  task automatic test_ordering();
-    block_list_t hot_few;
+      start_run();
+      configure(192, MARKS_RESET);
+      add_pairs(200, 2, 90, 64, -1);
+      hot_blocks = added_blocks;
+      full_rate();
+      warm(hot_blocks);
+      traffic_read_percent = 50;
+      traffic_on = 1;
+      start_random_jobs(2);
 
-    start_run();
-    configure(256, MARKS_RESET);
-    add_pairs(200, 3, 85, 96, -1);
-    hot_blocks = added_blocks;
-    full_rate();
-    warm(hot_blocks);
-    fabric_read_latency_min = 1;
-    fabric_read_latency_max = 70;
-    fabric_cmd_ready_percent = 90;
+      for (int round = 0; round < 4; round++) begin
+        note($sformatf("ring reset %0d", round));
+        marks_new = (round % 2 == 0) ? 32'h01B00038 : MARKS_RESET;
+        cut = new();
+        cut.write = 1;
+        cut.address = REG_POOL_MARKS;
+        cut.data = marks_new;
+        ring_queue.push_back(cut);
+        repeat ($urandom_range(6, 0)) @(posedge pins.ring_clk);
+        @(negedge pins.ring_clk);
+        ring_reset_asserted = 1;
+        repeat (8) @(posedge pins.ring_clk);
+        @(negedge pins.ring_clk);
+        ring_reset_asserted = 0;
+        repeat (3) @(posedge pins.ring_clk);
+        @(negedge pins.ring_clk);
+        first = new();
+        first.address = REG_ID;
+        ring_queue.push_back(first);
+        ring_wait(first);
+        if (first.lost || first.status != 0 || first.read_data != ID_VALUE)
+          fail($sformatf("first ring read after the ring reset gave status %0d data %0h", first.status,
+                         first.read_data));
+        reg_read(REG_POOL_MARKS, value);
+        if (value != marks_new && value != pool_marks_value)
+          fail($sformatf("POOL_MARKS reads %0h after a cut write of %0h over %0h", value, marks_new, pool_marks_value));
+        if (!cut.lost && cut.done && cut.status == 0 && value != marks_new)
+          fail("a completed ring write did not reach POOL_MARKS");
+        pool_marks_value = value;
+        reg_expect(REG_TABLE_BASE, 32'h0, "TABLE_BASE after ring reset");
+        reg_expect(REG_FREE_BASE, 32'(FREE_LIST_FRAME), "FREE_BASE after ring reset");
+        reg_expect(REG_JOB_BASE, 32'(JOB_FRAME), "JOB_BASE after ring reset");
+        reg_expect(REG_LOG_BASE, 32'(LOG_FRAME), "LOG_BASE after ring reset");
+        reg_expect(REG_LOG_MASK, 32'd255, "LOG_MASK after ring reset");
+        reg_expect(REG_JOB_MASK, 32'd15, "JOB_MASK after ring reset");
+        reg_expect(REG_CONTROL, control_value, "CONTROL after ring reset");
+        cycles(400);
+      end
+      final_checks();
+    endtask
 
-    // read after write
-    note("read after write at short distances");
-    for (int d = 0; d <= 8; d++)
-      for (int k = 0; k < 4; k++) begin
+    // Error run
+    task test_errors();
+      bit [7:0] read_only[$];
+      bit [31:0] value;
+      block_list_t candidates;
+      host_request r;
+      longint accepted;
+
+      start_run();
+      ring_foreign_percent = 30;
+      ring_collisions = 1;
+
+      // check reset values
+      note("register reset values");
+      reg_expect(REG_CONTROL, 32'h1, "CONTROL");
+      reg_expect(REG_STATUS, 32'h0, "STATUS");
+      reg_expect(REG_POOL_MARKS, MARKS_RESET, "POOL_MARKS");
+      for (int a = 3; a <= 22; a++)
+        if (8'(a) != REG_POOL_MARKS)
+          reg_expect(8'(a), 32'h0, "reset value");
+
+      // write read-only registers
+      note("read-only and unlisted registers");
+      read_only = '{REG_ID, REG_STATUS, REG_POOL_COUNT, REG_JOB_HEAD, REG_LOG_HEAD, REG_APPEND_FRAME, REG_APPEND_UNIT,
+                    REG_HOST_READS, REG_HOST_WRITES, REG_MISSES, REG_COMMITS, REG_DROPS, REG_ERRORS, 8'h17, 8'h3C,
+                    8'h80, 8'hFF};
+      foreach (read_only[i]) begin
+        reg_write(read_only[i], 32'hFFFFFFFF);
+        reg_expect(read_only[i], (read_only[i] == REG_ID) ? ID_VALUE : 32'h0, "after a write");
+      end
+
+      // check unused bits
+      note("unused register bits");
+      reg_write(REG_TABLE_BASE, 32'hFFFFFFFF);
+      reg_expect(REG_TABLE_BASE, 32'h01FFFFFF, "TABLE_BASE");
+      reg_write(REG_FREE_BASE, 32'hFFFFFFFF);
+      reg_expect(REG_FREE_BASE, 32'h01FFFFFF, "FREE_BASE");
+      reg_write(REG_FREE_COUNT, 32'hFF000000);
+      reg_expect(REG_FREE_COUNT, 32'h0, "FREE_COUNT");
+      reg_write(REG_POOL_MARKS, 32'hFFFFFFFF);
+      reg_expect(REG_POOL_MARKS, 32'h03FF03FF, "POOL_MARKS");
+      reg_write(REG_JOB_BASE, 32'hFFFFFFFF);
+      reg_expect(REG_JOB_BASE, 32'h01FFFFFF, "JOB_BASE");
+      reg_write(REG_JOB_MASK, 32'hFFFFFFFF);
+      reg_expect(REG_JOB_MASK, 32'h0000FFFF, "JOB_MASK");
+      reg_write(REG_JOB_TAIL, 32'hFFFFFFFF);
+      reg_expect(REG_JOB_TAIL, 32'h0000FFFF, "JOB_TAIL");
+      reg_write(REG_LOG_BASE, 32'hFFFFFFFF);
+      reg_expect(REG_LOG_BASE, 32'h01FFFFFF, "LOG_BASE");
+      reg_write(REG_LOG_MASK, 32'hFFFFFFFF);
+      reg_expect(REG_LOG_MASK, 32'h0000FFFF, "LOG_MASK");
+      reg_write(REG_CONTROL, 32'hFFFFFFF9);
+      reg_expect(REG_CONTROL, 32'h1, "CONTROL");
+      reg_write(REG_JOB_TAIL, 32'h0);
+      reg_write(REG_JOB_MASK, 32'h0);
+      reg_write(REG_JOB_BASE, 32'h0);
+      reg_write(REG_POOL_MARKS, MARKS_RESET);
+
+      configure(192, MARKS_RESET);
+      add_pairs(160, 2, 80, 96, -1);
+      hot_blocks = added_blocks;
+      full_rate();
+      warm(hot_blocks);
+
+      // write invalid lengths
+      note("writes with invalid lengths");
+      for (int i = 0; i < 24; i++) begin
         bit [26:0] number;
         number = hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)];
-        issue(make_write(number, (k % 2 == 1) ? grow_units(number) : shrink_units(number)));
-        for (int i = 0; i < d; i++)
-          issue(make_read(hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)]));
+        issue(make_write(number, (i % 6 == 5) ? 0 : error_units() | 129));
         issue(make_read(number));
-        issue(make_write(number, grow_units(number)));
+        if (i % 3 == 0)
+          issue(make_write(number, grow_units(number)));
+        issue(make_write(number, (i % 4 == 0) ? 0 : 255));
         issue(make_read(number));
       end
-    wait_idle(40000, "read after write");
+      wait_idle(20000, "error writes");
 
-    // hammer a few blocks
-    note("overlapping traffic on a few blocks");
-    for (int i = 0; i < 16; i++)
-      hot_few.push_back(hot_blocks[i]);
-    traffic_blocks = hot_few;
-    traffic_read_percent = 50;
-    traffic_depth = 8;
-    traffic_on = 1;
-    cycles(2000);
-    traffic_on = 0;
-    traffic_blocks.delete();
-    wait_idle(20000, "hot set");
-
-    // read during relocation
-    note("reads during relocation");
-    traffic_read_percent = 85;
-    traffic_on = 1;
-    start_random_jobs(6);
-    cycles(2500);
-    final_checks();
-  endtask
-
-  // Core reset run
-  task automatic release_core_reset(host_request first);
-    @(negedge core_clk);
-    core_reset_asserted = 0;
-    core_release_ring_cycle = ring_cycle;
-    repeat (3) @(posedge core_clk);
-    @(negedge core_clk);
-    if (first != null)
-      issue(first);
-  endtask
-
-  task automatic test_reset_core();
-    bit [49:0] fields_before[bit [26:0]];
-    ring_access during;
-    ring_access crossing;
-    ring_access first_ring;
-    host_request first;
-    block_list_t candidates;
-    int waited;
-
-    start_run();
-    configure(192, MARKS_RESET);
-    add_pairs(200, 2, 90, 64, -1);
-    hot_blocks = added_blocks;
-    full_rate();
-    warm(hot_blocks);
-    traffic_read_percent = 50;
-    traffic_on = 1;
-    start_random_jobs(2);
-    cycles(1500);
-    traffic_on = 0;
-    wait_jobs_done(200);
-    wait_idle(20000, "traffic");
-
-    // reset after a flush
-    note("planned core reset");
-    read_back();
-    flush();
-    wait_idle(20000, "flush");
-    foreach (model.blocks[n])
-      fields_before[n] = model.blocks[n].fields();
-    @(negedge core_clk);
-    core_reset_asserted = 1;
-    core_reset_epoch++;
-    cycles(8);
-    during = new();
-    during.address = REG_ID;
-    ring_wait(during);
-    if (during.status != 2'd1 || during.read_data != 0)
-      fail($sformatf("ring read during core reset gave status %0d data %0h", during.status, during.read_data));
-    model.clear_traffic();
-    model.resync_from_dram();
-    foreach (fields_before[n])
-      if (model.blocks[n].fields() != fields_before[n])
-        fail($sformatf("block %0h after the flush: table gives %0h, the engine had %0h", n,
-                       model.blocks[n].fields(), fields_before[n]));
-    mapped_blocks(hot_blocks, 1, 128, -1, candidates);
-    first = make_read(candidates[0]);
-    release_core_reset(first);
-    first_ring = new();
-    first_ring.address = REG_STATUS;
-    ring_wait(first_ring);
-    wait_clearing();
-    reg_expect(REG_CONTROL, 32'h1, "CONTROL after reset");
-    reg_expect(REG_FREE_COUNT, 32'h0, "FREE_COUNT after reset");
-    reg_expect(REG_POOL_MARKS, MARKS_RESET, "POOL_MARKS after reset");
-    wait_idle(5000, "first read after reset");
-    configure(128, MARKS_RESET);
-
-    // reset in mid-traffic
-    note("core reset in mid-traffic");
-    traffic_read_percent = 45;
-    traffic_on = 1;
-    cycles(300);
-    waited = 0;
-    while ((fabric_returns_pending == 0 || host_queue.size() == 0) && waited < 2000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    crossing = new();
-    crossing.address = REG_FREE_BASE;
-    ring_queue.push_back(crossing);
-    cycles($urandom_range(40, 0));
-    traffic_on = 0;
-    @(negedge core_clk);
-    core_reset_asserted = 1;
-    core_reset_epoch++;
-    host_queue.delete();
-    cycles(30);
-    during = new();
-    during.write = 1;
-    during.address = REG_TABLE_BASE;
-    during.data = 32'h00000123;
-    ring_wait(during);
-    if (during.status != 2'd1 || during.read_data != 0)
-      fail($sformatf("ring write during core reset gave status %0d data %0h", during.status, during.read_data));
-    waited = 0;
-    while (!crossing.done && waited < 3000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    if (!crossing.done)
-      fail("ring read cut by a core reset never completed");
-    else if (!(crossing.status == 2'd0 && crossing.read_data == 32'(FREE_LIST_FRAME)) &&
-             !(crossing.status == 2'd1 && crossing.read_data == 0))
-      fail($sformatf("ring read of FREE_BASE across a core reset gave status %0d data %0h", crossing.status,
-                     crossing.read_data));
-    model.clear_traffic();
-    model.resync_from_dram();
-    mapped_blocks(hot_blocks, 1, 128, -1, candidates);
-    first = make_write(candidates[0], same_units(candidates[0]));
-    release_core_reset(first);
-    first_ring = new();
-    first_ring.write = 1;
-    first_ring.address = REG_LOG_MASK;
-    first_ring.data = 32'd255;
-    ring_queue.push_back(first_ring);
-    wait_clearing();
-    reg_expect(REG_TABLE_BASE, 32'h0, "TABLE_BASE after reset");
-    configure(128, MARKS_RESET);
-    wait_idle(5000, "first write after reset");
-
-    traffic_read_percent = 55;
-    traffic_on = 1;
-    start_random_jobs(2);
-    cycles(1500);
-    final_checks();
-  endtask
-
-  // Ring reset run
-  task automatic test_reset_ring();
-    ring_access cut;
-    ring_access first;
-    bit [31:0] value;
-    bit [31:0] marks_new;
-
-    start_run();
-    configure(192, MARKS_RESET);
-    add_pairs(200, 2, 90, 64, -1);
-    hot_blocks = added_blocks;
-    full_rate();
-    warm(hot_blocks);
-    traffic_read_percent = 50;
-    traffic_on = 1;
-    start_random_jobs(2);
-
-    for (int round = 0; round < 4; round++) begin
-      note($sformatf("ring reset %0d", round));
-      marks_new = (round % 2 == 0) ? 32'h01B00038 : MARKS_RESET;
-      cut = new();
-      cut.write = 1;
-      cut.address = REG_POOL_MARKS;
-      cut.data = marks_new;
-      ring_queue.push_back(cut);
-      repeat ($urandom_range(6, 0)) @(posedge ring_clk);
-      @(negedge ring_clk);
-      ring_reset_asserted = 1;
-      repeat (8) @(posedge ring_clk);
-      @(negedge ring_clk);
-      ring_reset_asserted = 0;
-      repeat (3) @(posedge ring_clk);
-      @(negedge ring_clk);
-      first = new();
-      first.address = REG_ID;
-      ring_queue.push_back(first);
-      ring_wait(first);
-      if (first.lost || first.status != 0 || first.read_data != ID_VALUE)
-        fail($sformatf("first ring read after the ring reset gave status %0d data %0h", first.status,
-                       first.read_data));
-      reg_read(REG_POOL_MARKS, value);
-      if (value != marks_new && value != pool_marks_value)
-        fail($sformatf("POOL_MARKS reads %0h after a cut write of %0h over %0h", value, marks_new, pool_marks_value));
-      if (!cut.lost && cut.done && cut.status == 0 && value != marks_new)
-        fail("a completed ring write did not reach POOL_MARKS");
-      pool_marks_value = value;
-      reg_expect(REG_TABLE_BASE, 32'h0, "TABLE_BASE after ring reset");
-      reg_expect(REG_FREE_BASE, 32'(FREE_LIST_FRAME), "FREE_BASE after ring reset");
-      reg_expect(REG_JOB_BASE, 32'(JOB_FRAME), "JOB_BASE after ring reset");
-      reg_expect(REG_LOG_BASE, 32'(LOG_FRAME), "LOG_BASE after ring reset");
-      reg_expect(REG_LOG_MASK, 32'd255, "LOG_MASK after ring reset");
-      reg_expect(REG_JOB_MASK, 32'd15, "JOB_MASK after ring reset");
-      reg_expect(REG_CONTROL, control_value, "CONTROL after ring reset");
-      cycles(400);
-    end
-    final_checks();
-  endtask
-
-  // Error run
-  task automatic test_errors();
-    bit [7:0] read_only[$];
-    bit [31:0] value;
-    block_list_t candidates;
-    host_request r;
-    longint accepted;
-
-    start_run();
-    ring_foreign_percent = 30;
-    ring_collisions = 1;
-
-    // check reset values
-    note("register reset values");
-    reg_expect(REG_CONTROL, 32'h1, "CONTROL");
-    reg_expect(REG_STATUS, 32'h0, "STATUS");
-    reg_expect(REG_POOL_MARKS, MARKS_RESET, "POOL_MARKS");
-    for (int a = 3; a <= 22; a++)
-      if (8'(a) != REG_POOL_MARKS)
-        reg_expect(8'(a), 32'h0, "reset value");
-
-    // write read-only registers
-    note("read-only and unlisted registers");
-    read_only = '{REG_ID, REG_STATUS, REG_POOL_COUNT, REG_JOB_HEAD, REG_LOG_HEAD, REG_APPEND_FRAME, REG_APPEND_UNIT,
-                  REG_HOST_READS, REG_HOST_WRITES, REG_MISSES, REG_COMMITS, REG_DROPS, REG_ERRORS, 8'h17, 8'h3C,
-                  8'h80, 8'hFF};
-    foreach (read_only[i]) begin
-      reg_write(read_only[i], 32'hFFFFFFFF);
-      reg_expect(read_only[i], (read_only[i] == REG_ID) ? ID_VALUE : 32'h0, "after a write");
-    end
-
-    // check unused bits
-    note("unused register bits");
-    reg_write(REG_TABLE_BASE, 32'hFFFFFFFF);
-    reg_expect(REG_TABLE_BASE, 32'h01FFFFFF, "TABLE_BASE");
-    reg_write(REG_FREE_BASE, 32'hFFFFFFFF);
-    reg_expect(REG_FREE_BASE, 32'h01FFFFFF, "FREE_BASE");
-    reg_write(REG_FREE_COUNT, 32'hFF000000);
-    reg_expect(REG_FREE_COUNT, 32'h0, "FREE_COUNT");
-    reg_write(REG_POOL_MARKS, 32'hFFFFFFFF);
-    reg_expect(REG_POOL_MARKS, 32'h03FF03FF, "POOL_MARKS");
-    reg_write(REG_JOB_BASE, 32'hFFFFFFFF);
-    reg_expect(REG_JOB_BASE, 32'h01FFFFFF, "JOB_BASE");
-    reg_write(REG_JOB_MASK, 32'hFFFFFFFF);
-    reg_expect(REG_JOB_MASK, 32'h0000FFFF, "JOB_MASK");
-    reg_write(REG_JOB_TAIL, 32'hFFFFFFFF);
-    reg_expect(REG_JOB_TAIL, 32'h0000FFFF, "JOB_TAIL");
-    reg_write(REG_LOG_BASE, 32'hFFFFFFFF);
-    reg_expect(REG_LOG_BASE, 32'h01FFFFFF, "LOG_BASE");
-    reg_write(REG_LOG_MASK, 32'hFFFFFFFF);
-    reg_expect(REG_LOG_MASK, 32'h0000FFFF, "LOG_MASK");
-    reg_write(REG_CONTROL, 32'hFFFFFFF9);
-    reg_expect(REG_CONTROL, 32'h1, "CONTROL");
-    reg_write(REG_JOB_TAIL, 32'h0);
-    reg_write(REG_JOB_MASK, 32'h0);
-    reg_write(REG_JOB_BASE, 32'h0);
-    reg_write(REG_POOL_MARKS, MARKS_RESET);
-
-    configure(192, MARKS_RESET);
-    add_pairs(160, 2, 80, 96, -1);
-    hot_blocks = added_blocks;
-    full_rate();
-    warm(hot_blocks);
-
-    // write invalid lengths
-    note("writes with invalid lengths");
-    for (int i = 0; i < 24; i++) begin
-      bit [26:0] number;
-      number = hot_blocks[$urandom_range(hot_blocks.size() - 1, 0)];
-      issue(make_write(number, (i % 6 == 5) ? 0 : error_units() | 129));
-      issue(make_read(number));
-      if (i % 3 == 0)
-        issue(make_write(number, grow_units(number)));
-      issue(make_write(number, (i % 4 == 0) ? 0 : 255));
-      issue(make_read(number));
-    end
-    wait_idle(20000, "error writes");
-
-    // disable host requests
-    note("CONTROL.enable");
-    control_value = 32'h4;
-    reg_write(REG_CONTROL, control_value);
-    accepted = model.host_reads + model.host_writes;
-    mapped_blocks(hot_blocks, 1, 128, -1, candidates);
-    r = make_read(candidates[0]);
-    issue(r);
-    issue(make_write(candidates[1], same_units(candidates[1])));
-    for (int i = 0; i < 300; i++) begin
-      @(negedge core_clk);
-      if (west_req_ready !== 1'b0) begin
-        fail("west_req_ready is 1 while CONTROL.enable is 0");
-        break;
+      // disable host requests
+      note("CONTROL.enable");
+      control_value = 32'h4;
+      reg_write(REG_CONTROL, control_value);
+      accepted = model.host_reads + model.host_writes;
+      mapped_blocks(hot_blocks, 1, 128, -1, candidates);
+      r = make_read(candidates[0]);
+      issue(r);
+      issue(make_write(candidates[1], same_units(candidates[1])));
+      for (int i = 0; i < 300; i++) begin
+        @(negedge pins.core_clk);
+        if (pins.west_req_ready !== 1'b0) begin
+          fail("pins.west_req_ready is 1 while CONTROL.enable is 0");
+          break;
+        end
       end
-    end
-    if (model.host_reads + model.host_writes != accepted)
-      fail("a host request was taken while CONTROL.enable was 0");
-    control_value = 32'h5;
-    reg_write(REG_CONTROL, control_value);
-    wait_idle(5000, "requests after enable");
+      if (model.host_reads + model.host_writes != accepted)
+        fail("a host request was taken while CONTROL.enable was 0");
+      control_value = 32'h5;
+      reg_write(REG_CONTROL, control_value);
+      wait_idle(5000, "requests after enable");
 
-    // run mixed traffic
-    note("mixed traffic with error writes");
-    traffic_error_percent = 10;
-    traffic_read_percent = 45;
-    traffic_on = 1;
-    start_random_jobs(2);
-    for (int i = 0; i < 20; i++)
-      reg_expect(REG_ID, ID_VALUE, "ID under traffic");
-    cycles(1000);
-    final_checks();
-  endtask
+      // run mixed traffic
+      note("mixed traffic with error writes");
+      traffic_error_percent = 10;
+      traffic_read_percent = 45;
+      traffic_on = 1;
+      start_random_jobs(2);
+      for (int i = 0; i < 20; i++)
+        reg_expect(REG_ID, ID_VALUE, "ID under traffic");
+      cycles(1000);
+      final_checks();
+    endtask
 
-  // Stall run
-  task automatic test_stalls();
-    start_run();
-    ring_foreign_percent = 20;
-    ring_collisions = 1;
-    configure(256, MARKS_RESET);
-    add_pairs(160, 3, 85, 128, -1);
-    hot_blocks = added_blocks;
-    add_pairs(120, 7, 85, 48, -1);
-    cold_blocks = added_blocks;
-    fabric_cmd_ready_percent = 60;
-    fabric_wdata_ready_percent = 60;
-    fabric_rdata_valid_percent = 70;
-    fabric_read_latency_min = 1;
-    fabric_read_latency_max = 40;
-    fabric_queue_depth = 12;
-    host_req_gap_percent = 30;
-    host_wdata_gap_percent = 30;
-    host_wdata_delay_max = 3;
-    host_rdata_ready_percent = 60;
-    host_rsp_ready_percent = 50;
-    host_early_data = 1;
-    warm(hot_blocks);
-    traffic_read_percent = 50;
-    traffic_cold_percent = 20;
-    traffic_error_percent = 3;
-    traffic_depth = 6;
-    traffic_on = 1;
-    start_random_jobs(3);
-    cycles(3000);
-    flush();
-    start_random_jobs(3);
-    cycles(3000);
-    final_checks();
-  endtask
+    // Stall run
+    task test_stalls();
+      start_run();
+      ring_foreign_percent = 20;
+      ring_collisions = 1;
+      configure(256, MARKS_RESET);
+      add_pairs(160, 3, 85, 128, -1);
+      hot_blocks = added_blocks;
+      add_pairs(120, 7, 85, 48, -1);
+      cold_blocks = added_blocks;
+      fabric_cmd_ready_percent = 60;
+      fabric_wdata_ready_percent = 60;
+      fabric_rdata_valid_percent = 70;
+      fabric_read_latency_min = 1;
+      fabric_read_latency_max = 40;
+      fabric_queue_depth = 12;
+      host_req_gap_percent = 30;
+      host_wdata_gap_percent = 30;
+      host_wdata_delay_max = 3;
+      host_rdata_ready_percent = 60;
+      host_rsp_ready_percent = 50;
+      host_early_data = 1;
+      warm(hot_blocks);
+      traffic_read_percent = 50;
+      traffic_cold_percent = 20;
+      traffic_error_percent = 3;
+      traffic_depth = 6;
+      traffic_on = 1;
+      start_random_jobs(3);
+      cycles(3000);
+      flush();
+      start_random_jobs(3);
+      cycles(3000);
+      final_checks();
+    endtask
 
-  task automatic finish_run();
-    $display("FIGURE cycles %0d", cycle);
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-      $error("%0d mismatches", error_count);
-    end
-    $finish;
-  endtask
+    task finish_run();
+      $display("FIGURE cycles %0d", cycle);
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+        $error("%0d mismatches", error_count);
+      end
+      $finish;
+    endtask
+
+    // Run background traffic
+    task traffic_loop();
+      forever begin
+        @(posedge pins.core_clk);
+        if (traffic_on && !core_reset_asserted && host_queue.size() < traffic_depth)
+          issue(random_request());
+      end
+    endtask
+
+    // Run the selected test
+    task run();
+      $display("bench: test %s", test_name);
+      case (test_name)
+        "workload": test_workload();
+        "directed": test_directed();
+        "miss": test_miss();
+        "relocate": test_relocate();
+        "pool": test_pool();
+        "ordering": test_ordering();
+        "reset_core": test_reset_core();
+        "reset_ring": test_reset_ring();
+        "errors": test_errors();
+        "stalls": test_stalls();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+  endclass
+
+  rce_bench_pins pins (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .west_req_ready (west_req_ready),
+    .east_cmd_valid (east_cmd_valid),
+    .east_cmd_ready (east_cmd_ready),
+    .east_cmd_write (east_cmd_write),
+    .east_cmd_tag   (east_cmd_tag)
+  );
+
+  test_sequences sequences;
 
   initial begin
-    next_fresh_frame = 25'h200000;
-    control_value = 32'h1;
-    pool_marks_value = MARKS_RESET;
-    pack_frame = '0;
-    pack_unit = 256;
-    pack_count = 0;
-    for (int s = 0; s < 512; s++)
-      set_pairs[s] = 0;
-    lookup_rate = 0.0;
-    write_bytes_per_cycle = 0.0;
-    read_bytes_per_cycle = 0.0;
-    mix_start_ns = 0.0;
-    mix_end_ns = 0.0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    sequences = new(pins);
+    fork
+      sequences.traffic_loop();
+    join_none
     #1;
-    $display("bench: test %s", test_name);
-    case (test_name)
-      "workload": test_workload();
-      "directed": test_directed();
-      "miss": test_miss();
-      "relocate": test_relocate();
-      "pool": test_pool();
-      "ordering": test_ordering();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "errors": test_errors();
-      "stalls": test_stalls();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    sequences.run();
   end
 
 endmodule
