@@ -27,7 +27,7 @@ constraint files are kept in the repository.
    * - ``build/flow/pnr/6_final.v``
      - netlist with the scan chains stitched, without fillers and taps
    * - ``build/flow/pnr/6_final.lef``
-     - abstract with the outline, the pins, and one obstruction per layer
+     - abstract with the outline, the pins, and the drawn shapes as obstructions
        over the whole block
    * - ``build/flow/pnr/6_final_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of the routed block at each corner, functional mode,
@@ -220,9 +220,9 @@ kit's do, so that these tracks are yours too. The rule checker of the
 routed block counts the block's shapes on or beside these tracks, and the
 count must be zero. No pin lies on a reserved track.
 
-The abstract of this hand-off does not show the reserved tracks. It covers
-each of M1 to M9 with one obstruction over the whole block, so a router that
-reads only the abstract finds no room for the spine over the block.
+The abstract of this hand-off writes the block's shapes as drawn, not one
+obstruction over each whole layer, so the reserved M6 and M7 tracks stay open
+to a router that reads only the abstract.
 
 Status
 ------

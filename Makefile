@@ -1,0 +1,35 @@
+# Cressida-RCE build
+
+include tools/tools.mk
+include flow/flow.mk
+-include tools/equiv.mk
+include scripts/checks.mk
+include scripts/views.mk
+include model/model.mk
+
+SIGNOFF_CONFIG := signoff/cressida_rce.toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: all ci ci-function ci-early signoff release clean
+
+all: flow-handoff
+
+# checks of every landing: sources, bench and mutants, the flow through placement, equivalence, constraints
+ci: ci-function flow-ci equiv ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+ci-early: $(PNR_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+# the whole sign-off on the routed block, with the project's own checks
+signoff: flow-handoff checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+release: signoff
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one run that decided something. Setup and TNS are at the slow
+corner (SS) in the functional mode, hold is the worst of SS and FF, in ps.
+The record of each run names its commit and has the report lines.
+
+===  ==========================  ============  ==========  =======  ======  ========  ======  ================
+Run  Record                      Stage         Setup WNS   TNS      Hold    Overflow  DRC     Area (um2)
+===  ==========================  ============  ==========  =======  ======  ========  ======  ================
+1    01_trial_synthesis          synthesis     n/a         n/a      n/a     n/a       n/a     20,216 at 32, 21,038 at 48
+2    02_first_placement          placement     +46.3       0        n/a     n/a       n/a     22,014
+3    03_first_route              final         +13.9       0        +7.3    0         2       22,812
+4    04_lock48_route             final         +20.2       0        +12.8   0         0       23,592
+===  ==========================  ============  ==========  =======  ======  ========  ======  ================
