@@ -403,6 +403,7 @@ package rce_reference_pkg;
     int append_pointer;
     bit free_frames[bit [24:0]];
     bit taken_frames[bit [24:0]];
+    bit retired_frames[bit [24:0]];
     int source_frame_job[bit [24:0]];
     bit [255:0] drained_units[bit [24:0]];
     block_list_t frame_members[bit [24:0]];
@@ -435,6 +436,7 @@ package rce_reference_pkg;
       blocks.delete();
       free_frames.delete();
       taken_frames.delete();
+      retired_frames.delete();
       source_frame_job.delete();
       drained_units.delete();
       frame_members.delete();
@@ -1344,6 +1346,8 @@ package rce_reference_pkg;
             end
             log_expected.delete(i);
             matched = 1;
+            if (reason == REASON_APPEND_REST)
+              retired_frames[frame] = 1;
             break;
           end
           if (!matched)
@@ -1428,6 +1432,7 @@ package rce_reference_pkg;
       source_frame_job.delete();
       free_frames.delete();
       taken_frames.delete();
+      retired_frames.delete();
       drained_units.delete();
       host_reads = 0;
       host_writes = 0;

@@ -233,8 +233,9 @@ module rce_ring_master
       previous_is_access = 0;
       if (sent_previous != null)
         previous_is_access = !sent_previous.probe;
-      if (sent_now == null && ring_collisions && previous_is_access && chance(50)) begin
-        // A second requester right behind the access must be passed on.
+      if (sent_now == null && ring_collisions &&
+          ((previous_is_access && chance(50)) || (taken.size() > 0 && chance(20)))) begin
+        // A second requester right behind the access, or while it is open, must be passed on.
         sent_now = new();
         sent_now.probe = 1;
         sent_now.address = REG_ID;

@@ -198,12 +198,24 @@ module rce_test_runner
     endtask
 
     // Give frames while the list is idle
+    // The engine changes FREE_COUNT when it issues a refill or a spill, so the marks are opened first and FREE_COUNT
+    // is written only once any refill or spill under way has ended.
     task give_frames(int count);
       bit [24:0] frames[$];
+      bit [31:0] marks;
+      marks = pool_marks_value;
+      set_marks({6'd0, 10'd1023, 6'd0, 10'd0});
+      cycles(200);
       for (int i = 0; i < count; i++)
         frames.push_back(fresh_frame());
       model.add_free_frames(frames);
       reg_write(REG_FREE_COUNT, 32'(model.free_count));
+      set_marks(marks);
+    endtask
+
+    task set_marks(bit [31:0] marks);
+      pool_marks_value = marks;
+      reg_write(REG_POOL_MARKS, marks);
     endtask
 
     // Pack blocks into frames
@@ -426,14 +438,18 @@ module rce_test_runner
     endtask
 
     // Flush the cache
+    // Each miss of the traffic stops the sweep for its fill and drops its steps in flight, so a flush under
+    // traffic and back-pressure has been seen to take over 60,000 cycles.
     task flush();
       bit [31:0] status;
       longint start;
       longint writebacks_before;
+      longint limit;
       start = cycle;
       writebacks_before = model.writebacks;
+      limit = traffic_on ? 200000 : 60000;
       reg_write(REG_CONTROL, control_value | 32'h2);
-      while (cycle - start < 60000) begin
+      while (cycle - start < limit) begin
         reg_read(REG_STATUS, status);
         if (!status[0]) begin
           note($sformatf("flush done in %0d cycles with %0d write-backs", cycle - start,
@@ -446,14 +462,19 @@ module rce_test_runner
     endtask
 
     // Pick and start jobs
+    // A retired append frame is listed only once its retire record has been written.
     function bit pick_job_frame(output bit [24:0] frame);
       bit [24:0] candidates[$];
-      foreach (data_frames[i]) begin
+      bit [24:0] sources[$];
+      sources = data_frames;
+      foreach (model.retired_frames[f])
+        sources.push_back(f);
+      foreach (sources[i]) begin
         bit [24:0] f;
         int live;
         bit usable;
         block_list_t members;
-        f = data_frames[i];
+        f = sources[i];
         if (job_source_used.exists(f) || !model.frame_members.exists(f))
           continue;
         if (model.append_known && model.append_frame == f)
@@ -581,6 +602,24 @@ module rce_test_runner
       end
     endtask
 
+    // Count free frames. Every frame that the bench gave and no block uses is in the pool, in the free list, or
+    // waiting outside POOL_COUNT, which leaves out the spare and a frame offered to each of appends and drains.
+    task check_frame_count();
+      bit [31:0] pool;
+      bit [31:0] listed;
+      int expected;
+      int held;
+      expected = model.free_frames.size() + model.source_frame_job.size();
+      reg_read(REG_POOL_COUNT, pool);
+      reg_read(REG_FREE_COUNT, listed);
+      held = int'(pool) + int'(listed);
+      if (expected < held || expected > held + 3)
+        fail($sformatf("%0d frames should be free, but POOL_COUNT is %0d and FREE_COUNT %0d", expected, pool,
+                       listed));
+      else
+        note($sformatf("%0d free frames: %0d in the pool, %0d in the free list", expected, pool, listed));
+    endtask
+
     task final_checks();
       note("final checks");
       traffic_on = 0;
@@ -597,6 +636,7 @@ module rce_test_runner
                          model.log_expected[i].reason, model.log_expected[i].frame, model.log_expected[i].first,
                          model.log_expected[i].units, model.log_expected[i].block));
       check_counters();
+      check_frame_count();
       note($sformatf("host reads %0d, writes %0d (appended %0d, in place %0d, error %0d), misses %0d, commits %0d, drops %0d, log records %0d",
                      model.host_reads, model.host_writes, model.appends, model.in_place_writes, model.error_writes,
                      model.fills, model.commits_logged, model.drops_logged, model.log_head));
@@ -829,6 +869,7 @@ module rce_test_runner
       note("writes of one pair around a busy bank");
       for (int i = 0; i < 4; i++)
         posted_word_case(i >= 2);
+      full_buffer_case();
 
       // grow blocks back to back
       note("growing writes back to back");
@@ -1162,15 +1203,17 @@ module rce_test_runner
       wait_jobs_done(200);
       wait_idle(20000, "step 5 job");
       read_blocks(members);
+      check_packed(members);
 
       // Run the cases of the protocol models with a small pool, so that pushed frames are taken again soon. The
       // marks are eight apart, or a spill and a refill of the same beat would follow each other for ever.
-      reg_write(REG_POOL_MARKS, {6'd0, 10'd16, 6'd0, 10'd4});
+      set_marks({6'd0, 10'd16, 6'd0, 10'd4});
       append_frame_job_case();
       lock_sweep_case();
       commit_sweep_case(0);
       commit_sweep_case(1);
-      reg_write(REG_POOL_MARKS, pool_marks_value);
+      set_marks(MARKS_RESET);
+      full_slots_case();
 
       // run jobs under traffic
       note("jobs under random traffic");
@@ -1190,6 +1233,32 @@ module rce_test_runner
       if (model.commits_logged < 20)
         fail($sformatf("only %0d relocations committed", model.commits_logged));
     endtask
+
+    // A lone job that fits in a frame fills one staging frame from unit 0, since staging closes only when no
+    // lookup of a job is left.
+    function void check_packed(block_list_t blocks);
+      bit [255:0] used;
+      bit [24:0] frame;
+      int total;
+      used = '0;
+      total = 0;
+      frame = model.get_block(blocks[0]).frame;
+      foreach (blocks[i]) begin
+        block_state b;
+        b = model.get_block(blocks[i]);
+        if (!b.located || b.frame != frame)
+          fail($sformatf("block %0h of a lone job went to frame %0h, block %0h to frame %0h", blocks[i], b.frame,
+                         blocks[0], frame));
+        for (int u = int'(b.offset); u < int'(b.offset) + int'(b.length) && u < 256; u++)
+          used[u] = 1'b1;
+        total += int'(b.length);
+      end
+      for (int u = 0; u < total && u < 256; u++)
+        if (!used[u]) begin
+          fail($sformatf("blocks of a lone job leave unit %0d of frame %0h unused", u, frame));
+          break;
+        end
+    endfunction
 
     function block_list_t frame_blocks(bit [24:0] frame);
       return model.live_blocks(frame);
@@ -1611,9 +1680,140 @@ module rce_test_runner
       read_blocks(blocks);
     endtask
 
+    // Fill every job slot with eight locked blocks. The repack reads are held until the last slot is in use, and
+    // a few blocks are written meanwhile, so their relocations are dropped and the others commit.
+    task full_slots_case();
+      bit [24:0] frames[$];
+      block_list_t listed[$];
+      host_request writes[$];
+      block_list_t written;
+      int waited;
+      note("relocation: every job slot in use with eight blocks");
+      for (int f = 0; f < 7; f++) begin
+        block_list_t members;
+        start_pack_frame();
+        frames.push_back(pack_frame);
+        job_source_used[pack_frame] = 1;
+        for (int i = 0; i < 8; i++) begin
+          int set_index;
+          bit [25:0] pair;
+          do
+            set_index = $urandom_range(511, 0);
+          while (set_pairs[set_index] >= 3);
+          pair = new_pair(set_index);
+          place_block({pair, 1'b0}, $urandom_range(30, 3));
+          void'(model.get_block({pair, 1'b1}));
+          model.store_table_word(pair);
+          members.push_back({pair, 1'b0});
+        end
+        warm(members);
+        listed.push_back(members);
+      end
+      fabric_hold_repack_reads = 1;
+      foreach (frames[f])
+        list_job(frames[f]);
+      reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+
+      // wait for six jobs to hold their slots
+      waited = 0;
+      while (model.job_head < model.job_tail - 1 && waited < 20000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      if (model.job_head != model.job_tail - 1)
+        fail($sformatf("%0d jobs read while every slot should be in use, expected %0d", model.job_head,
+                       model.job_tail - 1));
+      cycles(200);
+      for (int f = 1; f < 6; f += 2) begin
+        host_request r;
+        r = make_write(listed[f][f], same_units(listed[f][f]));
+        writes.push_back(r);
+        written.push_back(listed[f][f]);
+        issue(r);
+      end
+      wait_hosts_done(5000, "writes to locked blocks");
+      fabric_hold_repack_reads = 0;
+      wait_jobs_done(300);
+      wait_idle(20000, "jobs in every slot");
+
+      // check every outcome
+      foreach (writes[i])
+        void'(check_relocation_outcome("write to a locked block", written[i], writes[i], 0));
+      foreach (listed[f])
+        foreach (listed[f][i]) begin
+          block_state b;
+          b = model.get_block(listed[f][i]);
+          if (!(listed[f][i] inside {written}) && b.outcome != 1)
+            fail($sformatf("block %0h, number %0d of job %0d, was not committed", listed[f][i], i, f));
+        end
+      foreach (listed[f])
+        read_blocks(listed[f]);
+    endtask
+
+    // Stream reads and writes into one bank, so that the bank is read in every cycle and posted words pile up
+    task full_buffer_case();
+      block_list_t bank_mapped;
+      bit [25:0] pairs[$];
+      bit used_pair[bit [25:0]];
+      note("reads and writes streamed into one bank");
+      mapped_blocks(hot_blocks, 1, 128, -1, bank_mapped);
+      foreach (bank_mapped[i]) begin
+        bit [26:0] number;
+        number = bank_mapped[i];
+        if (number[1] != 1'b0 || used_pair.exists(number[26:1]) || pairs.size() >= 48)
+          continue;
+        used_pair[number[26:1]] = 1;
+        pairs.push_back(number[26:1]);
+        if (pairs.size() % 3 == 1)
+          issue(make_write(number, same_units(number)));
+        else
+          issue(make_read(number));
+      end
+      wait_idle(20000, "one-bank stream of reads and writes");
+      flush();
+      wait_idle(20000, "flush after the one-bank stream");
+      check_pairs(pairs, "table word after the one-bank stream");
+    endtask
+
+    // Fill the pool to its top, then push and pop frames there
+    task full_pool_case();
+      bit [31:0] value;
+      int waited;
+      note("pool filled to its top");
+      give_frames(600);
+      set_marks({6'd0, 10'd1023, 6'd0, 10'd511});
+      waited = 0;
+      value = 0;
+      while (value < 504 && waited < 100) begin
+        cycles(100);
+        reg_read(REG_POOL_COUNT, value);
+        waited++;
+      end
+      if (value < 504 || value > 512)
+        fail($sformatf("POOL_COUNT %0d with the low-water mark at 511", value));
+      check_frame_count();
+
+      // push and pop at the top
+      traffic_read_percent = 30;
+      traffic_grow_percent = 60;
+      traffic_on = 1;
+      start_random_jobs(6);
+      wait_jobs_done(300);
+      traffic_on = 0;
+      wait_idle(20000, "traffic at the top of the pool");
+      check_frame_count();
+      set_marks(MARKS_RESET);
+      cycles(1500);
+      reg_read(REG_POOL_COUNT, value);
+      if (value > 448)
+        fail($sformatf("POOL_COUNT %0d above the high-water mark 448 after spills", value));
+      reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after spills from the top");
+    endtask
+
     // Pool run
     task test_pool();
       block_list_t fresh;
+      block_list_t candidates;
       bit [24:0] frame;
       bit [31:0] status;
       bit [31:0] value;
@@ -1632,8 +1832,17 @@ module rce_test_runner
 
       // exhaust the pool
       note("appending until the pool is at its reserve");
-      for (int i = 0; i < 72; i++)
+      mapped_blocks(hot_blocks, 1, 128, -1, candidates);
+      for (int i = 0; i < 72; i++) begin
         issue(make_write(fresh[i], 128));
+
+        // in-place writes right behind, which are held with a held append and must keep their order
+        for (int j = 0; j < 3; j++) begin
+          bit [26:0] number;
+          number = candidates[$urandom_range(candidates.size() - 1, 0)];
+          issue(make_write(number, same_units(number)));
+        end
+      end
       waited = 0;
       writes_before = -1;
       while (waited < 400) begin
@@ -1678,15 +1887,16 @@ module rce_test_runner
       note("spill above the high-water mark");
       give_frames(40);
       cycles(600);
-      reg_write(REG_POOL_MARKS, {6'd0, 10'd8, 6'd0, 10'd4});
+      set_marks({6'd0, 10'd8, 6'd0, 10'd4});
       cycles(600);
       reg_read(REG_POOL_COUNT, value);
       if (value > 8)
         fail($sformatf("POOL_COUNT %0d above the high-water mark 8 after spills", value));
       reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after spills");
-      reg_write(REG_POOL_MARKS, MARKS_RESET);
+      set_marks(MARKS_RESET);
       cycles(600);
       reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after refills");
+      full_pool_case();
 
       traffic_read_percent = 40;
       traffic_grow_percent = 40;
