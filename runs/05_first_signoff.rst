@@ -1,0 +1,63 @@
+First sign-off runs on the routed block
+=======================================
+
+Sign-off ran in groups on the routed database of run 4 (commit 55f05b5),
+one run at a time, and the function group ran on the RTL of commit 9de49bb.
+
+Function group
+--------------
+
+``signoff run --only lock,design,bench,mutants`` passed lock, design and
+bench, with all ten runs passing in 115 s. Its workload run printed::
+
+    bench_hit_latency_cycles=5 bench_write_latency_cycles=4 bench_read_latency_cycles=4
+    bench_lookup_rate=1 bench_write_bytes_per_cycle=31.87 bench_read_bytes_per_cycle=31.86
+
+The first mutant draw caught 23 of 30 mutants over all modules (at least 26
+are needed) and 16 of 20 in control logic. The bench gained checks for the
+survivors, after which 28 of 30 and the control bar passed. Two survivors
+over all modules and three in control logic remain, each still a case for a
+better test::
+
+    survivor 11 (all): rce_write_buffer.sv:244 g_entry[7].set_value[7] stuck at 1
+    survivor 15 (all): rce_sram_256x128.sv:19 rst stuck at 0 in 'enable | rst' of a macro clock gate
+    survivor 93 (control): rce_front.sv:1168 flush_issued[8] inverted
+    survivor 102 (control): rce_replay_store.sv:146 'allocate_slot == i' stuck at 0
+    survivor 110 (control): rce_repack.sv:481 '|job_locking' stuck at 0
+
+``--only coverage`` did not measure coverage. Its build runs the bench with
+coverage counters, and there the stalls run failed::
+
+    ERROR cycle 75055: STATUS.flush_busy still 1 after 60019 cycles, 135 write-backs seen, traffic on
+
+The same run passes in the plain build, where a flush under the stalls run's
+back-pressure took about 52,000 cycles. A flush of 2,048 locations should not
+take that long, so this is kept as a listed miss until the cause is found in
+the flush sweep or the bench.
+
+Layout, logic and decks
+-----------------------
+
+``signoff run --only logic,timing,layout,decks`` was stopped after its timing
+audit had run for over 40 minutes, so it wrote no verdict. What its folders
+held at that point:
+
+- The timing reports, read from its folders, gave these worst slacks (ps):
+
+  =====  ============  ============  ===========  ===========
+  Mode   Setup at SS   Setup at FF   Hold at SS   Hold at FF
+  =====  ============  ============  ===========  ===========
+  func   +20.6         +226.3        +31.8        +12.4
+  shift  +223.9        +619.3        +31.8        +12.4
+  =====  ============  ============  ===========  ===========
+- The crossings were written for both modes with their schemes.
+- The kit's DRC deck marked 40,058 places in the windows it checked. The
+  largest rules were V5.M6.AUX.2 (9,748), M1.S.2 (7,509), LIG.S.4-5
+  (7,355), V4.M5.AUX.2 (6,232), V7.M8.AUX.2 (3,464), V2.M3.AUX.2 (2,954) and
+  M4.S.5 (1,848). They have not yet been sorted into the classes that stock
+  blocks also break and those that this layout adds. The via rules on the
+  power grid (V4 to V7) point at the grid's via arrays, whose cut pitch is
+  the next thing to change.
+
+Not run: gate simulation, power and IR drop, LVS, the antenna check and the
+record check.

@@ -16,20 +16,21 @@ half, the staging pair in the south-east corner, the allocator pair on the north
 edge, and the bus pins on the west and east edges.
 
 **The block is not signed off.** No run has yet given SIGNOFF PASS. The tables
-below say what is met and what is open. Figures come from commit 55f05b5 and the
-runs named in each row; `runs/table.rst` lists the runs.
+below say what is met and what is open. Layout figures come from commit 55f05b5
+(runs 4 and 5) and bench figures from commit 9de49bb; `runs/table.rst` lists
+the runs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +20.2 ps WNS, TNS 0 (flow timing after the ECO) | run 4 |
-| Hold at FF | 8 ps uncertainty | +12.8 ps (flow timing after the ECO) | run 4 |
-| Scan shift and ring clock | 100 MHz | shift setup +213.0 ps at SS (flow timing) | run 4 |
-| Hit latency, request to DRAM command | at most 5 cycles | 5 | bench, test=workload |
-| Write and read bus latency, edge to edge | at most 4 cycles | 4 and 4 | bench, test=workload |
-| Lookup rate over 64 hits, 3 reads to 1 write | at least 0.95 per cycle | 1.000 | bench, test=workload |
-| Write and read stream | at least 30 bytes per cycle | 31.87 and 31.86 | bench, test=workload |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +20.6 ps WNS, TNS 0 (sign-off timing reports, run stopped before its verdict) | run 5 |
+| Hold at FF | 8 ps uncertainty | +12.4 ps (sign-off timing reports) | run 5 |
+| Scan shift and ring clock | 100 MHz | shift setup +223.9 ps at SS, hold +12.4 ps at FF | run 5 |
+| Hit latency, request to DRAM command | at most 5 cycles | 5 | run 5, test=workload |
+| Write and read bus latency, edge to edge | at most 4 cycles | 4 and 4 | run 5, test=workload |
+| Lookup rate over 64 hits, 3 reads to 1 write | at least 0.95 per cycle | 1.000 | run 5, test=workload |
+| Write and read stream | at least 30 bytes per cycle | 31.87 and 31.86 | run 5, test=workload |
 | Clock insertion at the port registers, SS | 350 ps within 30 ps | core_clk 336.6 ps (326.3 to 349.6), ring_clk 365.2 ps, `make check-clock` | run 4 |
 | Clock skew | at most 80 ps | 23.7 ps spread over all 14,137 core_clk clock pins at SS | run 4 |
 | SLVT share of instances | at most 25% | 0% of 48,808 logic instances, `make check-vt` | run 4 |
@@ -38,6 +39,9 @@ runs named in each row; `runs/table.rst` lists the runs.
 | Scan | chains of at most 300 flops | 64 chains, 14,242 flops | run 4 |
 | Manufacturability rule counts | 0, 0, 0 | 0, 0, 0 (reserved tracks, unpadded instances, trunk off M6/M7), `make check-rules` | run 4 |
 | Router markers | 0 | 0 | run 4 |
+| Kit DRC deck | no class beyond a stock block's | 40,058 markers, not yet sorted by class | run 5, open |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, control bar met | run 5 |
+| Coverage | 90% of lines and branches | not measured: the stalls run fails in the coverage build | run 5, open |
 | Cells | about 48,000 | 38,192 at synthesis with LOCK_ENTRIES 48 | run 1 |
 | Static IR drop | 2.5% per rail | not measured yet | open |
 
@@ -58,7 +62,19 @@ Closed:
 
 Open (each open sign-off item stands in `signoff/pending` with its figure):
 
-- The whole sign-off has not passed. See `signoff/pending`.
+- The whole sign-off has not run to a verdict: its timing audit ran for over
+  40 minutes and the run was stopped. Gate simulation, power, IR drop, LVS and
+  the antenna check have not run.
+- The kit's DRC deck marks 40,058 places on the GDS of run 4, most of them on
+  the power grid's via rules and on M1 and LIG spacing. They are not yet
+  sorted into stock classes and those this layout adds.
+- Coverage is not measured: in the coverage build the stalls run finds a flush
+  still busy after 60,019 cycles. The run stays in as a listed miss.
+- RTL freeze is not declared yet, since the coverage and flush findings may
+  still call for RTL changes.
+- The equivalence proof treats an unknown value of the RTL as free, because
+  three reads index six-entry arrays with three-bit indexes
+  (`rce_commit.sv`, `rce_replay_store.sv`).
 - The cell count is below the planned 48,000 at the largest lock-table depth
   that the specification allows. No logic was added to reach the size.
 
