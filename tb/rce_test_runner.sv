@@ -1323,6 +1323,17 @@ module rce_test_runner
         fail($sformatf("job %0d was not read in %0d cycles", model.job_tail - 1, limit));
     endtask
 
+    // List numbers in a line
+    function string list_text(int values[$]);
+      string text;
+      text = "";
+      foreach (values[i])
+        text = {text, $sformatf(" %0d", values[i])};
+      if (values.size() == 0)
+        text = " none";
+      return text;
+    endfunction
+
     // Check the outcome of a write that met a relocation
     function string check_relocation_outcome(string name, bit [26:0] number, host_request r, int offset);
       block_state b;
@@ -1439,8 +1450,8 @@ module rce_test_runner
         outcomes = {outcomes, check_relocation_outcome("write over the lock", number, r,
                                                        int'(r.accept_cycle - job_beat_cycle))};
       end
-      note($sformatf("writes accepted%s cycles after the descriptor's last beat, refused at %p, window %0d",
-                     outcomes, refused, window));
+      note($sformatf("writes accepted%s cycles after the descriptor's last beat, refused at%s, window %0d",
+                     outcomes, list_text(refused), window));
       for (int k = 0; k <= window; k++)
         if (!(k inside {covered}) && !(k inside {refused}))
           fail($sformatf("no write of the lock sweep was offered %0d cycles after the descriptor", k));
@@ -1509,7 +1520,7 @@ module rce_test_runner
         outcomes = {outcomes, check_relocation_outcome("write over the commit", number, r,
                                                        int'(r.accept_cycle - drain_accept_cycle))};
       end
-      note($sformatf("writes accepted%s cycles after the drain write, refused at %p", outcomes, refused));
+      note($sformatf("writes accepted%s cycles after the drain write, refused at%s", outcomes, list_text(refused)));
       for (int k = 0; k <= 8; k++)
         if (!(k inside {covered}) && !(k inside {refused}))
           fail($sformatf("no write of the commit sweep was offered %0d cycles after the drain write", k));
