@@ -39,7 +39,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M6 M7}
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+set cut_rows_m7_m8 [expr {int(($m8_strap_width - $cut_size_v7 - 2 * $cut_enclosure_v7) / $cut_pitch_m7_m8 + 1e-6) + 1}]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8 -max_rows $cut_rows_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAM grids with M5 straps across the macros' M4 supply pins

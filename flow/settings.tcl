@@ -116,6 +116,11 @@ set m9_strap_pitch 21.504
 # Cut pitches that keep the via arrays within the deck's spacing.
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
+# An M7 wire ends at the edge of the outermost M8 strap, and the deck wants 0.011 um of M7 beyond a V7 cut (0.032 um)
+# on two opposite sides. A full column of cuts across the 1.6 um strap leaves only 0.004 um at that end, so each
+# column holds as many cuts as fit with that margin at both edges of the strap.
+set cut_size_v7 0.032
+set cut_enclosure_v7 0.011
 # M5 straps over each SRAM cross its M4 supply pins.
 set macro_strap_width 0.12
 set macro_strap_pitch 2.688

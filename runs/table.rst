@@ -13,4 +13,5 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 3    03_first_route              final         +13.9       0        +7.3    0         2       22,812
 4    04_lock48_route             final         +20.2       0        +12.8   0         0       23,592
 5    05_first_signoff            sign-off      +20.6       0        +12.4   n/a       40,058  23,592
+6    06_signoff_groups           sign-off      +26.8       0        +12.3   0         0       23,592
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================

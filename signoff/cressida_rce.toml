@@ -82,13 +82,3 @@ reason = "the node number is strapped and does not change while the ring runs"
 what = "unread_input"
 names = ["east_rdata_tag[8]", "east_rdata_tag[9]", "east_rdata_tag[10]"]
 reason = "DRAM tag bits 10 to 8 carry no information for any destination"
-
-[[allow]]
-what = "constant_output"
-names = ["east_cmd_tag[8]", "east_cmd_tag[9]", "east_cmd_tag[10]"]
-reason = "DRAM tag bits 10 to 8 are zero in every command that the engine issues"
-
-[[allow]]
-what = "constant_output"
-names = ["east_cmd_units[8]"]
-reason = "no command that the engine issues is longer than 128 units, while the port carries up to 256"

@@ -17,7 +17,7 @@ edge, and the bus pins on the west and east edges.
 
 **The block is not signed off.** No run has yet given SIGNOFF PASS. The tables
 below say what is met and what is open. Layout figures come from commit 55f05b5
-(runs 4 and 5) and bench figures from commits 9de49bb and a8fa1b5; `runs/table.rst` lists
+(runs 4 and 5) and the commit after 7d87a01 (run 6) and bench figures from commits 9de49bb and a8fa1b5; `runs/table.rst` lists
 the runs.
 
 ## Targets and results
@@ -39,11 +39,11 @@ the runs.
 | Scan | chains of at most 300 flops | 64 chains, 14,242 flops | run 4 |
 | Manufacturability rule counts | 0, 0, 0 | 0, 0, 0 (reserved tracks, unpadded instances, trunk off M6/M7), `make check-rules` | run 4 |
 | Router markers | 0 | 0 | run 4 |
-| Kit DRC deck | no class beyond a stock block's | 40,058 markers, not yet sorted by class | run 5, open |
+| Kit DRC deck | no class beyond a stock block's | pass (95 of 475 windows) | run 6 |
+| Static IR drop | 2.5% per rail | VDD 2.11%, VSS 2.01% at 45.6 mW | run 6 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, control bar met | run 5 |
 | Coverage | 90% of lines and branches | 99.26% of lines, 98.79% of branches | run 5 |
 | Cells | about 48,000 | 38,192 at synthesis with LOCK_ENTRIES 48 | run 1 |
-| Static IR drop | 2.5% per rail | not measured yet | open |
 
 The bench figures come from the workload run of the bench on the RTL. The
 macros have a typical timing view only, so every timing figure that passes
@@ -62,12 +62,14 @@ Closed:
 
 Open (each open sign-off item stands in `signoff/pending` with its figure):
 
-- The whole sign-off has not run to a verdict: its timing audit ran for over
-  40 minutes and the run was stopped. Gate simulation, power, IR drop, LVS and
-  the antenna check have not run.
-- The kit's DRC deck marks 40,058 places on the GDS of run 4, most of them on
-  the power grid's via rules and on M1 and LIG spacing. They are not yet
-  sorted into stock classes and those this layout adds.
+- The whole sign-off has not run to a verdict. In run 6 every check that
+  finished passed (size, crossings, grid, equiv, rtl, placement, macros, lvs,
+  electrical, parasitics, corners, slack, routing, power, ir, drc), but the
+  timing audit behind sdc, constrained, exceptions and clocks ran past 40
+  minutes and the run was stopped. Those four pass in the early run on the
+  placed DEF. Gate simulation has not run on the routed netlist.
+- structure failed in run 6 on four allowed constant outputs that are no
+  longer constant; the entries are removed and the check is not yet rerun.
 - A flush under heavy host traffic and random back-pressure takes 18,000 to
   over 60,000 cycles. The specification sets no bound, and the bench waits up
   to 200,000 cycles. This is a weakness of the flush sweep's priority.
