@@ -301,18 +301,21 @@ A write with ``units`` of 0 has no data burst. The burst of a write with
 ``units`` above 128 is taken and dropped. A write answered with ``ERROR``
 changes no translation entry, and a relocation of its block goes on.
 
-An appended block goes to the append frame at the append pointer. When it
-does not fit before the end of the frame, the rest of the append frame is
-logged as free, the spare frame becomes the append frame, the block goes to
-unit 0 of it, and a new spare is taken from the pool. Two appends in
-consecutive cycles always get different space. The space that an appended
+An appended block goes to the append frame at the append pointer. A frame
+takes at most eight appended blocks, so that one job descriptor can always
+list every block in it. When the block does not fit before the end of the
+frame, or eight blocks have already been appended to the frame, the append
+frame retires. Its retire record (reason 4) gives the rest of the frame, the
+spare frame becomes the append frame, the block goes to unit 0 of it, and a
+new spare is taken from the pool. Two appends in consecutive cycles always
+get different space. The space that an appended
 block leaves behind, and the tail that a shorter in-place write leaves, are
 logged as free (see `Freed-space log`_).
 
 A write that must append while no spare frame is available is held, and
 ``west_req_ready`` stays 0, until the pool can give a frame. Relocation
 keeps running meanwhile. Such a write is also held, for a few cycles, while
-the record for the rest of the previous append frame waits to be written,
+the retire record of the previous append frame waits to be written,
 and ``STATUS`` bit 3 then shows 1 as well. The pool gives host appends no
 frame once it holds two or fewer, which are kept for relocation.
 
@@ -502,8 +505,16 @@ is 1.
    * - 32 + 27i +: 27
      - block i, for i from 0 to 7
 
-Software lists every live block of the source frame. A listed block that no
-longer lives in the source frame is skipped. The source frame is pushed to
+The engine places blocks only into the append frame and into the
+destination frame of a staging drain, and never more than eight into one
+frame. Each such frame gets one retire record in the freed-space log (reason
+4 or 5) once its last block is placed, and no block enters it afterwards.
+Software lists a frame in a descriptor only after it has read that frame's
+retire record, and then lists every block that maps into the frame. A
+translation table read after a flush that started after the retire record
+gives those blocks. A frame that software fills itself before it enables the
+engine must hold at most eight blocks. A listed block that no longer lives
+in the source frame is skipped. The source frame is pushed to
 the pool when every lock of its job is released. A job whose source frame is
 the append frame or the spare is dropped whole. So is a job whose block
 count is 0 or above 8, and a job whose source frame is the destination of
@@ -528,12 +539,13 @@ the oldest once the ring is full.
    * - 32:25
      - first unit
    * - 41:33
-     - units, 1 to 256
+     - units, 0 to 256 (0 only in the retire record of a full frame)
    * - 44:42
      - reason: 0 moved by a host write, 1 tail of a shorter in-place write,
        2 old location of a committed relocation, 3 new location of a
-       dropped relocation, 4 rest of a retired append frame, 5 rest of a
-       drained staging frame
+       dropped relocation, 4 retire record of an append frame, with the
+       rest of the frame, 5 retire record of a staging drain's destination
+       frame, with the rest of the frame
    * - 71:45
      - block, 0 for reasons 4 and 5
    * - 255:72

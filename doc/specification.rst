@@ -403,10 +403,11 @@ operation.
 Holding for a free frame
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A host write that must append, whose block does not fit in the rest of the
-append frame, needs the spare frame. The write is held when no spare is
-held, or when the record for the rest of the last replaced append frame has
-not been written yet. It is squashed with the younger host requests and
+A host write that must append, and that cannot go into the append frame
+because its block does not fit or the frame already holds eight appended
+blocks, needs the spare frame. The write is held when no spare is held, or
+when the retire record of the last replaced append frame has not been
+written yet. It is squashed with the younger host requests and
 flush steps, and nothing is fetched. Relocation operations are not held.
 Those already in the pipeline go on, and new ones enter P0 one at a time
 while host requests wait. The host operations wait in the replay store in
@@ -420,11 +421,16 @@ Appends and freed space
 
 The append frame (``APPEND_FRAME``) and the append pointer (``APPEND_UNIT``)
 say where the next appended block goes. A spare frame register holds the
-frame that follows. An appended block of ``n`` units goes to the pointer when
-the pointer plus ``n`` is at most 256. Otherwise the spare becomes the append
-frame, the block goes to unit 0 of it, and the spare register is emptied. The
-rest of the old append frame, if any, goes into a register of its own and is
-logged with reason 4 ahead of the log queue. The spare register takes a frame
+frame that follows, and a count holds the number of blocks appended to the
+append frame. An appended block of ``n`` units goes to the pointer when the
+pointer plus ``n`` is at most 256 and the count is below eight. Otherwise
+the append frame retires, the spare becomes the append frame, the block goes
+to unit 0 of it, and the spare register is emptied. The retire record of
+the old append frame, with its rest (0 units when it is full), goes into a
+register of its own and is logged with reason 4 ahead of the log queue.
+Because no frame takes more than eight blocks, one descriptor can always
+list every block of a frame. The limit applies also when the blocks are
+small and the frame has room left. The spare register takes a frame
 from the allocator whenever it is empty and the allocator offers one, which
 it does only above its reserve. After a reset neither register is valid, so
 the first append takes the spare.
@@ -443,9 +449,18 @@ each. These events write a record:
    a dropped relocation                             3       location in the destination frame,
                                                             with the length held in the lock
                                                             entry
-   the append frame is replaced                     4       rest of the frame, if any
-   a staging frame drains without filling a frame   5       rest of the destination frame
+   the append frame is replaced                     4       rest of the frame, 0 units if none
+   every commit of a staging drain has resolved     5       rest of the destination frame,
+                                                            0 units if none
    ===============================================  ======  ==================================
+
+The records of reasons 4 and 5 are retire records. The engine places blocks
+only into the append frame and into the destination of a staging drain, and
+each such frame gets its retire record after its last block is placed.
+Software may list a frame in a job only after reading its retire record, as
+the interface specification states in section Job queue. Records of other
+reasons may name a frame that is still open, and serve only to count free
+space.
 
 The record of a resolving operation is registered at edge 4 and then joins
 the log queue of six entries, in the same cycle ahead of a record from the
@@ -518,7 +533,10 @@ stale.
   place, even when it keeps or shrinks the length. It increments the version
   as every write does, and the entry is marked stale when the write
   resolves. The block has left the source frame, and its commit will be
-  dropped.
+  dropped. A write that a miss or a hold squashes has not resolved and
+  marks nothing. It compares again when it replays, and finds the lock
+  released if the commit has resolved meanwhile, so it then goes to the
+  block's new location.
 - A later write to the same block finds the entry stale, does not count as
   locked, and is placed as if the block had no lock. The block no longer
   lives in the source frame, so the relocation has no further claim on it.
@@ -535,8 +553,9 @@ that follows a commit addresses the new location, and its command follows the
 drain write that covers that location on ``east_cmd``. Their ranges overlap,
 so the fabric keeps them in order. When the source frame is pushed, every
 listed block has left it, by commit, by a host write or because it was no
-longer there. Software lists every live block of the frame, so no block maps
-into the frame any longer.
+longer there. Software lists the frame only after its retire record and
+then lists every block in it, at most eight, so no block maps into the
+frame any longer.
 
 Repack data path
 ----------------
@@ -546,11 +565,12 @@ A word holds one unit, so packing blocks at unit boundaries needs no
 shifting. One macro fills while the other drains.
 
 Staging places are given in the order in which lookups resolve. When the
-block at the head of the lookup queue fits in the filling macro, the repack
-path issues its live block read (DRAM tag 1, with the lock entry as the
+block at the head of the lookup queue fits in the filling macro and the
+macro holds fewer than eight blocks, the repack path issues its live block read (DRAM tag 1, with the lock entry as the
 repack slot) and reserves its place at the fill pointer. When it does not
-fit, the filling frame is closed, and the block goes to unit 0 of the other
-macro once that macro has drained. A staging frame takes blocks from several
+fit, or eight blocks are in the frame, the filling frame is closed, and the
+block goes to unit 0 of the other macro once that macro has drained. The
+limit of eight keeps every destination frame listable by one descriptor. A staging frame takes blocks from several
 jobs. A frame that holds blocks also closes when nothing more can join it,
 because no lookup waits or is in flight and no descriptor can be fetched,
 which includes the case where no job slot is free.
@@ -566,8 +586,11 @@ the reserve. It writes the used units in pieces of at most 32 units (512
 bytes), starting at unit 0, at 16 bytes per cycle, so each 32-byte beat
 takes two cycles. Each piece is its own write command with DRAM tag 1, so
 host writes interleave with the drain. Once every piece of the frame is on
-``east_cmd``, the repack path commits the frame's blocks, and then sends the
-reason-5 record when the used part ends below unit 256. Committing after
+``east_cmd``, the repack path commits the frame's blocks. Once every
+commit has resolved, it sends the frame's retire record with reason 5, which
+gives the unused rest and has 0 units when the frame is full. A commit that
+a miss squashes resolves only after its replay, so the record never comes
+ahead of a block that enters the frame. Committing after
 the last piece keeps the rule that a block is committed only after the write
 that covers its new location is on ``east_cmd``. The macro is free once its
 data has left, its record is taken and every commit has resolved.
@@ -1225,7 +1248,11 @@ follows, in agreement with the interface specification:
   drain gets is free.
 - A drain takes its frame when it starts. Its pieces start at unit 0 and
   hold at most 32 units. The frame's commits go out after its last piece is
-  on ``east_cmd``, and then its reason-5 record.
+  on ``east_cmd``, and its reason-5 retire record follows once they have
+  all resolved.
+- The append frame and a staging frame take at most eight blocks each, and
+  every frame that takes blocks gets one retire record, with 0 units when
+  it is full.
 - A flush visits each of the 2,048 locations once, with up to two steps in
   flight.
 - Front-end commands have priority on ``east_cmd``, except for a source that
