@@ -197,6 +197,8 @@ module rce_commit #(
     // append state
     logic [24:0]          spare;
     logic                 spare_held;
+    logic [2:0]           append_count;
+    logic                 append_full;
     logic                 rest_valid;
     logic [24:0]          rest_frame;
     logic [7:0]           rest_first;
@@ -313,7 +315,7 @@ module rce_commit #(
     assign appends = p3_locked | ~block_mapped | longer;
     assign version_next = forward_hit ? forward_version_next : p3_field[48:41] + 8'd1;
     assign append_sum = {1'b0, append_unit} + {2'd0, units};
-    assign fits = append_frame_valid & (append_sum <= 10'd256);
+    assign fits = append_frame_valid & ~append_full & (append_sum <= 10'd256);
     assign needs_frame = appends & ~fits;
     assign frame_hold = is_write & needs_frame & ~append_ready;
     assign write_done = is_write & ~frame_hold;
@@ -432,10 +434,10 @@ module rce_commit #(
     assign spare_frame_held = spare;
     assign spare_frame_held_valid = spare_held;
 
-    // The rest of a replaced append frame has a register of its own. While it waits to be
-    // logged, an append that needs the spare is held like one that finds no spare.
+    // The retire record of a replaced append frame has a register of its own. While it waits
+    // to be logged, an append that needs the spare is held like one that finds no spare.
     assign append_ready = spare_held & ~rest_valid;
-    assign rest_set = retire & append_frame_valid & (append_unit != 9'd256);
+    assign rest_set = retire & append_frame_valid;
 
     rce_clock_gate u_gate_spare (
         .clk      (clk),
@@ -466,6 +468,21 @@ module rce_commit #(
             append_frame <= spare;
             append_frame_valid <= 1'b1;
             append_unit <= {1'b0, units};
+        end
+    end
+
+    // Count the blocks of the append frame. A frame takes eight at most, so that one job
+    // descriptor can list all of them, and is full after the eighth however much room is left.
+    always_ff @(posedge append_clk) begin
+        if (rst) begin
+            append_count <= 3'd0;
+            append_full <= 1'b0;
+        end else if (fits) begin
+            append_count <= append_count + 3'd1;
+            append_full <= append_count == 3'd6;
+        end else begin
+            append_count <= 3'd0;
+            append_full <= 1'b0;
         end
     end
 

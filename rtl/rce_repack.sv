@@ -89,7 +89,8 @@ module rce_repack #(
         DRAIN_WAIT,
         DRAIN_RUN,
         DRAIN_COMMIT,
-        DRAIN_FINISH
+        DRAIN_FINISH,
+        DRAIN_RECORD
     } drain_state_t;
 
     // descriptor fetch
@@ -165,6 +166,8 @@ module rce_repack #(
     logic                 drain_macro;
     logic [8:0]           fill;
     logic [8:0]           room;
+    logic [2:0]           fill_count;
+    logic                 fill_full;
     logic [8:0]           drain_fill;
     logic [SLOT_BITS:0]   pending [2];
     logic                 nothing_pending;
@@ -403,7 +406,7 @@ module rce_repack #(
     assign head_job = head_slot[SLOT_BITS-1:3];
     assign head_offset = lookup_offset[0];
     assign head_length = lookup_length[0];
-    assign head_fits = {1'b0, head_length} <= room;
+    assign head_fits = ({1'b0, head_length} <= room) & ~fill_full;
 
     // The queue shifts toward entry 0, so its head needs no read mux on the path to the fit check.
     for (genvar entry = 0; entry < LOOKUP_DEPTH; entry++) begin : g_lookup
@@ -475,13 +478,14 @@ module rce_repack #(
     end
 
     // close the filling frame
-    // The filling frame closes when the next block does not fit. It also closes when nothing more
-    // can join it, because no lookup waits or is in flight and no descriptor can be fetched.
+    // The filling frame closes when the next block does not fit or it holds eight blocks, so that
+    // one descriptor can list its destination frame. It also closes when nothing more can join
+    // it, because no lookup waits or is in flight and no descriptor can be fetched.
     assign drain_macro = ~filling;
     assign nothing_pending = ~fetch_outstanding & ~fetch_possible & ~(|job_locking) & (lock_inflight == 3'd0)
                            & ~lookup_nonempty;
     assign swap = (drain_state == DRAIN_IDLE) & (fill != 9'd0)
-                & ((lookup_nonempty & ~head_fits) | nothing_pending);
+                & ((lookup_nonempty & ~head_fits) | nothing_pending | fill_full);
 
     // write arriving blocks
     // The read path holds each beat while its two units are written, so block_ready runs at
@@ -525,11 +529,13 @@ module rce_repack #(
 
     // sequence the drain
     assign destination_held = (drain_state == DRAIN_RUN) | (drain_state == DRAIN_COMMIT)
-                            | (drain_state == DRAIN_FINISH);
+                            | (drain_state == DRAIN_FINISH) | (drain_state == DRAIN_RECORD);
     assign dest_ready = (drain_state == DRAIN_WAIT) & (pending[drain_macro] == '0);
     assign dest_take = dest_valid & dest_ready;
     assign commands_done = (command_unit >= drain_fill) & ~(repack_cmd_valid & command_is_drain);
-    assign log_load = (drain_state == DRAIN_COMMIT) & ~commit_remaining & (drain_fill != 9'd256);
+    // The retire record waits for every commit to resolve, since a commit replayed after a miss
+    // still places its block in the destination frame. A full frame gets one too, with 0 units.
+    assign log_load = (drain_state == DRAIN_FINISH) & (commits_outstanding == '0) & data_done;
 
     always_comb begin
         drain_state_next = drain_state;
@@ -555,7 +561,12 @@ module rce_repack #(
                 end
             end
             DRAIN_FINISH: begin
-                if (~log_valid & (commits_outstanding == '0) & data_done) begin
+                if ((commits_outstanding == '0) & data_done) begin
+                    drain_state_next = DRAIN_RECORD;
+                end
+            end
+            DRAIN_RECORD: begin
+                if (~log_valid) begin
                     drain_state_next = DRAIN_IDLE;
                 end
             end
@@ -676,6 +687,8 @@ module rce_repack #(
             filling <= 1'b0;
             fill <= '0;
             room <= 9'd256;
+            fill_count <= 3'd0;
+            fill_full <= 1'b0;
             drain_fill <= '0;
             pending[0] <= '0;
             pending[1] <= '0;
@@ -766,10 +779,14 @@ module rce_repack #(
                 filling <= ~filling;
                 fill <= '0;
                 room <= 9'd256;
+                fill_count <= 3'd0;
+                fill_full <= 1'b0;
                 drain_fill <= fill;
             end else if (read_go) begin
                 fill <= fill + {1'b0, head_length};
                 room <= room - {1'b0, head_length};
+                fill_count <= fill_count + 3'd1;
+                fill_full <= fill_count == 3'd7;
             end
             for (int macro = 0; macro < 2; macro++) begin
                 pending[macro] <= pending[macro] + {{SLOT_BITS{1'b0}}, read_go & (filling == 1'(macro))}
