@@ -5,3 +5,6 @@ foreach net $trunks {
     set_net_routing -layers [join $trunk_layers -] [$net getName]
 }
 puts "[llength $trunks] trunk nets routed on [join $trunk_layers {, }]"
+
+# The router's exact solver can start anew without end on a last marker, so the ECO's route stops after ten minutes.
+lappend route_options -droute_time_limit 600

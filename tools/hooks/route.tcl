@@ -5,3 +5,8 @@ foreach net $trunks {
     set_net_routing -layers [join $trunk_layers -] [$net getName]
 }
 puts "[llength $trunks] trunk nets routed on [join $trunk_layers {, }]"
+
+# The router's exact solver can start anew without end on the last marker or two. The first pass leaves those to the
+# flow's rounds, which move the cells at each marker, and a round that still does not close stops after ten minutes.
+lappend first_route_options -quick
+lappend route_options -droute_time_limit 600
