@@ -15,10 +15,11 @@ check_supplies -floorplanning
 set_routing_layers -signal $signal_layers -clock $clock_layers
 apply_padding
 
-# timing-driven placement with the ports fixed
+# Timing- and routability-driven placement, with the ports that the pin stage fixed taking part. Routes crowd around
+# clusters of wide AND-OR gates, and the routability aim spreads those.
 set place_options {}
 source_tool_hook global_place
-global_placement -timing_driven -density $place_density -skip_io {*}$place_options
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 # The placement may add and resize cells, so the constraints are checked again.
 check_endpoints

@@ -21,6 +21,7 @@ apply_padding
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 set trunks [assign_trunk_rule]
 set route_options {}
+set first_route_options {}
 source_tool_hook route
 
 if {$step eq "global"} {
@@ -65,7 +66,7 @@ if {$overflow} {
     fail "the global routes overflow ($overflow lines in [file tail $congestion]), so they are not routed in detail"
 }
 
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 {*}$route_options
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 {*}$route_options {*}$first_route_options
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations left"
 
