@@ -231,6 +231,8 @@ module cressida_rce_tb;
     fabric_cmd_stop = 0;
     fabric_hold_request = null;
     fabric_hold_cmd_cycles = 0;
+    fabric_stall_from_cycle = -1;
+    fabric_stall_cycles = 0;
     job_beat_cycle = -1;
     drain_accept_cycle = -1;
     fabric_queue_size = 0;
@@ -251,6 +253,8 @@ module cressida_rce_tb;
       seed = 1;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = 400.0;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 10;
     void'($urandom(seed));
     node_id = 4'(3 + seed % 11);
     ring_node_id = node_id;

@@ -146,6 +146,8 @@ module rce_fabric_model
           fail($sformatf("metadata command addr %0h outside the table", c.address));
         if (!c.write)
           model.fills++;
+        if (!c.write && c.address == model.watched_fill_address)
+          model.watched_fills++;
       end
       KIND_FREE_LIST: begin
         if (c.tag[12:0] != 0)
@@ -390,6 +392,11 @@ module rce_fabric_model
                        ($urandom_range(99, 0) < ((cmd_ready_override >= 0) ? cmd_ready_override : fabric_cmd_ready_percent));
       wdata_ready_next = !fabric_hold_wdata && ($urandom_range(99, 0) < fabric_wdata_ready_percent);
       if (fabric_cmd_stop)
+        cmd_ready_next = 1'b0;
+
+      // Hold east_cmd_ready low in a window of cycles set by a sequence.
+      if (fabric_stall_from_cycle >= 0 && cycle + 1 >= fabric_stall_from_cycle &&
+          cycle + 1 < fabric_stall_from_cycle + longint'(fabric_stall_cycles))
         cmd_ready_next = 1'b0;
 
       // Hold east_cmd_ready low until a chosen host write is on east_cmd, and for a set number of cycles from then.

@@ -82,6 +82,8 @@ package rce_reference_pkg;
   bit fabric_hold_wdata;
   bit fabric_cmd_stop;
   int fabric_hold_cmd_cycles;
+  longint fabric_stall_from_cycle;
+  int fabric_stall_cycles;
   longint job_beat_cycle;
   longint drain_accept_cycle;
   int fabric_queue_size;
@@ -229,6 +231,7 @@ package rce_reference_pkg;
     bit response_seen;
     bit data_sent;
     bit command_seen;
+    longint command_cycle;
     bit east_data_done;
     bit raw;
     bit [7:0] read_length;
@@ -258,6 +261,7 @@ package rce_reference_pkg;
       response_seen = 0;
       data_sent = 0;
       command_seen = 0;
+      command_cycle = -1;
       east_data_done = 0;
       raw = 0;
       read_length = '0;
@@ -317,6 +321,29 @@ package rce_reference_pkg;
     function new(dram_command command_value);
       command = command_value;
       next_beat = 0;
+    endfunction
+  endclass
+
+  // block that a repack read placed in staging, in the order of the reads
+  class staged_block;
+    bit [26:0] number;
+    int length;
+    int job;
+    bit resolved;
+    bit committed;
+
+    // place in the destination frame, from a drop record or a retire record
+    bit [24:0] place_frame;
+    int place_first;
+
+    function new(bit [26:0] number_value, int length_value);
+      number = number_value;
+      length = length_value;
+      job = -1;
+      resolved = 0;
+      committed = 0;
+      place_frame = '0;
+      place_first = 0;
     endfunction
   endclass
 
@@ -401,9 +428,22 @@ package rce_reference_pkg;
     bit append_known;
     bit [24:0] append_frame;
     int append_pointer;
+    int append_count;
     bit free_frames[bit [24:0]];
     bit taken_frames[bit [24:0]];
     bit retired_frames[bit [24:0]];
+    bit retired_drains[bit [24:0]];
+    bit drain_open[bit [24:0]];
+    int drain_next_unit[bit [24:0]];
+    int placed_count[bit [24:0]];
+    int retire_units[bit [24:0]];
+    block_list_t drain_members[bit [24:0]];
+    staged_block staged[$];
+    staged_block late_staged[$];
+    bit last_drain_known;
+    int last_drain_used;
+    int last_drain_count;
+    bit last_drain_jobs[int];
     int source_frame_job[bit [24:0]];
     bit [255:0] drained_units[bit [24:0]];
     block_list_t frame_members[bit [24:0]];
@@ -426,6 +466,8 @@ package rce_reference_pkg;
     longint in_place_writes;
     longint relocation_commands;
     longint writebacks;
+    bit [32:0] watched_fill_address;
+    longint watched_fills;
 
     function new();
       clear_all();
@@ -437,6 +479,7 @@ package rce_reference_pkg;
       free_frames.delete();
       taken_frames.delete();
       retired_frames.delete();
+      clear_frame_epochs();
       source_frame_job.delete();
       drained_units.delete();
       frame_members.delete();
@@ -455,6 +498,7 @@ package rce_reference_pkg;
       append_known = 0;
       append_frame = '0;
       append_pointer = 0;
+      append_count = 0;
       serial = 0;
       host_reads = 0;
       host_writes = 0;
@@ -466,6 +510,34 @@ package rce_reference_pkg;
       in_place_writes = 0;
       relocation_commands = 0;
       writebacks = 0;
+      watched_fill_address = '1;
+      watched_fills = 0;
+    endfunction
+
+    // Forget drains, retire records and placement counts
+    function void clear_frame_epochs();
+      retired_drains.delete();
+      drain_open.delete();
+      drain_next_unit.delete();
+      placed_count.delete();
+      retire_units.delete();
+      drain_members.delete();
+      staged.delete();
+      late_staged.delete();
+      last_drain_known = 0;
+      last_drain_used = 0;
+      last_drain_count = 0;
+      last_drain_jobs.delete();
+    endfunction
+
+    // Count a block that the engine placed in a frame
+    function void count_placed(bit [24:0] frame, int count, string what);
+      if (!placed_count.exists(frame))
+        placed_count[frame] = 0;
+      placed_count[frame] += count;
+      if (placed_count[frame] > 8)
+        fail($sformatf("%s makes frame %0h hold %0d blocks placed by the engine, at most 8 are allowed", what, frame,
+                       placed_count[frame]));
     endfunction
 
     // Drop traffic in flight
@@ -660,6 +732,12 @@ package rce_reference_pkg;
       end
       free_frames.delete(frame);
       taken_frames[frame] = 1;
+      retired_frames.delete(frame);
+      retired_drains.delete(frame);
+      drain_open.delete(frame);
+      drain_members.delete(frame);
+      retire_units.delete(frame);
+      placed_count[frame] = 0;
       if (overlapping_block(frame, 0, 256, 27'h7ffffff, found))
         fail($sformatf("%s uses frame %0h while block %0h lives in it", purpose, frame, found));
       return 1;
@@ -722,6 +800,11 @@ package rce_reference_pkg;
         end
       if (overlapping_block(frame, first, int'(b.length), b.number, found)) begin
         fail($sformatf("%s of block %0h at %0h overlaps block %0h", what, b.number, address, found));
+        return 0;
+      end
+      if (retired_drains.exists(frame) && !(b.number inside {drain_members[frame]})) begin
+        fail($sformatf("%s of block %0h at %0h, in a frame that its retire record closed without it", what,
+                       b.number, address));
         return 0;
       end
       if (b.located && b.relocation == RELOCATION_LISTED)
@@ -839,6 +922,7 @@ package rce_reference_pkg;
       end
       r.resolved = 1;
       r.command_seen = 1;
+      r.command_cycle = c.first_valid_cycle;
       c.request = r;
       if (r.measure && c.first_valid_cycle - r.accept_cycle > max_hit_latency)
         max_hit_latency = c.first_valid_cycle - r.accept_cycle;
@@ -881,7 +965,7 @@ package rce_reference_pkg;
     // Predict an append place
     function void append_place(int units, output bit frame_known, output bit [24:0] frame,
                                output int first);
-      if (append_known && append_pointer + units <= 256) begin
+      if (append_known && append_pointer + units <= 256 && append_count < 8) begin
         frame_known = 1;
         frame = append_frame;
         first = append_pointer;
@@ -963,13 +1047,17 @@ package rce_reference_pkg;
           if (c.address[7:0] != 0)
             fail($sformatf("appended write of block %0h into a fresh frame at unit %0d", r.block,
                            c.address[7:0]));
-          if (append_known && append_pointer < 256)
+          // Every replaced append frame gets its retire record, with 0 units when it is full.
+          if (append_known)
             expect_log(REASON_APPEND_REST, append_frame, append_pointer, 256 - append_pointer, 27'd0);
           void'(take_frame(frame, $sformatf("append of block %0h", r.block)));
           append_known = 1;
           append_frame = frame;
           append_pointer = 0;
+          append_count = 0;
         end
+        append_count++;
+        count_placed(frame, 1, $sformatf("append of block %0h", r.block));
         if (b.mapped) begin
           log_expectation moved;
           if (b.located && b.relocation == RELOCATION_NONE) begin
@@ -1256,6 +1344,9 @@ package rce_reference_pkg;
     // Check a repack read
     function void repack_read(dram_command c);
       bit found;
+      bit [26:0] number;
+      int job;
+      staged_block place;
       relocation_commands++;
       found = 0;
       if (c.tag[12:8] != 0)
@@ -1278,10 +1369,19 @@ package rce_reference_pkg;
                          b.listed_length));
         if (b.lock_seen_cycle < 0)
           b.lock_seen_cycle = cycle;
+        number = b.number;
+        job = b.job_index;
         break;
       end
-      if (!found)
+      if (!found) begin
         fail($sformatf("repack read addr %0h units %0d holds no block of a fetched job", c.address, c.units));
+        return;
+      end
+
+      // The read reserves the block's place in staging.
+      place = new(number, int'(c.units));
+      place.job = job;
+      staged.push_back(place);
     endfunction
 
     // Check a drain piece
@@ -1293,10 +1393,21 @@ package rce_reference_pkg;
       first = int'(c.address[7:0]);
       if (c.units > 32 || first + int'(c.units) > 256 || c.units == 0)
         fail($sformatf("drain write addr %0h units %0d", c.address, c.units));
-      if (!drained_units.exists(frame)) begin
+
+      // A drain takes its frame when it starts, and its pieces follow one another from unit 0.
+      if (first == 0) begin
+        if (drain_open.exists(frame))
+          fail($sformatf("drain of frame %0h starts again before its retire record", frame));
         void'(take_frame(frame, "repack drain"));
         drained_units[frame] = '0;
+        drain_open[frame] = 1;
+        drain_next_unit[frame] = 0;
+      end else if (!drain_open.exists(frame) || drain_next_unit[frame] != first) begin
+        fail($sformatf("drain write addr %0h units %0d does not follow the pieces before it", c.address, c.units));
+        if (!drained_units.exists(frame))
+          drained_units[frame] = '0;
       end
+      drain_next_unit[frame] = first + int'(c.units);
       for (int i = 0; i < int'(c.units) && first + i < 256; i++)
         drained_units[frame][first + i] = 1'b1;
     endfunction
@@ -1311,6 +1422,39 @@ package rce_reference_pkg;
       log_head++;
     endfunction
 
+    // Find the staged place that waits for a block's commit
+    function int staged_index(bit [26:0] number);
+      foreach (staged[i])
+        if (staged[i].number == number && !staged[i].resolved)
+          return i;
+      return -1;
+    endfunction
+
+    // Take a block whose frame retired ahead of its commit, which has been reported already. A late commit still
+    // places the block where it was staged, so that one fault does not turn into many.
+    function bit take_late(bit [26:0] number, bit committed);
+      staged_block place;
+      block_state b;
+      block_list_t members;
+      foreach (late_staged[i])
+        if (late_staged[i].number == number) begin
+          place = late_staged[i];
+          late_staged.delete(i);
+          b = get_block(number);
+          if (committed && !b.located && b.relocation == RELOCATION_MOVED) begin
+            set_location(b, place.place_frame, 8'(place.place_first));
+            b.relocation = RELOCATION_NONE;
+            b.remember();
+            if (drain_members.exists(place.place_frame))
+              members = drain_members[place.place_frame];
+            members.push_back(number);
+            drain_members[place.place_frame] = members;
+          end
+          return 1;
+        end
+      return 0;
+    endfunction
+
     function void log_data(dram_command c);
       bit [255:0] record;
       int reason;
@@ -1319,13 +1463,17 @@ package rce_reference_pkg;
       int units;
       bit [26:0] number;
       bit matched;
+      int index;
       record = {c.write_units[1], c.write_units[0]};
       frame = record[24:0];
       first = int'(record[32:25]);
       units = int'(record[41:33]);
       reason = int'(record[44:42]);
       number = record[71:45];
-      if (record[255:72] != 0 || reason > 5 || units == 0 || first + units > 256) begin
+
+      // Only a retire record of a full frame has 0 units.
+      if (record[255:72] != 0 || reason > 5 || first + units > 256 ||
+          (units == 0 && reason != REASON_APPEND_REST && reason != REASON_STAGING_REST)) begin
         fail($sformatf("log record frame %0h first %0d units %0d reason %0d block %0h is malformed", frame,
                        first, units, reason, number));
         return;
@@ -1341,13 +1489,15 @@ package rce_reference_pkg;
             if (e.any_location) begin
               if (!((frame == e.frame && first == int'(e.first)) || drained_units.exists(frame)))
                 continue;
-            end else if (e.frame != frame || int'(e.first) != first) begin
+            end else if (e.frame != frame || (units != 0 && int'(e.first) != first)) begin
               continue;
             end
             log_expected.delete(i);
             matched = 1;
-            if (reason == REASON_APPEND_REST)
+            if (reason == REASON_APPEND_REST) begin
               retired_frames[frame] = 1;
+              retire_units[frame] = units;
+            end
             break;
           end
           if (!matched)
@@ -1374,6 +1524,14 @@ package rce_reference_pkg;
               b.relocation = RELOCATION_MOVED;
             end
           end
+          index = staged_index(number);
+          if (index < 0) begin
+            if (!take_late(number, 1))
+              fail($sformatf("commit record of block %0h, which has no staged place waiting for its commit", number));
+          end else begin
+            staged[index].resolved = 1;
+            staged[index].committed = 1;
+          end
         end
         REASON_DROPPED: begin
           drops_logged++;
@@ -1387,14 +1545,115 @@ package rce_reference_pkg;
             fail($sformatf("block %0h has a drop record after its relocation ended", number));
           else
             blocks[number].outcome = 2;
+          index = staged_index(number);
+          if (index < 0) begin
+            if (!take_late(number, 0))
+              fail($sformatf("drop record of block %0h, which has no staged place waiting for its commit", number));
+          end else begin
+            staged[index].resolved = 1;
+            staged[index].place_frame = frame;
+            staged[index].place_first = first;
+            if (units != staged[index].length)
+              fail($sformatf("drop record of block %0h gives %0d units, its repack read had %0d", number, units,
+                             staged[index].length));
+          end
         end
         REASON_STAGING_REST: begin
-          if (!drained_units.exists(frame) || number != 0 || first + units != 256)
-            fail($sformatf("staging rest record frame %0h first %0d units %0d block %0h", frame, first,
-                           units, number));
+          if (number != 0 || (units != 0 && first + units != 256))
+            fail($sformatf("staging retire record frame %0h first %0d units %0d block %0h is malformed", frame,
+                           first, units, number));
+          else if (!drain_open.exists(frame))
+            fail($sformatf("staging retire record for frame %0h, which is not a drain destination waiting for one",
+                           frame));
+          else
+            retire_drain(frame, (units == 0) ? 256 : first);
         end
         default: ;
       endcase
+    endfunction
+
+    // A staging retire record closes its frame. The blocks of the frame are the oldest staged ones, placed from
+    // unit 0 in the order of their repack reads, and every commit among them has already resolved.
+    function void retire_drain(bit [24:0] frame, int used);
+      int total;
+      int taken;
+      block_list_t members;
+      staged_block place;
+      block_state b;
+      retired_drains[frame] = 1;
+      drain_open.delete(frame);
+      retire_units[frame] = 256 - used;
+      for (int u = 0; u < 256; u++)
+        if (drained_units[frame][u] != (u < used)) begin
+          fail($sformatf("staging retire record of frame %0h gives %0d used units, the drain wrote unit %0d %s", frame,
+                         used, u, drained_units[frame][u] ? "beyond them" : "short of them"));
+          break;
+        end
+
+      // take the oldest staged blocks up to the used units
+      total = 0;
+      taken = 0;
+      while (total < used && taken < staged.size()) begin
+        place = staged[taken];
+        b = get_block(place.number);
+        if (!place.resolved) begin
+          fail($sformatf("staging retire record of frame %0h comes ahead of the commit of block %0h", frame,
+                         place.number));
+          place.place_frame = frame;
+          place.place_first = total;
+          late_staged.push_back(place);
+        end else if (!place.committed) begin
+          if (place.place_frame != frame || place.place_first != total)
+            fail($sformatf("block %0h was staged at %0h+%0h, its drop record gives %0h+%0h", place.number, frame,
+                           total, place.place_frame, place.place_first));
+        end else begin
+          members.push_back(place.number);
+          if (b.located && b.frame == frame) begin
+            if (int'(b.offset) != total)
+              fail($sformatf("block %0h was staged at %0h+%0h, but was committed to %0h+%0h", place.number, frame,
+                             total, b.frame, b.offset));
+          end else if (!b.located && b.relocation == RELOCATION_MOVED) begin
+            set_location(b, frame, 8'(total));
+            b.relocation = RELOCATION_NONE;
+            b.remember();
+          end
+        end
+        total = total + place.length;
+        taken = taken + 1;
+      end
+      // A job whose blocks went to the frame before this one was still locking when that frame closed, so the frame
+      // closed only because this frame's first block did not fit or eight blocks were in it.
+      if (taken > 0 && last_drain_known && last_drain_used + staged[0].length <= 256 && last_drain_count < 8)
+        for (int i = 0; i < taken; i++)
+          if (last_drain_jobs.exists(staged[i].job)) begin
+            fail($sformatf("staging frame closed at %0d units with %0d blocks while block %0h of job %0d, which fits, was still to come",
+                           last_drain_used, last_drain_count, staged[i].number, staged[i].job));
+            break;
+          end
+      last_drain_known = 1;
+      last_drain_used = used;
+      last_drain_count = taken;
+      last_drain_jobs.delete();
+      for (int i = 0; i < taken; i++) begin
+        last_drain_jobs[staged[0].job] = 1;
+        void'(staged.pop_front());
+      end
+      count_placed(frame, taken, $sformatf("staging retire record of frame %0h", frame));
+      drain_members[frame] = members;
+      if (total != used) begin
+        fail($sformatf("staging retire record of frame %0h gives %0d used units, the staged blocks fill %0d", frame,
+                       used, total));
+        staged.delete();
+      end
+    endfunction
+
+    // Every staged block and every drain destination has reached its retire record.
+    function void check_retired();
+      if (staged.size() > 0)
+        fail($sformatf("%0d staged blocks, the first block %0h, never reached a staging retire record",
+                       staged.size(), staged[0].number));
+      foreach (drain_open[f])
+        fail($sformatf("drain destination frame %0h got no retire record", f));
     endfunction
 
     // Reload state from DRAM after a core reset
@@ -1433,6 +1692,7 @@ package rce_reference_pkg;
       free_frames.delete();
       taken_frames.delete();
       retired_frames.delete();
+      clear_frame_epochs();
       drained_units.delete();
       host_reads = 0;
       host_writes = 0;
@@ -1442,6 +1702,7 @@ package rce_reference_pkg;
       drops_logged = 0;
       append_known = 0;
       append_pointer = 0;
+      append_count = 0;
       free_count = 0;
       job_head = 0;
       job_tail = 0;

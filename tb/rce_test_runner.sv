@@ -37,6 +37,10 @@ module rce_test_runner
     bit [24:0] pack_frame;
     int pack_unit;
     int pack_count;
+    bit [24:0] small_append_frames[$];
+    int small_sizes[$];
+    string case_title;
+    int case_errors;
 
     // background traffic
     bit traffic_on;
@@ -66,6 +70,9 @@ module rce_test_runner
       pack_frame = '0;
       pack_unit = 256;
       pack_count = 0;
+      small_sizes = '{20, 4};
+      case_title = "";
+      case_errors = 0;
       for (int s = 0; s < 512; s++)
         set_pairs[s] = 0;
       lookup_rate = 0.0;
@@ -462,12 +469,15 @@ module rce_test_runner
     endtask
 
     // Pick and start jobs
-    // A retired append frame is listed only once its retire record has been written.
+    // A frame that the engine placed blocks in, as an append frame or as a drain's destination, is listed only once
+    // its retire record has been written. Every block in it is then known from the records.
     function bit pick_job_frame(output bit [24:0] frame);
       bit [24:0] candidates[$];
       bit [24:0] sources[$];
       sources = data_frames;
       foreach (model.retired_frames[f])
+        sources.push_back(f);
+      foreach (model.retired_drains[f])
         sources.push_back(f);
       foreach (sources[i]) begin
         bit [24:0] f;
@@ -576,14 +586,28 @@ module rce_test_runner
 
     task check_table();
       int checked;
+      int frame_blocks[bit [24:0]];
       checked = 0;
       foreach (model.blocks[n]) begin
         unit_t word;
+        bit [49:0] fields;
         word = dram_read(model.table_address(n[26:1]));
-        model.check_word_fields(n, word[19 + 50 * n[0] +: 50], "translation table after flush", 1);
+        fields = word[19 + 50 * n[0] +: 50];
+        model.check_word_fields(n, fields, "translation table after flush", 1);
+        if (fields[49]) begin
+          if (!frame_blocks.exists(fields[24:0]))
+            frame_blocks[fields[24:0]] = 0;
+          frame_blocks[fields[24:0]]++;
+        end
         checked++;
       end
       note($sformatf("translation table matches the model for %0d blocks", checked));
+
+      // no frame holds more than one descriptor can list
+      foreach (frame_blocks[f])
+        if (frame_blocks[f] > 8)
+          fail($sformatf("the translation table maps %0d blocks into frame %0h, at most 8 are allowed", frame_blocks[f],
+                         f));
     endtask
 
     task check_counters();
@@ -630,6 +654,7 @@ module rce_test_runner
       flush();
       wait_idle(20000, "flush");
       check_table();
+      model.check_retired();
       foreach (model.log_expected[i])
         if (i < 4)
           fail($sformatf("log record reason %0d frame %0h first %0d units %0d block %0h never written",
@@ -870,6 +895,7 @@ module rce_test_runner
       for (int i = 0; i < 4; i++)
         posted_word_case(i >= 2);
       full_buffer_case();
+      direct_write_case();
 
       // grow blocks back to back
       note("growing writes back to back");
@@ -1208,12 +1234,25 @@ module rce_test_runner
       // Run the cases of the protocol models with a small pool, so that pushed frames are taken again soon. The
       // marks are eight apart, or a spill and a refill of the same beat would follow each other for ever.
       set_marks({6'd0, 10'd16, 6'd0, 10'd4});
+      case_start("job whose source is the open append frame");
       append_frame_job_case();
+      case_end();
       lock_sweep_case();
       commit_sweep_case(0);
       commit_sweep_case(1);
       set_marks(MARKS_RESET);
       full_slots_case();
+
+      // eight blocks per frame, locks of small blocks, retire records
+      append_limit_case();
+      staging_limit_case();
+      shared_staging_case();
+      small_blocks_case(4, 4, 8, 7);
+      small_blocks_case(8, 22, 8, 7);
+      small_blocks_case(4, 4, 1, 8);
+      append_exact_case();
+      replayed_commit_case();
+      staging_exact_case();
 
       // run jobs under traffic
       note("jobs under random traffic");
@@ -1824,6 +1863,8 @@ module rce_test_runner
     // Pool run
     task test_pool();
       block_list_t fresh;
+      block_list_t spare_fresh;
+      bit [24:0] pair_frames[$];
       block_list_t candidates;
       bit [24:0] frame;
       bit [31:0] status;
@@ -1840,6 +1881,34 @@ module rce_test_runner
       fresh = added_blocks;
       warm(hot_blocks);
       warm(fresh);
+
+      // frames of two small blocks
+      for (int f = 0; f < 4; f++) begin
+        block_list_t members;
+        members.delete();
+        start_pack_frame();
+        job_source_used[pack_frame] = 1;
+        pair_frames.push_back(pack_frame);
+        for (int i = 0; i < 2; i++) begin
+          bit [25:0] pair;
+          int set_index;
+          do
+            set_index = $urandom_range(511, 0);
+          while (set_pairs[set_index] >= 2);
+          pair = new_pair(set_index);
+          place_block({pair, 1'b0}, $urandom_range(6, 1));
+          void'(model.get_block({pair, 1'b1}));
+          model.store_table_word(pair);
+          members.push_back({pair, 1'b0});
+        end
+        warm(members);
+      end
+
+      // The appends below use the first 72 unmapped blocks.
+      spare_fresh.delete();
+      for (int i = 72; i < fresh.size(); i++)
+        spare_fresh.push_back(fresh[i]);
+      squashed_write_case(spare_fresh);
 
       // exhaust the pool
       note("appending until the pool is at its reserve");
@@ -1875,10 +1944,13 @@ module rce_test_runner
         fail($sformatf("writes wait for a frame while POOL_COUNT is %0d", value));
       note($sformatf("appends held after %0d writes, POOL_COUNT %0d", model.host_writes, value));
 
-      // free frames by relocation
+      // Free frames by relocation. Four jobs of two small blocks share one staging frame, so their drain frees three
+      // frames. Jobs of more blocks would each fill a staging frame of eight blocks and free none on balance.
       note("relocation while appends wait");
       writes_before = model.host_writes;
-      start_random_jobs(4);
+      foreach (pair_frames[f])
+        list_job(pair_frames[f]);
+      reg_write(REG_JOB_TAIL, 32'(model.job_tail));
       wait_jobs_done(300);
       cycles(200);
       if (model.host_writes == writes_before)
@@ -1886,11 +1958,11 @@ module rce_test_runner
 
       // refill from the free list
       note("refill from the free list");
-      for (int round = 0; round < 20 && (host_queue.size() > 0 || busy_tags() > 0); round++) begin
+      for (int round = 0; round < 60 && (host_queue.size() > 0 || busy_tags() > 0); round++) begin
         writes_before = model.host_writes;
         cycles(300);
         if (model.host_writes == writes_before && busy_tags() > 0)
-          give_frames(16);
+          give_frames(32);
       end
       wait_idle(20000, "appends after refill");
 
@@ -1945,6 +2017,7 @@ module rce_test_runner
         end
       wait_idle(40000, "read after write");
       held_command_case();
+      forward_under_stall_case();
 
       // hammer a few blocks
       note("overlapping traffic on a few blocks");
@@ -2301,6 +2374,762 @@ module rce_test_runner
       start_random_jobs(3);
       cycles(3000);
       final_checks();
+    endtask
+
+    // Mark the start and the outcome of a case
+    function void case_start(string title);
+      case_title = title;
+      case_errors = error_count;
+      note($sformatf("case %s: start", title));
+    endfunction
+
+    function void case_end();
+      if (error_count == case_errors)
+        note($sformatf("case %s: pass", case_title));
+      else
+        note($sformatf("case %s: fail, %0d mismatches", case_title, error_count - case_errors));
+    endfunction
+
+    // Wait for a request to complete, without failing
+    task wait_completed(host_request r, int limit, output bit done);
+      int waited;
+      waited = 0;
+      while (!r.completed && waited < limit) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      done = r.completed;
+    endtask
+
+    // Append one block of an unmapped pair and wait for it
+    task append_and_wait(int units);
+      host_request r;
+      r = make_write(unmapped_block(), units);
+      issue(r);
+      wait_idle(5000, "append");
+    endtask
+
+    // Let every command pass east_cmd one at a time until a drain write waits there
+    task stop_at_drain(output bit found);
+      int waited;
+      found = 0;
+      waited = 0;
+      while (waited < 5000) begin
+        falling_edge();
+        waited++;
+        if (pins.east_cmd_valid === 1'b1 && pins.east_cmd_ready === 1'b0 && pins.east_cmd_write === 1'b1 &&
+            pins.east_cmd_tag[15:13] == KIND_REPACK) begin
+          found = 1;
+          return;
+        end
+        fabric_cmd_stop = !(pins.east_cmd_valid === 1'b1 && pins.east_cmd_ready === 1'b0);
+      end
+    endtask
+
+    // Fill the append frame until an append of 128 units no longer fits
+    task top_up_append_frame();
+      for (int i = 0; i < 4 && model.append_known && model.append_pointer + 128 <= 256 && model.append_count < 8; i++)
+        append_and_wait((256 - model.append_pointer - 1 > 127) ? 127 : 256 - model.append_pointer - 1);
+      if (!model.append_known || model.append_pointer + 128 <= 256)
+        fail($sformatf("append frame still has room for 128 units at unit %0d", model.append_pointer));
+    endtask
+
+    // Growing write G waits for a frame while the pool is at its reserve, and write W to block B, one cycle
+    // younger, is squashed with it. B holds the last lock of its job. Two one-block jobs drain into one frame, so
+    // their commits free a frame and G resumes. W has not resolved when it is squashed, so it must leave B's lock
+    // alone. B's commit then succeeds, and W replays to B's new location.
+    task squashed_write_case(block_list_t fillers_warm);
+      block_list_t candidates;
+      host_request r;
+      bit done;
+      bit found;
+      int fillers;
+      int release_after;
+      int held;
+      string outcomes;
+      case_start("write squashed behind a held growing write, on the last lock of its job");
+
+      // Spill the pool down to eight frames, and refill nothing, so that few appends reach the reserve.
+      set_marks({6'd0, 10'd8, 6'd0, 10'd0});
+      cycles(300);
+
+      // append until a write waits for a frame
+      fillers = 0;
+      done = 1;
+      while (done && fillers < 80) begin
+        r = make_write((fillers < fillers_warm.size()) ? fillers_warm[fillers] : unmapped_block(), 127);
+        issue(r);
+        wait_completed(r, 300, done);
+        fillers++;
+      end
+      if (done) begin
+        fail("no append waited for a frame after 80 appends");
+        case_end();
+        return;
+      end
+      note($sformatf("append %0d waits for a frame", fillers));
+
+      // two one-block jobs drained into one frame free one frame
+      begin
+        bit [24:0] first_frame;
+        bit [24:0] second_frame;
+        ring_access tail_write;
+        void'(single_block_frame(16, first_frame));
+        void'(single_block_frame(16, second_frame));
+        list_job(first_frame);
+        tail_write = post_job(second_frame);
+        wait_access(tail_write);
+        wait_completed(r, 8000, done);
+        if (!done) begin
+          fail("the append waiting for a frame did not resume after two jobs freed one");
+          give_frames(8);
+        end
+        wait_idle(20000, "append that waited for a frame");
+      end
+      top_up_append_frame();
+
+      // sweep G from five cycles before the drain is taken to five after
+      release_after = 5;
+      held = 0;
+      outcomes = "";
+      for (int k = 0; k <= release_after + 5; k++) begin
+        bit [24:0] frame;
+        bit [24:0] other_frame;
+        bit [26:0] number;
+        bit [26:0] grown;
+        host_request g;
+        host_request w;
+        ring_access tail_write;
+        longint base;
+        number = single_block_frame(20, frame);
+        void'(single_block_frame(12, other_frame));
+        mapped_blocks(hot_blocks, 1, 100, -1, candidates);
+        grown = candidates[$urandom_range(candidates.size() - 1, 0)];
+        warm_block(number);
+        warm_block(grown);
+        g = make_write(grown, 128);
+        w = make_write(number, same_units(number));
+        w.follow = g;
+        w.follow_gap = 1;
+
+        // hold the drain of both jobs on east_cmd, and place G k cycles behind
+        falling_edge();
+        fabric_cmd_stop = 1;
+        list_job(other_frame);
+        tail_write = post_job(frame);
+        stop_at_drain(found);
+        if (!found) begin
+          fail($sformatf("no drain write of block %0h came to east_cmd", number));
+          fabric_cmd_stop = 0;
+          break;
+        end
+        base = cycle;
+        g.offer_not_before = base + k;
+        issue(g);
+        issue(w);
+        while (cycle < base + release_after)
+          falling_edge();
+        fabric_cmd_stop = 0;
+        wait_access(tail_write);
+        wait_completed(g, 6000, done);
+        if (!done) begin
+          fail($sformatf("growing write %0d cycles after the drain did not resume after its jobs freed a frame", k));
+          give_frames(8);
+        end
+        wait_idle(20000, "write squashed behind a held append");
+
+        // W replays to the new location, and the commit stands
+        if (w.expected_status != STATUS_IN_PLACE)
+          fail($sformatf("write to block %0h behind a held append at offset %0d was not written in place", number,
+                         int'(w.accept_cycle - drain_accept_cycle)));
+        outcomes = {outcomes, check_relocation_outcome("write behind a held append", number, w,
+                                                       int'(w.accept_cycle - drain_accept_cycle))};
+        if (g.command_cycle - g.accept_cycle > 8) begin
+          held++;
+          outcomes = {outcomes, " held,"};
+        end else begin
+          outcomes = {outcomes, " taken,"};
+        end
+        top_up_append_frame();
+      end
+      note($sformatf("writes accepted%s cycles after the drain write", outcomes));
+      if (held == 0)
+        fail("no growing write of the sweep waited for a frame, so the case did not run");
+      set_marks(MARKS_RESET);
+      case_end();
+    endtask
+
+    // Growing writes A and B of one block at edges 0 and 1. The operation at edge 3 reads their bank, so A's
+    // word is posted. Those at edges 4 and 5 read the other bank, so B could go straight into the macro. B's word
+    // must replace A's posted word, or A's would retire over it later.
+    task grow_twice_around_bank(int edge_two, bit bank);
+      block_list_t found;
+      block_list_t same_bank;
+      block_list_t other_bank;
+      bit used_pair[bit [25:0]];
+      bit [26:0] number;
+      bit [26:0] neighbor;
+      host_request a;
+      host_request b;
+      host_request second;
+      host_request third;
+      host_request fourth;
+      host_request fifth;
+      host_request back;
+      int units_a;
+      int units_b;
+      same_bank.delete();
+      other_bank.delete();
+      used_pair.delete();
+      mapped_blocks(hot_blocks, 1, 100, -1, found);
+      found.shuffle();
+      foreach (found[i]) begin
+        if (used_pair.exists(found[i][26:1]))
+          continue;
+        if (model.get_block(found[i] ^ 27'd1).relocation != RELOCATION_NONE)
+          continue;
+        used_pair[found[i][26:1]] = 1;
+        if (found[i][1] == bank && same_bank.size() < 2)
+          same_bank.push_back(found[i]);
+        else if (found[i][1] != bank && other_bank.size() < 3)
+          other_bank.push_back(found[i]);
+      end
+      if (same_bank.size() < 2 || other_bank.size() < 3) begin
+        fail("too few mapped blocks for growing writes around a busy bank");
+        return;
+      end
+      number = same_bank[0];
+      neighbor = same_bank[1];
+      units_a = int'(model.get_block(number).length) + $urandom_range(8, 1);
+      units_b = units_a + $urandom_range(8, 1);
+      if (units_b > 128)
+        units_b = 128;
+      a = make_write(number, units_a);
+      b = make_write(number, units_b);
+      b.follow = a;
+      b.follow_gap = 1;
+      second = null;
+      if (edge_two == 1)
+        second = make_read(other_bank[2]);
+      else if (edge_two == 2)
+        second = make_write(other_bank[2], same_units(other_bank[2]));
+      if (second != null) begin
+        second.follow = a;
+        second.follow_gap = 2;
+      end
+      third = make_read(neighbor);
+      third.follow = a;
+      third.follow_gap = 3;
+      fourth = make_read(other_bank[0]);
+      fourth.follow = a;
+      fourth.follow_gap = 4;
+      fifth = make_read(other_bank[1]);
+      fifth.follow = a;
+      fifth.follow_gap = 5;
+      back = make_read(number);
+      back.follow = a;
+      back.follow_gap = 10;
+      issue(a);
+      issue(b);
+      if (second != null)
+        issue(second);
+      issue(third);
+      issue(fourth);
+      issue(fifth);
+      issue(back);
+      issue(make_read(number ^ 27'd1));
+      wait_idle(5000, "growing writes around a busy bank");
+      if (b.accept_cycle - a.accept_cycle != 1 || third.accept_cycle - a.accept_cycle != 3 ||
+          fourth.accept_cycle - a.accept_cycle != 4 || fifth.accept_cycle - a.accept_cycle != 5 ||
+          (second != null && second.accept_cycle - a.accept_cycle != 2))
+        fail($sformatf("growing writes around a busy bank accepted at %0d, %0d, %0d, %0d behind the first, planned 1, 3, 4, 5",
+                       b.accept_cycle - a.accept_cycle, third.accept_cycle - a.accept_cycle,
+                       fourth.accept_cycle - a.accept_cycle, fifth.accept_cycle - a.accept_cycle));
+      if (a.expected_status != STATUS_APPENDED || b.expected_status != STATUS_APPENDED)
+        fail($sformatf("writes of block %0h growing to %0d and %0d units were not both appended", number, units_a,
+                       units_b));
+    endtask
+
+    // The read behind each pair of writes checks B's location at once, and the table check after the run's final
+    // flush checks B's version.
+    task direct_write_case();
+      case_start("growing writes of one block around a read of its bank");
+      for (int variant = 0; variant < 6; variant++)
+        grow_twice_around_bank(variant % 3, variant >= 3);
+      case_end();
+    endtask
+
+    // A frame takes eight appended blocks at most, however small they are.
+    task append_limit_case();
+      case_start("at most eight appended blocks in a frame");
+      small_append_frames.delete();
+      foreach (small_sizes[s]) begin
+        block_list_t appended;
+        bit [24:0] frames[$];
+        int counts[$];
+        string text;
+        appended.delete();
+        frames.delete();
+        counts.delete();
+        for (int i = 0; i < 24; i++) begin
+          bit [26:0] number;
+          number = unmapped_block();
+          appended.push_back(number);
+          issue(make_write(number, small_sizes[s]));
+        end
+        wait_idle(20000, "small appends");
+
+        // group the blocks by frame, in the order of the appends
+        foreach (appended[i]) begin
+          block_state b;
+          b = model.get_block(appended[i]);
+          if (frames.size() == 0 || frames[frames.size() - 1] != b.frame) begin
+            frames.push_back(b.frame);
+            counts.push_back(0);
+          end
+          counts[counts.size() - 1]++;
+        end
+        text = "";
+        foreach (counts[i])
+          text = {text, $sformatf(" %0d", counts[i])};
+        note($sformatf("appends of %0d units took frames with%s blocks", small_sizes[s], text));
+
+        // Every frame between the first and the last takes eight and retires with the rest.
+        for (int i = 1; i + 1 < frames.size(); i++) begin
+          if (counts[i] != 8)
+            fail($sformatf("append frame %0h took %0d blocks of %0d units, expected 8", frames[i], counts[i],
+                           small_sizes[s]));
+          if (!model.retire_units.exists(frames[i]))
+            fail($sformatf("append frame %0h got no retire record", frames[i]));
+          else if (model.retire_units[frames[i]] != 256 - 8 * small_sizes[s])
+            fail($sformatf("retire record of append frame %0h gives %0d units, expected %0d", frames[i],
+                           model.retire_units[frames[i]], 256 - 8 * small_sizes[s]));
+          else
+            small_append_frames.push_back(frames[i]);
+        end
+      end
+      case_end();
+    endtask
+
+    // Small blocks from several jobs fill staging frames of eight blocks at most. The model checks
+    // each staging place against the order of the repack reads when the frame's retire record comes.
+    task staging_limit_case();
+      block_list_t listed;
+      bit [24:0] sources[$];
+      int counts[bit [24:0]];
+      string text;
+      case_start("at most eight blocks in a staging frame");
+      listed.delete();
+      counts.delete();
+      sources = small_append_frames;
+      for (int f = 0; f < 4; f++) begin
+        start_pack_frame();
+        job_source_used[pack_frame] = 1;
+        for (int i = 0; i < 3; i++) begin
+          int set_index;
+          bit [25:0] pair;
+          do
+            set_index = $urandom_range(511, 0);
+          while (set_pairs[set_index] >= 3);
+          pair = new_pair(set_index);
+          place_block({pair, 1'b0}, $urandom_range(20, 4));
+          void'(model.get_block({pair, 1'b1}));
+          model.store_table_word(pair);
+        end
+        sources.push_back(pack_frame);
+      end
+      foreach (sources[f]) begin
+        block_list_t live;
+        live = model.live_blocks(sources[f]);
+        foreach (live[i])
+          listed.push_back(live[i]);
+        list_job(sources[f]);
+      end
+      reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+      wait_jobs_done(300);
+      wait_idle(20000, "jobs of small blocks");
+
+      // count the blocks in each destination
+      foreach (listed[i]) begin
+        block_state b;
+        b = model.get_block(listed[i]);
+        if (b.outcome != 1 || !b.located) begin
+          fail($sformatf("block %0h of a small-block job was not committed to a known place", listed[i]));
+          continue;
+        end
+        if (!counts.exists(b.frame))
+          counts[b.frame] = 0;
+        counts[b.frame]++;
+      end
+      text = "";
+      foreach (counts[f]) begin
+        text = {text, $sformatf(" %0d", counts[f])};
+        if (counts[f] > 8)
+          fail($sformatf("destination frame %0h holds %0d blocks of small-block jobs", f, counts[f]));
+      end
+      note($sformatf("%0d jobs with %0d blocks went to frames of%s blocks", sources.size(), listed.size(), text));
+      case_end();
+    endtask
+
+    // Jobs posted together, whose blocks fit in one frame, share one staging frame. Slow descriptor reads let the
+    // first job's lookups finish before the next descriptor arrives, and the frame must stay open meanwhile.
+    task shared_staging_case();
+      int latency_min;
+      int latency_max;
+      int layouts[4][$];
+      case_start("jobs posted together share a staging frame");
+      latency_min = fabric_read_latency_min;
+      latency_max = fabric_read_latency_max;
+      fabric_read_latency_min = 24;
+      fabric_read_latency_max = 32;
+      layouts[0] = '{1, 1};
+      layouts[1] = '{1, 2};
+      layouts[2] = '{2, 1};
+      layouts[3] = '{3, 3};
+      foreach (layouts[l]) begin
+        block_list_t members;
+        bit [24:0] destination;
+        members.delete();
+        foreach (layouts[l][j]) begin
+          start_pack_frame();
+          job_source_used[pack_frame] = 1;
+          for (int i = 0; i < layouts[l][j]; i++) begin
+            int set_index;
+            bit [25:0] pair;
+            do
+              set_index = $urandom_range(511, 0);
+            while (set_pairs[set_index] >= 3);
+            pair = new_pair(set_index);
+            place_block({pair, 1'b0}, $urandom_range(12, 4));
+            void'(model.get_block({pair, 1'b1}));
+            model.store_table_word(pair);
+            members.push_back({pair, 1'b0});
+          end
+          list_job(pack_frame);
+        end
+        warm(members);
+        reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+        wait_jobs_done(200);
+        wait_idle(20000, "jobs posted together");
+        destination = model.get_block(members[0]).frame;
+        foreach (members[i])
+          if (!model.get_block(members[i]).located || model.get_block(members[i]).frame != destination)
+            fail($sformatf("blocks %0h and %0h of jobs posted together went to frames %0h and %0h", members[0],
+                           members[i], destination, model.get_block(members[i]).frame));
+      end
+      fabric_read_latency_min = latency_min;
+      fabric_read_latency_max = latency_max;
+      case_end();
+    endtask
+
+    // Check that every block of some jobs has had its commit or drop record
+    function bit all_resolved(block_list_t blocks);
+      foreach (blocks[i])
+        if (model.get_block(blocks[i]).outcome == 0)
+          return 0;
+      return 1;
+    endfunction
+
+    // More jobs than job slots, each with small blocks. The lock table fills, and a staging frame must still
+    // close, so that the repack ends, its frames are freed and host requests keep flowing.
+    task small_blocks_case(int min_units, int max_units, int blocks_per_job, int jobs);
+      block_list_t listed;
+      block_list_t busy;
+      longint accepted;
+      int waited;
+      int low;
+      int longest;
+      string noun;
+      string sizes;
+      noun = "blocks";
+      if (blocks_per_job == 1)
+        noun = "block";
+      sizes = $sformatf("%0d to %0d", min_units, max_units);
+      if (min_units == max_units)
+        sizes = $sformatf("%0d", min_units);
+      case_start($sformatf("more jobs than job slots, %0d jobs of %0d %s of %s units", jobs, blocks_per_job, noun,
+                           sizes));
+      listed.delete();
+      for (int j = 0; j < jobs; j++) begin
+        start_pack_frame();
+        job_source_used[pack_frame] = 1;
+        for (int i = 0; i < blocks_per_job; i++) begin
+          int set_index;
+          bit [25:0] pair;
+          do
+            set_index = $urandom_range(511, 0);
+          while (set_pairs[set_index] >= 3);
+          pair = new_pair(set_index);
+          place_block({pair, 1'b0}, $urandom_range(max_units, min_units));
+          void'(model.get_block({pair, 1'b1}));
+          model.store_table_word(pair);
+          listed.push_back({pair, 1'b0});
+        end
+        list_job(pack_frame);
+      end
+      warm(listed);
+
+      // host traffic on other blocks while the jobs run
+      mapped_blocks(hot_blocks, 1, 128, -1, busy);
+      while (busy.size() > 16)
+        void'(busy.pop_back());
+      traffic_blocks = busy;
+      traffic_read_percent = 50;
+      traffic_same_only = 1;
+      traffic_depth = 2;
+      traffic_on = 1;
+      accepted = model.host_reads + model.host_writes;
+      reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+
+      // watch west_req_ready while requests wait
+      waited = 0;
+      low = 0;
+      longest = 0;
+      while (!all_resolved(listed) && waited < 30000) begin
+        @(posedge pins.core_clk);
+        waited++;
+        if (host_queue.size() > 0 && pins.west_req_ready !== 1'b1)
+          low++;
+        else
+          low = 0;
+        if (low > longest)
+          longest = low;
+      end
+      traffic_on = 0;
+      traffic_same_only = 0;
+      traffic_blocks.delete();
+      if (!all_resolved(listed))
+        fail($sformatf("jobs of small blocks still had locks after %0d cycles", waited));
+      wait_jobs_done(200);
+      wait_idle(20000, "jobs of small blocks");
+      note($sformatf("%0d jobs done in %0d cycles, %0d host requests taken meanwhile, west_req_ready low for %0d cycles at most",
+                     jobs, waited, model.host_reads + model.host_writes - accepted, longest));
+      // A request may wait while freed-space records queue behind drain data on east_wdata, but not for long.
+      if (longest > 2000)
+        fail($sformatf("west_req_ready stayed 0 for %0d cycles while host requests waited", longest));
+      if (model.host_reads + model.host_writes == accepted)
+        fail("no host request was taken while the jobs of small blocks ran");
+      foreach (listed[i])
+        if (model.get_block(listed[i]).outcome != 1)
+          fail($sformatf("block %0h of a small-block job was not committed", listed[i]));
+      check_frame_count();
+      case_end();
+    endtask
+
+    // An append frame filled exactly to unit 256 retires with a record of 0 units.
+    task append_exact_case();
+      bit [24:0] frame;
+      case_start("append frame filled to unit 256");
+
+      // two blocks of 128 units
+      for (int i = 0; i < 3 && !(model.append_pointer == 128 && model.append_count == 1); i++)
+        append_and_wait(128);
+      frame = model.append_frame;
+      append_and_wait(128);
+      append_and_wait(9);
+      if (!model.retire_units.exists(frame) || model.retire_units[frame] != 0)
+        fail($sformatf("append frame %0h filled by two blocks of 128 units got no retire record of 0 units", frame));
+
+      // eight blocks of 32 units, which reach both limits at once
+      for (int i = 0; i < 10 && !(model.append_pointer == 32 && model.append_count == 1); i++)
+        append_and_wait(32);
+      frame = model.append_frame;
+      repeat (7)
+        append_and_wait(32);
+      append_and_wait(5);
+      if (!model.retire_units.exists(frame) || model.retire_units[frame] != 0)
+        fail($sformatf("append frame %0h filled by eight blocks of 32 units got no retire record of 0 units", frame));
+      case_end();
+    endtask
+
+    // A lone job that fills a staging frame exactly retires it with a record of 0 units.
+    task staging_exact_case();
+      int layouts[3][$];
+      case_start("staging frame filled to unit 256");
+      layouts[0] = '{128, 128};
+      layouts[1] = '{64, 64, 64, 64};
+      layouts[2] = '{32, 32, 32, 32, 32, 32, 32, 32};
+      foreach (layouts[l]) begin
+        block_list_t members;
+        bit [24:0] destination;
+        members.delete();
+        start_pack_frame();
+        job_source_used[pack_frame] = 1;
+        foreach (layouts[l][i]) begin
+          int set_index;
+          bit [25:0] pair;
+          do
+            set_index = $urandom_range(511, 0);
+          while (set_pairs[set_index] >= 3);
+          pair = new_pair(set_index);
+          place_block({pair, 1'b0}, layouts[l][i]);
+          void'(model.get_block({pair, 1'b1}));
+          model.store_table_word(pair);
+          members.push_back({pair, 1'b0});
+        end
+        start_job(pack_frame);
+        wait_jobs_done(200);
+        wait_idle(20000, "job that fills a staging frame");
+        destination = model.get_block(members[0]).frame;
+        if (!model.get_block(members[0]).located || !model.retired_drains.exists(destination) ||
+            model.retire_units[destination] != 0)
+          fail($sformatf("staging frame of %0d blocks filled to unit 256 got no retire record of 0 units",
+                         members.size()));
+        else
+          check_packed(members);
+      end
+      case_end();
+    endtask
+
+    // The pair of one block of a job is pushed out of the cache
+    // while the job's repack reads wait, so that its commit misses. The staging retire record must follow the
+    // replayed commit.
+    task replayed_commit_case();
+      int latency_min;
+      int latency_max;
+      bit ran;
+      case_start("staging retire record behind a commit replayed after a miss");
+      latency_min = fabric_read_latency_min;
+      latency_max = fabric_read_latency_max;
+      ran = 0;
+      for (int attempt = 0; attempt < 4 && !ran; attempt++) begin
+        block_list_t members;
+        int set_index;
+        bit [25:0] pair;
+        longint fills_before;
+        int waited;
+        members.delete();
+        fabric_read_latency_min = 4;
+        fabric_read_latency_max = 8;
+        do
+          set_index = $urandom_range(511, 0);
+        while (set_pairs[set_index] != 0);
+        start_pack_frame();
+        job_source_used[pack_frame] = 1;
+        for (int i = 0; i < 3; i++) begin
+          int other_set;
+          if (i == 1) begin
+            pair = new_pair(set_index);
+          end else begin
+            do
+              other_set = $urandom_range(511, 0);
+            while (set_pairs[other_set] >= 3);
+            pair = new_pair(other_set);
+          end
+          place_block({pair, 1'b0}, $urandom_range(24, 6));
+          void'(model.get_block({pair, 1'b1}));
+          model.store_table_word(pair);
+          members.push_back({pair, 1'b0});
+        end
+        warm(members);
+
+        // lock the blocks and hold their reads
+        fabric_hold_repack_reads = 1;
+        start_job(pack_frame);
+        waited = 0;
+        while (!(model.get_block(members[0]).lock_seen_cycle >= 0 && model.get_block(members[1]).lock_seen_cycle >= 0 &&
+                 model.get_block(members[2]).lock_seen_cycle >= 0) && waited < 5000) begin
+          @(posedge pins.core_clk);
+          waited++;
+        end
+
+        // push the pair out of its set
+        for (int i = 0; i < 16; i++) begin
+          bit [25:0] other;
+          other = new_pair(set_index);
+          void'(model.get_block({other, 1'b0}));
+          void'(model.get_block({other, 1'b1}));
+          model.store_table_word(other);
+          issue(make_read({other, 1'b0}));
+        end
+        wait_hosts_done(5000, "reads that push a pair out of its set");
+
+        // slow fills, so that the replay comes late
+        model.watched_fill_address = model.table_address(members[1][26:1]);
+        fills_before = model.watched_fills;
+        fabric_read_latency_min = 30;
+        fabric_read_latency_max = 40;
+        fabric_hold_repack_reads = 0;
+        wait_jobs_done(200);
+        wait_idle(20000, "job with a commit behind a miss");
+        ran = model.watched_fills > fills_before;
+        note($sformatf("attempt %0d: the commit of block %0h %s", attempt, members[1], ran ? "missed" : "hit"));
+        model.watched_fill_address = '1;
+        foreach (members[i])
+          if (model.get_block(members[i]).outcome != 1)
+            fail($sformatf("block %0h of the job with a missing commit was not committed", members[i]));
+      end
+      fabric_read_latency_min = latency_min;
+      fabric_read_latency_max = latency_max;
+      if (!ran)
+        fail("no commit missed in four attempts, so the case did not run");
+      case_end();
+    endtask
+
+    // Growing write A, a growing write C of another pair one cycle later and a read B of A's block behind
+    // them. east_cmd_ready is held low for ten cycles from about when C reaches the command register. B must read A's
+    // new location.
+    task forward_under_stall_case();
+      block_list_t found;
+      int ready_percent;
+      string placed;
+      case_start("read behind a growing write while east_cmd is held");
+      placed = "";
+      ready_percent = fabric_cmd_ready_percent;
+      fabric_cmd_ready_percent = 100;
+      for (int gap = 2; gap <= 3; gap++)
+        for (int shift = -1; shift <= 2; shift++) begin
+          bit [26:0] number;
+          bit [26:0] other;
+          host_request a;
+          host_request c;
+          host_request b;
+          longint start;
+          bit same_bank;
+
+          // C's pair is in A's bank on every other round
+          mapped_blocks(hot_blocks, 1, 100, -1, found);
+          found.shuffle();
+          number = found[0];
+          other = number;
+          same_bank = (shift + gap) % 2 == 0;
+          foreach (found[i])
+            if (found[i][26:1] != number[26:1] && (found[i][1] == number[1]) == same_bank) begin
+              other = found[i];
+              break;
+            end
+          if (other == number) begin
+            fail("no second mapped block for the read behind a held growing write");
+            break;
+          end
+          warm_block(number);
+          warm_block(other);
+          a = make_write(number, grow_units(number));
+          c = make_write(other, grow_units(other));
+          c.follow = a;
+          c.follow_gap = 1;
+          b = make_read(number);
+          b.follow = a;
+          b.follow_gap = gap;
+          falling_edge();
+          start = cycle + 3;
+          a.offer_not_before = start;
+          fabric_stall_from_cycle = start + 6 + shift;
+          fabric_stall_cycles = 10;
+          issue(a);
+          issue(c);
+          issue(b);
+          wait_idle(5000, "read behind a held growing write");
+          fabric_stall_from_cycle = -1;
+          if (a.accept_cycle != start || c.accept_cycle != start + 1 || b.accept_cycle != start + gap)
+            fail($sformatf("requests accepted at %0d, %0d, %0d cycles from the planned start, planned 0, 1, %0d",
+                           a.accept_cycle - start, c.accept_cycle - start, b.accept_cycle - start, gap));
+          placed = {placed, $sformatf(" %0d/%0d/%0d", shift, a.command_cycle - start, c.command_cycle - start)};
+        end
+      note($sformatf("stall from cycle 6 plus shift, and the first cycles of A and C on east_cmd, as shift/A/C:%s",
+                     placed));
+      fabric_cmd_ready_percent = ready_percent;
+      case_end();
     endtask
 
     task finish_run();
