@@ -539,7 +539,8 @@ the oldest once the ring is full.
    * - 32:25
      - first unit
    * - 41:33
-     - units, 0 to 256 (0 only in the retire record of a full frame)
+     - units, 0 to 256 (0 only in the retire record of a full frame, whose
+       first unit is then 0)
    * - 44:42
      - reason: 0 moved by a host write, 1 tail of a shorter in-place write,
        2 old location of a committed relocation, 3 new location of a

@@ -327,9 +327,10 @@ has eight entries, at most one per pair.
 - At most one word is written into the macros in a cycle. When the resolving
   operation does not write its macro directly, the pending entry with the
   lowest index whose bank is not read at that edge retires. While resolve
-  has a word to write, an entry retires only into the bank that P0 reads and
-  resolve cannot write, so the entry that resolve updates never retires in
-  the same cycle.
+  has a word to write, an entry retires only when P0 reads the bank of that
+  word, which then cannot go straight in, and the entry retires into the
+  other bank. The entry that resolve updates therefore never retires in the
+  same cycle.
 
 With reads and writes spread over both banks, the pipeline takes one
 operation per cycle. A stream of writes confined to one bank needs a read and
@@ -426,8 +427,9 @@ append frame. An appended block of ``n`` units goes to the pointer when the
 pointer plus ``n`` is at most 256 and the count is below eight. Otherwise
 the append frame retires, the spare becomes the append frame, the block goes
 to unit 0 of it, and the spare register is emptied. The retire record of
-the old append frame, with its rest (0 units when it is full), goes into a
-register of its own and is logged with reason 4 ahead of the log queue.
+the old append frame, with its rest (0 units from unit 0 when it is full),
+goes into a register of its own and is logged with reason 4 ahead of the
+log queue.
 Because no frame takes more than eight blocks, one descriptor can always
 list every block of a frame. The limit applies also when the blocks are
 small and the frame has room left. The spare register takes a frame
@@ -570,10 +572,14 @@ macro holds fewer than eight blocks, the repack path issues its live block read 
 repack slot) and reserves its place at the fill pointer. When it does not
 fit, or eight blocks are in the frame, the filling frame is closed, and the
 block goes to unit 0 of the other macro once that macro has drained. The
-limit of eight keeps every destination frame listable by one descriptor. A staging frame takes blocks from several
+limit of eight keeps every destination frame listable by one descriptor.
+Blocks that average under 32 units therefore leave room unused in their
+frames, and a job of eight such blocks frees its source frame but takes a
+whole destination frame, so it gains no frame. A staging frame takes blocks from several
 jobs. A frame that holds blocks also closes when nothing more can join it,
 because no lookup waits or is in flight and no descriptor can be fetched,
-which includes the case where no job slot is free.
+which includes the case where no job slot is free. A descriptor read that is
+outstanding keeps the frame open until its descriptor has arrived.
 
 The repack path writes an arriving block into staging one unit per cycle.
 The read path holds each beat at its east input register while its two

@@ -160,9 +160,9 @@ module rce_write_buffer (
 
     assign target = forward_hit ? match : first_free;
 
-    // Retire a waiting word into a bank that nobody reads at this edge. While resolve may write,
-    // only the bank that P0 reads and resolve cannot write is left to retire into, so the word
-    // that resolve updates is never the one that retires.
+    // Retire a waiting word into a bank that P0 does not read at this edge. While resolve has a
+    // word, an entry retires only when P0 reads resolve's bank, and then into the other bank, so
+    // the word that resolve updates is never the one that retires.
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
             retire_candidate[i] = entry_pending[i] & ~(p0_read & (entry_set[i][0] == p0_bank));
