@@ -7,8 +7,11 @@ ordinary operation, at its limits, under errors and across mode changes, and
 checked it against its budgets. Each fault below was shown with a failing
 case, and the plan was fixed before the specification was written. Rows 13
 to 18 are the counterexamples that the protocol models found afterwards,
-fixed in the specification before the RTL was written. The specification
-carries every fix, in the form that the RTL implements.
+fixed in the specification before the RTL was written. Rows 19 to 24 come
+from a second review of the plan, made once the RTL existed. Four of its
+cases were already fixed, as the models had found them, and each now has a
+directed test. Rows 21 and 23 changed the specification and the RTL. The
+specification carries every fix, in the form that the RTL implements.
 
 The last column names the runs that cover the case:
 
@@ -173,9 +176,9 @@ The last column names the runs that cover the case:
        freed-space log. The engine drops whole a job whose source frame is
        the append frame or the spare.
      - relocation model. The bench keeps the rule: ``test=relocate`` and
-       ``test=pool`` list only frames that take no appends. No run lists
-       the append frame or the spare, so the engine's drop of such a job is
-       not exercised.
+       ``test=pool`` list a frame that the engine filled only after its
+       retire record. ``test=relocate`` also lists the open append frame
+       and checks that the job is dropped whole. No run lists the spare.
    * - 14
      - P1 of the pipeline model. A write one to three cycles behind a lock
        operation missed its entry, which was written at the lock's resolve,
@@ -225,3 +228,68 @@ The last column names the runs that cover the case:
        are empty.
      - pipeline model, ``test=miss`` (dirty victims with younger writes to
        the same set, random traffic on conflicting sets with a flush)
+   * - 19
+     - A write to a locked block, one cycle behind a growing write that
+       found no free frame, was squashed with it. Had its compare marked
+       the lock stale, the commit would have been dropped and the source
+       frame freed while the block still lay in it, and the replayed write
+       would have gone in place into the freed frame.
+     - high
+     - Already fixed as row 15. A squashed write marks nothing and compares
+       again when it replays, so the commit stands and the write goes to
+       the block's new location.
+     - ``test=pool`` (the squashed write swept over ten cycles around the
+       commit of the last lock of its job, with the pool at its reserve)
+   * - 20
+     - Two growing writes to one block, the first posted because its bank
+       was read. The second found the bank free and went straight into the
+       macro, and the older posted word later retired over it.
+     - high
+     - Already fixed as row 17. A word goes straight in only when no older
+       word of its pair is pending.
+     - ``test=directed`` (six timings of the two writes on both banks,
+       with a read and the table checked afterwards)
+   * - 21
+     - The append frame and a staging frame took blocks until the next one
+       did not fit. Twelve blocks of 20 units in one frame left nine live
+       after three moved, and a descriptor lists eight. The frame was freed
+       under the ninth.
+     - high
+     - The append frame and a staging frame take at most eight blocks.
+       Blocks that average under 32 units then leave room unused.
+     - ``test=relocate`` (appends of 20 and 4 units, staging of small
+       blocks, and a bench check that no frame holds more than eight
+       blocks)
+   * - 22
+     - With small blocks, jobs held every lock while the staging frame
+       waited for a block that did not fit. Repack stopped, no frame was
+       freed, and host appends waited for ever at the reserve.
+     - high
+     - Already fixed. A staging frame also closes when no descriptor can be
+       fetched, which includes no free job slot, and now after eight
+       blocks.
+     - ``test=relocate`` (seven jobs of eight 4-unit blocks, seven jobs of
+       8 to 22 units, eight one-block jobs, with host traffic)
+   * - 23
+     - The open append frame could be listed and freed while blocks were
+       still appended to it. A frame retired exactly full wrote no record,
+       and a drain's record could come ahead of a replayed commit, so
+       software had no safe point to list such frames.
+     - high
+     - Every frame that takes blocks gets one retire record after its last
+       block, with 0 units when full, and the reason-5 record waits for
+       every commit of its drain. Software lists a frame only after its
+       retire record, and the engine still drops a job on the append frame
+       or the spare.
+     - ``test=relocate`` (exactly full append and staging frames, a commit
+       replayed after a miss, a job on the open append frame), relocation
+       model
+   * - 24
+     - A read two cycles behind a growing write to its pair, held while
+       ``east_cmd_ready`` stayed low, resolved after the plan's history had
+       shifted and read the block's old location.
+     - high
+     - Already fixed as row 16. No resolved operation waits, and entries
+       stay visible for two cycles after they reach their macro.
+     - ``test=ordering`` (``east_cmd_ready`` held low for ten cycles around
+       the write)

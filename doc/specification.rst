@@ -892,29 +892,30 @@ placement. The floorplan stage derives it from the netlist on every run:
    multiple of 8.
 5. The die adds a margin of 2.16 um on each side.
 
-.. table:: Outline from the floorplan stage on the netlist of synthesis with ``LOCK_ENTRIES`` 48
+.. table:: Outline from the floorplan stage on the frozen netlist, ``LOCK_ENTRIES`` 48
 
    ==========================  =============================================
    Figure                      Value
    ==========================  =============================================
-   Synthesized cells           6,590.3 um2
-   Scan flops, growth          14,242 flops, 1,038.2 um2
+   Synthesized cells           6,592.4 um2
+   Scan flops, growth          14,250 flops, 1,038.8 um2
    Macros                      10 x 1,404.48 + 2 x 351.12 = 14,747.0 um2
-   Sum                         22,375.5 um2
-   Core area wanted            22,375.5 / 0.52 = 43,029.8 um2
-   Width                       square root of 43,029.8 x 3/4 = 179.65 um,
+   Sum                         22,378.2 um2
+   Core area wanted            22,378.2 / 0.52 = 43,035.0 um2
+   Width                       square root of 43,035.0 x 3/4 = 179.66 um,
                                rounded to 179.604 um (3,326 sites)
    Rows                        179.604 x 4/3 / 0.27 = 886.9, so 887, then
                                884 rows, 238.680 um
-   Utilization                 22,375.5 / (179.604 x 238.680) = 52.20%
+   Utilization                 22,378.2 / (179.604 x 238.680) = 52.20%
    Die                         183.924 um by 243.000 um
    ==========================  =============================================
 
-These figures are estimates until the netlist is frozen, and every new
-netlist changes them. The frozen netlist sizes the core again by the same
-rule. The margin of 2.16 um is a whole number of rows and of M4 and M5
-pitches, and the row count of 4 more than a multiple of 8 puts the pins of
-the north macros on M4 tracks too. Standard cells fill only about 27% of the
+The RTL is frozen with the content of commit 317e321, and the table comes
+from its netlist (run 10). Later changes to the function are made as ECOs
+on the routed database, so the outline above stands. The margin of 2.16 um
+is a whole number of rows and of M4 and M5 pitches, and the row count of 4
+more than a multiple of 8 puts the pins of the north macros on M4 tracks
+too. Standard cells fill only about 27% of the
 core area outside the macros. The rest is left for the two buses, the
 padding and the reserved tracks.
 

@@ -2,6 +2,9 @@
 include = "signoff/cressida_rce.limits.toml"
 design = "design.json"
 
+# The timing audit reads every port in each mode, which took 42 minutes on the routed block.
+patience = 3
+
 # netlist and layout from the flow
 [files]
 synth = "build/flow/syn/cressida_rce.v"
