@@ -14,4 +14,8 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 4    04_lock48_route             final         +20.2       0        +12.8   0         0       23,592
 5    05_first_signoff            sign-off      +20.6       0        +12.4   n/a       40,058  23,592
 6    06_signoff_groups           sign-off      +26.8       0        +12.3   0         0       23,592
+7    07_whole_signoff            sign-off      +26.8       0        +12.3   0         0       23,592
+8    08_route_not_closed         route         +2.5        0        +10.2   0         1       23,472
+9    09_placement_aims           final         +41.7       0        +12.2   0         0       23,614
+10   10_signoff_pass             sign-off      +47.1       0        +11.8   0         0       23,614
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================

@@ -11,76 +11,100 @@ ASAP7 at 1.0 GHz, from RTL to GDS.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block (run 4): eight metadata macros in the west
-half, the staging pair in the south-east corner, the allocator pair on the north
-edge, and the bus pins on the west and east edges.
+The picture shows the routed block (run 10): eight metadata macros in the
+west half, the staging pair in the south-east corner, the allocator pair on the
+north edge, and the bus pins on the west and east edges.
 
-**The block is not signed off.** No run has yet given SIGNOFF PASS. The tables
-below say what is met and what is open. Layout figures come from commit 55f05b5
-(runs 4 and 5) and the commit after 7d87a01 (run 6) and bench figures from commits 9de49bb and a8fa1b5; `runs/table.rst` lists
-the runs.
+**The block is signed off.** The whole sign-off (run 10, `signoff run
+signoff/cressida_rce.toml --record` on the database that `make flow-handoff`
+builds at commit 6630e3d) gave SIGNOFF PASS, and the project's own checks
+pass on the same database. The figures below come from run 10, or from run
+9, which built identical DEF and netlist files. `runs/table.rst`
+lists the runs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +20.6 ps WNS, TNS 0 (sign-off timing reports, run stopped before its verdict) | run 5 |
-| Hold at FF | 8 ps uncertainty | +12.4 ps (sign-off timing reports) | run 5 |
-| Scan shift and ring clock | 100 MHz | shift setup +223.9 ps at SS, hold +12.4 ps at FF | run 5 |
-| Hit latency, request to DRAM command | at most 5 cycles | 5 | run 5, test=workload |
-| Write and read bus latency, edge to edge | at most 4 cycles | 4 and 4 | run 5, test=workload |
-| Lookup rate over 64 hits, 3 reads to 1 write | at least 0.95 per cycle | 1.000 | run 5, test=workload |
-| Write and read stream | at least 30 bytes per cycle | 31.87 and 31.86 | run 5, test=workload |
-| Clock insertion at the port registers, SS | 350 ps within 30 ps | core_clk 336.6 ps (326.3 to 349.6), ring_clk 365.2 ps, `make check-clock` | run 4 |
-| Clock skew | at most 80 ps | 23.7 ps spread over all 14,137 core_clk clock pins at SS | run 4 |
-| SLVT share of instances | at most 25% | 0% of 48,808 logic instances, `make check-vt` | run 4 |
-| Outline | 4:3, long edges west and east, 52% at first placement | 179.6 x 238.7 um core, 52.2% planned, 53.65% placed | run 4 |
-| Signal layers | M1 to M7, M8 and M9 power only | trunk nets on M6 and M7, no signal above M7 | run 4 |
-| Scan | chains of at most 300 flops | 64 chains, 14,242 flops | run 4 |
-| Manufacturability rule counts | 0, 0, 0 | 0, 0, 0 (reserved tracks, unpadded instances, trunk off M6/M7), `make check-rules` | run 4 |
-| Router markers | 0 | 0 | run 4 |
-| Kit DRC deck | no class beyond a stock block's | pass (95 of 475 windows) | run 6 |
-| Static IR drop | 2.5% per rail | VDD 2.11%, VSS 2.01% at 45.6 mW | run 6 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, control bar met | run 5 |
-| Coverage | 90% of lines and branches | 99.26% of lines, 98.79% of branches | run 5 |
-| Cells | about 48,000 | 38,192 at synthesis with LOCK_ENTRIES 48 | run 1 |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +47.1 ps WNS, TNS 0 (sign-off) | run 10 |
+| Hold at FF | 8 ps uncertainty | +11.8 ps (sign-off; +34.9 ps at SS) | run 10 |
+| Scan shift and ring clock | 100 MHz | shift setup +211.1 ps at SS, hold +11.8 ps at FF | run 10 |
+| Hit latency, request to DRAM command | at most 5 cycles | 5 | run 10, test=workload |
+| Write and read bus latency, edge to edge | at most 4 cycles | 4 and 4 | run 10, test=workload |
+| Lookup rate over 64 hits, 3 reads to 1 write | at least 0.95 per cycle | 1.000 | run 10, test=workload |
+| Write and read stream | at least 30 bytes per cycle | 31.87 and 31.86 | run 10, test=workload |
+| Clock insertion at the port registers, SS | 350 ps within 30 ps | core_clk 335.1 ps (326.6 to 343.0), ring_clk 365.6 ps, `make check-clock` | run 9 |
+| Clock skew | at most 80 ps | 23.2 ps spread over all 14,145 core_clk clock pins at SS | run 9 |
+| SLVT share of instances | at most 25% | 0%, `make check-vt` | run 9 |
+| Outline | 4:3, long edges west and east, 52% at first placement | 179.6 x 238.7 um core, 52.2% planned, 53.57% placed | run 9 |
+| Signal layers | M1 to M7, M8 and M9 power only | trunk nets on M6 and M7, no signal above M7 | run 9 |
+| Scan | chains of at most 300 flops | 64 chains of 117 to 225 flops, 14,250 flops | run 9 |
+| Manufacturability rule counts | 0, 0, 0 | 0, 0, 0 (reserved tracks, unpadded instances, trunk off M6/M7), `make check-rules` | run 9 |
+| Router markers | 0 | 0 | run 9 |
+| Kit DRC deck | no class beyond a stock block's | pass (95 of 475 windows) | run 10 |
+| Static IR drop | 2.5% per rail | VDD 2.11%, VSS 2.01% at 45.7 mW | run 10 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control | run 10 |
+| Coverage | 90% of lines and branches | 99.07% of lines, 98.63% of branches | run 10 |
+| Cells | about 48,000 | 38,189 at synthesis with LOCK_ENTRIES 48 | run 9 |
 
-The bench figures come from the workload run of the bench on the RTL. The
-macros have a typical timing view only, so every timing figure that passes
-through an SRAM is an estimate with a 10% derate on the macro.
+Runs 9 and 10 built the same database, from the RTL frozen with the content
+of commit 317e321: the flow on four and on eight threads gave identical DEF
+and netlist files. The bench figures come from the workload run of the bench
+on the RTL. The macros have a typical timing view only, so every timing
+figure that passes through an SRAM is an estimate with a 10% derate on the
+macro.
 
 ## What is closed and what is open
 
 Closed:
 
 - The RTL of every unit at full size, with the project's own macro models, and
-  the self-checking bench with its reference model.
+  the self-checking bench with its reference model. The RTL is frozen with the
+  content of commit 317e321, and the specification gives its outline.
 - Both protocol models pass (`make model`, outside CI).
+- The six cases of the second plan review (rows 19 to 24 of the design
+  review) each have a directed test that passes. The append frame and a
+  staging frame now take at most eight blocks, and every frame that takes
+  blocks gets a retire record in the freed-space log.
 - The flow from synthesis through placement, with scan, is held to the
   floorplan and scan targets, and the placed netlist is proved equal to the RTL.
-- The flow reaches a routed database and GDS with no router marker.
+- The flow reaches a routed database and GDS with no router marker, and the
+  project's own checks pass on it.
+- The whole sign-off passes (run 10): 28 checks pass, and frozen, antenna,
+  rebuilt, levels, faults and record have nothing to judge. The run wrote
+  `runs/signoff.csv`, which later runs are held to.
 
-Open (each open sign-off item stands in `signoff/pending` with its figure):
+Open and listed:
 
-- The whole sign-off has not run to a verdict. In run 6 every check that
-  finished passed (size, crossings, grid, equiv, rtl, placement, macros, lvs,
-  electrical, parasitics, corners, slack, routing, power, ir, drc), but the
-  timing audit behind sdc, constrained, exceptions and clocks ran past 40
-  minutes and the run was stopped. Those four pass in the early run on the
-  placed DEF. Gate simulation has not run on the routed netlist.
-- structure failed in run 6 on four allowed constant outputs that are no
-  longer constant; the entries are removed and the check is not yet rerun.
 - A flush under heavy host traffic and random back-pressure takes 18,000 to
   over 60,000 cycles. The specification sets no bound, and the bench waits up
   to 200,000 cycles. This is a weakness of the flush sweep's priority.
-- RTL freeze is not declared yet: the whole sign-off has not given its
-  verdict, and its DRC and gate simulation findings may still call for RTL or
-  flow changes.
+- `west_req_ready` was seen to stay 0 for about 370 cycles while freed-space
+  records waited behind drain data on `east_wdata`. The specification sets no
+  bound on this stall.
+- A frame takes at most eight blocks, so blocks that average under 32 units
+  leave room unused, and a job of eight such blocks gains no frame. Host
+  appends held at the pool's reserve then resume only through a refill from
+  the free list or through jobs of fewer blocks. The pool run's case of
+  relocation while appends wait now lists jobs of two small blocks, since
+  its former jobs of seven blocks free no net frame under this rule.
+- Four mutants survive the bench in run 10. Mutant 11 (a set bit of write
+  buffer entry 7) needs a direct write with no operation on its pair within
+  two cycles while the buffer is full, which no test brings about on
+  purpose. Mutant 15 (the reset term of one macro's clock gate) changes
+  nothing that the macro model shows. Mutant 93 changes only the order in
+  which a flush visits locations, which the specification leaves free.
+  Mutant 102 lets an internal operation stored in replay slot 3 keep the
+  host flag of an earlier host operation, so that it waits out a hold for a
+  free frame. No run stores an internal operation in slot 3 while that flag
+  is set, and the pool run passes with the mutant.
 - The equivalence proof treats an unknown value of the RTL as free, because
   three reads index six-entry arrays with three-bit indexes
   (`rce_commit.sv`, `rce_replay_store.sv`).
 - The cell count is below the planned 48,000 at the largest lock-table depth
   that the specification allows. No logic was added to reach the size.
+- The locked limits do not hold the outline yet. At the RTL freeze it is a
+  core of 179.604 x 238.680 um in a die of 183.924 x 243.000 um.
 
 ## Using the repository
 
