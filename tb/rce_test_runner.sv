@@ -1909,6 +1909,7 @@ module rce_test_runner
       for (int i = 72; i < fresh.size(); i++)
         spare_fresh.push_back(fresh[i]);
       squashed_write_case(spare_fresh);
+      lookup_miss_in_hold_case();
 
       // exhaust the pool
       note("appending until the pool is at its reserve");
@@ -2555,6 +2556,102 @@ module rce_test_runner
       note($sformatf("writes accepted%s cycles after the drain write", outcomes));
       if (held == 0)
         fail("no growing write of the sweep waited for a frame, so the case did not run");
+      set_marks(MARKS_RESET);
+      case_end();
+    endtask
+
+    // Growing write G waits for a frame with two reads right behind it, so three host operations wait and no
+    // request follows them. The jobs that free a frame start with a lookup that misses. That lookup must
+    // replay during the hold, because a held host operation never replays before the hold ends.
+    task lookup_miss_in_hold_case();
+      bit [26:0] first_block;
+      bit [26:0] second_block;
+      host_request g;
+      host_request first_read;
+      host_request second_read;
+      block_list_t candidates;
+      bit [31:0] status;
+      bit [31:0] misses_before;
+      bit [31:0] misses_after;
+      bit done;
+      int appends;
+      longint posted_cycle;
+      case_start("lookup that misses while a growing write and two reads wait for a frame");
+
+      // two warm reads
+      mapped_blocks(hot_blocks, 1, 128, -1, candidates);
+      first_block = candidates[0];
+      second_block = candidates[1];
+      warm_block(first_block);
+      warm_block(second_block);
+
+      // Spill the pool down to eight frames, and refill nothing
+      set_marks({6'd0, 10'd8, 6'd0, 10'd0});
+      cycles(300);
+
+      // append with two reads behind until an append waits for a frame
+      appends = 0;
+      done = 1;
+      while (done && appends < 40) begin
+        falling_edge();
+        g = make_write(unmapped_block(), 127);
+        first_read = make_read(first_block);
+        second_read = make_read(second_block);
+        issue(g);
+        issue(first_read);
+        issue(second_read);
+        wait_completed(g, 300, done);
+        if (done)
+          wait_hosts_done(300, "reads behind an append");
+        appends++;
+      end
+      if (done) begin
+        fail("no append waited for a frame after 40 appends");
+        case_end();
+        return;
+      end
+      note($sformatf("append %0d waits for a frame, reads taken %0d and %0d cycles after it", appends,
+                     int'(first_read.accept_cycle - g.accept_cycle),
+                     int'(second_read.accept_cycle - g.accept_cycle)));
+      if (first_read.accept_cycle - g.accept_cycle != 1 || second_read.accept_cycle - g.accept_cycle != 2)
+        fail("the reads were not taken in the two cycles after the append, so the case did not run as planned");
+      reg_read(REG_STATUS, status);
+      if (!status[3])
+        fail($sformatf("STATUS %0h does not show the append waiting for a frame", status));
+      if (first_read.completed || second_read.completed)
+        fail("a read behind the append that waits for a frame completed before it");
+
+      // Two one-block jobs of blocks that no request has read, so their lookups miss. Drained into one frame,
+      // they free one frame.
+      reg_read(REG_MISSES, misses_before);
+      begin
+        bit [24:0] first_frame;
+        bit [24:0] second_frame;
+        ring_access tail_write;
+        void'(single_block_frame(16, first_frame));
+        void'(single_block_frame(16, second_frame));
+        list_job(first_frame);
+        posted_cycle = cycle;
+        tail_write = post_job(second_frame);
+        wait_access(tail_write);
+      end
+
+      // the held append resumes once the commits free a frame
+      wait_completed(g, 4000, done);
+      if (!done) begin
+        fail("the append waiting for a frame did not resume in 4000 cycles after two jobs with missing lookups");
+        set_marks(MARKS_RESET);
+        give_frames(8);
+      end else begin
+        note($sformatf("append resumed %0d cycles after the jobs were posted", int'(g.command_cycle - posted_cycle)));
+      end
+      wait_idle(8000, "append and reads that waited for a frame");
+
+      // the jobs' lookups missed
+      reg_read(REG_MISSES, misses_after);
+      if (misses_after == misses_before)
+        fail("no lookup missed after the jobs were posted, so the case did not run");
+      note($sformatf("%0d misses after the jobs were posted", misses_after - misses_before));
       set_marks(MARKS_RESET);
       case_end();
     endtask
