@@ -15,11 +15,11 @@ SIGNOFF_OUT ?= build/signoff
 
 all: flow-handoff
 
-# checks of every landing: sources, bench and mutants, the flow through placement, equivalence, constraints
+# checks of every landing: sources, bench, mutants and coverage, the flow through placement, equivalence, constraints
 ci: ci-function flow-ci equiv ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 ci-early: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early

@@ -112,9 +112,10 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow
-through placement with the floorplan and scan check, the equivalence proof of
-the placed netlist, and the sign-off command's early check of the placed DEF.
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the flow through placement with the floorplan and scan check, the
+equivalence proof of the placed netlist, and the sign-off command's early
+check of the placed DEF.
 
 Other targets:
 
