@@ -1909,7 +1909,8 @@ module rce_test_runner
       for (int i = 72; i < fresh.size(); i++)
         spare_fresh.push_back(fresh[i]);
       squashed_write_case(spare_fresh);
-      lookup_miss_in_hold_case();
+      lookup_miss_in_hold_case(2);
+      lookup_miss_in_hold_case(3);
 
       // exhaust the pool
       note("appending until the pool is at its reserve");
@@ -2560,46 +2561,57 @@ module rce_test_runner
       case_end();
     endtask
 
-    // Growing write G waits for a frame with two reads right behind it, so three host operations wait and no
-    // request follows them. The jobs that free a frame start with a lookup that misses. That lookup must
-    // replay during the hold, because a held host operation never replays before the hold ends.
-    task lookup_miss_in_hold_case();
-      bit [26:0] first_block;
-      bit [26:0] second_block;
+    // Growing write G waits for a frame with two or three reads right behind it, so three or four host operations
+    // wait and no request follows them. The jobs that free a frame start with a lookup that misses, which takes
+    // the lowest free replay slot, 3 or 4. That lookup must replay during the hold, because a held host operation
+    // never replays before the hold ends.
+    task lookup_miss_in_hold_case(int read_count);
+      bit [26:0] read_blocks[$];
       host_request g;
-      host_request first_read;
-      host_request second_read;
+      host_request reads[$];
       block_list_t candidates;
       bit [31:0] status;
       bit [31:0] misses_before;
       bit [31:0] misses_after;
       bit done;
+      bit planned;
+      bit read_completed;
       int appends;
       longint posted_cycle;
-      case_start("lookup that misses while a growing write and two reads wait for a frame");
+      string count_word;
+      string taken;
+      count_word = read_count == 2 ? "two" : "three";
+      case_start($sformatf("lookup that misses while a growing write and %s reads wait for a frame", count_word));
 
-      // two warm reads
+      // warm reads
       mapped_blocks(hot_blocks, 1, 128, -1, candidates);
-      first_block = candidates[0];
-      second_block = candidates[1];
-      warm_block(first_block);
-      warm_block(second_block);
+      if (candidates.size() < read_count) begin
+        fail($sformatf("only %0d mapped blocks to read", candidates.size()));
+        case_end();
+        return;
+      end
+      read_blocks.delete();
+      for (int i = 0; i < read_count; i++) begin
+        read_blocks.push_back(candidates[i]);
+        warm_block(candidates[i]);
+      end
 
       // Spill the pool down to eight frames, and refill nothing
       set_marks({6'd0, 10'd8, 6'd0, 10'd0});
       cycles(300);
 
-      // append with two reads behind until an append waits for a frame
+      // append with reads behind until an append waits for a frame
       appends = 0;
       done = 1;
       while (done && appends < 40) begin
         falling_edge();
         g = make_write(unmapped_block(), 127);
-        first_read = make_read(first_block);
-        second_read = make_read(second_block);
+        reads.delete();
+        foreach (read_blocks[i])
+          reads.push_back(make_read(read_blocks[i]));
         issue(g);
-        issue(first_read);
-        issue(second_read);
+        foreach (reads[i])
+          issue(reads[i]);
         wait_completed(g, 300, done);
         if (done)
           wait_hosts_done(300, "reads behind an append");
@@ -2610,15 +2622,28 @@ module rce_test_runner
         case_end();
         return;
       end
-      note($sformatf("append %0d waits for a frame, reads taken %0d and %0d cycles after it", appends,
-                     int'(first_read.accept_cycle - g.accept_cycle),
-                     int'(second_read.accept_cycle - g.accept_cycle)));
-      if (first_read.accept_cycle - g.accept_cycle != 1 || second_read.accept_cycle - g.accept_cycle != 2)
-        fail("the reads were not taken in the two cycles after the append, so the case did not run as planned");
+
+      // reads taken in the cycles right after the append
+      planned = 1;
+      read_completed = 0;
+      taken = "";
+      foreach (reads[i]) begin
+        if (reads[i].accept_cycle - g.accept_cycle != i + 1)
+          planned = 0;
+        if (reads[i].completed)
+          read_completed = 1;
+        if (i > 0)
+          taken = {taken, i == reads.size() - 1 ? string'(" and ") : string'(", ")};
+        taken = {taken, $sformatf("%0d", int'(reads[i].accept_cycle - g.accept_cycle))};
+      end
+      note($sformatf("append %0d waits for a frame, reads taken %s cycles after it", appends, taken));
+      if (!planned)
+        fail($sformatf("the reads were not taken in the %s cycles after the append, so the case did not run as planned",
+                       count_word));
       reg_read(REG_STATUS, status);
       if (!status[3])
         fail($sformatf("STATUS %0h does not show the append waiting for a frame", status));
-      if (first_read.completed || second_read.completed)
+      if (read_completed)
         fail("a read behind the append that waits for a frame completed before it");
 
       // Two one-block jobs of blocks that no request has read, so their lookups miss. Drained into one frame,
