@@ -18,4 +18,6 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 8    08_route_not_closed         route         +2.5        0        +10.2   0         1       23,472
 9    09_placement_aims           final         +41.7       0        +12.2   0         0       23,614
 10   10_signoff_pass             sign-off      +47.1       0        +11.8   0         0       23,614
+11   11_signoff_record           sign-off      +47.1       0        +11.8   0         0       23,614
+12   12_signoff_final            sign-off      +47.1       0        +11.8   0         0       23,614
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================

@@ -11,28 +11,30 @@ ASAP7 at 1.0 GHz, from RTL to GDS.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block (run 10): eight metadata macros in the
+The picture shows the routed block (runs 10 to 12): eight metadata macros in the
 west half, the staging pair in the south-east corner, the allocator pair on the
 north edge, and the bus pins on the west and east edges.
 
-**The block is signed off.** The whole sign-off (run 10, `signoff run
-signoff/cressida_rce.toml --record` on the database that `make flow-handoff`
-builds at commit 6630e3d) gave SIGNOFF PASS, and the project's own checks
-pass on the same database. The figures below come from run 10, or from run
-9, which built identical DEF and netlist files. `runs/table.rst`
-lists the runs.
+**The block is signed off.** The whole sign-off of commit bd46011 (run 12,
+`signoff run signoff/cressida_rce.toml` on the database that `make
+flow-handoff` builds) gave SIGNOFF PASS, with its figures held to those that
+run 10 recorded in `runs/signoff.csv`. The project's own checks pass on the
+same database. Sign-off figures below come from run 12, and those of the
+project's checks from run 9, which built identical DEF and netlist files.
+Later commits change only documents and run records. `runs/table.rst` lists
+the runs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +47.1 ps WNS, TNS 0 (sign-off) | run 10 |
-| Hold at FF | 8 ps uncertainty | +11.8 ps (sign-off; +34.9 ps at SS) | run 10 |
-| Scan shift and ring clock | 100 MHz | shift setup +211.1 ps at SS, hold +11.8 ps at FF | run 10 |
-| Hit latency, request to DRAM command | at most 5 cycles | 5 | run 10, test=workload |
-| Write and read bus latency, edge to edge | at most 4 cycles | 4 and 4 | run 10, test=workload |
-| Lookup rate over 64 hits, 3 reads to 1 write | at least 0.95 per cycle | 1.000 | run 10, test=workload |
-| Write and read stream | at least 30 bytes per cycle | 31.87 and 31.86 | run 10, test=workload |
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +47.1 ps WNS, TNS 0 (sign-off) | run 12 |
+| Hold at FF | 8 ps uncertainty | +11.8 ps (sign-off; +34.9 ps at SS) | run 12 |
+| Scan shift and ring clock | 100 MHz | shift setup +211.1 ps at SS, hold +11.8 ps at FF | run 12 |
+| Hit latency, request to DRAM command | at most 5 cycles | 5 | run 12, test=workload |
+| Write and read bus latency, edge to edge | at most 4 cycles | 4 and 4 | run 12, test=workload |
+| Lookup rate over 64 hits, 3 reads to 1 write | at least 0.95 per cycle | 1.000 | run 12, test=workload |
+| Write and read stream | at least 30 bytes per cycle | 31.87 and 31.86 | run 12, test=workload |
 | Clock insertion at the port registers, SS | 350 ps within 30 ps | core_clk 335.1 ps (326.6 to 343.0), ring_clk 365.6 ps, `make check-clock` | run 9 |
 | Clock skew | at most 80 ps | 23.2 ps spread over all 14,145 core_clk clock pins at SS | run 9 |
 | SLVT share of instances | at most 25% | 0%, `make check-vt` | run 9 |
@@ -41,10 +43,10 @@ lists the runs.
 | Scan | chains of at most 300 flops | 64 chains of 117 to 225 flops, 14,250 flops | run 9 |
 | Manufacturability rule counts | 0, 0, 0 | 0, 0, 0 (reserved tracks, unpadded instances, trunk off M6/M7), `make check-rules` | run 9 |
 | Router markers | 0 | 0 | run 9 |
-| Kit DRC deck | no class beyond a stock block's | pass (95 of 475 windows) | run 10 |
-| Static IR drop | 2.5% per rail | VDD 2.11%, VSS 2.01% at 45.7 mW | run 10 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 in control | run 10 |
-| Coverage | 90% of lines and branches | 99.07% of lines, 98.63% of branches | run 10 |
+| Kit DRC deck | no class beyond a stock block's | pass (95 of 475 windows) | run 12 |
+| Static IR drop | 2.5% per rail | VDD 2.11%, VSS 2.01% at 45.7 mW | run 12 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 in control | run 12 |
+| Coverage | 90% of lines and branches | 99.07% of lines, 98.63% of branches | run 12 |
 | Cells | about 48,000 | 38,189 at synthesis with LOCK_ENTRIES 48 | run 9 |
 
 Runs 9 and 10 built the same database, from the RTL frozen with the content
@@ -70,9 +72,9 @@ Closed:
   floorplan and scan targets, and the placed netlist is proved equal to the RTL.
 - The flow reaches a routed database and GDS with no router marker, and the
   project's own checks pass on it.
-- The whole sign-off passes (run 10): 28 checks pass, and frozen, antenna,
-  rebuilt, levels, faults and record have nothing to judge. The run wrote
-  `runs/signoff.csv`, which later runs are held to.
+- The whole sign-off passes (run 12): 29 checks pass, record included, and
+  frozen, antenna, rebuilt, levels and faults have nothing to judge. Run 10
+  wrote `runs/signoff.csv`, which runs 11 and 12 met.
 
 Open and listed:
 
@@ -88,16 +90,20 @@ Open and listed:
   the free list or through jobs of fewer blocks. The pool run's case of
   relocation while appends wait now lists jobs of two small blocks, since
   its former jobs of seven blocks free no net frame under this rule.
-- Four mutants survive the bench in run 10. Mutant 11 (a set bit of write
-  buffer entry 7) needs a direct write with no operation on its pair within
-  two cycles while the buffer is full, which no test brings about on
-  purpose. Mutant 15 (the reset term of one macro's clock gate) changes
-  nothing that the macro model shows. Mutant 93 changes only the order in
-  which a flush visits locations, which the specification leaves free.
-  Mutant 102 lets an internal operation stored in replay slot 3 keep the
-  host flag of an earlier host operation, so that it waits out a hold for a
-  free frame. No run stores an internal operation in slot 3 while that flag
-  is set, and the pool run passes with the mutant.
+- Three mutants survive the bench in run 12. Mutant 11 sets a bit of write
+  buffer entry 7, which admission lets only a direct write take, with the
+  pipeline empty, so that its set value is never read. Mutant 15 removes the
+  reset term of one macro's clock gate, which the macro model does not show.
+  Mutant 93 changes only the order of a flush's visits, which the
+  specification leaves free. These are reasoned about, not proved.
+- The RTL's own assertions in `rce_write_buffer.sv` check before the reset
+  synchronizer has asserted, so a bench that starts from random register
+  values (`+verilator+rand+reset`) stops on them at 1 ns. The sign-off's
+  bench runs start from the simulator's default values and do not meet
+  this. The RTL is frozen, so the guard waits for an ECO.
+- The sign-off runs every bench run with seed 1 (the bench's `+seed`
+  plusarg is not given). Only the pool run was also run with seeds 2 and
+  3, where it passes.
 - The equivalence proof treats an unknown value of the RTL as free, because
   three reads index six-entry arrays with three-bit indexes
   (`rce_commit.sv`, `rce_replay_store.sv`).
