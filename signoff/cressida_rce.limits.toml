@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling, twice the planned 48,000 cells
-cells = 96000
+# ceiling, twice the planned size: about 38,200 cells at synthesis with LOCK_ENTRIES 48,
+# the largest depth allowed (the first estimate was 48,000)
+cells = 76400
 
 [timing]
 # crossings between ring_clk and core_clk, and the reset inputs
@@ -109,3 +110,8 @@ max = 4
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 4
+
+# outline at RTL freeze: 183.924 x 243.000 um die, core 179.604 x 238.680 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44700
