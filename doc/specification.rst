@@ -15,7 +15,7 @@ controller carries two.
 What you see at the ports and registers is fixed by the interface
 specification. This document describes how the engine produces that
 behavior. The block is built flat as one level, ``cressida_rce``, on ASAP7 at
-1.0 GHz, with 12 SRAM macros and a planned 48,000 standard cells. There is no
+1.0 GHz, with 12 SRAM macros and about 38,200 standard cells. There is no
 hardened partition, so the timing of the block is its flat timing.
 
 Units
@@ -23,8 +23,9 @@ Units
 
 The engine has five units and shares five more parts between them. The lock
 table and commit control sit inside the front end, because both work on the
-operations of its pipeline. The cell figures are the plan's budget, 48,000 in
-all, with the lock table at 32 entries.
+operations of its pipeline. The cell figures are the plan's first budget,
+48,000 in all, with the lock table at 32 entries. Trial synthesis corrected
+the planned size to about 38,200 cells (section Lock table size).
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +145,13 @@ job slot ``j`` owns lock entries ``8*j`` to ``8*j + 7``.
    48              38,192   synthesis with ``LOCK_ENTRIES`` 48
    ==============  =======  ===========================================================
 
-48 entries come nearest the plan. They give six job slots, so six frames can
-be in relocation at once. The block stays below the planned 48,000 cells, and
-no logic is added to reach that figure.
+48 entries come nearest the first estimate of 48,000 cells. They give six job
+slots, so six frames can be in relocation at once. No logic is added to reach
+that estimate. The planned size is corrected to about 38,200 cells at 48
+entries, the largest depth allowed, as synthesis measured it (run 1, and
+38,189 cells from the flow's synthesis of the frozen RTL in run 9). The
+specification's ceiling on the cell count is twice the corrected size,
+76,400 cells.
 
 Metadata cache
 --------------
