@@ -1,6 +1,8 @@
 # Manufacturability rule check
 
-# It runs in OpenROAD's Python (openroad -python -exit), which reads the routed DEF.
+# It runs in OpenROAD's Python (openroad -python -exit), which reads the routed DEF and, with --abstract, the LEF
+# abstract that the controller top routes against. The report holds the counts alone, so that it stays the same
+# from one routing of the same outline to the next while they are zero.
 
 import argparse
 import bisect
@@ -23,6 +25,8 @@ parser.add_argument("--repeater_prefixes", nargs="+", default=["BUF", "INV", "HB
 parser.add_argument("--stack_margin", type=float,
                     help="microns around a pin within which trunk wire counts as its via stack; by default two periods "
                          "of reserved tracks")
+parser.add_argument("--abstract", help="LEF abstract of the block, whose shapes on the reserved layers count too")
+parser.add_argument("--run", help="run named in the report's heading")
 parser.add_argument("--report", help="file for the counts and the first offenders")
 arguments = parser.parse_args()
 
@@ -32,6 +36,10 @@ report_lines = []
 def say(text):
     print(text, flush=True)
     report_lines.append(text)
+
+
+def note(text):
+    print(text, flush=True)
 
 
 def stop(text):
@@ -53,7 +61,7 @@ layers = {name: tech.getDB().getTech().findLayer(name) for name in arguments.lay
 for name, layer in layers.items():
     if layer is None:
         stop(f"layer {name} is not in the technology")
-say(f"read {arguments.def_file}: {len(block.getInsts())} instances, {len(block.getNets())} nets, {dbu} units per micron")
+note(f"read {arguments.def_file}: {len(block.getInsts())} instances, {len(block.getNets())} nets, {dbu} units per micron")
 
 
 # Boxes of a via placed at (x, y), as (layer name, xmin, ymin, xmax, ymax).
@@ -232,7 +240,7 @@ for inst in block.getInsts():
             blocked.append(name)
     if blocked:
         unpadded.append(f"{inst.getName()} ({master.getName()}) touches {', '.join(blocked)}")
-say(f"pin-dense instances: {dense_count}, of masters {sorted(name for name, dense in dense_masters.items() if dense)[:6]}...")
+note(f"pin-dense instances: {dense_count}, of masters {sorted(name for name, dense in dense_masters.items() if dense)[:6]}...")
 say(f"unpadded pin-dense instances: {len(unpadded)}")
 for line in unpadded[:20]:
     say(f"  {line}")
@@ -277,7 +285,7 @@ for port in arguments.clock:
     if bterm is None or bterm.getNet() is None:
         stop(f"clock port {port} is missing or unconnected")
     if not reaches_gate(bterm.getNet(), set()):
-        say(f"note: no clock gate lies below clock port {port}, so it has no trunk")
+        note(f"note: no clock gate lies below clock port {port}, so it has no trunk")
 trunk = [block.findNet(name) for name, found in trunk_nets.items() if found]
 if not trunk:
     stop("no clock port reaches a clock gate, so there is no trunk to check")
@@ -288,7 +296,7 @@ if arguments.stack_margin is None:
     margin = 2 * max(layer.getPitch() for layer in layers.values()) * arguments.period
 else:
     margin = int(round(arguments.stack_margin * dbu))
-say(f"via stacks reach {margin / dbu:.3f} um around each pin of a trunk net")
+note(f"via stacks reach {margin / dbu:.3f} um around each pin of a trunk net")
 off_trunk = []
 trunk_length = 0.0
 longest = 0.0
@@ -315,18 +323,62 @@ for net in trunk:
                 off_trunk.append(f"{kind} of trunk net {net.getName()} on {name} at "
                                  f"({xmin / dbu:.3f}, {ymin / dbu:.3f}) ({xmax / dbu:.3f}, {ymax / dbu:.3f})")
                 break
-say(f"clock trunk nets: {len(trunk)}, wire off {'/'.join(arguments.layers)}: {trunk_length:.2f} um, "
+note(f"clock trunk nets: {len(trunk)}, wire off {'/'.join(arguments.layers)}: {trunk_length:.2f} um, "
     f"longest piece {longest:.3f} um")
 say(f"clock trunk shapes off {'/'.join(arguments.layers)} outside via stacks: {len(off_trunk)}")
 for line in off_trunk[:20]:
     say(f"  {line}")
 
+
+# count 4: shapes of the LEF abstract on or crowding reserved tracks
+# The abstract's origin is the die's lower left corner, so its shapes move by that corner onto the DEF's tracks.
+abstract_offenders = []
+if arguments.abstract:
+    tech.readLef(arguments.abstract)
+    master = None
+    for library in tech.getDB().getLibs():
+        found = library.findMaster(block.getName())
+        if found is not None:
+            master = found
+    if master is None:
+        stop(f"{arguments.abstract} has no macro {block.getName()}")
+    die = block.getDieArea()
+    if (master.getWidth(), master.getHeight()) != (die.dx(), die.dy()):
+        stop(f"the abstract measures {master.getWidth() / dbu:.3f} by {master.getHeight() / dbu:.3f} um, "
+             f"the die {die.dx() / dbu:.3f} by {die.dy() / dbu:.3f} um")
+    shapes = [("obstruction", box) for box in master.getObstructions()]
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            shapes += [(f"pin {mterm.getName()}", box) for box in mpin.getGeometry()]
+    on_layers = 0
+    for kind, box in shapes:
+        layer = box.getTechLayer()
+        if layer is None or layer.getName() not in reserved:
+            continue
+        on_layers += 1
+        coordinates = (box.xMin() + die.xMin(), box.yMin() + die.yMin(), box.xMax() + die.xMin(), box.yMax() + die.yMin())
+        if crowds_reserved(layer.getName(), *coordinates):
+            abstract_offenders.append(f"{kind} of the abstract on {layer.getName()} at "
+                                      f"({coordinates[0] / dbu:.3f}, {coordinates[1] / dbu:.3f}) "
+                                      f"({coordinates[2] / dbu:.3f}, {coordinates[3] / dbu:.3f})")
+    note(f"abstract {arguments.abstract}: {len(shapes)} shapes, {on_layers} on {'/'.join(arguments.layers)}")
+    say(f"abstract shapes on or crowding reserved tracks: {len(abstract_offenders)}")
+    for line in abstract_offenders[:20]:
+        say(f"  {line}")
+
 # verdict
-counts = (reserved_count, len(unpadded), len(off_trunk))
-say(f"RULES reserved_tracks={counts[0]} unpadded={counts[1]} trunk_off_layers={counts[2]}")
+counts = (reserved_count, len(unpadded), len(off_trunk), len(abstract_offenders))
+verdict = f"RULES reserved_tracks={counts[0]} unpadded={counts[1]} trunk_off_layers={counts[2]}"
+if arguments.abstract:
+    verdict += f" abstract_reserved_tracks={counts[3]}"
+say(verdict)
 if arguments.report:
+    heading = [f"# Manufacturability rule counts of {block.getName()}"]
+    if arguments.run:
+        source = "routed DEF and LEF abstract" if arguments.abstract else "routed DEF"
+        heading.append(f"# Written by scripts/check_rules.py from the {source} of run {arguments.run}.")
     with open(arguments.report, "w") as report:
-        report.write("\n".join(report_lines) + "\n")
+        report.write("\n".join(heading + report_lines + ["RULES FAIL" if any(counts) else "RULES PASS"]) + "\n")
 if any(counts):
     say("RULES FAIL")
     sys.exit(1)

@@ -137,6 +137,44 @@ def layout(bad):
     return "\n".join(text) + "\n"
 
 
+def microns(value):
+    return f"{value / 1000:.3f}"
+
+
+def rect(x0, y0, x1, y1):
+    return f"      RECT {microns(x0)} {microns(y0)} {microns(x1)} {microns(y1)} ;"
+
+
+# LEF abstract of the good layout, under its design's name. M6 shapes run along y, M7 shapes along x, and the
+# minimum width is 32 with a spacing of 32, or 72 from a wider shape.
+def abstract(bad):
+    half = 16
+    pin = ["  PIN core_clk", "    DIRECTION INPUT ;", "    USE CLOCK ;", "    PORT",
+           "      LAYER M4 ;", rect(0, track(54) - 12, 200, track(54) + 12), "    END", "  END core_clk"]
+
+    # a minimum wire beside a reserved track on each layer, at exactly the spacing, and a cell layer closed whole
+    shapes = {"M1": [rect(0, 0, DIE, DIE)],
+              "M6": [rect(3000, track(5) - half, 9000, track(5) + half)],
+              "M7": [rect(track(41) - half, 3000, track(41) + half, 9000)]}
+    if bad:
+        # on a reserved M6 track, one unit too close beside a reserved M7 track, and a wide M6 shape whose edge keeps
+        # only the minimum spacing from a reserved track
+        shapes["M6"].append(rect(3000, track(8) - half, 9000, track(8) + half))
+        shapes["M7"].append(rect(track(45) - half - 1, 3000, track(45) + half - 1, 9000))
+        wide_low = track(12) + half + 32
+        shapes["M6"].append(rect(3000, wide_low, 9000, wide_low + 160))
+    text = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "UNITS", "    DATABASE MICRONS 1000 ;",
+            "END UNITS", "", "MACRO rules_good", "  FOREIGN rules_good 0 0 ;", "  CLASS BLOCK ;",
+            f"  SIZE {microns(DIE)} BY {microns(DIE)} ;"]
+    text += pin
+    text.append("  OBS")
+    for layer, rects in shapes.items():
+        text.append(f"    LAYER {layer} ;")
+        text += rects
+    text += ["  END", "END rules_good", "", "END LIBRARY"]
+    return "\n".join(text) + "\n"
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("folder")
 arguments = parser.parse_args()
@@ -144,4 +182,7 @@ folder = pathlib.Path(arguments.folder)
 folder.mkdir(parents=True, exist_ok=True)
 for name, bad in (("rules_good.def", False), ("rules_bad.def", True)):
     (folder / name).write_text(layout(bad))
+    print(f"wrote {folder / name}")
+for name, bad in (("rules_good.lef", False), ("rules_bad.lef", True)):
+    (folder / name).write_text(abstract(bad))
     print(f"wrote {folder / name}")
