@@ -1,11 +1,12 @@
 # Final layout and hand-off views
 
-# FINAL_STEP=layout fills the rows and writes the database, DEF, netlist, constraints and LEF abstract.
+# FINAL_STEP=layout fills the rows and writes the database, DEF, netlist, both modes' constraints and LEF abstract.
 # FINAL_STEP=view with FINAL_CORNER=SS, TT or FF extracts the parasitics and writes that corner's SPEF and Liberty
 # view, in a session of its own: with several corners loaded the fast view took the slow clock-to-output.
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/rules.tcl
 
 set step [expr {[info exists ::env(FINAL_STEP)] ? $::env(FINAL_STEP) : "layout"}]
 set source_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_eco"}]
@@ -48,9 +49,45 @@ if {$step eq "layout"} {
     write_verilog -remove_cells [concat $fill_masters [list $tap_master]] $build_dir/6_final.v
     write_sdc $build_dir/6_final.sdc
 
-    # Write the abstract's obstructions as drawn, not bloated over whole layers, so that the reserved M6 and M7
-    # tracks stay open for the controller top's spine.
-    write_abstract_lef $build_dir/6_final.lef
+    # Read the scan shift mode's constraints after the tree too, and write them. The new mode takes the place of the
+    # functional one, whose constraints are written already.
+    set_mode shift
+    read_constraints $sdc_shift shift
+    set_propagated_clock [all_clocks]
+    write_sdc -mode shift $build_dir/6_final_shift.sdc
+
+    # Take the routing blockages off the reserved tracks before the abstract is written. They keep the block's own
+    # wires off those tracks, but in the abstract they would close the tracks to the controller top's spine. The
+    # database and DEF are already written, so they keep them.
+    set block [ord::get_db_block]
+    set released 0
+    foreach layer_name $reserved_layers {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set tracks {}
+        foreach track [reserved_tracks $layer_name] {
+            dict set tracks $track 1
+        }
+        set half [expr {[$layer getWidth] / 2}]
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] ne $layer} continue
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set center [expr {[$box yMin] + $half}]
+                set span [expr {[$box yMax] - [$box yMin]}]
+            } else {
+                set center [expr {[$box xMin] + $half}]
+                set span [expr {[$box xMax] - [$box xMin]}]
+            }
+            if {$span == 2 * $half && [dict exists $tracks $center]} {
+                odb::dbObstruction_destroy $obstruction
+                incr released
+            }
+        }
+    }
+    puts "abstract: $released reserved track blockages left out"
+
+    # Write the abstract's shapes as drawn. Grown by any amount, a wire beside a reserved track would cover it.
+    write_abstract_lef -bloat_factor 0 $build_dir/6_final.lef
     report_design_area
     exit 0
 }
@@ -85,7 +122,7 @@ read_db $build_dir/6_final.odb
 set sdc_in [open $sdc_func]
 set sdc_text [read $sdc_in]
 close $sdc_in
-set view_sdc $build_dir/view.sdc
+set view_sdc $build_dir/view_$corner.sdc
 set sdc_out [open $view_sdc w]
 foreach line [split $sdc_text \n] {
     if {[string match "set_driving_cell*" [string trim $line]]} continue
