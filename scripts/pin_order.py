@@ -105,8 +105,10 @@ def read_pin(tokens):
     return pin
 
 
-# Read the units, the die area and the pins. Reading stops at END PINS, so the nets of a large DEF are never read.
+# Read the design's name, the units, the die area and the pins. Reading stops at END PINS, so the nets of a large DEF
+# are never read.
 def read_def(path):
+    design = None
     units = None
     die = None
     declared = None
@@ -122,6 +124,8 @@ def read_def(path):
                         section = "done"
                         break
                     pin_lines.append(line.split("#", 1)[0])
+                elif words[:1] == ["DESIGN"] and len(words) >= 2 and not header:
+                    design = words[1].rstrip(";")
                 elif words[:1] == ["PINS"]:
                     if len(words) < 2 or not words[1].isdigit():
                         raise DefError(f"cannot read the PINS line '{line.strip()}'")
@@ -147,6 +151,8 @@ def read_def(path):
                             die = (min(xs), min(ys), max(xs), max(ys))
     except OSError as error:
         raise DefError(f"cannot read {path}: {error}")
+    if design is None:
+        raise DefError("no DESIGN line")
     if units is None:
         raise DefError("no UNITS DISTANCE MICRONS line")
     if die is None:
@@ -164,7 +170,7 @@ def read_def(path):
         raise DefError("the PINS section holds no pins")
     if declared != len(pins):
         raise DefError(f"PINS declares {declared} pins but holds {len(pins)}")
-    return units, die, pins
+    return design, units, die, pins
 
 
 # place a shape
@@ -244,19 +250,24 @@ def main():
     parser = argparse.ArgumentParser(description="Write the pin order of a block from its DEF.")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the block")
     parser.add_argument("--out", required=True, help="CSV file to write")
+    parser.add_argument("--run", help="run named in the table's heading")
     arguments = parser.parse_args()
 
     # read the pins
     print(f"pin_order: reading {arguments.def_file}")
     try:
-        units, die, pins = read_def(arguments.def_file)
+        design, units, die, pins = read_def(arguments.def_file)
         rows = order_rows(pin_rows(units, die, pins))
     except (DefError, ValueError, IndexError) as error:
         print(f"pin_order: FAIL {arguments.def_file}: {error}")
         return 1
 
-    # write the table
+    # Write the table under a heading that names its source, without the DEF's folder, so that every build of the
+    # same layout writes the same file.
     with open(arguments.out, "w", newline="") as handle:
+        handle.write(f"# Pin order of {design}\n")
+        if arguments.run:
+            handle.write(f"# Written by scripts/pin_order.py from the final DEF of run {arguments.run}.\n")
         writer = csv.writer(handle)
         writer.writerow(["pin", "direction", "edge", "layer", "x_um", "y_um", "order"])
         for row in rows:
