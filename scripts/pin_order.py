@@ -268,7 +268,7 @@ def main():
         handle.write(f"# Pin order of {design}\n")
         if arguments.run:
             handle.write(f"# Written by scripts/pin_order.py from the final DEF of run {arguments.run}.\n")
-        writer = csv.writer(handle)
+        writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["pin", "direction", "edge", "layer", "x_um", "y_um", "order"])
         for row in rows:
             writer.writerow([row["pin"], row["direction"], row["edge"], row["layer"],
