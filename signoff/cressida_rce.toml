@@ -85,3 +85,12 @@ reason = "the node number is strapped and does not change while the ring runs"
 what = "unread_input"
 names = ["east_rdata_tag[8]", "east_rdata_tag[9]", "east_rdata_tag[10]"]
 reason = "DRAM tag bits 10 to 8 carry no information for any destination"
+
+# pin order and rule report, committed as generated for the controller top
+[[rebuilt]]
+committed = "views/pin_order.csv"
+built = "build/views/pin_order.csv"
+
+[[rebuilt]]
+committed = "views/rules.rpt"
+built = "build/views/rules.rpt"
