@@ -8,11 +8,20 @@ its east, across the spine. These notes tell you what the hand-off contains
 and what the top must provide. The ports and their behavior are given in the
 interface specification, and the design in the specification.
 
+Release
+-------
+
+@RELEASE@
+
 Hand-off views
 --------------
 
-``make flow-handoff`` builds the routed block and its views. The two
-constraint files are kept in the repository.
+``make handoff`` gathers the routed block and its views in
+``build/handoff``. It reruns no stage of the flow whose inputs are
+unchanged. It fills the folder only when every timing abstract agrees with
+the block's flat timing and the rule checker counts zero on the routed DEF
+and on the LEF abstract. ``manifest.txt`` lists each file with its size,
+checksum and source, and is written only when every copy equals its source.
 
 .. list-table::
    :header-rows: 1
@@ -20,49 +29,91 @@ constraint files are kept in the repository.
 
    * - File
      - Content
-   * - ``build/flow/pnr/6_final.gds``
+   * - ``cressida_rce.odb``
+     - routed database of the layout tool, fillers included (OpenROAD reads
+       the DEF instead)
+   * - ``cressida_rce.def``
+     - routed layout with every pin
+   * - ``cressida_rce.gds``
      - layout, merged from the final DEF and the kit's cell layouts
-   * - ``build/flow/pnr/6_final.def``
-     - routed layout with every pin, the source of the pin order
-   * - ``build/flow/pnr/6_final.v``
+   * - ``cressida_rce.lef``
+     - abstract for the top's router: outline, pins, and every shape as
+       drawn as obstructions
+   * - ``cressida_rce.v``
      - netlist with the scan chains stitched, without fillers and taps
-   * - ``build/flow/pnr/6_final.lef``
-     - abstract with the outline, the pins, and the drawn shapes as obstructions
-       over the whole block
-   * - ``build/flow/pnr/6_final_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model of the routed block at each corner, functional mode,
-       with propagated clocks
-   * - ``build/flow/pnr/6_final_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - ``cressida_rce_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing abstract of each corner, functional mode, each written in a
+       session with that corner alone
+   * - ``cressida_rce_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of the routed wires
-   * - ``build/flow/pnr/6_final.sdc``
-     - functional constraints as the layout read them after the clock tree
-   * - ``build/flow/pnr/scan_chains.txt``
+   * - ``cressida_rce_func.sdc``, ``cressida_rce_shift.sdc``
+     - constraints of the functional and scan shift modes as the layout read
+       them after the clock tree
+   * - ``scan_chains.txt``
      - each chain with its clock, ports, length and flops in shift order
-   * - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - constraints of the two modes, by clock and interface
+   * - ``pin_order.csv``
+     - pin order for the controller top
+   * - ``rules.rpt``
+     - the rule checker's counts on the routed DEF and the LEF abstract
+   * - ``abstract_SS.rpt``, ``_TT.rpt``, ``_FF.rpt``
+     - worst difference between each timing abstract and the flat timing,
+       by kind of arc
 
-The macros have a typical view only, so every arc of the timing models that
-passes through a macro is an estimate. The kit gives one set of extraction
-rules, so the three parasitics files carry the same wires, and only the
-cells change between the timing models. The timing models leave out the
-driving cells of the constraints, since a model would count the driver into
-every arc. Both constraint files take the mean clock arrival at the
-registers from a procedure of the sign-off command's SDC library, so you
-read them where that library is installed.
+The constraint files of both modes are also kept in the repository, in
+``constraints/func.sdc`` and ``constraints/shift.sdc``. The pin order and
+the rule report are committed in ``views/``, and the sign-off holds them
+equal to the ones just built. After a change that moves pins or counts,
+``make views-commit`` copies the built files over the committed ones.
+
+Timing abstracts
+~~~~~~~~~~~~~~~~
+
+Each abstract gives setup and hold at every input and clock-to-output at
+every output, indexed by the slews at the pins and by the load. The
+capacitance of an output pin stands for the block's wire behind it, so read
+the table at that capacitance plus your load. The setup and hold figures
+already contain the specification's 5% on-chip variation, and the
+clock-to-output arcs do not, so your timer must apply 0.95 early and 1.05
+late cell derates to the block's cell, as a global
+``set_timing_derate -cell_delay`` does. Never give the block's cell the 10%
+of the SRAM macros. The abstracts are written without driving cells and with
+propagated clocks, so their arcs include the block's insertion delay.
+
+``make views-abstract`` checks each abstract against the flat timing of the
+routed block at its corner. ``scripts/port_timing.tcl`` times the block with
+that corner's parasitics and the functional constraints without driving
+cells, and ``scripts/compare_abstract.py`` compares every port and arc. A
+port or arc on one side only, an unreadable line, or a difference over 5 ps
+fails the check. The tolerance is 0.5% of the core period. Reading the
+output tables between their load points and rounding their figures costs
+under 1 ps, and inputs read on the tables' first point agree within 0.01 ps.
+The exception is ``west_req_valid`` and ``west_rsp_ready``, whose worst
+paths end in a chain of full adders. There the flat timing takes at each
+pin the worst slew of every path that meets it and the abstract does not,
+which comes to up to 4 ps at the slow corner. ``make handoff-refused``
+passes only when the check refuses the slow corner's abstract timed against
+the fast corner, and the rule checker refuses an abstract with shapes on
+and beside reserved tracks.
+
+@ABSTRACT@
+
+The macros have a typical view only, so every arc of the timing abstracts
+that passes through a macro is an estimate. The kit gives one set of
+extraction rules, so the three parasitics files carry the same wires, and
+only the cells change between the corners.
 
 Outline and pin sides
 ---------------------
 
-The block is a rectangle with its long edges west and east. In the layout
-run on the netlist of synthesis with ``LOCK_ENTRIES`` 48 the die is
-183.924 um wide and 243.000 um tall, with the core 2.16 um inside it on every
-side. The floorplan sizes the die from the netlist, so these figures hold
-for that run, and the DEF at hand gives the current ones.
+The outline is frozen with the RTL. The die is 183.924 um wide and
+243.000 um tall, and the core lies 2.16 um inside it on every side,
+179.604 um by 238.680 um. The floorplan stage takes these figures as
+settings, so a later netlist change does not move the die or any macro.
 
 .. table::
 
    ========  ======  ======  ==========================================================
-   Edge      Pins    Layer   Ports and span in that run
+   Edge      Pins    Layer   Ports and span
    ========  ======  ======  ==========================================================
    west      589     M4      ``west_*``, ``core_clk``, ``core_rst_n``, y from 95.580
                              to 152.220 um
@@ -70,7 +121,7 @@ for that run, and the DEF at hand gives the current ones.
    north     266     M5      ``scan_*``, ``test_mode``, ``ring_*``, x from 115.884
                              to 141.324 um
    south     0
-   over all  2       M9      ``VDD`` and ``VSS`` stripes
+   over all  17      M9      ``VDD`` and ``VSS`` stripes
    ========  ======  ======  ==========================================================
 
 Each bit of a bus has its west pin and its east pin at the same height, so
@@ -82,10 +133,9 @@ first from the west, in chain order, then ``scan_en``, ``test_mode``,
 ``ring_clk``, ``ring_rst_n``, ``ring_node_id`` and the ring data.
 
 Pin order
----------
+~~~~~~~~~
 
-``make pin-order`` reads the final DEF and writes the pin order for the
-controller top to ``build/views/pin_order.csv``. The script
+``views/pin_order.csv`` lists every pin with its edge and place.
 ``scripts/pin_order.py`` takes every pin of the DEF's PINS section, places
 its shapes by the pin's position and orientation, finds the die edge that
 each shape touches, and numbers the shapes along each edge. A supply stripe
@@ -112,6 +162,29 @@ count that the PINS section declares. ``make pin-order-refused`` runs it on
 a DEF without pins from ``tests/cases`` and passes only when it refuses that
 input in this way.
 
+Placing the block
+-----------------
+
+Every fourth M6 and M7 track, counted from the first track of each layer's
+grid at the die origin, is kept free across the whole block for the spine of
+the controller top. M6 runs horizontally, so its reserved tracks lie at
+y = 0.016 + 0.256k um, 950 of them. M7 runs vertically, with reserved
+tracks at x = 0.016 + 0.256k um, 719 of them. Place the block with its
+origin on your M6 and M7 track grids, at a multiple of 0.256 um from their
+origin when your grids start as the kit's do, so that the reserved tracks
+fall on every fourth track of your grid too. An origin at another multiple
+of 0.064 um still puts them on your tracks, but your spine must then use
+the tracks that the block reserves, not the ones your grid counts.
+
+The LEF abstract carries every M6 and M7 shape as drawn and leaves out the
+block's own blockages on the reserved tracks, so a router that reads only
+the abstract sees these tracks free. The rule checker counts abstract pins
+and obstructions that lie on a reserved track or closer to it than the
+layer's spacing from a minimum-width wire on it, and that count must be
+zero, as must the count of the block's own shapes there in the routed DEF.
+No pin lies on a reserved track. The abstract is about 80 MB, since growing
+any shape would cover a reserved track.
+
 Clocks
 ------
 
@@ -125,14 +198,25 @@ Clocks
    ============  ============  ============  ============  ==========================
 
 The two clocks are asynchronous to each other. Each has its own tree from
-its pin. The mean insertion delay from the pin to the port registers is
-350 ps within 30 ps at the slow corner, and the skew at most 80 ps, so
-balance the neighbors on both sides to 350 ps at the slow corner. The
-timing models are written with propagated clocks, so their arcs include the
-block's insertion delay.
+its pin. @CLOCK@ Balance the neighbors on both sides to that insertion at
+the slow corner. The timing abstracts are written with propagated clocks,
+so their arcs include the block's insertion delay.
+
+Modes and constraints
+---------------------
+
+``func`` times the functional mode with ``test_mode`` and ``scan_en`` held
+at 0 by case analysis. ``shift`` times scan shift at 100 MHz on both clocks
+with both held at 1. Both files are in ps and fF. They take the mean clock
+arrival at the block's registers from the procedure ``at_mean_arrival`` of
+the sign-off command's SDC library (``/opt/signoff/sdc.tcl``), so you read
+them where that library is installed, after the clock tree is built. The
+files in the hand-off are those that the layout wrote after the tree, with
+register pins as the reference pins of the port budgets, so they time the
+block itself, not your top.
 
 Port budgets
-------------
+~~~~~~~~~~~~
 
 The budgets count from the mean clock arrival at the block's registers. The
 outside figure is what the neighbor may use. Minimum delays are 0 on every
@@ -158,16 +242,18 @@ is a static strap, bounded at 1.0 ns of wire.
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins. ``core_rst_n``
-resets the core domain of the block, which belongs to the core domain of the
-whole controller together with the west engines and the fabric port. It
-must stay low for at least 20 ns, two ``ring_clk`` periods, so that the ring
-node sees it. The domain enters reset within three core cycles of the pin
-falling and leaves it within three cycles of the pin rising, and then clears
-the metadata cache for 256 cycles before it takes host requests.
-``ring_rst_n`` resets the ring node alone, and the core keeps its registers
-and its traffic. While ``test_mode`` is 1, each reset pin drives its domain
-directly, so the tester controls both resets in ``shift``.
+Both resets are active low and asynchronous at the pins, and each may be applied
+alone. Keep ``core_rst_n`` low for at least 20 ns,
+two ``ring_clk`` periods, so that the ring node sees it. ``core_rst_n`` resets the core domain of the block,
+which belongs to the core domain of the whole controller together with the
+west engines and the fabric port. The domain enters reset within three core
+cycles of the pin falling and leaves it within three cycles of the pin
+rising, and then clears the metadata cache for 256 cycles before it takes
+host requests. Configure the engine over the ring after that, since its
+registers return to their reset values. ``ring_rst_n`` resets the ring node
+alone, and the core keeps its registers and its traffic. While
+``test_mode`` is 1, each reset pin drives its domain directly, so the tester
+controls both resets in ``shift``.
 
 Register ring
 -------------
@@ -187,7 +273,8 @@ most 300 flops. Chain 63 holds the flops on ``ring_clk`` and chains 0 to 62
 those on ``core_clk``. You shift with ``test_mode`` and ``scan_en`` at 1 and
 both clocks at 100 MHz. Every scan flop has only an inverted output, so a
 chain of an odd number of flops inverts the pattern and a chain of an even
-number does not. The macros are not held while the chains shift, so after a
+number does not. ``scan_chains.txt`` gives each chain's length and flops in
+shift order. The macros are not held while the chains shift, so after a
 scan test the block needs a core reset, which clears the metadata cache.
 
 Power
@@ -196,36 +283,14 @@ Power
 ``VDD`` and ``VSS`` are pins on M9, vertical stripes 1.6 um wide that run
 over the core from its south edge to its north edge. A ``VDD`` stripe and a
 ``VSS`` stripe alternate every 10.752 um, and the pin order lists each
-stripe with the x and y of its center.
-Inside the block M8 and M9 carry power only, and signals stay on M1 to M7.
+stripe with the x and y of its center. Inside the block M8 and M9 carry
+power only, and signals stay on M1 to M7.
 
 The specification limits the static IR drop to 2.5% of the supply per rail,
 and that limit covers the block and the top together, since their drops add.
-The block's share is the worst static drop that the sign-off measures inside
-the block, fed at its M9 pins, with 3 mW for each 256x128 macro and 1.5 mW
-for each 256x32 macro at full rate (estimates). Your grid may drop the rest,
-from the supply to those pins.
+@IR@
 
-Reserved tracks
----------------
+Known limits
+------------
 
-Every fourth M6 and M7 track, counted from the first track of each layer's
-grid at the die origin, is kept free across the whole block for the spine of
-the controller top. You may route the spine over the block on these tracks.
-M6 runs horizontally, so its reserved tracks lie at y = 0.016 + 0.256k um,
-950 of them. M7 runs vertically, with reserved tracks at x = 0.016 + 0.256k
-um, 719 of them. Place the block with its origin on your M6 and M7 track
-grids, a multiple of 0.064 um from their origin when your grids start as the
-kit's do, so that these tracks are yours too. The rule checker of the
-routed block counts the block's shapes on or beside these tracks, and the
-count must be zero. No pin lies on a reserved track.
-
-The abstract of this hand-off writes the block's shapes as drawn, not one
-obstruction over each whole layer, so the reserved M6 and M7 tracks stay open
-to a router that reads only the abstract.
-
-Status
-------
-
-The block has not reached SIGNOFF PASS. The table of targets against
-measured results in the README lists what is met and what is still open.
+@LIMITS@
