@@ -21,14 +21,14 @@ FLOW_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 SYNTH_ENV = SYN_DIR=$(SYN_DIR) FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(FLOW_RTL)" RTL_INCLUDES="$(FLOW_INCLUDES)"
 LAYOUT_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SYNCHRONIZERS=$(FLOW_SYNCHRONIZERS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-picture flow-check flow-ci flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-picture flow-check flow-refused flow-ci flow-clean FORCE
 
 flow-synth: $(FLOW_NETLIST) $(FLOW_SYNCHRONIZERS)
 flow-floorplan: $(PNR_DIR)/1_floorplan.odb
 flow-place: $(PNR_DIR)/2_place.odb
 flow-picture: $(PNR_DIR)/place.png
 flow-check: $(PNR_DIR)/check_floorplan.log
-flow-ci: flow-check
+flow-ci: flow-check flow-refused
 
 $(SYN_DIR) $(PNR_DIR):
 	mkdir -p $@
@@ -93,8 +93,19 @@ $(PNR_DIR)/check_floorplan.log: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.tx
 	@mv $@.new $@
 	@cat $@
 
+# The floorplan must refuse a netlist that needs more of the frozen core than its limit.
+FLOW_CASES := $(FLOW_BUILD_DIR)/cases
+flow-refused: $(FLOW_NETLIST) tests/cases/floorplan_overfull.py flow/floorplan.tcl
+	@mkdir -p $(FLOW_CASES)
+	@python3 tests/cases/floorplan_overfull.py $(FLOW_NETLIST) $(FLOW_CASES)/overfull.v
+	@status=0; FLOW_BUILD=$(FLOW_CASES) FLOW_NETLIST=$(FLOW_CASES)/overfull.v $(LAYOUT_COMMAND) -log $(FLOW_CASES)/floorplan.log \
+		flow/floorplan.tcl > /dev/null 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "FLOW-ERROR: cells and macros need" $(FLOW_CASES)/floorplan.log; then \
+		grep FLOW-ERROR $(FLOW_CASES)/floorplan.log; echo "floorplan: refused as it should be"; \
+	else tail -5 $(FLOW_CASES)/floorplan.log; echo "floorplan: ended with $$status on an overfull netlist, not with its limit"; exit 1; fi
+
 flow-clean:
-	rm -rf $(SYN_DIR) $(PNR_DIR)
+	rm -rf $(SYN_DIR) $(PNR_DIR) $(FLOW_CASES)
 
 # Clock tree, routing, ECO and hand-off views
 

@@ -54,17 +54,24 @@ set sdc_func constraints/func.sdc
 set sdc_shift constraints/shift.sdc
 
 # floorplan
-# The core holds cells and macros at this share of its area at the first placement.
-# Its area counts the synthesized cells, the larger scan flops that replace the plain ones, and the macros.
-set core_utilization 0.52
-# Height over width, with the long edges west and east.
-set core_aspect [expr {4.0 / 3.0}]
+# The outline is frozen with the RTL (run 10), so a later netlist keeps the die, the core and every macro origin.
+# The core is 3,326 sites wide and 884 rows tall. The row count is 4 modulo 8, so that the north macros' pins
+# fall on M4 tracks.
+set core_width 179.604
+set core_height 238.680
+set row_count_step 8
+set row_count_offset 4
 # The margin from die to core is a multiple of the row height (0.27) and of the M4 and M5 pitch (0.048),
 # so that macros flush with the core edges have their pins on M4 tracks.
 set core_margin 2.16
-# The number of rows is kept at 4 modulo 8, so that the north macros' pins fall on M4 tracks too.
-set row_count_step 8
-set row_count_offset 4
+set die_width 183.924
+set die_height 243.000
+# Height over width, with the long edges west and east.
+set core_aspect [expr {4.0 / 3.0}]
+# Cells, their scan twins and the macros filled 52% of the core when the outline was frozen. The placed design is
+# held within 3 points of that, so the floorplan stops a netlist that needs more than 55% before anything is placed.
+set core_utilization 0.52
+set utilization_limit 0.55
 
 # macro placement
 # Metadata ways 0 and 1 in the south row, 2 and 3 in the north row, west to east.

@@ -152,7 +152,8 @@ def main():
     parser.add_argument("--synchronizers", help="synchronizer instances, one a line")
     args = parser.parse_args()
 
-    names = ["core_utilization", "core_aspect", "core_margin", "macro_halo", "macro_channel",
+    names = ["core_utilization", "utilization_limit", "core_aspect", "core_margin", "core_width", "core_height",
+             "die_width", "die_height", "macro_halo", "macro_channel",
              "scan_chain_count", "scan_chain_limit", "scan_ring_chains", "signal_layers",
              "tap_master", "south_ways", "north_ways"]
     print(f"reading settings {args.settings}", flush=True)
@@ -163,15 +164,21 @@ def main():
     design = read_def(args.def_file)
     check = Check()
 
-    # core and die
+    # frozen die and core
     die_x0, die_y0, die_x1, die_y1 = design["die"]
+    die_width = float(settings["die_width"])
+    die_height = float(settings["die_height"])
+    check.rule(abs(die_x0) < 0.001 and abs(die_y0) < 0.001 and abs(die_x1 - die_width) < 0.001 and abs(die_y1 - die_height) < 0.001,
+               f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, frozen at {die_width:.3f} x {die_height:.3f} um")
     margin = float(settings["core_margin"])
     core = (die_x0 + margin, die_y0 + margin, die_x1 - margin, die_y1 - margin)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     report = dict(line.split() for line in open(args.floorplan) if line.strip())
-    check.rule(abs(float(report["core_width_um"]) - core_width) < 0.01 and abs(float(report["core_height_um"]) - core_height) < 0.01,
-               f"core {core_width:.2f} x {core_height:.2f} um matches the floorplan report")
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    check.rule(abs(core_width - frozen[0]) < 0.001 and abs(core_height - frozen[1]) < 0.001 and
+               abs(float(report["core_width_um"]) - frozen[0]) < 0.001 and abs(float(report["core_height_um"]) - frozen[1]) < 0.001,
+               f"core {core_width:.3f} x {core_height:.3f} um, frozen at {frozen[0]:.3f} x {frozen[1]:.3f} um, as in the floorplan report")
 
     # aspect, long edges west and east
     aspect = core_height / core_width
@@ -194,8 +201,9 @@ def main():
             cell_area += width * height
     utilization = (cell_area + macro_area) / (core_width * core_height)
     target = float(settings["core_utilization"])
+    limit = float(settings["utilization_limit"])
     planned = float(report["planned_utilization"])
-    check.rule(abs(planned - target) < 0.005, f"planned utilization {100 * planned:.1f}%, target {100 * target:.0f}%")
+    check.rule(planned <= limit, f"planned utilization {100 * planned:.2f}%, limit {100 * limit:.0f}%")
     check.rule(abs(utilization - target) < 0.03,
                f"placed utilization {100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), within 3 points of {100 * target:.0f}%")
 
