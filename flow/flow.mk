@@ -160,9 +160,18 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
 		> $(PNR_DIR)/final_picture.log 2>&1 || (tail -20 $(PNR_DIR)/final_picture.log; exit 1)
 	test -s $@
 
-# small picture of the routed layout for the README, committed as doc/layout.png
+# Pictures for the README, drawn large and scaled down: cells, macros and pin sides as doc/layout.png, and the
+# routed layout as doc/layout_routed.png. Each names its generator and PICTURE_RUN, the run that made the DEF.
+README_PICTURES := doc/layout.png doc/layout_routed.png
+PICTURE_COMMAND = FLOW_BUILD=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/6_final.def QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+PICTURE_RUN ?= the current build
+PICTURE_NOTE = made by make readme-picture (flow/picture.tcl) from the final DEF of $(PICTURE_RUN)
 .PHONY: readme-picture
 readme-picture: $(PNR_DIR)/6_final.def flow/picture.tcl
-	FLOW_BUILD=$(PNR_DIR) PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1 || (tail -20 $(PNR_DIR)/readme_picture.log; exit 1)
-	test -s doc/layout.png
+	PICTURE_PNG=$(PNR_DIR)/readme_layout.png PICTURE_STYLE=floorplan PICTURE_RESOLUTION=0.2 PICTURE_TEXT=3.5 \
+		$(PICTURE_COMMAND) > $(PNR_DIR)/readme_picture.log 2>&1 || (tail -20 $(PNR_DIR)/readme_picture.log; exit 1)
+	convert $(PNR_DIR)/readme_layout.png -resize 50% -colors 64 -set comment "$(PICTURE_NOTE)" doc/layout.png
+	PICTURE_PNG=$(PNR_DIR)/readme_routed.png PICTURE_RESOLUTION=0.2 \
+		$(PICTURE_COMMAND) > $(PNR_DIR)/readme_routed.log 2>&1 || (tail -20 $(PNR_DIR)/readme_routed.log; exit 1)
+	convert $(PNR_DIR)/readme_routed.png -resize 50% -colors 128 -set comment "$(PICTURE_NOTE)" doc/layout_routed.png
+	ls -l $(README_PICTURES)
