@@ -42,13 +42,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Run one repair and count the cells that it adds or resizes, for the report.
+set step_masters {}
+dict for {name cell} $before_cells {
+    dict set step_masters $name [lindex $cell 0]
+}
+set step_changes {}
+proc repair_step {step command} {
+    uplevel #0 $command
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::step_masters $name] || [dict get $::step_masters $name] ne $master} {
+            dict set ::step_masters $name $master
+            incr count
+        }
+    }
+    dict set ::step_changes $step $count
+    puts "$step repair: $count cells new or resized"
+}
+
 # The SLVT flavor is free in this last repair, within its share of instances.
 unset_dont_use $slvt_dont_use
 set hold_margin 10
 global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_step design repair_design
+repair_step setup {repair_timing -setup}
+repair_step hold [list repair_timing -hold -hold_margin $hold_margin]
 set share [slvt_share]
 if {$share > $slvt_max_share} {
     fail "SLVT cells are [format %.1f [expr {100 * $share}]]% of instances, over [expr {100 * $slvt_max_share}]%"
@@ -118,6 +139,9 @@ set report [open $build_dir/eco.rpt w]
 puts $report $before
 puts $report $after
 puts $report "changed_cells [dict size $changed]"
+dict for {step count} $step_changes {
+    puts $report "changed_cells_$step $count"
+}
 puts $report "rerouted_nets $rerouted"
 puts $report "route_violations $violations"
 puts $report "trunk_off_layers $trunk_off"
