@@ -175,3 +175,20 @@ readme-picture: $(PNR_DIR)/6_final.def flow/picture.tcl
 		$(PICTURE_COMMAND) > $(PNR_DIR)/readme_routed.log 2>&1 || (tail -20 $(PNR_DIR)/readme_routed.log; exit 1)
 	convert $(PNR_DIR)/readme_routed.png -resize 50% -colors 128 -set comment "$(PICTURE_NOTE)" doc/layout_routed.png
 	ls -l $(README_PICTURES)
+
+# The first global route, ended after the router's rip-up pass, and a heat map of its congestion on M6, where
+# wires cross the macros. The picture is committed with its run record and names its generator and CONGESTION_RUN.
+CONGESTION_PNG ?= runs/13_first_route_congestion.png
+CONGESTION_RUN ?= the current build
+.PHONY: congestion-picture
+$(PNR_DIR)/first_route_gcells.txt $(PNR_DIR)/first_route.def: $(PNR_DIR)/3_cts.odb flow/congestion.tcl
+	$(LAYOUT_ENV) $(LAYOUT_COMMAND) -log $(PNR_DIR)/first_route.log flow/congestion.tcl > /dev/null 2>&1 \
+		|| (grep -E "FLOW-ERROR|ERROR|Error" $(PNR_DIR)/first_route.log | tail -20; exit 1)
+	@grep -E "^(first global route|gcells of)" $(PNR_DIR)/first_route.log
+congestion-picture: $(PNR_DIR)/first_route_gcells.txt flow/congestion_picture.tcl
+	FLOW_BUILD=$(PNR_DIR) CONGESTION_PNG=$(PNR_DIR)/first_route_congestion.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/congestion_picture.tcl > $(PNR_DIR)/congestion_picture.log 2>&1 \
+		|| (tail -20 $(PNR_DIR)/congestion_picture.log; exit 1)
+	convert $(PNR_DIR)/first_route_congestion.png -dither None -colors 256 \
+		-set comment "made by make congestion-picture (flow/congestion.tcl, flow/congestion_picture.tcl) in $(CONGESTION_RUN)" $(CONGESTION_PNG)
+	ls -l $(CONGESTION_PNG)
