@@ -20,4 +20,5 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 10   10_signoff_pass             sign-off      +47.1       0        +11.8   0         0       23,614
 11   11_signoff_record           sign-off      +47.1       0        +11.8   0         0       23,614
 12   12_signoff_final            sign-off      +47.1       0        +11.8   0         0       23,614
+13   13_first_route_congestion   final         +41.7       0        +12.2   0         0       23,614
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
