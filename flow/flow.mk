@@ -93,9 +93,10 @@ $(PNR_DIR)/check_floorplan.log: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.tx
 	@mv $@.new $@
 	@cat $@
 
-# The floorplan must refuse a netlist that needs more of the frozen core than its limit.
+# The floorplan must refuse a netlist that needs more of the frozen core than its limit, and its check a placed
+# design whose die has moved.
 FLOW_CASES := $(FLOW_BUILD_DIR)/cases
-flow-refused: $(FLOW_NETLIST) tests/cases/floorplan_overfull.py flow/floorplan.tcl
+flow-refused: $(FLOW_NETLIST) $(PNR_DIR)/check_floorplan.log tests/cases/floorplan_overfull.py tests/cases/floorplan_moved_die.py flow/floorplan.tcl
 	@mkdir -p $(FLOW_CASES)
 	@python3 tests/cases/floorplan_overfull.py $(FLOW_NETLIST) $(FLOW_CASES)/overfull.v
 	@status=0; FLOW_BUILD=$(FLOW_CASES) FLOW_NETLIST=$(FLOW_CASES)/overfull.v $(LAYOUT_COMMAND) -log $(FLOW_CASES)/floorplan.log \
@@ -103,6 +104,12 @@ flow-refused: $(FLOW_NETLIST) tests/cases/floorplan_overfull.py flow/floorplan.t
 	if [ $$status -eq 1 ] && grep -q "FLOW-ERROR: cells and macros need" $(FLOW_CASES)/floorplan.log; then \
 		grep FLOW-ERROR $(FLOW_CASES)/floorplan.log; echo "floorplan: refused as it should be"; \
 	else tail -5 $(FLOW_CASES)/floorplan.log; echo "floorplan: ended with $$status on an overfull netlist, not with its limit"; exit 1; fi
+	@python3 tests/cases/floorplan_moved_die.py $(PNR_DIR)/2_place.def $(FLOW_CASES)/moved_die.def
+	@python3 scripts/check_floorplan.py --def $(FLOW_CASES)/moved_die.def --settings flow/settings.tcl --chains $(PNR_DIR)/scan_chains.txt \
+		--floorplan $(PNR_DIR)/floorplan.rpt --synchronizers $(FLOW_SYNCHRONIZERS) > $(FLOW_CASES)/check_floorplan.log 2>&1 || true
+	@if grep -q "^FAIL: die " $(FLOW_CASES)/check_floorplan.log && grep -q "^FLOORPLAN CHECK FAILED" $(FLOW_CASES)/check_floorplan.log; then \
+		grep "^FAIL" $(FLOW_CASES)/check_floorplan.log; echo "check_floorplan: refused as it should be"; \
+	else tail -5 $(FLOW_CASES)/check_floorplan.log; echo "check_floorplan: did not refuse a moved die"; exit 1; fi
 
 flow-clean:
 	rm -rf $(SYN_DIR) $(PNR_DIR) $(FLOW_CASES)
