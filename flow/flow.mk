@@ -21,14 +21,14 @@ FLOW_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 SYNTH_ENV = SYN_DIR=$(SYN_DIR) FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(FLOW_RTL)" RTL_INCLUDES="$(FLOW_INCLUDES)"
 LAYOUT_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SYNCHRONIZERS=$(FLOW_SYNCHRONIZERS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-picture flow-check flow-ci flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-picture flow-check flow-refused flow-ci flow-clean FORCE
 
 flow-synth: $(FLOW_NETLIST) $(FLOW_SYNCHRONIZERS)
 flow-floorplan: $(PNR_DIR)/1_floorplan.odb
 flow-place: $(PNR_DIR)/2_place.odb
 flow-picture: $(PNR_DIR)/place.png
 flow-check: $(PNR_DIR)/check_floorplan.log
-flow-ci: flow-check
+flow-ci: flow-check flow-refused
 
 $(SYN_DIR) $(PNR_DIR):
 	mkdir -p $@
@@ -93,8 +93,26 @@ $(PNR_DIR)/check_floorplan.log: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.tx
 	@mv $@.new $@
 	@cat $@
 
+# The floorplan must refuse a netlist that needs more of the frozen core than its limit, and its check a placed
+# design whose die has moved.
+FLOW_CASES := $(FLOW_BUILD_DIR)/cases
+flow-refused: $(FLOW_NETLIST) $(PNR_DIR)/check_floorplan.log tests/cases/floorplan_overfull.py tests/cases/floorplan_moved_die.py flow/floorplan.tcl
+	@mkdir -p $(FLOW_CASES)
+	@python3 tests/cases/floorplan_overfull.py $(FLOW_NETLIST) $(FLOW_CASES)/overfull.v
+	@status=0; FLOW_BUILD=$(FLOW_CASES) FLOW_NETLIST=$(FLOW_CASES)/overfull.v $(LAYOUT_COMMAND) -log $(FLOW_CASES)/floorplan.log \
+		flow/floorplan.tcl > /dev/null 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "FLOW-ERROR: cells and macros need" $(FLOW_CASES)/floorplan.log; then \
+		grep FLOW-ERROR $(FLOW_CASES)/floorplan.log; echo "floorplan: refused as it should be"; \
+	else tail -5 $(FLOW_CASES)/floorplan.log; echo "floorplan: ended with $$status on an overfull netlist, not with its limit"; exit 1; fi
+	@python3 tests/cases/floorplan_moved_die.py $(PNR_DIR)/2_place.def $(FLOW_CASES)/moved_die.def
+	@python3 scripts/check_floorplan.py --def $(FLOW_CASES)/moved_die.def --settings flow/settings.tcl --chains $(PNR_DIR)/scan_chains.txt \
+		--floorplan $(PNR_DIR)/floorplan.rpt --synchronizers $(FLOW_SYNCHRONIZERS) > $(FLOW_CASES)/check_floorplan.log 2>&1 || true
+	@if grep -q "^FAIL: die " $(FLOW_CASES)/check_floorplan.log && grep -q "^FLOORPLAN CHECK FAILED" $(FLOW_CASES)/check_floorplan.log; then \
+		grep "^FAIL" $(FLOW_CASES)/check_floorplan.log; echo "check_floorplan: refused as it should be"; \
+	else tail -5 $(FLOW_CASES)/check_floorplan.log; echo "check_floorplan: did not refuse a moved die"; exit 1; fi
+
 flow-clean:
-	rm -rf $(SYN_DIR) $(PNR_DIR)
+	rm -rf $(SYN_DIR) $(PNR_DIR) $(FLOW_CASES)
 
 # Clock tree, routing, ECO and hand-off views
 
@@ -149,9 +167,35 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
 		> $(PNR_DIR)/final_picture.log 2>&1 || (tail -20 $(PNR_DIR)/final_picture.log; exit 1)
 	test -s $@
 
-# small picture of the routed layout for the README, committed as doc/layout.png
+# Pictures for the README, drawn large and scaled down: cells, macros and pin sides as doc/layout.png, and the
+# routed layout as doc/layout_routed.png. Each names its generator and PICTURE_RUN, the run that made the DEF.
+README_PICTURES := doc/layout.png doc/layout_routed.png
+PICTURE_COMMAND = FLOW_BUILD=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/6_final.def QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+PICTURE_RUN ?= the current build
+PICTURE_NOTE = made by make readme-picture (flow/picture.tcl) from the final DEF of $(PICTURE_RUN)
 .PHONY: readme-picture
 readme-picture: $(PNR_DIR)/6_final.def flow/picture.tcl
-	FLOW_BUILD=$(PNR_DIR) PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1 || (tail -20 $(PNR_DIR)/readme_picture.log; exit 1)
-	test -s doc/layout.png
+	PICTURE_PNG=$(PNR_DIR)/readme_layout.png PICTURE_STYLE=floorplan PICTURE_RESOLUTION=0.2 PICTURE_TEXT=3.5 \
+		$(PICTURE_COMMAND) > $(PNR_DIR)/readme_picture.log 2>&1 || (tail -20 $(PNR_DIR)/readme_picture.log; exit 1)
+	convert $(PNR_DIR)/readme_layout.png -resize 50% -colors 64 -set comment "$(PICTURE_NOTE)" doc/layout.png
+	PICTURE_PNG=$(PNR_DIR)/readme_routed.png PICTURE_RESOLUTION=0.2 \
+		$(PICTURE_COMMAND) > $(PNR_DIR)/readme_routed.log 2>&1 || (tail -20 $(PNR_DIR)/readme_routed.log; exit 1)
+	convert $(PNR_DIR)/readme_routed.png -resize 50% -colors 128 -set comment "$(PICTURE_NOTE)" doc/layout_routed.png
+	ls -l $(README_PICTURES)
+
+# The first global route, ended after the router's rip-up pass, and a heat map of its congestion on M6, where
+# wires cross the macros. The picture is committed with its run record and names its generator and CONGESTION_RUN.
+CONGESTION_PNG ?= runs/13_first_route_congestion.png
+CONGESTION_RUN ?= the current build
+.PHONY: congestion-picture
+$(PNR_DIR)/first_route_gcells.txt $(PNR_DIR)/first_route.def: $(PNR_DIR)/3_cts.odb flow/congestion.tcl
+	$(LAYOUT_ENV) $(LAYOUT_COMMAND) -log $(PNR_DIR)/first_route.log flow/congestion.tcl > /dev/null 2>&1 \
+		|| (grep -E "FLOW-ERROR|ERROR|Error" $(PNR_DIR)/first_route.log | tail -20; exit 1)
+	@grep -E "^(first global route|gcells of)" $(PNR_DIR)/first_route.log
+congestion-picture: $(PNR_DIR)/first_route_gcells.txt flow/congestion_picture.tcl
+	FLOW_BUILD=$(PNR_DIR) CONGESTION_PNG=$(PNR_DIR)/first_route_congestion.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/congestion_picture.tcl > $(PNR_DIR)/congestion_picture.log 2>&1 \
+		|| (tail -20 $(PNR_DIR)/congestion_picture.log; exit 1)
+	convert $(PNR_DIR)/first_route_congestion.png -dither None -colors 256 \
+		-set comment "made by make congestion-picture (flow/congestion.tcl, flow/congestion_picture.tcl) in $(CONGESTION_RUN)" $(CONGESTION_PNG)
+	ls -l $(CONGESTION_PNG)
