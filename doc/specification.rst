@@ -885,17 +885,18 @@ Outline
 
 The core is a rectangle of height to width 4:3, with the long edges west and
 east, sized for 52% utilization of standard cells and macros at the first
-placement. The floorplan stage derives it from the netlist on every run:
+placement. The outline was sized in run 10 from the frozen netlist, in these
+steps:
 
-1. It adds the area of the synthesized cells, the growth of each flop into
-   its scan twin, and the area of the macros.
-2. It divides the sum by 0.52 to get the core area.
-3. The width is the square root of the core area times 3/4, rounded to a
+1. The area of the synthesized cells, the growth of each flop into its scan
+   twin, and the area of the macros were added.
+2. The sum was divided by 0.52 to get the core area.
+3. The width was the square root of the core area times 3/4, rounded to a
    whole number of two-site steps (0.108 um).
-4. The row count is the width times 4/3 over the row height (0.27 um),
+4. The row count was the width times 4/3 over the row height (0.27 um),
    rounded, and then lowered to the next count that is 4 more than a
    multiple of 8.
-5. The die adds a margin of 2.16 um on each side.
+5. The die added a margin of 2.16 um on each side.
 
 .. table:: Outline from the floorplan stage on the frozen netlist, ``LOCK_ENTRIES`` 48
 
@@ -916,8 +917,12 @@ placement. The floorplan stage derives it from the netlist on every run:
    ==========================  =============================================
 
 The RTL is frozen with the content of commit 317e321, and the table comes
-from its netlist (run 10). Later changes to the function are made as ECOs
-on the routed database, so the outline above stands. The margin of 2.16 um
+from its netlist (run 10). The flow settings hold the die and core at these
+figures, so a later netlist, such as an ECO or a derivative, keeps the die,
+the core and every macro origin. The floorplan stage reports the
+utilization that the netlist gives in this core and stops above 55%, since
+the placed design is held within 3 points of 52%. The outline of run 13,
+built with the fixed settings, equals that of run 10. The margin of 2.16 um
 is a whole number of rows and of M4 and M5 pitches, and the row count of 4
 more than a multiple of 8 puts the pins of the north macros on M4 tracks
 too. Standard cells fill only about 27% of the
