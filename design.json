@@ -53,6 +53,7 @@
       "tb/rce_host_model.sv",
       "tb/rce_fabric_model.sv",
       "tb/rce_ring_master.sv",
+      "tb/rce_stall_monitor.sv",
       "tb/rce_test_runner.sv",
       "tb/cressida_rce_tb.sv"
     ],

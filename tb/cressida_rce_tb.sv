@@ -174,6 +174,20 @@ module cressida_rce_tb;
     .ring_node_id   (ring_node_id)
   );
 
+  rce_stall_monitor stalls (
+    .core_clk         (core_clk),
+    .west_req_valid   (west_req_valid),
+    .west_req_ready   (west_req_ready),
+    .west_rdata_valid (west_rdata_valid),
+    .west_rdata_ready (west_rdata_ready),
+    .west_rsp_valid   (west_rsp_valid),
+    .west_rsp_ready   (west_rsp_ready),
+    .east_cmd_valid   (east_cmd_valid),
+    .east_cmd_ready   (east_cmd_ready),
+    .east_wdata_valid (east_wdata_valid),
+    .east_wdata_ready (east_wdata_ready)
+  );
+
   rce_test_runner runner (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
@@ -245,6 +259,13 @@ module cressida_rce_tb;
     host_early_data = 0;
     ring_foreign_percent = 0;
     ring_collisions = 0;
+    traffic_on = 0;
+    flush_open = 0;
+    free_list_open = 0;
+    foreach (east_commands_taken[k])
+      east_commands_taken[k] = 0;
+    flush_longest = 0;
+    flush_conditions = "none";
     model = new();
 
     if (!$value$plusargs("period_ns=%f", core_period_ns))

@@ -127,6 +127,10 @@ module rce_fabric_model
     if (int'(c.address[7:0]) + int'(c.units) > 256)
       fail($sformatf("command addr %0h units %0d crosses a frame", c.address, c.units));
 
+    east_commands_taken[{c.kind(), c.write}]++;
+    if (c.kind() == KIND_FREE_LIST)
+      free_list_open++;
+
     // check by kind
     case (c.kind())
       KIND_HOST: model.host_command(c);
@@ -218,7 +222,10 @@ module rce_fabric_model
       case (c.kind())
         KIND_HOST: model.host_write_data(c);
         KIND_METADATA: model.writeback_data(c);
-        KIND_FREE_LIST: model.spill_data(c);
+        KIND_FREE_LIST: begin
+          model.spill_data(c);
+          free_list_open--;
+        end
         KIND_JOB_LOG: model.log_data(c);
         default: ;
       endcase
@@ -333,6 +340,7 @@ module rce_fabric_model
       queue.delete();
       write_order.delete();
       returns.delete();
+      free_list_open = 0;
       command_valid_since = -1;
       hold_cycles_left = -1;
       checks_armed = 0;
@@ -366,6 +374,8 @@ module rce_fabric_model
             job_beat_cycle = cycle;
             model.job_delivered();
           end
+          if (burst.command.kind() == KIND_FREE_LIST)
+            free_list_open--;
           void'(returns.pop_front());
         end
       end

@@ -103,6 +103,18 @@ package rce_reference_pkg;
   int ring_foreign_percent;
   bit ring_collisions;
 
+  // background work and host stalls, as seen at the ports
+  bit traffic_on;
+  bit flush_open;
+  int free_list_open;
+  longint east_commands_taken[16];
+  longint host_stall_longest;
+  string host_stall_conditions;
+  longint other_stall_longest;
+  string other_stall_conditions;
+  longint flush_longest;
+  string flush_conditions;
+
   // figures
   longint max_hit_latency;
   longint max_write_latency;
@@ -395,6 +407,8 @@ package rce_reference_pkg;
     bit in_flight;
     bit probe;
     longint send_ring_cycle;
+    longint first_send_cycle;
+    longint done_cycle;
 
     function new();
       write = 0;
@@ -409,6 +423,8 @@ package rce_reference_pkg;
       in_flight = 0;
       probe = 0;
       send_ring_cycle = 0;
+      first_send_cycle = -1;
+      done_cycle = -1;
     endfunction
   endclass
 
@@ -549,6 +565,17 @@ package rce_reference_pkg;
       log_expected.delete();
       for (int t = 0; t < 256; t++)
         tag_busy[t] = 0;
+    endfunction
+
+    // Relocation is under way from the listing of a job until its descriptor has been read, every block that its
+    // repack reads staged has reached a staging retire record, and every drain destination has its own.
+    function bit relocation_open();
+      if (job_head != job_tail || staged.size() != 0 || drain_open.size() != 0)
+        return 1;
+      foreach (jobs[j])
+        if (!jobs[j].fetched)
+          return 1;
+      return 0;
     endfunction
 
     // Query blocks safely

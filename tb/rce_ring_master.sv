@@ -90,6 +90,7 @@ module rce_ring_master
                      a.data));
     end
     a.status = flit[57:56];
+    a.done_cycle = cycle;
     a.read_data = flit[31:0];
     a.in_flight = 0;
     a.done = 1;
@@ -244,6 +245,8 @@ module rce_ring_master
         sent_now.in_flight = 1;
         sent_now.core_reset_epoch_at_send = core_reset_epoch;
         sent_now.send_ring_cycle = ring_cycle;
+        if (sent_now.first_send_cycle < 0)
+          sent_now.first_send_cycle = cycle;
         if (core_reset_asserted)
           sent_now.core_reset_during = 1;
         ring_in_valid <= 1'b1;

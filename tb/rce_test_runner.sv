@@ -41,9 +41,11 @@ module rce_test_runner
     int small_sizes[$];
     string case_title;
     int case_errors;
+    longint access_first_send;
+    longint access_done;
+    bit traffic_flush;
 
     // background traffic
-    bit traffic_on;
     int traffic_depth;
     int traffic_read_percent;
     int traffic_cold_percent;
@@ -73,6 +75,9 @@ module rce_test_runner
       small_sizes = '{20, 4};
       case_title = "";
       case_errors = 0;
+      access_first_send = 0;
+      access_done = 0;
+      traffic_flush = $test$plusargs("traffic_flush");
       for (int s = 0; s < 512; s++)
         set_pairs[s] = 0;
       lookup_rate = 0.0;
@@ -133,6 +138,8 @@ module rce_test_runner
           return;
         if (!a.lost && a.status == 2'd0) begin
           result = a.read_data;
+          access_first_send = a.first_send_cycle;
+          access_done = a.done_cycle;
           return;
         end
         repeat (3) @(posedge pins.ring_clk);
@@ -447,23 +454,47 @@ module rce_test_runner
     // Flush the cache
     // Each miss of the traffic stops the sweep for its fill and drops its steps in flight, so a flush under
     // traffic and back-pressure has been seen to take over 60,000 cycles.
+    // The flush time runs from the first ring slot of the CONTROL write to the response of the first STATUS read
+    // that shows flush_busy at 0. The reads follow one another, so it is late by at most one read.
     task flush();
       bit [31:0] status;
       longint start;
       longint writebacks_before;
+      longint fills_before;
+      longint requests_before;
       longint limit;
-      start = cycle;
+      longint took;
+      longint poll_start;
+      string conditions;
       writebacks_before = model.writebacks;
+      fills_before = east_commands_taken[4];
+      requests_before = model.host_reads + model.host_writes;
       limit = traffic_on ? 200000 : 60000;
+      flush_open = 1;
       reg_write(REG_CONTROL, control_value | 32'h2);
+      start = access_first_send;
       while (cycle - start < limit) begin
         reg_read(REG_STATUS, status);
         if (!status[0]) begin
-          note($sformatf("flush done in %0d cycles with %0d write-backs", cycle - start,
-                         model.writebacks - writebacks_before));
+          flush_open = 0;
+          took = access_done - start;
+          conditions = $sformatf("%0d write-backs, %0d metadata fills, %0d host requests taken, read of STATUS %0d cycles",
+                                 model.writebacks - writebacks_before, east_commands_taken[4] - fills_before,
+                                 model.host_reads + model.host_writes - requests_before,
+                                 access_done - access_first_send);
+          if (model.relocation_open())
+            conditions = {"relocation under way, ", conditions};
+          if (traffic_on)
+            conditions = {"random traffic, ", conditions};
+          note($sformatf("flush done in %0d cycles: %s", took, conditions));
+          if (took > flush_longest) begin
+            flush_longest = took;
+            flush_conditions = $sformatf("cycles %0d to %0d, %s", start, access_done, conditions);
+          end
           return;
         end
       end
+      flush_open = 0;
       fail($sformatf("STATUS.flush_busy still 1 after %0d cycles, %0d write-backs seen, traffic %s", cycle - start,
                      model.writebacks - writebacks_before, traffic_on ? "on" : "off"));
     endtask
@@ -1267,6 +1298,8 @@ module rce_test_runner
         start_job(frames[j]);
         cycles(150);
       end
+      if (traffic_flush)
+        flush();
       cycles(1500);
       final_checks();
       if (model.commits_logged < 20)
@@ -1986,7 +2019,14 @@ module rce_test_runner
       traffic_read_percent = 40;
       traffic_grow_percent = 40;
       traffic_on = 1;
-      cycles(1500);
+      if (traffic_flush) begin
+        start_random_jobs(3);
+        cycles(500);
+        flush();
+        cycles(1000);
+      end else begin
+        cycles(1500);
+      end
       final_checks();
     endtask
 
@@ -3255,6 +3295,13 @@ module rce_test_runner
     endtask
 
     task finish_run();
+      note($sformatf("longest host stall in background work: %0d cycles, %s", host_stall_longest,
+                     host_stall_conditions));
+      note($sformatf("longest other host stall in random traffic: %0d cycles, %s", other_stall_longest,
+                     other_stall_conditions));
+      note($sformatf("longest flush: %0d cycles, %s", flush_longest, flush_conditions));
+      $display("FIGURE host_stall_cycles %0d", host_stall_longest);
+      $display("FIGURE flush_cycles %0d", flush_longest);
       $display("FIGURE cycles %0d", cycle);
       if (error_count == 0) begin
         $display("BENCH PASS");
