@@ -6,6 +6,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 include model/model.mk
+include scripts/seeds.mk
 
 SIGNOFF_CONFIG := signoff/cressida_rce.toml
 SIGNOFF_JOBS ?= 8
