@@ -61,16 +61,16 @@
     "data": [],
     "seconds": 5,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=20",
       "+test=directed",
       "+test=miss",
-      "+test=relocate",
-      "+test=pool",
-      "+test=ordering",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=relocate +seed=10",
+      "+test=pool +seed=14",
+      "+test=ordering +seed=16",
+      "+test=reset_core +seed=5",
+      "+test=reset_ring +seed=3",
       "+test=errors",
-      "+test=stalls"
+      "+test=stalls +seed=20"
     ]
   },
   "spec": "doc/specification.rst",
