@@ -149,5 +149,13 @@ The bench, coverage and design checks passed with these seeds
 The ten runs take 12.8 s together. Coverage stays at 99.07% of lines and
 98.63% of branches. The workload figures move with the seed
 (``bench_cycles`` 62,958 to 68,666, ``bench_mix_end_ns`` 42,334 to 45,970),
-so the record check needs ``runs/signoff.csv`` written again. Mutants and
-gate-level runs were not part of this run.
+so the record check needs ``runs/signoff.csv`` written again.
+
+A separate mutant run with these seeds (``--only mutants -j 4``, 296 s)
+passed with 27 of 30 caught over all modules and 19 of 20 in control logic.
+Mutant 27 now survives, which seed 1 of the earlier runs caught, so it needs
+a better test::
+
+    note: survivor 27 (all): rtl/rce_repack.sv:847: u_frame_alloc.free_ready stuck at 1 as the condition of 'free_valid <= 1'b0;', in the logic of u_repack.free_valid
+
+Gate-level runs were not made.
