@@ -53,6 +53,7 @@
       "tb/rce_host_model.sv",
       "tb/rce_fabric_model.sv",
       "tb/rce_ring_master.sv",
+      "tb/rce_stall_monitor.sv",
       "tb/rce_test_runner.sv",
       "tb/cressida_rce_tb.sv"
     ],
@@ -60,16 +61,16 @@
     "data": [],
     "seconds": 5,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=20",
       "+test=directed",
       "+test=miss",
-      "+test=relocate",
-      "+test=pool",
-      "+test=ordering",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=relocate +seed=10",
+      "+test=pool +seed=14",
+      "+test=ordering +seed=16",
+      "+test=reset_core +seed=5",
+      "+test=reset_ring +seed=3",
       "+test=errors",
-      "+test=stalls"
+      "+test=stalls +seed=20"
     ]
   },
   "spec": "doc/specification.rst",
