@@ -25,3 +25,7 @@ EQUIV_COMMAND = $(EQUIV_TOOL) --config
 # simulator command lines for the own checks, with {top} and {files} filled in by the check
 SIM_RTL_RUN = $(SIM_COMMAND) --top {top} -f {files}
 SIM_NETLIST_RUN = $(SIM_COMMAND) -nospecify --top {top} -f {files}
+
+# The bench from random values: every register and memory word of {module} starts from values drawn from {start}.
+SIM_RANDOM_RUN = $(SIM_COMMAND) --threads 1 --build-threads 1 --top {top} -f {files} --two-state=random:{start} \
+	--two-state-module {module}
