@@ -297,9 +297,21 @@ module rce_cmd_arbiter (
         end
     end
 
+    // Checks start at the first reset, so that a start from random register values is not judged.
+    // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
+    // only the checks read it.
+    bit reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // check neighbor contracts
-    front_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    front_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
         !(front_push & ~front_pop & (front_count == 5'(FRONT_DEPTH))));
-    order_match: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(order_done & ~order_valid));
+    order_match: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+        !(order_done & ~order_valid));
 
 endmodule

@@ -710,9 +710,16 @@ module rce_commit #(
         end
     end
 
+    // Checks start at the first reset, so that a start from random register values is not judged.
+    // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
+    // only the checks read it.
+    bit reset_seen;
+
     // hazard checks
     always_ff @(posedge control_clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
             assert (!(beat_push && beat_count == 2'd2 && !beat_pop));
             assert (!(write_back && log_issue));
             assert ({1'b0, queue_count} + {3'd0, record_staged} + {3'd0, repack_take} <= 4'(LOG_DEPTH));

@@ -1283,6 +1283,11 @@ module rce_front #(
         end
     end
 
+    // Checks start at the first reset, so that a start from random register values is not judged.
+    // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
+    // only the checks read it.
+    bit reset_seen;
+
     // hazard checks
     logic [2:0] source_count;
 
@@ -1290,7 +1295,9 @@ module rce_front #(
                           {2'd0, go_host};
 
     always_ff @(posedge control_clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
             assert (source_count <= 3'd1);
             assert (!(squash_all && incoming_valid));
             assert (!(read_bank[0] && (write_possible[0][0] || write_possible[1][0] || write_possible[2][0] ||

@@ -854,10 +854,23 @@ module rce_repack #(
         end
     end
 
+    // Checks start at the first reset, so that a start from random register values is not judged.
+    // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
+    // only the checks read it.
+    bit reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // check results and macro accesses
-    lock_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lock_result & (lock_inflight == 3'd0)));
-    commit_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    lock_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+        !(lock_result & (lock_inflight == 3'd0)));
+    commit_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
         !(commit_result & (commits_outstanding == '0)));
-    stage_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(|(stage_write & stage_read)));
+    stage_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+        !(|(stage_write & stage_read)));
 
 endmodule

@@ -259,9 +259,16 @@ module rce_write_buffer (
     assign count_written = forward_hit ? count - {3'd0, |(ages_out & ~match)} : count + 4'd1 - {3'd0, |ages_out};
     assign empty = ~|entry_valid;
 
+    // Checks start at the first reset, so that a start from random register values is not judged.
+    // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
+    // only the checks read it.
+    bit reset_seen;
+
     // hazard checks
     always_ff @(posedge control_clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
             assert (!(write_valid && !forward_hit && !free_found));
             assert (!(write_valid && !p3_writer));
             assert ($countones(ages_out & ~refresh) <= 1);

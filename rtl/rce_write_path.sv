@@ -333,7 +333,19 @@ module rce_write_path (
         end
     end
 
+    // Checks start at the first reset, so that a start from random register values is not judged.
+    // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
+    // only the checks read it.
+    bit reset_seen;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // check the front end's contract
-    accept_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_accept_valid & write_accept_full));
+    accept_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+        !(write_accept_valid & write_accept_full));
 
 endmodule
