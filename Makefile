@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include tools/equiv.mk
 include scripts/checks.mk
+include scripts/random_start.mk
 include scripts/views.mk
 include model/model.mk
 
@@ -15,8 +16,9 @@ SIGNOFF_OUT ?= build/signoff
 
 all: flow-handoff
 
-# checks of every landing: sources, bench, mutants and coverage, the flow through placement, equivalence, constraints
-ci: ci-function flow-ci equiv ci-early
+# checks of every landing: sources, bench, mutants and coverage, the bench from random values, the flow through
+# placement, equivalence, constraints
+ci: ci-function check-random-start flow-ci equiv ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
