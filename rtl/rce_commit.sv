@@ -724,6 +724,8 @@ module rce_commit #(
             assert (!(write_back && log_issue));
             assert ({1'b0, queue_count} + {3'd0, record_staged} + {3'd0, repack_take} <= 4'(LOG_DEPTH));
             assert (!(rest_set && rest_valid));
+            // Queue entries 6 and 7 do not exist, and a read of one gives an unknown value.
+            assert (!(log_pop && log_read_index >= LOG_DEPTH));
         end
     end
 

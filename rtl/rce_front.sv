@@ -1308,6 +1308,10 @@ module rce_front #(
             assert (!(clearing && (fill_write || commit_write_possible)));
             assert (!(store_push && response_stored >= 4'(RESPONSE_DEPTH)));
             assert (!(host_slot && !(store_empty && !miss_active && !squash_miss && log_room && buffer_room)));
+            // The lock table has fewer entries than its slot index can name, and a read past its end gives an
+            // unknown value.
+            assert (!(p2_valid && p2_slot >= LOCK_ENTRIES));
+            assert (!(p3_valid && p3_slot >= LOCK_ENTRIES));
         end
     end
 

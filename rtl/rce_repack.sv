@@ -873,4 +873,15 @@ module rce_repack #(
     stage_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
         !(|(stage_write & stage_read)));
 
+    // The job and slot arrays have fewer entries than their indexes can name, and a read past their end
+    // gives an unknown value.
+    lock_job_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+        !(lock_active & (lock_job >= JOBS)));
+    commit_pick_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+        !(commit_pick_valid & (commit_pick >= SLOTS)));
+    op_slot_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+        !(op_load & (op_slot_next >= SLOTS)));
+    receive_slot_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+        !(receive_start & (receive_slot >= SLOTS)));
+
 endmodule

@@ -207,4 +207,20 @@ module rce_replay_store #(
         assign slot_operation[i] = operation;
     end
 
+    // Checks start at the first reset, so that a start from random register values is not judged.
+    // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
+    // only the checks read it.
+    bit reset_seen;
+
+    // Slots 6 and 7 do not exist, and a read of one gives an unknown value, so every slot index
+    // that is read must name a slot.
+    always_ff @(posedge control_clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
+            assert (!(first_valid && first_index >= SLOTS));
+            assert (!(lowest_found && issue_slot >= SLOTS));
+        end
+    end
+
 endmodule
