@@ -299,7 +299,8 @@ module rce_cmd_arbiter (
 
     // Checks start at the first reset, so that a start from random register values is not judged.
     // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
-    // only the checks read it.
+    // only the checks read it. Each property samples it ahead of the edge, since disable iff would read it
+    // after the edge that sets it.
     bit reset_seen;
 
     always_ff @(posedge clk) begin
@@ -309,9 +310,9 @@ module rce_cmd_arbiter (
     end
 
     // check neighbor contracts
-    front_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-        !(front_push & ~front_pop & (front_count == 5'(FRONT_DEPTH))));
-    order_match: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-        !(order_done & ~order_valid));
+    front_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> !(front_push & ~front_pop & (front_count == 5'(FRONT_DEPTH))));
+    order_match: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> !(order_done & ~order_valid));
 
 endmodule

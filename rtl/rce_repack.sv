@@ -856,7 +856,8 @@ module rce_repack #(
 
     // Checks start at the first reset, so that a start from random register values is not judged.
     // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
-    // only the checks read it.
+    // only the checks read it. Each property samples it ahead of the edge, since disable iff would read it
+    // after the edge that sets it.
     bit reset_seen;
 
     always_ff @(posedge clk) begin
@@ -866,22 +867,22 @@ module rce_repack #(
     end
 
     // check results and macro accesses
-    lock_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-        !(lock_result & (lock_inflight == 3'd0)));
-    commit_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-        !(commit_result & (commits_outstanding == '0)));
-    stage_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-        !(|(stage_write & stage_read)));
+    lock_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> !(lock_result & (lock_inflight == 3'd0)));
+    commit_result_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> !(commit_result & (commits_outstanding == '0)));
+    stage_access: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> !(|(stage_write & stage_read)));
 
     // The job and slot arrays have fewer entries than their indexes can name, and a read past their end
     // gives an unknown value.
-    lock_job_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-        !(lock_active & (lock_job >= JOBS)));
-    commit_pick_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-        !(commit_pick_valid & (commit_pick >= SLOTS)));
-    op_slot_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-        !(op_load & (op_slot_next >= SLOTS)));
-    receive_slot_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-        !(receive_start & (receive_slot >= SLOTS)));
+    lock_job_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> !(lock_active & (lock_job >= JOBS)));
+    commit_pick_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> !(commit_pick_valid & (commit_pick >= SLOTS)));
+    op_slot_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> !(op_load & (op_slot_next >= SLOTS)));
+    receive_slot_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> !(receive_start & (receive_slot >= SLOTS)));
 
 endmodule

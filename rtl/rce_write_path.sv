@@ -335,7 +335,8 @@ module rce_write_path (
 
     // Checks start at the first reset, so that a start from random register values is not judged.
     // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
-    // only the checks read it.
+    // only the checks read it. Each property samples it ahead of the edge, since disable iff would read it
+    // after the edge that sets it.
     bit reset_seen;
 
     always_ff @(posedge clk) begin
@@ -345,7 +346,7 @@ module rce_write_path (
     end
 
     // check the front end's contract
-    accept_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
-        !(write_accept_valid & write_accept_full));
+    accept_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> !(write_accept_valid & write_accept_full));
 
 endmodule

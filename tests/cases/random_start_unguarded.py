@@ -15,17 +15,17 @@ parser.add_argument("folder")
 parser.add_argument("files", nargs="+")
 arguments = parser.parse_args()
 
-immediate = re.compile(r"if \(rst\) begin\s*reset_seen <= 1'b1;\s*end else if \(reset_seen\) begin")
-concurrent = "disable iff (rst !== 1'b0 || !reset_seen)"
+immediate = re.compile(r"if \(rst\) begin\s*reset_seen <= 1'b1;\s*end else if \(reset_seen\) begin|if \(reset_seen && !rst\) begin")
+concurrent = re.compile(r"(disable iff \(rst !== 1'b0\)\s*)reset_seen (?:\|->|&&) ")
 
 folder = pathlib.Path(arguments.folder)
 folder.mkdir(parents=True, exist_ok=True)
 changed = {}
 for file in arguments.files:
     source = pathlib.Path(file)
-    text, count = immediate.subn("if (!rst) begin", source.read_text())
-    changed[source.name] = count + text.count(concurrent)
-    text = text.replace(concurrent, "disable iff (rst !== 1'b0)")
+    text, immediate_count = immediate.subn("if (!rst) begin", source.read_text())
+    text, concurrent_count = concurrent.subn(r"\1", text)
+    changed[source.name] = immediate_count + concurrent_count
     (folder / source.name).write_text(text)
     print(folder / source.name)
 if not changed.get("rce_write_buffer.sv"):
