@@ -425,4 +425,39 @@ module rce_frame_alloc (
         end
     end
 
+    // Checks start at the first reset, so that a start from random register values is not judged.
+    // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
+    // only the checks read it.
+    bit reset_seen;
+
+    // A pop leaves its word dead until a push writes it again, and a push never lands on a live word. Only
+    // the checks read this map of live words.
+    bit [1:0][255:0] pool_live;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+            pool_live <= '0;
+        end else begin
+            for (int bank = 0; bank < 2; bank++) begin
+                if (bank_write[bank]) begin
+                    pool_live[bank][bank_address[bank]] <= 1'b1;
+                end
+                if (bank_read[bank]) begin
+                    pool_live[bank][bank_address[bank]] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // pool accesses
+    always_ff @(posedge clk) begin
+        if (reset_seen && !rst) begin
+            for (int bank = 0; bank < 2; bank++) begin
+                assert (!(bank_read[bank] && !pool_live[bank][bank_address[bank]]));
+                assert (!(bank_write[bank] && pool_live[bank][bank_address[bank]]));
+            end
+        end
+    end
+
 endmodule

@@ -1285,8 +1285,21 @@ module rce_front #(
 
     // Checks start at the first reset, so that a start from random register values is not judged.
     // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
-    // only the checks read it.
+    // only the checks read it. Each property samples it ahead of the edge, since disable iff would read it
+    // after the edge that sets it.
     bit reset_seen;
+
+    // Each sweep visits every location once, in any order. The map of visited locations is cleared where a
+    // sweep begins, and only the checks read it.
+    bit [2047:0] flush_visited;
+
+    always_ff @(posedge control_clk) begin
+        if (rst || ((flush_start || flush_restart) && flush_in_flight == 2'd0)) begin
+            flush_visited <= '0;
+        end else if (flush_resolved) begin
+            flush_visited[{p3_block[9:1], p3_frame[1:0]}] <= 1'b1;
+        end
+    end
 
     // hazard checks
     logic [2:0] source_count;
@@ -1312,7 +1325,14 @@ module rce_front #(
             // unknown value.
             assert (!(p2_valid && p2_slot >= LOCK_ENTRIES));
             assert (!(p3_valid && p3_slot >= LOCK_ENTRIES));
+            // no location twice in one flush sweep
+            assert (!(flush_resolved && flush_visited[{p3_block[9:1], p3_frame[1:0]}]));
         end
     end
+
+    // A commit in P2 never names the slot whose release the lock table applies at that edge, so the
+    // table's read of the held bit needs no term for the release.
+    commit_slot_released: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen && (p2_valid && p2_kind == KIND_COMMIT) |-> !($past(lock_release) && $past(p3_slot) == p2_slot));
 
 endmodule

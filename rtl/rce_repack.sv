@@ -885,4 +885,11 @@ module rce_repack #(
     receive_slot_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         reset_seen |-> !(receive_start & (receive_slot >= SLOTS)));
 
+    // The commits of one frame resolve before the next frame drains, and lookups are issued only while
+    // their results find room, so neither count reaches its upper bits.
+    commits_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> commits_outstanding <= 8);
+    lookup_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> lookup_count <= LOOKUP_DEPTH);
+
 endmodule

@@ -209,7 +209,8 @@ module rce_replay_store #(
 
     // Checks start at the first reset, so that a start from random register values is not judged.
     // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
-    // only the checks read it.
+    // only the checks read it. Each property samples it ahead of the edge, since disable iff would read it
+    // after the edge that sets it.
     bit reset_seen;
 
     // Slots 6 and 7 do not exist, and a read of one gives an unknown value, so every slot index
@@ -222,5 +223,10 @@ module rce_replay_store #(
             assert (!(lowest_found && issue_slot >= SLOTS));
         end
     end
+
+    // The first slot is read only while it is valid, and it becomes valid only with a load, so its reset
+    // value is never read.
+    first_loaded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen && !first_valid |=> !first_valid || $past(first_set));
 
 endmodule

@@ -261,7 +261,8 @@ module rce_write_buffer (
 
     // Checks start at the first reset, so that a start from random register values is not judged.
     // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
-    // only the checks read it.
+    // only the checks read it. Each property samples it ahead of the edge, since disable iff would read it
+    // after the edge that sets it.
     bit reset_seen;
 
     // hazard checks
@@ -273,7 +274,18 @@ module rce_write_buffer (
             assert (!(write_valid && !p3_writer));
             assert ($countones(ages_out & ~refresh) <= 1);
             assert ({28'd0, count} == $countones(entry_valid));
+            // Admission lets only a direct write take the last entry, with no operation behind it, so its set
+            // value is never compared or retired while it is visible.
+            assert (!(entry_valid[ENTRIES - 1] && p2_valid));
+            assert (!entry_pending[ENTRIES - 1]);
         end
+    end
+
+    // An entry becomes visible only through a write, which also clears its aged bit, so that bit is never
+    // read while the entry is invalid.
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_check
+        entry_written: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+            reset_seen && !entry_valid[i] |=> !entry_valid[i] || $past(write_valid && target[i]));
     end
 
 endmodule
