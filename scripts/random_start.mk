@@ -2,7 +2,8 @@
 
 # make check-random-start runs a few bench runs with every register and memory word of the design started from
 # random values. make check-random-start-refused runs the same on a copy of the RTL from tests/cases whose
-# assertions judge the cycles before the first reset, and passes only if the check refuses it.
+# assertions judge the cycles before the first reset, and passes only if the check refuses it. make -j 4
+# assertions-refused runs the bench on copies of the RTL that each break the rule behind one assertion.
 
 ifndef SIM_COMMAND
 include tools/tools.mk
@@ -38,3 +39,22 @@ check-random-start-refused: scripts/random_start.py tests/cases/random_start_ung
 	@status=0; $(call random_start,$(RANDOM_START_DIR)/refused,$$(cat $(RANDOM_START_DIR)/refused.f)) || status=$$?; \
 		if [ $$status -ne 1 ]; then echo "random_start: ended with $$status on the unguarded copy, not with its failing verdict"; \
 		exit 1; fi; echo "random_start: refused the unguarded copy as it should"
+
+# Each case from tests/cases breaks one rule that an RTL assertion checks. The bench run from a random start
+# must fail on the copy (exit 1) with that assertion among those that fire; make -j runs the cases side by side.
+ASSERTION_CASES = $(shell python3 tests/cases/assertion_breaks.py --list)
+ASSERTION_DIR := $(RANDOM_START_DIR)/assertions
+
+.PHONY: assertions-refused
+
+assertions-refused: $(foreach case,$(ASSERTION_CASES),$(ASSERTION_DIR)/$(firstword $(subst :, ,$(case))).refused)
+
+$(ASSERTION_DIR)/%.refused: scripts/random_start.py tests/cases/assertion_breaks.py FORCE
+	@mkdir -p $(@D)/$*
+	@python3 tests/cases/assertion_breaks.py $* $(@D)/$*/rtl $(RANDOM_START_RTL) > $(@D)/$*.f
+	@status=0; python3 scripts/random_start.py --simulator "$(RANDOM_START_SIM)" --design $(RANDOM_START_DESIGN) \
+		--folder $(@D)/$* --run $(word 2,$(subst :, ,$(filter $*:%,$(ASSERTION_CASES)))) --start 1 $$(cat $(@D)/$*.f) \
+		$(RANDOM_START_MODELS) > $(@D)/$*.log 2>&1 || status=$$?; \
+		if [ $$status -eq 1 ] && grep -q -F "$$(cat $(@D)/$*/rtl/expected.txt)" $(@D)/$*.log; then \
+		echo "$*: refused, its assertion fired"; else tail -3 $(@D)/$*.log; \
+		echo "$*: ended with $$status without its assertion firing"; exit 1; fi
