@@ -1283,6 +1283,24 @@ module rce_front #(
         end
     end
 
+    // Checks start at the first reset, so that a start from random register values is not judged.
+    // A bit starts at 0 in simulation whatever the registers hold, and synthesis drops it because
+    // only the checks read it. Each property samples it ahead of the edge, since disable iff would read it
+    // after the edge that sets it.
+    bit reset_seen;
+
+    // Each sweep visits every location once, in any order. The map of visited locations is cleared where a
+    // sweep begins, and only the checks read it.
+    bit [2047:0] flush_visited;
+
+    always_ff @(posedge control_clk) begin
+        if (rst || ((flush_start || flush_restart) && flush_in_flight == 2'd0)) begin
+            flush_visited <= '0;
+        end else if (flush_resolved) begin
+            flush_visited[{p3_block[9:1], p3_frame[1:0]}] <= 1'b1;
+        end
+    end
+
     // hazard checks
     logic [2:0] source_count;
 
@@ -1290,7 +1308,9 @@ module rce_front #(
                           {2'd0, go_host};
 
     always_ff @(posedge control_clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end else if (reset_seen) begin
             assert (source_count <= 3'd1);
             assert (!(squash_all && incoming_valid));
             assert (!(read_bank[0] && (write_possible[0][0] || write_possible[1][0] || write_possible[2][0] ||
@@ -1301,7 +1321,18 @@ module rce_front #(
             assert (!(clearing && (fill_write || commit_write_possible)));
             assert (!(store_push && response_stored >= 4'(RESPONSE_DEPTH)));
             assert (!(host_slot && !(store_empty && !miss_active && !squash_miss && log_room && buffer_room)));
+            // The lock table has fewer entries than its slot index can name, and a read past its end gives an
+            // unknown value.
+            assert (!(p2_valid && p2_slot >= LOCK_ENTRIES));
+            assert (!(p3_valid && p3_slot >= LOCK_ENTRIES));
+            // no location twice in one flush sweep
+            assert (!(flush_resolved && flush_visited[{p3_block[9:1], p3_frame[1:0]}]));
         end
     end
+
+    // A commit in P2 never names the slot whose release the lock table applies at that edge, so the
+    // table's read of the held bit needs no term for the release.
+    commit_slot_released: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen && (p2_valid && p2_kind == KIND_COMMIT) |-> !($past(lock_release) && $past(p3_slot) == p2_slot));
 
 endmodule
