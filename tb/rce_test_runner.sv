@@ -1284,6 +1284,7 @@ module rce_test_runner
       append_exact_case();
       replayed_commit_case();
       staging_exact_case();
+      queued_write_sweep_case();
 
       // run jobs under traffic
       note("jobs under random traffic");
@@ -1529,6 +1530,83 @@ module rce_test_runner
           fail($sformatf("no write of the lock sweep was offered %0d cycles after the descriptor", k));
       reuse_frames(sources, 6);
       read_blocks(moved);
+    endtask
+
+    // Sweep an in-place write over the lookup of its block while east_cmd is held, with a read of another block
+    // ahead of it, so that the write's command waits in the front end's queue when the repack read of the block is
+    // issued. The fabric keeps the two in east_cmd order, so the new location holds the written data only when the
+    // write's command goes out first.
+    task queued_write_sweep_case();
+      block_list_t fillers;
+      int latency_min;
+      int latency_max;
+      int stale[$];
+      int in_place;
+      case_start("in-place write queued on a held east_cmd, swept over the lookup");
+      in_place = 0;
+      latency_min = fabric_read_latency_min;
+      latency_max = fabric_read_latency_max;
+      fabric_read_latency_min = 4;
+      fabric_read_latency_max = 4;
+      for (int k = 0; k <= 10; k++) begin
+        bit [24:0] frame;
+        bit [26:0] number;
+        block_state b;
+        host_request ahead;
+        host_request r;
+        longint release_cycle;
+        int errors_before;
+        string outcome;
+
+        // One unit per block keeps a stale read-back to one mismatch.
+        number = single_block_frame(1, frame);
+        mapped_blocks(hot_blocks, 1, 128, -1, fillers);
+        fillers.shuffle();
+        warm_block(fillers[0]);
+        warm_block(number);
+        fabric_hold_job_reads = 1;
+        start_job(frame);
+        wait_job_fetched(5000);
+        cycles(2);
+
+        // release the descriptor, hold east_cmd, and queue the write behind a read
+        falling_edge();
+        fabric_hold_job_reads = 0;
+        release_cycle = cycle;
+        fabric_stall_from_cycle = release_cycle + 1;
+        fabric_stall_cycles = 60;
+        ahead = make_read(fillers[0]);
+        ahead.offer_not_before = release_cycle + 1 + k;
+        r = make_write(number, same_units(number));
+        r.follow = ahead;
+        r.follow_gap = 1;
+        issue(ahead);
+        issue(r);
+        wait_hosts_done(5000, "write queued on a held east_cmd");
+        wait_jobs_done(200);
+        wait_idle(20000, "job of the queued write sweep");
+        fabric_stall_from_cycle = -1;
+
+        // read the block back from its new location
+        errors_before = error_count;
+        warm_block(number);
+        if (error_count != errors_before)
+          stale.push_back(k);
+        if (r.expected_status == STATUS_IN_PLACE)
+          in_place++;
+        b = model.get_block(number);
+        void'(check_relocation_outcome("queued write over the lookup", number, r, int'(r.accept_cycle - job_beat_cycle)));
+        outcome = (b.outcome == 1) ? "committed" : (b.outcome == 2) ? "dropped" : "no record";
+        note($sformatf("k %0d: write accepted %0d cycles after the descriptor's last beat, its command first valid on east_cmd at %0d, the repack read taken at %0d, relocation %s, read-back %s",
+                       k, r.accept_cycle - job_beat_cycle, r.command_cycle - job_beat_cycle,
+                       b.lock_seen_cycle - job_beat_cycle, outcome, (error_count != errors_before) ? "old data" : "new data"));
+      end
+      note($sformatf("old data read back after the writes at k:%s", list_text(stale)));
+      if (in_place == 0)
+        fail("no write of the queued write sweep went in place ahead of the lookup, so the case did not run");
+      fabric_read_latency_min = latency_min;
+      fabric_read_latency_max = latency_max;
+      case_end();
     endtask
 
     // Sweep an in-place write over the commit of its block, from the accept of the drain write that covers it
