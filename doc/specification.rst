@@ -862,6 +862,28 @@ its domain on, so every register sees the edges that reset it. The flops of
 ``rce_sync`` and ``rce_reset_sync`` are the exception. They sit on the clock
 before any gate, so synchronizers are never gated.
 
+The reset term of the gate in each of the 12 macro wrappers serves no
+function. The macros have no reset, and the edges that it adds while the
+macro's enable is low are ignored by the macro. It is one OR gate a wrapper,
+listed here to be removed by a later functional change. The reset value of
+``first_index`` in ``rce_replay_store`` is likewise never read, since
+``first_valid`` rises only together with ``first_set``. Both were found
+through surviving mutants, and RTL assertions check the second.
+
+Arrays read past their end
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Several arrays have fewer entries than their index can name: the six-entry
+log queue, replay slots and repack jobs with three-bit indexes, and the 48
+lock-table entries and staging slots with six-bit indexes. A read past the
+end of such an array has no defined value, so the equivalence proof lets the
+netlist take any value there. This is allowed only because no such read is
+ever used. RTL assertions require, from the first reset on, that each index
+is below its array's length whenever the read's result is used, and none of
+them fires in any testbench run, the runs from random register values
+included. This rests on simulation, not on proof, so a new array of this
+kind needs its own assertion.
+
 Scan
 ~~~~
 
