@@ -870,20 +870,6 @@ listed here to be removed by a later functional change. The reset value of
 ``first_valid`` rises only together with ``first_set``. Both were found
 through surviving mutants, and RTL assertions check the second.
 
-Arrays read past their end
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Several arrays have fewer entries than their index can name: the six-entry
-log queue, replay slots and repack jobs with three-bit indexes, and the 48
-lock-table entries and staging slots with six-bit indexes. A read past the
-end of such an array has no defined value, so the equivalence proof lets the
-netlist take any value there. This is allowed only because no such read is
-ever used. RTL assertions require, from the first reset on, that each index
-is below its array's length whenever the read's result is used, and none of
-them fires in any testbench run, the runs from random register values
-included. This rests on simulation, not on proof, so a new array of this
-kind needs its own assertion.
-
 Scan
 ~~~~
 
@@ -1247,6 +1233,20 @@ one with the run that covers it.
      - The victim is read through the pipeline, where it sees forwarding,
        and the fill is written only once the write buffer and the pipeline
        are empty.
+
+Arrays read past their end
+--------------------------
+
+Several arrays have fewer entries than their index can name: the six-entry
+log queue, replay slots and repack jobs with three-bit indexes, and the 48
+lock-table entries and staging slots with six-bit indexes. A read past the
+end of such an array has no defined value, so the equivalence proof lets the
+netlist take any value there. This is allowed only because no such read is
+ever used. RTL assertions require, from the first reset on, that each index
+is below its array's length whenever the read's result is used, and none of
+them fires in any testbench run, the runs from random register values
+included. This rests on simulation, not on proof, so a new array of this
+kind needs its own assertion.
 
 Decisions
 ---------
