@@ -68,6 +68,11 @@ module rce_cmd_arbiter (
     logic [3:0] front_read_index;
     logic [4:0] front_count;
     logic [4:0] front_count_next;
+    logic [4:0] front_writes;
+    logic [4:0] front_writes_next;
+    logic [4:0] writes_ahead;
+    logic       writes_ahead_any;
+    logic       front_write_pop;
     logic       front_empty;
     logic       front_push;
     logic       front_pop;
@@ -162,13 +167,17 @@ module rce_cmd_arbiter (
 
     // find eligible commands
     // A write waits while the order queue is full. The front end's command of this cycle goes
-    // straight to the register only when no older front command is queued.
+    // straight to the register only when no older front command is queued. A repack read waits
+    // for every front end write that was queued when the read arrived, because the fabric orders
+    // overlapping commands as they leave east_cmd and the read's lookup may have seen such a
+    // write's version.
     assign east_free = ~east_cmd_valid | east_cmd_ready;
     assign order_room = order_count != 6'(ORDER_DEPTH);
     assign head_eligible = ~front_empty & (~front_head.write | order_room);
     assign direct_eligible = front_empty & front_cmd_valid & (~front_cmd_write | order_room);
     assign front_eligible = head_eligible | direct_eligible;
-    assign repack_eligible = repack_cmd_valid & (~repack_cmd_write | order_room);
+    assign writes_ahead_any = writes_ahead != 5'd0;
+    assign repack_eligible = repack_cmd_valid & (repack_cmd_write ? order_room : ~writes_ahead_any);
     assign alloc_eligible = alloc_cmd_valid & (~alloc_cmd_write | order_room);
     assign internal_eligible = repack_eligible | alloc_eligible;
     assign repack_overtakes = repack_eligible & repack_overtake;
@@ -195,6 +204,8 @@ module rce_cmd_arbiter (
     assign front_pop = grant_front & ~front_empty;
     assign front_push = front_cmd_valid & ~(grant_front & front_empty);
     assign front_count_next = front_count + {4'd0, front_push} - {4'd0, front_pop};
+    assign front_write_pop = front_pop & front_head.write;
+    assign front_writes_next = front_writes + {4'd0, front_push & front_cmd_write} - {4'd0, front_write_pop};
 
     // load the command register
     assign front_selected = front_empty ? front_command : front_head;
@@ -251,6 +262,8 @@ module rce_cmd_arbiter (
             front_read_index <= '0;
             front_count <= '0;
             front_cmd_room <= 1'b0;
+            front_writes <= '0;
+            writes_ahead <= '0;
             order_write_index <= '0;
             order_read_index <= '0;
             order_count <= '0;
@@ -265,6 +278,14 @@ module rce_cmd_arbiter (
             front_read_index <= front_read_index + {3'd0, front_pop};
             front_count <= front_count_next;
             front_cmd_room <= front_count_next <= 5'(FRONT_DEPTH - FRONT_ROOM);
+            front_writes <= front_writes_next;
+
+            // count the writes queued ahead of the repack command
+            if (~repack_cmd_valid | repack_cmd_ready) begin
+                writes_ahead <= front_writes_next;
+            end else if (front_write_pop & writes_ahead_any) begin
+                writes_ahead <= writes_ahead - 5'd1;
+            end
             order_write_index <= order_write_index + {4'd0, order_push};
             if (order_done) begin
                 order_read_index <= order_read_index + 5'd1;
@@ -301,5 +322,32 @@ module rce_cmd_arbiter (
     front_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(front_push & ~front_pop & (front_count == 5'(FRONT_DEPTH))));
     order_match: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(order_done & ~order_valid));
+    repack_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        repack_cmd_valid & ~repack_cmd_ready
+        |=> repack_cmd_valid & $stable({repack_cmd_write, repack_cmd_addr, repack_cmd_units, repack_cmd_tag}));
+
+    // check repack reads against front end writes
+    // A write that arrives in the cycle the read loads resolved after the read's lookup, so it never
+    // overlaps the read. Queued writes are checked from the queue's indices alone.
+    function automatic logic overlaps(logic [32:0] first_addr, logic [8:0] first_units,
+                                      logic [32:0] second_addr, logic [8:0] second_units);
+        logic [9:0] first_end;
+        logic [9:0] second_end;
+        first_end = {2'b00, first_addr[7:0]} + {1'b0, first_units};
+        second_end = {2'b00, second_addr[7:0]} + {1'b0, second_units};
+        return (first_addr[32:8] == second_addr[32:8]) & ({2'b00, first_addr[7:0]} < second_end)
+             & ({2'b00, second_addr[7:0]} < first_end);
+    endfunction
+
+    repack_after_arrival: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !(repack_cmd_valid & repack_cmd_ready & ~repack_cmd_write & front_cmd_valid & front_cmd_write
+          & overlaps(front_cmd_addr, front_cmd_units, repack_cmd_addr, repack_cmd_units)));
+
+    for (genvar entry = 0; entry < FRONT_DEPTH; entry++) begin : g_repack_order
+        repack_after_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+            !(repack_cmd_valid & repack_cmd_ready & ~repack_cmd_write
+              & ({1'b0, 4'(entry) - front_read_index} < front_count) & front_queue[entry].write
+              & overlaps(front_queue[entry].addr, front_queue[entry].units, repack_cmd_addr, repack_cmd_units)));
+    end
 
 endmodule
