@@ -682,6 +682,28 @@ turns in cycles where the front end has nothing to send. A source that has
 waited 16 cycles goes ahead of the front end once, so a stream of host
 requests cannot starve relocation.
 
+A repack read does not go ahead of a front-end write that reached the
+arbiter before it. The arbiter counts the writes in its queue, and a repack
+read takes that count in its first cycle at the arbiter. The count falls by
+one as each of those writes loads, and the read is eligible only at 0. Its
+turn, the 16-cycle rule and a queue head that waits for room in the write
+order queue all leave it behind those writes. Newer front-end commands can
+still be passed.
+
+The rule is needed because the fabric keeps overlapping commands in the
+order of ``east_cmd``. A host write in place can resolve while its command
+waits in the queue, behind flush write-backs for example. The relocation
+lookup of the same block then resolves after the write and takes its
+version. A live block read that passed the queued write would return the old
+data, and the commit would still pass its version check. A write's command
+reaches the arbiter in the cycle in which the write resolves, and a live
+block read reaches it no earlier than three cycles after its lookup
+resolves, so the count includes every write that the lookup has seen. A
+front-end write that arrives later resolved after the lookup. When it writes
+the block, it counts as locked and is appended, so it never overlaps the
+read. Assertions in the arbiter check that no repack read loads while a
+queued or arriving front-end write overlaps its units.
+
 Each write command records the source of its data in the write order queue
 of 32 entries when it loads into ``east_cmd``. The sources are host data,
 the front end's one-beat writes, drain pieces and spills. A write command
