@@ -946,8 +946,12 @@ steps:
    Die                         183.924 um by 243.000 um
    ==========================  =============================================
 
-The RTL is frozen with the content of commit 317e321, and the table comes
-from its netlist (run 10). The flow settings hold the die and core at these
+The RTL was frozen with the content of commit 317e321, and the table comes
+from its netlist (run 10). Since the freeze the RTL has changed only where a
+failing test or a review finding asked for it: its assertions wait for the
+first reset and check array indexes and the reasoning behind surviving
+mutants, and the command arbiter keeps repack reads behind older front-end
+writes (commit 89c8fcc, run 15). The flow settings hold the die and core at these
 figures, so a later netlist, such as an ECO or a derivative, keeps the die,
 the core and every macro origin. The floorplan stage reports the
 utilization that the netlist gives in this core and stops above 55%, since
