@@ -1328,7 +1328,8 @@ package rce_reference_pkg;
       dram[address + 1] = descriptor[255:128];
     endfunction
 
-    // A job whose source frame is the append frame is dropped whole, so it locks and frees nothing.
+    // A job whose source frame is the append frame, or whose block count is 0 or above 8, is dropped whole, so it
+    // locks and frees nothing.
     function void write_dropped_job(bit [24:0] source, block_list_t listed);
       job_record job;
       job = new();
@@ -1342,6 +1343,12 @@ package rce_reference_pkg;
     // Write a job descriptor
     function void write_job(bit [24:0] source, block_list_t listed);
       job_record job;
+
+      // expect a drop for a block count out of range
+      if (listed.size() == 0 || listed.size() > 8) begin
+        write_dropped_job(source, listed);
+        return;
+      end
       job = new();
       job.index = job_tail;
       job.source_frame = source;
