@@ -10,8 +10,11 @@ to 18 are the counterexamples that the protocol models found afterwards,
 fixed in the specification before the RTL was written. Rows 19 to 24 come
 from a second review of the plan, made once the RTL existed. Four of its
 cases were already fixed, as the models had found them, and each now has a
-directed test. Rows 21 and 23 changed the specification and the RTL. The
-specification carries every fix, in the form that the RTL implements.
+directed test. Rows 21 and 23 changed the specification and the RTL. Rows
+25 to 33 come from a review of the repository after the RTL freeze, and row
+34 from the runs with other seeds that it asked for. Row 34 changed the
+specification and the RTL. The specification carries every fix, in the form
+that the RTL implements.
 
 The last column names the runs that cover the case:
 
@@ -293,3 +296,87 @@ The last column names the runs that cover the case:
        stay visible for two cycles after they reach their macro.
      - ``test=ordering`` (``east_cmd_ready`` held low for ten cycles around
        the write)
+   * - 25
+     - The floorplan stage derived the die from the netlist on every run,
+       so any later netlist, an ECO or a derivative, moved the frozen
+       outline and every macro origin.
+     - medium
+     - The die and core are flow settings at the frozen figures. The
+       floorplan stage reports the utilization of the current netlist in
+       that core and stops above 55%.
+     - run 13 (DEF and netlist equal to those of the derived outline),
+       ``make flow-refused`` (an overfull netlist and a moved die), the
+       floorplan check in CI
+   * - 26
+     - From random register values, the RTL's assertions fired before the
+       first reset, so a bench run from a random start failed at 1 ns.
+     - low
+     - Every assertion waits for the first reset. The netlist is unchanged.
+     - ``make check-random-start`` (in CI), ``make
+       check-random-start-refused``
+   * - 27
+     - The equivalence proof took the RTL's unknown values as free, because
+       reads index arrays past their end, with nothing to show that such a
+       value is never used.
+     - medium
+     - Assertions on all 19 such reads require the index to be in range
+       whenever the result is used. The specification, section Arrays read
+       past their end, says why the proof may take the value as free.
+     - every testbench run, ``make assertions-refused``
+   * - 28
+     - Every bench run of the sign-off used seed 1.
+     - medium
+     - The randomized runs take other seeds in the design description, and
+       ``make seeds`` runs each with 20 seeds outside CI. The sweep found
+       row 34 and a fault of the bench's model.
+     - runs 14 and 15
+   * - 29
+     - Three mutants survived on reasoning alone, and two review draws were
+       not run.
+     - low
+     - Each survivor of three draws has a better test, or an assertion of
+       the reasoning where nothing reaches the ports. The reasoning for
+       mutant 93 was wrong, and it now has a test.
+     - run 16 (draws with seeds 1, 2 and 3)
+   * - 30
+     - The kit's DRC deck ran on 95 of the die's 475 windows.
+     - medium
+     - Two more draws of windows ran on the database of record.
+     - run 16 (seeds 2 and 3)
+   * - 31
+     - Neither the host stall behind background work nor the flush time has
+       a bound. A flush under heavy host writes can last as long as the
+       traffic.
+     - medium
+     - None yet, since it needs a change of the P0 arbitration. The bench
+       prints both figures, and the specification and the interface
+       specification state the measured worst cases as known limits.
+     - FIGURE lines of every run, run 14
+   * - 32
+     - The first global route overflowed by 5,899 tracks before the
+       router's rip-up.
+     - low
+     - None needed. Wires that cross the macros have M6 alone, a quarter
+       of it reserved. The rip-up clears the overflow, and setup at global
+       route is the same.
+     - run 13
+   * - 33
+     - The README picture showed mostly routing, so macros, cells and pin
+       sides could not be told apart.
+     - low
+     - The README picture shows the placement without wires, with macro
+       names and pin sides, and ``doc/layout_routed.png`` keeps the routed
+       picture.
+     - ``make readme-picture`` (run 13)
+   * - 34
+     - A host write in place resolved while its command waited in the
+       arbiter's front-end queue. The block's relocation lookup took the
+       write's version, and the live block read went ahead of the queued
+       write. The read returned the old data, the commit passed, and the
+       new location held the data from before the write.
+     - high
+     - A repack read waits until every front-end write queued when it
+       reached the arbiter has loaded into ``east_cmd``. Assertions check
+       that no repack read loads while an older write overlaps it.
+     - ``test=relocate`` (``queued_write_sweep_case``), ``make seeds``
+       (relocate with a flush under traffic, seed 11), run 15
