@@ -314,9 +314,10 @@ logged as free (see `Freed-space log`_).
 
 A write that must append while no spare frame is available is held, and
 ``west_req_ready`` stays 0, until the pool can give a frame. Relocation
-keeps running meanwhile. Such a write is also held, for a few cycles, while
-the retire record of the previous append frame waits to be written,
-and ``STATUS`` bit 3 then shows 1 as well. The pool gives host appends no
+keeps running meanwhile. Such a write is also held while the retire record
+of the previous append frame waits to be written, and ``STATUS`` bit 3 then
+shows 1 as well. This hold is usually a few cycles, but while a flush runs it
+can last until the sweep ends or a miss stops it (section Known limits). The pool gives host appends no
 frame once it holds two or fewer, which are kept for relocation.
 
 Host responses
@@ -769,3 +770,38 @@ Edge ``k`` is the rising edge that ends cycle ``k``.
      - one request per cycle
    * - writes confined to one bank
      - at most one request every two cycles
+
+Known limits
+~~~~~~~~~~~~
+
+Neither the time that a host request waits while background work runs nor
+the time of a flush has an upper bound. A host stall is counted from the
+first cycle in which ``west_req_valid`` is 1 and ``west_req_ready`` is 0 to
+the cycle before the request is taken. A flush is counted from the first
+ring slot of the ``CONTROL`` write that sets ``flush`` to the response of
+the first ``STATUS`` read that shows ``flush_busy`` at 0, and the reads were
+100 core cycles apart, so the figure is late by up to 100 cycles. Run 14
+(``make seeds``, seeds 1 to 20 of each randomized run) measured these
+worst cases:
+
+.. table::
+
+   ========================================  ================  ========================================
+   Condition                                 Figure            Cause
+   ========================================  ================  ========================================
+   flush without host traffic                6,269 cycles      2,048 steps, two in flight
+   flush under the workload's mixed traffic  15,081 cycles     each miss stops the sweep and drops its
+                                                               steps in flight
+   flush under the stalls run's              55,898 cycles     as above, with the fabric holding
+   back-pressure                                               ``east_cmd`` and ``east_rdata``
+   flush while host writes keep               over 200,000     admission opens for single cycles, and
+   ``east_wdata`` busy                        cycles           the host slot takes almost all of them
+   host stall during a flush, workload run    1,116 cycles     a miss waits for its fill beat behind
+                                                               host read bursts on ``east_rdata``
+   host stall during a flush, stalls run      1,075 cycles     an append waits for the retire record of
+                                                               the previous append frame
+   ========================================  ================  ========================================
+
+While host writes keep ``east_wdata`` busy in nearly every cycle, a flush can
+take as long as that traffic lasts. Software that needs a flush to end should
+pause host writes.

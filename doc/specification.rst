@@ -1167,6 +1167,34 @@ limits hold them as goals:
 A directed run checks that writes confined to one bank are taken at 0.5
 requests per cycle.
 
+Known limits
+~~~~~~~~~~~~
+
+The flush time and the time that a host request waits while background work
+runs have no upper bound. Every run of the testbench prints both as
+``host_stall_cycles`` and ``flush_cycles``, and run 14 (``make seeds``,
+seeds 1 to 20) measured the worst cases that the interface specification,
+section Known limits, lists. Without host traffic a flush takes 6,269
+cycles. Under the workload's mixed traffic it took up to 15,081 cycles, and
+under the back-pressure of the stalls run up to 55,898, because each miss
+stops the sweep and drops its steps in flight.
+
+When host writes keep ``east_wdata`` busy in nearly every cycle, the
+freed-space log queue stays full and admission opens only for single
+cycles. The host slot, which is chosen a cycle ahead, takes almost all of
+them, so flush steps enter P0 about five times in 1,000 cycles, against the
+rule that internal operations win over host requests. In the pool run with a
+flush under such traffic the flush had not ended after 200,000 cycles. A
+host write that needs a new append frame waits for the retire record of the
+previous frame, and while a flush sweeps, its two steps in flight keep the
+front end's beat buffer claimed, so that wait can last until the sweep ends
+or a miss stops it (1,075 cycles in the stalls run, seed 20). The longest
+stall seen, 1,116 cycles in the workload run with seed 1, came from a miss
+whose one-beat fill waited behind host read bursts on ``east_rdata``. A
+bound on both figures needs a change of the P0 arbitration, which is later
+work. The flush variants of ``make seeds`` stay in as failing runs until
+then.
+
 Protocol models
 ---------------
 
