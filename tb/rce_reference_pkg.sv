@@ -482,6 +482,7 @@ package rce_reference_pkg;
     longint in_place_writes;
     longint relocation_commands;
     longint writebacks;
+    int pair_writebacks[bit [25:0]];
     bit [32:0] watched_fill_address;
     longint watched_fills;
 
@@ -526,6 +527,7 @@ package rce_reference_pkg;
       in_place_writes = 0;
       relocation_commands = 0;
       writebacks = 0;
+      pair_writebacks.delete();
       watched_fill_address = '1;
       watched_fills = 0;
     endfunction
@@ -1201,6 +1203,9 @@ package rce_reference_pkg;
         fail($sformatf("metadata write-back addr %0h units %0d outside the table", c.address, c.units));
         return;
       end
+      if (!pair_writebacks.exists(pair))
+        pair_writebacks[pair] = 0;
+      pair_writebacks[pair]++;
       if (word[16:0] != pair[25:9] || !word[17] || word[127:119] != 0)
         fail($sformatf("metadata write-back of pair %0h: tag %0h valid %0d top %0h", pair, word[16:0],
                        word[17], word[127:119]));

@@ -1285,6 +1285,7 @@ module rce_test_runner
       replayed_commit_case();
       staging_exact_case();
       queued_write_sweep_case();
+      log_pressure_case();
 
       // run jobs under traffic
       note("jobs under random traffic");
@@ -2093,6 +2094,7 @@ module rce_test_runner
       cycles(600);
       reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after refills");
       full_pool_case();
+      full_pool_return_case();
 
       traffic_read_percent = 40;
       traffic_grow_percent = 40;
@@ -2138,6 +2140,7 @@ module rce_test_runner
       wait_idle(40000, "read after write");
       held_command_case();
       forward_under_stall_case();
+      response_credit_case();
 
       // hammer a few blocks
       note("overlapping traffic on a few blocks");
@@ -2299,9 +2302,10 @@ module rce_test_runner
 
       start_run();
       configure(192, MARKS_RESET);
+      full_rate();
+      flush_squash_case();
       add_pairs(200, 2, 90, 64, -1);
       hot_blocks = added_blocks;
-      full_rate();
       warm(hot_blocks);
       traffic_read_percent = 50;
       traffic_on = 1;
@@ -3369,6 +3373,329 @@ module rce_test_runner
       note($sformatf("stall from cycle 6 plus shift, and the first cycles of A and C on east_cmd, as shift/A/C:%s",
                      placed));
       fabric_cmd_ready_percent = ready_percent;
+      case_end();
+    endtask
+
+    // Dirty all 2,048 cache locations, then flush while host reads miss. Each miss squashes the flush steps in
+    // flight at whatever step the sweep has reached, and the sweep must go on from its last resolved step. Every
+    // dirty word is then written back, by its flush step or as the victim of a miss.
+    task flush_squash_case();
+      bit [25:0] dirty_pairs[$];
+      bit [25:0] miss_pairs[$];
+      bit [31:0] status;
+      longint start;
+      int missing;
+      int repeated;
+      int reads;
+      bit flushing;
+      case_start("flush under squashes");
+
+      // map four pairs in every set, and one more to miss on
+      for (int s = 0; s < 512; s++)
+        for (int p = 0; p < 5; p++) begin
+          bit [25:0] pair;
+          do
+            pair = {17'($urandom), 9'(s)};
+          while (model.blocks.exists({pair, 1'b0}) || model.blocks.exists({pair, 1'b1}));
+          place_block({pair, 1'b0}, 1);
+          void'(model.get_block({pair, 1'b1}));
+          model.store_table_word(pair);
+          if (p < 4)
+            dirty_pairs.push_back(pair);
+          else
+            miss_pairs.push_back(pair);
+        end
+      miss_pairs.shuffle();
+
+      // write every pair once, which fills every way of the cold cache with a dirty word
+      fabric_read_latency_min = 1;
+      fabric_read_latency_max = 2;
+      foreach (dirty_pairs[i])
+        issue(make_write({dirty_pairs[i], 1'b0}, 1));
+      wait_idle(200000, "writes to every cache location");
+      fabric_read_latency_min = 4;
+      fabric_read_latency_max = 8;
+
+      // flush with a missing read every 20 to 50 cycles
+      model.pair_writebacks.delete();
+      reads = 0;
+      flushing = 1;
+      fork
+        begin
+          reg_write(REG_CONTROL, control_value | 32'h2);
+          start = access_first_send;
+          do
+            reg_read(REG_STATUS, status);
+          while (status[0] && cycle - start < 100000);
+          if (status[0])
+            fail($sformatf("STATUS.flush_busy still 1 after %0d cycles of flush under misses", cycle - start));
+          flushing = 0;
+        end
+        while (flushing) begin
+          cycles($urandom_range(50, 20));
+          if (flushing && reads < miss_pairs.size()) begin
+            issue(make_read({miss_pairs[reads], 1'b0}));
+            reads++;
+          end
+        end
+      join
+      wait_idle(20000, "reads during the flush");
+      note($sformatf("flush under %0d missing reads done in %0d cycles", reads, cycle - start));
+
+      // a write-back for every dirty word, none for the words that the misses filled
+      // A victim that a flush step reaches between the victim read and the fill is written back twice, which the
+      // specification allows, so only a missing write-back counts.
+      missing = 0;
+      repeated = 0;
+      foreach (dirty_pairs[i]) begin
+        int count;
+        count = model.pair_writebacks.exists(dirty_pairs[i]) ? model.pair_writebacks[dirty_pairs[i]] : 0;
+        if (count > 1)
+          repeated++;
+        if (count == 0) begin
+          missing++;
+          if (missing <= 4)
+            fail($sformatf("dirty pair %0h not written back by the flush", dirty_pairs[i]));
+        end
+      end
+      foreach (miss_pairs[i])
+        if (model.pair_writebacks.exists(miss_pairs[i]))
+          fail($sformatf("clean pair %0h written back by the flush", miss_pairs[i]));
+      if (missing > 0)
+        fail($sformatf("%0d of 2048 dirty pairs not written back by the flush", missing));
+      note($sformatf("every dirty pair written back, %0d of them twice", repeated));
+      check_table();
+      case_end();
+    endtask
+
+    // Hold east_cmd_ready low for 100 cycles while appending host writes and the commits of a drain fill the
+    // freed-space log queue. The stall starts a few cycles after the drain write in each round, so that the queue
+    // fills at different points of the commits. The model checks every record as it arrives, and the records of
+    // the host writes must reach the log ring in the order of the writes.
+    task log_pressure_case();
+      case_start("freed-space log under east back-pressure");
+      for (int round = 0; round < 8; round++) begin
+        block_list_t members;
+        block_list_t movers;
+        log_expectation wanted[$];
+        log_expectation found[$];
+        bit [24:0] source;
+        longint head_before;
+        int waited;
+        bit seen;
+
+        // one job of two small blocks, and ten small blocks to move
+        start_pack_frame();
+        source = pack_frame;
+        job_source_used[source] = 1;
+        for (int i = 0; i < 2; i++) begin
+          bit [25:0] pair;
+          int set_index;
+          do
+            set_index = $urandom_range(511, 0);
+          while (set_pairs[set_index] >= 3);
+          pair = new_pair(set_index);
+          place_block({pair, 1'b0}, $urandom_range(6, 2));
+          void'(model.get_block({pair, 1'b1}));
+          model.store_table_word(pair);
+          members.push_back({pair, 1'b0});
+        end
+        start_pack_frame();
+        for (int i = 0; i < 10; i++) begin
+          bit [25:0] pair;
+          int set_index;
+          do
+            set_index = $urandom_range(511, 0);
+          while (set_pairs[set_index] >= 3);
+          pair = new_pair(set_index);
+          place_block({pair, 1'b0}, $urandom_range(6, 2));
+          void'(model.get_block({pair, 1'b1}));
+          model.store_table_word(pair);
+          movers.push_back({pair, 1'b0});
+        end
+        warm(members);
+        warm(movers);
+        head_before = model.log_head;
+
+        // wait for the drain write
+        void'(post_job(source));
+        waited = 0;
+        seen = 0;
+        while (!seen && waited < 5000) begin
+          falling_edge();
+          waited++;
+          seen = pins.east_cmd_valid === 1'b1 && pins.east_cmd_ready === 1'b1 && pins.east_cmd_write === 1'b1 &&
+                 pins.east_cmd_tag[15:13] == KIND_REPACK;
+        end
+        if (!seen)
+          fail($sformatf("round %0d: no drain write on east_cmd", round));
+
+        // stall east_cmd while the writes move their blocks
+        foreach (movers[i]) begin
+          block_state b;
+          log_expectation e;
+          b = model.get_block(movers[i]);
+          e = new(REASON_MOVED, b.frame, int'(b.offset), int'(b.length), movers[i]);
+          wanted.push_back(e);
+          issue(make_write(movers[i], int'(b.length) + 1));
+        end
+        cycles(round % 6);
+        fabric_stall_from_cycle = cycle + 1;
+        fabric_stall_cycles = 100;
+        cycles(101);
+        fabric_stall_from_cycle = -1;
+        wait_jobs_done(100);
+        wait_idle(20000, "writes and drain under east back-pressure");
+
+        // read the host records back from the log ring
+        if (model.log_head - head_before > 256)
+          fail($sformatf("round %0d: %0d log records, more than the ring holds", round, model.log_head - head_before));
+        for (longint i = head_before; i < model.log_head; i++) begin
+          bit [32:0] address;
+          bit [255:0] record;
+          bit [24:0] frame;
+          bit [7:0] first;
+          bit [8:0] units;
+          bit [26:0] number;
+          log_expectation e;
+          address = unit_address(LOG_FRAME, 2 * int'(i & 255));
+          record = {dram_read(address + 1), dram_read(address)};
+          frame = record[24:0];
+          first = record[32:25];
+          units = record[41:33];
+          number = record[71:45];
+          if (int'(record[44:42]) == REASON_MOVED) begin
+            e = new(REASON_MOVED, frame, int'(first), int'(units), number);
+            found.push_back(e);
+          end
+        end
+        if (found.size() != wanted.size())
+          fail($sformatf("round %0d: %0d records of moved blocks in the log ring, expected %0d", round, found.size(),
+                         wanted.size()));
+        foreach (wanted[i])
+          if (i < found.size() && (found[i].frame != wanted[i].frame || found[i].first != wanted[i].first ||
+                                   found[i].units != wanted[i].units || found[i].block != wanted[i].block))
+            fail($sformatf("round %0d: log record %0d of a moved block gives block %0h at %0h+%0d length %0d, expected block %0h at %0h+%0d length %0d",
+                           round, i, found[i].block, found[i].frame, found[i].first, found[i].units,
+                           wanted[i].block, wanted[i].frame, wanted[i].first, wanted[i].units));
+      end
+      case_end();
+    endtask
+
+    // Hold west_rsp_ready low while the host keeps requesting. Eight requests wait for their responses, one for
+    // each response credit, and west_req_ready then stays low. After the release every request gets its response.
+    task response_credit_case();
+      block_list_t found;
+      host_request requests[$];
+      int low_cycles;
+      int waited;
+      int open;
+      int most;
+      case_start("response credits with west_rsp_ready held low");
+      mapped_blocks(hot_blocks, 1, 16, -1, found);
+      if (found.size() < 16) begin
+        fail($sformatf("only %0d short mapped blocks for the response credit case", found.size()));
+        return;
+      end
+      for (int i = 2; i < 16; i += 3)
+        found[i] = unmapped_block();
+      warm(found);
+      host_rsp_ready_percent = 0;
+      cycles(2);
+      for (int i = 0; i < 16; i++) begin
+        host_request r;
+        r = (i % 3 == 2) ? make_read(found[i]) : make_write(found[i], same_units(found[i]));
+        requests.push_back(r);
+        issue(r);
+      end
+
+      // count requests without a response until west_req_ready has been low for 50 cycles
+      low_cycles = 0;
+      waited = 0;
+      most = 0;
+      while (low_cycles < 50 && waited < 5000) begin
+        falling_edge();
+        waited++;
+        low_cycles = (pins.west_req_ready === 1'b0) ? low_cycles + 1 : 0;
+        open = 0;
+        foreach (requests[i])
+          if (requests[i].accept_cycle >= 0 && !requests[i].response_seen)
+            open++;
+        if (open > most)
+          most = open;
+      end
+      if (low_cycles < 50)
+        fail($sformatf("west_req_ready did not stay low with %0d responses waiting", open));
+      if (most != 8)
+        fail($sformatf("%0d requests taken without a response while west_rsp_ready was low, expected 8", most));
+      note($sformatf("%0d requests wait for their responses, west_req_ready low for %0d cycles", most, low_cycles));
+
+      // release the responses
+      host_rsp_ready_percent = 100;
+      wait_idle(20000, "requests after west_rsp_ready rose");
+      foreach (requests[i])
+        if (!requests[i].response_seen || !requests[i].completed)
+          fail($sformatf("%s of block %0h with tag %0h has no response", access_word(requests[i].write),
+                         requests[i].block, requests[i].tag));
+      case_end();
+    endtask
+
+    // Fill the pool to 512 frames, then return a frame through a job whose listed block does not live in its source
+    // frame. The block is skipped and the source frame is pushed at once, but the pool is full, so the push waits
+    // until an append takes the spare frame and its pop makes room. POOL_COUNT never passes 512.
+    task full_pool_return_case();
+      bit [31:0] value;
+      bit [24:0] source;
+      block_list_t listed;
+      int polls;
+      case_start("frame returned to a full pool");
+      set_marks({6'd0, 10'd1023, 6'd0, 10'd512});
+      give_frames(528);
+
+      // A count from 505 to 511 gets no refill, so appends take spare frames until one is due.
+      polls = 0;
+      value = 0;
+      while (value != 512 && polls < 80) begin
+        cycles(100);
+        reg_read(REG_POOL_COUNT, value);
+        if (value > 512)
+          fail($sformatf("POOL_COUNT %0d, above the 512 frames that the pool holds", value));
+        if (value > 504 && value < 512)
+          append_and_wait(128);
+        polls++;
+      end
+      if (value != 512) begin
+        fail($sformatf("POOL_COUNT %0d, the pool did not fill to 512 with 528 frames in the free list", value));
+        return;
+      end
+      note($sformatf("pool full after %0d polls", polls));
+
+      // return a frame to the full pool
+      source = fresh_frame();
+      listed.push_back(unmapped_block());
+      model.write_job(source, listed);
+      job_source_used[source] = 1;
+      reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+      wait_job_fetched(2000);
+      cycles(300);
+      reg_read(REG_POOL_COUNT, value);
+      if (value != 512)
+        fail($sformatf("POOL_COUNT %0d after a frame was returned to a full pool, expected 512", value));
+
+      // take the spare, which makes room for the returned frame
+      top_up_append_frame();
+      append_and_wait(128);
+      cycles(300);
+      reg_read(REG_POOL_COUNT, value);
+      if (value != 512)
+        fail($sformatf("POOL_COUNT %0d after an append took the spare from a full pool, expected 512", value));
+      wait_jobs_done(100);
+      check_frame_count();
+
+      // spill back to the usual marks
+      set_marks(MARKS_RESET);
+      cycles(1500);
+      reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after spills from a full pool");
       case_end();
     endtask
 
