@@ -27,11 +27,13 @@ ci-function:
 ci-early: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off on the routed block, with the project's own checks
+# the whole sign-off on the routed block, with the project's own checks; SIGNOFF_FLAGS=--record renews the record
+SIGNOFF_FLAGS ?=
 signoff: flow-handoff checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-release: signoff
+# the whole sign-off with the release bars, on the same build and views as make signoff
+release: flow-handoff checks handoff
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
 
 clean:
