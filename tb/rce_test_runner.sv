@@ -1273,6 +1273,7 @@ module rce_test_runner
       commit_sweep_case(1);
       set_marks(MARKS_RESET);
       full_slots_case();
+      locked_write_slots_case();
 
       // eight blocks per frame, locks of small blocks, retire records
       append_limit_case();
@@ -1910,6 +1911,159 @@ module rce_test_runner
       foreach (listed[f])
         read_blocks(listed[f]);
     endtask
+
+    // Lock every entry in turn. In round r, r one-block jobs take the lower job slots, so that an eight-block job
+    // lands in slot r. Repack reads are held, so every lock stays held while its block is written with a length no
+    // larger than its present one.
+    task locked_write_slots_case();
+      bit written_slot[int];
+      int missing[$];
+      note("relocation: write to a locked block in every lock entry");
+      for (int round = 0; round < 6; round++) begin
+        bit [24:0] frames[$];
+        block_list_t listed;
+        host_request writes[$];
+        int slots[$];
+        int waited;
+        bit [24:0] frame;
+        longint drops;
+
+        // list one-block jobs, then the eight-block job
+        if (model.free_count < 64)
+          give_frames(64);
+        for (int j = 0; j < round; j++) begin
+          listed.push_back(single_block_frame($urandom_range(12, 2), frame));
+          frames.push_back(frame);
+        end
+        frames.push_back(eight_block_frame(listed));
+        warm(listed);
+        fabric_hold_repack_reads = 1;
+        foreach (frames[f])
+          list_job(frames[f]);
+        reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+
+        // wait for every repack read on east_cmd
+        waited = 0;
+        while (!all_locked(listed) && waited < 10000) begin
+          @(posedge pins.core_clk);
+          waited++;
+        end
+        if (!all_locked(listed)) begin
+          fail($sformatf("round %0d: not every repack read of %0d blocks was issued while the reads were held",
+                         round, listed.size()));
+          fabric_hold_repack_reads = 0;
+          return;
+        end
+
+        // write every locked block
+        drops = model.drops_logged;
+        foreach (listed[i]) begin
+          host_request r;
+          r = make_write(listed[i], (i % 2 == 0) ? same_units(listed[i]) : shrink_units(listed[i]));
+          writes.push_back(r);
+          slots.push_back(model.get_block(listed[i]).repack_slot);
+          issue(r);
+        end
+        wait_hosts_done(5000, "writes to locked blocks");
+        fabric_hold_repack_reads = 0;
+        wait_jobs_done(300);
+        wait_idle(20000, "jobs with locked writes");
+
+        // check appends and drops
+        foreach (writes[i]) begin
+          block_state b;
+          b = model.get_block(listed[i]);
+          if (writes[i].expected_status != STATUS_APPENDED || b.outcome != 2)
+            fail($sformatf("round %0d: write to block %0h in lock entry %0d was %s and its relocation %s", round,
+                           listed[i], slots[i], (writes[i].expected_status == STATUS_APPENDED) ? "appended" :
+                           "not appended", (b.outcome == 2) ? "dropped" : "not dropped"));
+          written_slot[slots[i]] = 1;
+        end
+        if (model.drops_logged != drops + longint'(writes.size()))
+          fail($sformatf("round %0d: %0d relocations dropped after %0d locked writes", round,
+                         model.drops_logged - drops, writes.size()));
+        reg_expect(REG_DROPS, 32'(model.drops_logged), "DROPS after locked writes");
+        note($sformatf("round %0d: locked writes appended in lock entries%s", round, list_text(slots)));
+        read_blocks(listed);
+      end
+      for (int slot = 0; slot < 48; slot++)
+        if (!written_slot.exists(slot))
+          missing.push_back(slot);
+      if (missing.size() != 0)
+        fail($sformatf("no locked write reached lock entries%s", list_text(missing)));
+      entries_free_case();
+    endtask
+
+    // Six jobs of eight blocks after the locked writes. They take all 48 lock entries and commit every block.
+    task entries_free_case();
+      bit [24:0] frames[$];
+      block_list_t listed;
+      bit slot_seen[int];
+      int missing[$];
+      int waited;
+      longint commits;
+      note("relocation: every lock entry free after the locked writes");
+      if (model.free_count < 64)
+        give_frames(64);
+      for (int j = 0; j < 6; j++)
+        frames.push_back(eight_block_frame(listed));
+      warm(listed);
+      fabric_hold_repack_reads = 1;
+      foreach (frames[f])
+        list_job(frames[f]);
+      reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+      waited = 0;
+      while (model.job_head != model.job_tail && waited < 20000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      cycles(200);
+      commits = model.commits_logged;
+      fabric_hold_repack_reads = 0;
+      wait_jobs_done(300);
+      wait_idle(20000, "six jobs of eight blocks");
+      foreach (listed[i]) begin
+        block_state b;
+        b = model.get_block(listed[i]);
+        if (b.outcome != 1)
+          fail($sformatf("block %0h of the six jobs was not committed", listed[i]));
+        slot_seen[b.repack_slot] = 1;
+      end
+      if (model.commits_logged != commits + 48)
+        fail($sformatf("%0d of 48 relocations committed", model.commits_logged - commits));
+      for (int slot = 0; slot < 48; slot++)
+        if (!slot_seen.exists(slot))
+          missing.push_back(slot);
+      if (missing.size() != 0)
+        fail($sformatf("six jobs of eight blocks left lock entries%s unused", list_text(missing)));
+      read_blocks(listed);
+    endtask
+
+    // Make a fresh frame that holds eight small blocks
+    function bit [24:0] eight_block_frame(ref block_list_t blocks);
+      start_pack_frame();
+      job_source_used[pack_frame] = 1;
+      for (int i = 0; i < 8; i++) begin
+        int set_index;
+        bit [25:0] pair;
+        do
+          set_index = $urandom_range(511, 0);
+        while (set_pairs[set_index] >= 3);
+        pair = new_pair(set_index);
+        place_block({pair, 1'b0}, $urandom_range(16, 2));
+        void'(model.get_block({pair, 1'b1}));
+        model.store_table_word(pair);
+        blocks.push_back({pair, 1'b0});
+      end
+      return pack_frame;
+    endfunction
+
+    function bit all_locked(block_list_t blocks);
+      foreach (blocks[i])
+        if (model.get_block(blocks[i]).lock_seen_cycle < 0)
+          return 0;
+      return 1;
+    endfunction
 
     // Stream reads and writes into one bank, so that the bank is read in every cycle and posted words pile up
     task full_buffer_case();
