@@ -2125,6 +2125,94 @@ module rce_test_runner
       reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after spills from the top");
     endtask
 
+    // Return a source frame while the pool is full. The pool is brought to 505 frames with the low-water mark at
+    // 505, so the drain's destination pop starts a refill that fills the pool to 512 before the job's frame comes
+    // back. That frame must wait until a spill makes room, and no frame may be lost.
+    task full_pool_return_case();
+      bit [31:0] pool;
+      bit [31:0] listed;
+      bit [31:0] previous;
+      bit [24:0] frame;
+      bit [24:0] append_before;
+      bit [26:0] number;
+      int outside_before;
+      int outside_after;
+      int waited;
+      case_start("source frame returned to a full pool");
+      wait_idle(20000, "traffic before the full pool");
+      if (model.free_count < 600)
+        give_frames(600);
+
+      // refill to 505 or more
+      set_marks({6'd0, 10'd1023, 6'd0, 10'd505});
+      previous = 0;
+      for (int i = 0; i < 100; i++) begin
+        cycles(200);
+        reg_read(REG_POOL_COUNT, pool);
+        if (pool >= 505 && pool == previous)
+          break;
+        previous = pool;
+      end
+      if (pool < 505 || pool > 512) begin
+        fail($sformatf("POOL_COUNT %0d after refills up to the low-water mark 505", pool));
+        set_marks(MARKS_RESET);
+        return;
+      end
+
+      // Take single frames by appends until 505 are left. Every new append frame takes one spare.
+      set_marks({6'd0, 10'd1023, 6'd0, 10'd0});
+      for (int i = 0; i < 40 && pool > 505; i++) begin
+        append_before = model.append_frame;
+        append_and_wait(128);
+        if (model.append_frame != append_before) begin
+          cycles(20);
+          reg_read(REG_POOL_COUNT, pool);
+        end
+      end
+      if (pool != 505) begin
+        fail($sformatf("POOL_COUNT %0d, not 505, after appends took single frames", pool));
+        set_marks(MARKS_RESET);
+        return;
+      end
+      reg_read(REG_FREE_COUNT, listed);
+      outside_before = model.free_frames.size() + model.source_frame_job.size() - int'(pool) - int'(listed);
+
+      // run a one-block job
+      number = single_block_frame($urandom_range(20, 2), frame);
+      warm_block(number);
+      set_marks({6'd0, 10'd1023, 6'd0, 10'd505});
+      start_job(frame);
+      waited = 0;
+      while (model.get_block(number).outcome == 0 && waited < 5000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      if (model.get_block(number).outcome != 1)
+        fail($sformatf("block %0h of the job was not committed", number));
+      cycles(300);
+      reg_read(REG_POOL_COUNT, pool);
+      if (pool != 512)
+        fail($sformatf("POOL_COUNT %0d after the destination pop and its refill, expected 512", pool));
+
+      // spill one beat, which lets the waiting frame in
+      set_marks({6'd0, 10'd508, 6'd0, 10'd0});
+      wait_jobs_done(200);
+      wait_idle(20000, "spill from the full pool");
+      cycles(200);
+      reg_read(REG_POOL_COUNT, pool);
+      reg_read(REG_FREE_COUNT, listed);
+      outside_after = model.free_frames.size() + model.source_frame_job.size() - int'(pool) - int'(listed);
+      if (pool != 505)
+        fail($sformatf("POOL_COUNT %0d after one spill from 512 and the returned frame, expected 505", pool));
+      if (outside_after != outside_before)
+        fail($sformatf("%0d free frames outside the pool and the free list before the job, %0d after it",
+                       outside_before, outside_after));
+      reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after the spill");
+      set_marks(MARKS_RESET);
+      cycles(1500);
+      case_end();
+    endtask
+
     // Pool run
     task test_pool();
       block_list_t fresh;
@@ -2247,6 +2335,7 @@ module rce_test_runner
       cycles(600);
       reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after refills");
       full_pool_case();
+      full_pool_return_case();
 
       traffic_read_percent = 40;
       traffic_grow_percent = 40;
