@@ -17,6 +17,8 @@ module cressida_rce_tb;
   logic core_clk;
   logic ring_clk;
   logic core_rst_n;
+  logic core_rst_clocked;
+  logic core_pulse_low;
   logic ring_rst_n;
 
   logic         west_req_valid;
@@ -202,7 +204,9 @@ module cressida_rce_tb;
   initial begin
     core_clk = 1'b0;
     ring_clk = 1'b0;
-    core_rst_n = 1'b0;
+    core_rst_clocked = 1'b0;
+    core_reset_pulse_start_ns = 0.0;
+    core_reset_pulse_ns = 0.0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -311,8 +315,24 @@ module cressida_rce_tb;
   // Count cycles, drive the core reset
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    core_rst_n <= !core_reset_asserted;
+    core_rst_clocked <= !core_reset_asserted;
   end
+
+  // Pull the pin low between core edges when a sequence asks, for a pulse exactly as short as allowed
+  initial begin
+    core_pulse_low = 1'b0;
+    forever begin
+      @(posedge core_clk);
+      if (core_reset_pulse_start_ns > $realtime && core_reset_pulse_start_ns - $realtime < core_period_ns) begin
+        #(core_reset_pulse_start_ns - $realtime);
+        core_pulse_low = 1'b1;
+        #(core_reset_pulse_ns);
+        core_pulse_low = 1'b0;
+      end
+    end
+  end
+
+  assign core_rst_n = core_rst_clocked & !core_pulse_low;
 
   // While the core is in reset, no west or east port takes a transfer. A gate-level start may give the
   // clock a random first value, so an edge at time 0 is ignored.

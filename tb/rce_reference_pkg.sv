@@ -64,6 +64,8 @@ package rce_reference_pkg;
   int error_count;
   int error_limit;
   bit core_reset_asserted;
+  real core_reset_pulse_start_ns;
+  real core_reset_pulse_ns;
   bit ring_reset_asserted;
   int core_reset_epoch;
   longint core_release_ring_cycle;

@@ -2471,6 +2471,7 @@ module rce_test_runner
       reg_expect(REG_FREE_COUNT, 32'h0, "FREE_COUNT after reset");
       reg_expect(REG_POOL_MARKS, MARKS_RESET, "POOL_MARKS after reset");
       wait_idle(5000, "first read after reset");
+      reset_during_access_case();
       configure(128, MARKS_RESET);
 
       // reset in mid-traffic
@@ -2531,6 +2532,94 @@ module rce_test_runner
       start_random_jobs(2);
       cycles(1500);
       final_checks();
+    endtask
+
+    // Pulse the core reset while a ring read of ID is open. The pin is low for just over two ring periods, so the
+    // synchronized core reset lasts 20 core cycles. Placed to start a few picoseconds more than one ring period
+    // before a ring edge, it is sampled by the node at that edge alone, k ring cycles after the node took the read.
+    task reset_during_access_case();
+      real core_period;
+      real ring_period;
+      real core_edge;
+      int ratio;
+      case_start("core reset pulse during a ring read");
+      @(posedge pins.core_clk);
+      core_edge = $realtime;
+      @(posedge pins.core_clk);
+      core_period = $realtime - core_edge;
+      core_edge = $realtime;
+      @(posedge pins.ring_clk);
+      ring_period = $realtime;
+      @(posedge pins.ring_clk);
+      ring_period = $realtime - ring_period;
+      ratio = int'(ring_period / core_period - 0.5);
+      for (int k = 1; k <= 6; k++) begin
+        ring_access a;
+        ring_access after;
+        real sample_time;
+        real offset;
+        real fall_time;
+        longint slot_cycle;
+        longint sample_cycle;
+        longint formed_cycle;
+        bit found;
+
+        // find a ring edge within 12 ps of a core edge, two edges for the read to reach the node and k more
+        found = 0;
+        for (int edge_count = 0; edge_count < 400 && !found; edge_count++) begin
+          @(posedge pins.ring_clk);
+          sample_time = $realtime + real'(2 + k) * ring_period;
+          offset = sample_time - core_edge;
+          offset = offset - core_period * $floor(offset / core_period + 0.5);
+          found = (offset > 0.002 && offset < 0.012) || (offset < -0.002 && offset > -0.012);
+        end
+        if (!found) begin
+          fail("no ring edge close enough to a core edge for a one-sample reset");
+          return;
+        end
+
+        // send the read, pulse the pin
+        @(negedge pins.ring_clk);
+        slot_cycle = ring_cycle;
+        a = new();
+        a.address = REG_ID;
+        ring_queue.push_back(a);
+        fall_time = sample_time - offset - real'(ratio + 2) * core_period + 0.01;
+        core_reset_pulse_start_ns = fall_time;
+        core_reset_pulse_ns = 2.0 * ring_period + 0.002;
+        #(fall_time - $realtime);
+        core_reset_epoch++;
+        #(sample_time - $realtime + 0.1);
+        sample_cycle = cycle;
+        #(fall_time + core_reset_pulse_ns + 0.1 - $realtime);
+        core_release_ring_cycle = ring_cycle;
+        if (a.send_ring_cycle != slot_cycle) begin
+          fail($sformatf("k %0d: the read left in ring cycle %0d, planned %0d", k, a.send_ring_cycle, slot_cycle));
+          return;
+        end
+        ring_wait(a);
+        note($sformatf("k %0d: read of ID answered with status %0d data %0h, %0d cycles after the reset's ring sample",
+                       k, a.status, a.read_data, a.done_cycle - sample_cycle));
+        // A response that leaves the node at the edge where the node first acts on the reset was formed before it.
+        formed_cycle = sample_cycle + longint'(3.0 * ring_period / core_period) + 1;
+        if (!(a.status == 2'd1 && a.read_data == 0) &&
+            !(a.status == 2'd0 && a.read_data == ID_VALUE && a.done_cycle <= formed_cycle))
+          fail($sformatf("k %0d: ring read of ID with a core reset after its request gave status %0d data %0h", k,
+                         a.status, a.read_data));
+
+        // the ring works once the core has left reset
+        model.clear_traffic();
+        model.resync_from_dram();
+        repeat (6) @(posedge pins.ring_clk);
+        after = new();
+        after.address = REG_ID;
+        ring_wait(after);
+        if (after.status != 2'd0 || after.read_data != ID_VALUE)
+          fail($sformatf("k %0d: ring read of ID after the reset gave status %0d data %0h", k, after.status,
+                         after.read_data));
+        wait_clearing();
+      end
+      case_end();
     endtask
 
     // Ring reset run
