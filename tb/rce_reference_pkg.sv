@@ -1379,10 +1379,13 @@ package rce_reference_pkg;
       bit [26:0] number;
       int job;
       staged_block place;
+      block_state best;
       relocation_commands++;
       found = 0;
       if (c.tag[12:8] != 0)
         fail($sformatf("repack read tag %0h", c.tag));
+      // A frame can be listed again once it has been reused, so the newest job that lists the address owns the read.
+      best = null;
       foreach (blocks[n]) begin
         block_state b;
         b = blocks[n];
@@ -1392,6 +1395,12 @@ package rce_reference_pkg;
           continue;
         if (!jobs_fetched_for(b))
           continue;
+        if (best == null || b.job_index > best.job_index)
+          best = b;
+      end
+      if (best != null) begin
+        block_state b;
+        b = best;
         found = 1;
         if (b.skip_expected)
           fail($sformatf("repack read of block %0h, which a host write moved before its job was fetched",
@@ -1404,7 +1413,6 @@ package rce_reference_pkg;
         b.repack_slot = int'(c.tag[7:0]);
         number = b.number;
         job = b.job_index;
-        break;
       end
       if (!found) begin
         fail($sformatf("repack read addr %0h units %0d holds no block of a fetched job", c.address, c.units));
