@@ -64,6 +64,8 @@ package rce_reference_pkg;
   int error_count;
   int error_limit;
   bit core_reset_asserted;
+  real core_reset_pulse_start_ns;
+  real core_reset_pulse_ns;
   bit ring_reset_asserted;
   int core_reset_epoch;
   longint core_release_ring_cycle;
@@ -189,6 +191,7 @@ package rce_reference_pkg;
     bit [7:0] listed_length;
     int job_index;
     longint lock_seen_cycle;
+    int repack_slot;
     bit appended_while_listed;
     bit skip_expected;
     bit was_listed;
@@ -206,6 +209,7 @@ package rce_reference_pkg;
       relocation = RELOCATION_NONE;
       job_index = -1;
       lock_seen_cycle = -1;
+      repack_slot = -1;
       appended_while_listed = 0;
       skip_expected = 0;
       was_listed = 0;
@@ -1370,6 +1374,7 @@ package rce_reference_pkg;
           b.listed_length = b.length;
           b.job_index = job.index;
           b.lock_seen_cycle = -1;
+          b.repack_slot = -1;
           b.appended_while_listed = 0;
           b.skip_expected = 0;
           b.outcome = 0;
@@ -1386,10 +1391,13 @@ package rce_reference_pkg;
       bit [26:0] number;
       int job;
       staged_block place;
+      block_state best;
       relocation_commands++;
       found = 0;
       if (c.tag[12:8] != 0)
         fail($sformatf("repack read tag %0h", c.tag));
+      // A frame can be listed again once it has been reused, so the newest job that lists the address owns the read.
+      best = null;
       foreach (blocks[n]) begin
         block_state b;
         b = blocks[n];
@@ -1399,6 +1407,12 @@ package rce_reference_pkg;
           continue;
         if (!jobs_fetched_for(b))
           continue;
+        if (best == null || b.job_index > best.job_index)
+          best = b;
+      end
+      if (best != null) begin
+        block_state b;
+        b = best;
         found = 1;
         if (b.skip_expected)
           fail($sformatf("repack read of block %0h, which a host write moved before its job was fetched",
@@ -1408,9 +1422,9 @@ package rce_reference_pkg;
                          b.listed_length));
         if (b.lock_seen_cycle < 0)
           b.lock_seen_cycle = cycle;
+        b.repack_slot = int'(c.tag[7:0]);
         number = b.number;
         job = b.job_index;
-        break;
       end
       if (!found) begin
         fail($sformatf("repack read addr %0h units %0d holds no block of a fetched job", c.address, c.units));

@@ -1273,6 +1273,7 @@ module rce_test_runner
       commit_sweep_case(1);
       set_marks(MARKS_RESET);
       full_slots_case();
+      locked_write_slots_case();
 
       // eight blocks per frame, locks of small blocks, retire records
       append_limit_case();
@@ -1912,6 +1913,159 @@ module rce_test_runner
         read_blocks(listed[f]);
     endtask
 
+    // Lock every entry in turn. In round r, r one-block jobs take the lower job slots, so that an eight-block job
+    // lands in slot r. Repack reads are held, so every lock stays held while its block is written with a length no
+    // larger than its present one.
+    task locked_write_slots_case();
+      bit written_slot[int];
+      int missing[$];
+      note("relocation: write to a locked block in every lock entry");
+      for (int round = 0; round < 6; round++) begin
+        bit [24:0] frames[$];
+        block_list_t listed;
+        host_request writes[$];
+        int slots[$];
+        int waited;
+        bit [24:0] frame;
+        longint drops;
+
+        // list one-block jobs, then the eight-block job
+        if (model.free_count < 64)
+          give_frames(64);
+        for (int j = 0; j < round; j++) begin
+          listed.push_back(single_block_frame($urandom_range(12, 2), frame));
+          frames.push_back(frame);
+        end
+        frames.push_back(eight_block_frame(listed));
+        warm(listed);
+        fabric_hold_repack_reads = 1;
+        foreach (frames[f])
+          list_job(frames[f]);
+        reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+
+        // wait for every repack read on east_cmd
+        waited = 0;
+        while (!all_locked(listed) && waited < 10000) begin
+          @(posedge pins.core_clk);
+          waited++;
+        end
+        if (!all_locked(listed)) begin
+          fail($sformatf("round %0d: not every repack read of %0d blocks was issued while the reads were held",
+                         round, listed.size()));
+          fabric_hold_repack_reads = 0;
+          return;
+        end
+
+        // write every locked block
+        drops = model.drops_logged;
+        foreach (listed[i]) begin
+          host_request r;
+          r = make_write(listed[i], (i % 2 == 0) ? same_units(listed[i]) : shrink_units(listed[i]));
+          writes.push_back(r);
+          slots.push_back(model.get_block(listed[i]).repack_slot);
+          issue(r);
+        end
+        wait_hosts_done(5000, "writes to locked blocks");
+        fabric_hold_repack_reads = 0;
+        wait_jobs_done(300);
+        wait_idle(20000, "jobs with locked writes");
+
+        // check appends and drops
+        foreach (writes[i]) begin
+          block_state b;
+          b = model.get_block(listed[i]);
+          if (writes[i].expected_status != STATUS_APPENDED || b.outcome != 2)
+            fail($sformatf("round %0d: write to block %0h in lock entry %0d was %s and its relocation %s", round,
+                           listed[i], slots[i], (writes[i].expected_status == STATUS_APPENDED) ? "appended" :
+                           "not appended", (b.outcome == 2) ? "dropped" : "not dropped"));
+          written_slot[slots[i]] = 1;
+        end
+        if (model.drops_logged != drops + longint'(writes.size()))
+          fail($sformatf("round %0d: %0d relocations dropped after %0d locked writes", round,
+                         model.drops_logged - drops, writes.size()));
+        reg_expect(REG_DROPS, 32'(model.drops_logged), "DROPS after locked writes");
+        note($sformatf("round %0d: locked writes appended in lock entries%s", round, list_text(slots)));
+        read_blocks(listed);
+      end
+      for (int slot = 0; slot < 48; slot++)
+        if (!written_slot.exists(slot))
+          missing.push_back(slot);
+      if (missing.size() != 0)
+        fail($sformatf("no locked write reached lock entries%s", list_text(missing)));
+      entries_free_case();
+    endtask
+
+    // Six jobs of eight blocks after the locked writes. They take all 48 lock entries and commit every block.
+    task entries_free_case();
+      bit [24:0] frames[$];
+      block_list_t listed;
+      bit slot_seen[int];
+      int missing[$];
+      int waited;
+      longint commits;
+      note("relocation: every lock entry free after the locked writes");
+      if (model.free_count < 64)
+        give_frames(64);
+      for (int j = 0; j < 6; j++)
+        frames.push_back(eight_block_frame(listed));
+      warm(listed);
+      fabric_hold_repack_reads = 1;
+      foreach (frames[f])
+        list_job(frames[f]);
+      reg_write(REG_JOB_TAIL, 32'(model.job_tail));
+      waited = 0;
+      while (model.job_head != model.job_tail && waited < 20000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      cycles(200);
+      commits = model.commits_logged;
+      fabric_hold_repack_reads = 0;
+      wait_jobs_done(300);
+      wait_idle(20000, "six jobs of eight blocks");
+      foreach (listed[i]) begin
+        block_state b;
+        b = model.get_block(listed[i]);
+        if (b.outcome != 1)
+          fail($sformatf("block %0h of the six jobs was not committed", listed[i]));
+        slot_seen[b.repack_slot] = 1;
+      end
+      if (model.commits_logged != commits + 48)
+        fail($sformatf("%0d of 48 relocations committed", model.commits_logged - commits));
+      for (int slot = 0; slot < 48; slot++)
+        if (!slot_seen.exists(slot))
+          missing.push_back(slot);
+      if (missing.size() != 0)
+        fail($sformatf("six jobs of eight blocks left lock entries%s unused", list_text(missing)));
+      read_blocks(listed);
+    endtask
+
+    // Make a fresh frame that holds eight small blocks
+    function bit [24:0] eight_block_frame(ref block_list_t blocks);
+      start_pack_frame();
+      job_source_used[pack_frame] = 1;
+      for (int i = 0; i < 8; i++) begin
+        int set_index;
+        bit [25:0] pair;
+        do
+          set_index = $urandom_range(511, 0);
+        while (set_pairs[set_index] >= 3);
+        pair = new_pair(set_index);
+        place_block({pair, 1'b0}, $urandom_range(16, 2));
+        void'(model.get_block({pair, 1'b1}));
+        model.store_table_word(pair);
+        blocks.push_back({pair, 1'b0});
+      end
+      return pack_frame;
+    endfunction
+
+    function bit all_locked(block_list_t blocks);
+      foreach (blocks[i])
+        if (model.get_block(blocks[i]).lock_seen_cycle < 0)
+          return 0;
+      return 1;
+    endfunction
+
     // Stream reads and writes into one bank, so that the bank is read in every cycle and posted words pile up
     task full_buffer_case();
       block_list_t bank_mapped;
@@ -1970,6 +2124,94 @@ module rce_test_runner
       if (value > 448)
         fail($sformatf("POOL_COUNT %0d above the high-water mark 448 after spills", value));
       reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after spills from the top");
+    endtask
+
+    // Return a source frame while the pool is full. The pool is brought to 505 frames with the low-water mark at
+    // 505, so the drain's destination pop starts a refill that fills the pool to 512 before the job's frame comes
+    // back. That frame must wait until a spill makes room, and no frame may be lost.
+    task full_pool_return_case();
+      bit [31:0] pool;
+      bit [31:0] listed;
+      bit [31:0] previous;
+      bit [24:0] frame;
+      bit [24:0] append_before;
+      bit [26:0] number;
+      int outside_before;
+      int outside_after;
+      int waited;
+      case_start("source frame returned to a full pool");
+      wait_idle(20000, "traffic before the full pool");
+      if (model.free_count < 600)
+        give_frames(600);
+
+      // refill to 505 or more
+      set_marks({6'd0, 10'd1023, 6'd0, 10'd505});
+      previous = 0;
+      for (int i = 0; i < 100; i++) begin
+        cycles(200);
+        reg_read(REG_POOL_COUNT, pool);
+        if (pool >= 505 && pool == previous)
+          break;
+        previous = pool;
+      end
+      if (pool < 505 || pool > 512) begin
+        fail($sformatf("POOL_COUNT %0d after refills up to the low-water mark 505", pool));
+        set_marks(MARKS_RESET);
+        return;
+      end
+
+      // Take single frames by appends until 505 are left. Every new append frame takes one spare.
+      set_marks({6'd0, 10'd1023, 6'd0, 10'd0});
+      for (int i = 0; i < 40 && pool > 505; i++) begin
+        append_before = model.append_frame;
+        append_and_wait(128);
+        if (model.append_frame != append_before) begin
+          cycles(20);
+          reg_read(REG_POOL_COUNT, pool);
+        end
+      end
+      if (pool != 505) begin
+        fail($sformatf("POOL_COUNT %0d, not 505, after appends took single frames", pool));
+        set_marks(MARKS_RESET);
+        return;
+      end
+      reg_read(REG_FREE_COUNT, listed);
+      outside_before = model.free_frames.size() + model.source_frame_job.size() - int'(pool) - int'(listed);
+
+      // run a one-block job
+      number = single_block_frame($urandom_range(20, 2), frame);
+      warm_block(number);
+      set_marks({6'd0, 10'd1023, 6'd0, 10'd505});
+      start_job(frame);
+      waited = 0;
+      while (model.get_block(number).outcome == 0 && waited < 5000) begin
+        @(posedge pins.core_clk);
+        waited++;
+      end
+      if (model.get_block(number).outcome != 1)
+        fail($sformatf("block %0h of the job was not committed", number));
+      cycles(300);
+      reg_read(REG_POOL_COUNT, pool);
+      if (pool != 512)
+        fail($sformatf("POOL_COUNT %0d after the destination pop and its refill, expected 512", pool));
+
+      // spill one beat, which lets the waiting frame in
+      set_marks({6'd0, 10'd508, 6'd0, 10'd0});
+      wait_jobs_done(200);
+      wait_idle(20000, "spill from the full pool");
+      cycles(200);
+      reg_read(REG_POOL_COUNT, pool);
+      reg_read(REG_FREE_COUNT, listed);
+      outside_after = model.free_frames.size() + model.source_frame_job.size() - int'(pool) - int'(listed);
+      if (pool != 505)
+        fail($sformatf("POOL_COUNT %0d after one spill from 512 and the returned frame, expected 505", pool));
+      if (outside_after != outside_before)
+        fail($sformatf("%0d free frames outside the pool and the free list before the job, %0d after it",
+                       outside_before, outside_after));
+      reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after the spill");
+      set_marks(MARKS_RESET);
+      cycles(1500);
+      case_end();
     endtask
 
     // Pool run
@@ -2231,6 +2473,7 @@ module rce_test_runner
       reg_expect(REG_FREE_COUNT, 32'h0, "FREE_COUNT after reset");
       reg_expect(REG_POOL_MARKS, MARKS_RESET, "POOL_MARKS after reset");
       wait_idle(5000, "first read after reset");
+      reset_during_access_case();
       configure(128, MARKS_RESET);
 
       // reset in mid-traffic
@@ -2291,6 +2534,94 @@ module rce_test_runner
       start_random_jobs(2);
       cycles(1500);
       final_checks();
+    endtask
+
+    // Pulse the core reset while a ring read of ID is open. The pin is low for just over two ring periods, so the
+    // synchronized core reset lasts 20 core cycles. Placed to start a few picoseconds more than one ring period
+    // before a ring edge, it is sampled by the node at that edge alone, k ring cycles after the node took the read.
+    task reset_during_access_case();
+      real core_period;
+      real ring_period;
+      real core_edge;
+      int ratio;
+      case_start("core reset pulse during a ring read");
+      @(posedge pins.core_clk);
+      core_edge = $realtime;
+      @(posedge pins.core_clk);
+      core_period = $realtime - core_edge;
+      core_edge = $realtime;
+      @(posedge pins.ring_clk);
+      ring_period = $realtime;
+      @(posedge pins.ring_clk);
+      ring_period = $realtime - ring_period;
+      ratio = int'(ring_period / core_period - 0.5);
+      for (int k = 1; k <= 6; k++) begin
+        ring_access a;
+        ring_access after;
+        real sample_time;
+        real offset;
+        real fall_time;
+        longint slot_cycle;
+        longint sample_cycle;
+        longint formed_cycle;
+        bit found;
+
+        // find a ring edge within 12 ps of a core edge, two edges for the read to reach the node and k more
+        found = 0;
+        for (int edge_count = 0; edge_count < 400 && !found; edge_count++) begin
+          @(posedge pins.ring_clk);
+          sample_time = $realtime + real'(2 + k) * ring_period;
+          offset = sample_time - core_edge;
+          offset = offset - core_period * $floor(offset / core_period + 0.5);
+          found = (offset > 0.002 && offset < 0.012) || (offset < -0.002 && offset > -0.012);
+        end
+        if (!found) begin
+          fail("no ring edge close enough to a core edge for a one-sample reset");
+          return;
+        end
+
+        // send the read, pulse the pin
+        @(negedge pins.ring_clk);
+        slot_cycle = ring_cycle;
+        a = new();
+        a.address = REG_ID;
+        ring_queue.push_back(a);
+        fall_time = sample_time - offset - real'(ratio + 2) * core_period + 0.01;
+        core_reset_pulse_start_ns = fall_time;
+        core_reset_pulse_ns = 2.0 * ring_period + 0.002;
+        #(fall_time - $realtime);
+        core_reset_epoch++;
+        #(sample_time - $realtime + 0.1);
+        sample_cycle = cycle;
+        #(fall_time + core_reset_pulse_ns + 0.1 - $realtime);
+        core_release_ring_cycle = ring_cycle;
+        if (a.send_ring_cycle != slot_cycle) begin
+          fail($sformatf("k %0d: the read left in ring cycle %0d, planned %0d", k, a.send_ring_cycle, slot_cycle));
+          return;
+        end
+        ring_wait(a);
+        note($sformatf("k %0d: read of ID answered with status %0d data %0h, %0d cycles after the reset's ring sample",
+                       k, a.status, a.read_data, a.done_cycle - sample_cycle));
+        // A response that leaves the node at the edge where the node first acts on the reset was formed before it.
+        formed_cycle = sample_cycle + longint'(3.0 * ring_period / core_period) + 1;
+        if (!(a.status == 2'd1 && a.read_data == 0) &&
+            !(a.status == 2'd0 && a.read_data == ID_VALUE && a.done_cycle <= formed_cycle))
+          fail($sformatf("k %0d: ring read of ID with a core reset after its request gave status %0d data %0h", k,
+                         a.status, a.read_data));
+
+        // the ring works once the core has left reset
+        model.clear_traffic();
+        model.resync_from_dram();
+        repeat (6) @(posedge pins.ring_clk);
+        after = new();
+        after.address = REG_ID;
+        ring_wait(after);
+        if (after.status != 2'd0 || after.read_data != ID_VALUE)
+          fail($sformatf("k %0d: ring read of ID after the reset gave status %0d data %0h", k, after.status,
+                         after.read_data));
+        wait_clearing();
+      end
+      case_end();
     endtask
 
     // Ring reset run
