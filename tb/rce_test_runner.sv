@@ -2337,6 +2337,7 @@ module rce_test_runner
       reg_expect(REG_FREE_COUNT, 32'(model.free_count), "FREE_COUNT after refills");
       full_pool_case();
       full_pool_return_case();
+      full_pool_push_wait_case();
 
       traffic_read_percent = 40;
       traffic_grow_percent = 40;
@@ -3974,7 +3975,7 @@ module rce_test_runner
     // Fill the pool to 512 frames, then return a frame through a job whose listed block does not live in its source
     // frame. The block is skipped and the source frame is pushed at once, but the pool is full, so the push waits
     // until an append takes the spare frame and its pop makes room. POOL_COUNT never passes 512.
-    task full_pool_return_case();
+    task full_pool_push_wait_case();
       bit [31:0] value;
       bit [24:0] source;
       block_list_t listed;
