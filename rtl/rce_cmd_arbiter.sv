@@ -335,6 +335,11 @@ module rce_cmd_arbiter (
         reset_seen |-> !(front_push & ~front_pop & (front_count == 5'(FRONT_DEPTH))));
     order_match: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         reset_seen |-> !(order_done & ~order_valid));
+
+    // The front end stops sending while the queue holds more than FRONT_DEPTH - FRONT_ROOM commands, so the
+    // queue never fills and the top bit of its count stays 0.
+    front_below_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        reset_seen |-> (front_count < 5'(FRONT_DEPTH)));
     repack_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         reset_seen & repack_cmd_valid & ~repack_cmd_ready
         |=> repack_cmd_valid & $stable({repack_cmd_write, repack_cmd_addr, repack_cmd_units, repack_cmd_tag}));

@@ -11,6 +11,12 @@ import sys
 
 # case: file, text, replacement, bench run, text of the assertion that must fire, and its file where another
 CASES = {
+    "front_queue_fills": (
+        "rce_cmd_arbiter.sv",
+        "front_cmd_room <= front_count_next <= 5'(FRONT_DEPTH - FRONT_ROOM);",
+        "front_cmd_room <= 1'b1;",
+        "+test=stalls",
+        "front_below_full: assert property"),
     "log_read_wraps_late": (
         "rce_commit.sv",
         "log_read_index <= (log_read_index == 3'(LOG_DEPTH - 1)) ? 3'd0 : log_read_index + 3'd1;",
