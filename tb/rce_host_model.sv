@@ -28,6 +28,7 @@ module rce_host_model
 );
 
   host_request presented;
+  bit offer_head;
   host_request data_queue[$];
   int beat_index;
   longint burst_start;
@@ -209,8 +210,11 @@ module rce_host_model
           model.check_complete(r);
           void'(data_queue.pop_front());
           beat_index = 0;
-          if (data_queue.size() > 0 && data_queue[0].accept_cycle >= 0)
-            data_queue[0].present_cycle = cycle + 1 + longint'($urandom_range(host_wdata_delay_max, 0));
+          // Nested, since one simulator build evaluated the && here without its short circuit.
+          if (data_queue.size() > 0) begin
+            if (data_queue[0].accept_cycle >= 0)
+              data_queue[0].present_cycle = cycle + 1 + longint'($urandom_range(host_wdata_delay_max, 0));
+          end
         end
       end
 
@@ -232,7 +236,10 @@ module rce_host_model
       // present the next request
       if (presented == null) begin
         west_req_valid <= 1'b0;
-        if (host_queue.size() > 0 && may_offer(host_queue[0]) && !chance(host_req_gap_percent)) begin
+        offer_head = 0;
+        if (host_queue.size() > 0)
+          offer_head = may_offer(host_queue[0]);
+        if (offer_head && !chance(host_req_gap_percent)) begin
           int t;
           t = free_tag();
           if (t >= 0) begin

@@ -3152,6 +3152,7 @@ module rce_test_runner
       host_request fourth;
       host_request fifth;
       host_request back;
+      bit second_late;
       int units_a;
       int units_b;
       same_bank.delete();
@@ -3215,9 +3216,11 @@ module rce_test_runner
       issue(back);
       issue(make_read(number ^ 27'd1));
       wait_idle(5000, "growing writes around a busy bank");
+      second_late = 0;
+      if (second != null)
+        second_late = second.accept_cycle - a.accept_cycle != 2;
       if (b.accept_cycle - a.accept_cycle != 1 || third.accept_cycle - a.accept_cycle != 3 ||
-          fourth.accept_cycle - a.accept_cycle != 4 || fifth.accept_cycle - a.accept_cycle != 5 ||
-          (second != null && second.accept_cycle - a.accept_cycle != 2))
+          fourth.accept_cycle - a.accept_cycle != 4 || fifth.accept_cycle - a.accept_cycle != 5 || second_late)
         fail($sformatf("growing writes around a busy bank accepted at %0d, %0d, %0d, %0d behind the first, planned 1, 3, 4, 5",
                        b.accept_cycle - a.accept_cycle, third.accept_cycle - a.accept_cycle,
                        fourth.accept_cycle - a.accept_cycle, fifth.accept_cycle - a.accept_cycle));
