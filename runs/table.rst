@@ -21,4 +21,7 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 11   11_signoff_record           sign-off      +47.1       0        +11.8   0         0       23,614
 12   12_signoff_final            sign-off      +47.1       0        +11.8   0         0       23,614
 13   13_first_route_congestion   final         +41.7       0        +12.2   0         0       23,614
+14   14_bench_seeds              bench         n/a         n/a      n/a     n/a       n/a     n/a
+15   15_repack_read_order        final         +35.0       0        +13.2   0         0       23,616
+16   16_signoff_record           sign-off      +32.9       0        +13.1   0         0       23,616
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
