@@ -11,7 +11,12 @@ interface specification, and the design in the specification.
 Release
 -------
 
-@RELEASE@
+This is release 1.0 of the block, tagged ``v1.0``. Its database is the one
+that the sign-off of record built and signed off (run 16, commit 35813c6),
+and the release run rebuilt it from a clean clone with the sign-off's
+release bars (run 17, commit 58c9a11). Later commits change only documents
+and run records. The README lists every target against its measured figure
+and what stays open.
 
 Hand-off views
 --------------
@@ -95,7 +100,22 @@ passes only when the check refuses the slow corner's abstract timed against
 the fast corner, and the rule checker refuses an abstract with shapes on
 and beside reserved tracks.
 
-@ABSTRACT@
+In run 16 every port of the three abstracts compared, with these worst
+differences, abstract minus flat timing:
+
+.. table::
+
+   ======  ===========  ==========  ===================  ===================
+   Corner  Setup        Hold        Clock to output,     Clock to output,
+                                    late                 early
+   ======  ===========  ==========  ===================  ===================
+   SS      -2.03 ps     +0.01 ps    +0.53 ps             -0.54 ps
+   TT      -0.98 ps     +0.01 ps    +0.83 ps             -0.29 ps
+   FF      -0.89 ps     -0.01 ps    +0.51 ps             -0.19 ps
+   ======  ===========  ==========  ===================  ===================
+
+The arcs of the clock pins themselves (pulse width, minimum period) are
+listed in the reports and not compared.
 
 The macros have a typical view only, so every arc of the timing abstracts
 that passes through a macro is an estimate. The kit gives one set of
@@ -198,8 +218,13 @@ Clocks
    ============  ============  ============  ============  ==========================
 
 The two clocks are asynchronous to each other. Each has its own tree from
-its pin. @CLOCK@ Balance the neighbors on both sides to that insertion at
-the slow corner. The timing abstracts are written with propagated clocks,
+its pin. In run 16 the mean insertion delay from the ``core_clk`` pin to the
+3,691 port registers was 341.9 ps at the slow corner (336.3 to 353.1 ps),
+251.6 ps at TT and 200.7 ps at FF, within the specification's 350 ps and
+30 ps. The arrivals at all 14,155 ``core_clk`` clock pins spread over
+29.4 ps at the slow corner. ``ring_clk`` reaches its 110 port registers at
+363.6 ps. Balance the neighbors on both sides to these insertions at each
+corner. The timing abstracts are written with propagated clocks,
 so their arcs include the block's insertion delay.
 
 Modes and constraints
@@ -242,18 +267,18 @@ is a static strap, bounded at 1.0 ns of wire.
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins, and each may be applied
-alone. Keep ``core_rst_n`` low for at least 20 ns,
-two ``ring_clk`` periods, so that the ring node sees it. ``core_rst_n`` resets the core domain of the block,
-which belongs to the core domain of the whole controller together with the
-west engines and the fabric port. The domain enters reset within three core
-cycles of the pin falling and leaves it within three cycles of the pin
-rising, and then clears the metadata cache for 256 cycles before it takes
-host requests. Configure the engine over the ring after that, since its
-registers return to their reset values. ``ring_rst_n`` resets the ring node
-alone, and the core keeps its registers and its traffic. While
-``test_mode`` is 1, each reset pin drives its domain directly, so the tester
-controls both resets in ``shift``.
+Both resets are active low and asynchronous at the pins, and each may be
+applied alone. Keep ``core_rst_n`` low for at least 20 ns, two ``ring_clk``
+periods, so that the ring node sees it. ``core_rst_n`` resets the core
+domain of the block, which belongs to the core domain of the whole
+controller together with the west engines and the fabric port. The domain
+enters reset within three core cycles of the pin falling and leaves it
+within three cycles of the pin rising, and then clears the metadata cache
+for 256 cycles before it takes host requests. Configure the engine over the
+ring after that, since its registers return to their reset values.
+``ring_rst_n`` resets the ring node alone, and the core keeps its registers
+and its traffic. While ``test_mode`` is 1, each reset pin drives its domain
+directly, so the tester controls both resets in ``shift``.
 
 Register ring
 -------------
@@ -288,9 +313,28 @@ power only, and signals stay on M1 to M7.
 
 The specification limits the static IR drop to 2.5% of the supply per rail,
 and that limit covers the block and the top together, since their drops add.
-@IR@
+The block's share is the worst static drop that the sign-off measures inside
+the block, fed at its M9 pins, with 3 mW for each 256x128 macro and 1.5 mW
+for each 256x32 macro at full rate (estimates). In run 16 it was 2.11% on
+``VDD`` and 2.01% on ``VSS`` at 45.6 mW, so your grid may drop at most
+0.39% of the supply on ``VDD`` and 0.49% on ``VSS``, from the supply to
+those pins.
 
 Known limits
 ------------
 
-@LIMITS@
+- A host request can wait more than 1,000 cycles while background work
+  runs, and a flush has no upper bound while host writes keep ``east_wdata``
+  busy. The interface specification, section Known limits, gives the worst
+  cases that run 14 measured. Software that needs a flush to end should
+  pause host writes.
+- A frame takes at most eight blocks, so blocks that average under 32 units
+  leave room unused, and a relocation job of eight such blocks gains no
+  frame. Host appends held at the pool's reserve then resume only through a
+  refill from the free list or through jobs of fewer blocks.
+- The SRAM macros have a typical timing view only. Every arc of the timing
+  abstracts that passes through a macro is an estimate, with twice the
+  on-chip variation derate on the macro.
+- The power and the IR drop of the block rest on the specification's
+  estimates of the macros' power, 3 mW for each 256x128 macro and 1.5 mW
+  for each 256x32 macro at full rate.

@@ -18,6 +18,10 @@ behavior. The block is built flat as one level, ``cressida_rce``, on ASAP7 at
 1.0 GHz, with 12 SRAM macros and about 38,200 standard cells. There is no
 hardened partition, so the timing of the block is its flat timing.
 
+This document describes release 1.0 of the block, tagged ``v1.0``. Its
+sign-off of record is run 16 at commit 35813c6, and its release run is
+run 17 at commit 58c9a11.
+
 Units
 -----
 
