@@ -337,7 +337,7 @@ The last column names the runs that cover the case:
      - Each survivor of three draws has a better test, or an assertion of
        the reasoning where nothing reaches the ports. The reasoning for
        mutant 93 was wrong, and it now has a test.
-     - run 16 (draws with seeds 1, 2 and 3)
+     - run 16 (the default draw and the draws with seeds 2 and 3)
    * - 30
      - The kit's DRC deck ran on 95 of the die's 475 windows.
      - medium
