@@ -49,7 +49,7 @@ database run 17 rebuilt. `runs/table.rst` lists every run, and
 | Static IR drop | 2.5% per rail | VDD 2.11%, VSS 2.01% at 45.6 mW | run 16 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 in control; seeds 2 and 3: 28 and 27 of 30, 18 and 19 of 20 | run 16 |
 | Coverage | 90% of lines and branches | 99.30% of lines, 98.19% of branches | run 16 |
-| Cells | about 38,200 planned, at most 76,400 | 37,932 at the sign-off's synthesis, 37,998 at the flow's, LOCK_ENTRIES 48 | run 16 |
+| Cells | about 38,200 planned (corrected after trial synthesis, run 1), at most 76,400 | 37,932 at the sign-off's synthesis, 37,998 at the flow's, LOCK_ENTRIES 48 | run 16 |
 | Timing abstract against flat timing | within 5 ps | 2.03 ps at SS, 0.98 at TT, 0.89 at FF | run 16 |
 
 The bench figures come from the workload run of the bench on the RTL (seed
