@@ -53,7 +53,13 @@ Project checks
 
 The timing abstracts agreed with the flat timing at every port within
 2.03 ps at SS, 0.98 ps at TT and 0.89 ps at FF, against the tolerance of
-5 ps. @REFUSED@
+5 ps. On the same clone, ``make checks-refused``,
+``handoff-refused``, ``flow-refused``, ``pin-order-refused``,
+``check-random-start-refused`` and ``assertions-refused`` each refused every
+bad input (17 broken copies of the RTL for the assertions).
+
+CI (``bash .ci/run`` from a clean clone of commit 58c9a11 with an empty
+``HOME``) passed in 7 minutes 40 seconds.
 
 Review draws
 ------------
