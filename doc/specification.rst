@@ -136,7 +136,7 @@ Lock table size
 
 ``LOCK_ENTRIES`` is the sizing parameter, and it is set to 48. The plan
 started at 32 and allowed 16 to 48 after trial synthesis, to bring the cell
-count nearest the planned 48,000. The value must be a multiple of 8, because
+count nearest the first estimate of 48,000. The value must be a multiple of 8, because
 job slot ``j`` owns lock entries ``8*j`` to ``8*j + 7``.
 
 .. table::
