@@ -80,7 +80,7 @@ the block's new place (frame 200142, unit 65) holds the data from before
 the write. The specification's write order (section DRAM commands and write
 order) lets a repack read pass an older front-end write to the same units.
 This is a fault of the frozen design, in the specification and the RTL
-alike. The other 19 seeds never reached the
+alike. Run 15 fixes it. The other 19 seeds never reached the
 read-back of the final checks, so a loss there would not have been seen.
 
 In the other 19 relocate seeds the flush took 91,968 to 113,338 cycles.
