@@ -24,4 +24,5 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 14   14_bench_seeds              bench         n/a         n/a      n/a     n/a       n/a     n/a
 15   15_repack_read_order        final         +35.0       0        +13.2   0         0       23,616
 16   16_signoff_record           sign-off      +32.9       0        +13.1   0         0       23,616
+17   17_release                  sign-off      +32.9       0        +13.1   0         0       23,616
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================

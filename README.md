@@ -11,8 +11,8 @@ ASAP7 at 1.0 GHz, from RTL to GDS.
 
 ![Placed block](doc/layout.png)
 
-The picture shows the final placement without wires (run 13, the database of
-runs 9 to 12): the eight metadata macros in the west half, the staging pair in
+The picture shows the final placement without wires (run 16, the released
+database): the eight metadata macros in the west half, the staging pair in
 the south-east corner, the allocator pair on the north edge, the placed cells
 in grey, and the span and count of the pins on each edge.
 `doc/layout_routed.png` shows the routed layout of the same run.
@@ -20,7 +20,8 @@ in grey, and the span and count of the pins on each edge.
 **Release 1.0 is signed off.** The sign-off of record (run 16, commit
 35813c6, `make signoff` from a clean clone) gave SIGNOFF PASS and wrote
 `runs/signoff.csv`. The release run (run 17, commit 58c9a11, `make release`
-from a clean clone, with the sign-off's release bars) gave @REL_VERDICT@.
+from a clean clone, with the sign-off's release bars) gave SIGNOFF PASS with 30 checks passed,
+the record included, and rebuilt the same DEF and netlist.
 The release is tagged `v1.0`, and the commits after 58c9a11 change only
 documents and run records. The figures below come from run 16, whose
 database run 17 rebuilt. `runs/table.rst` lists every run, and
