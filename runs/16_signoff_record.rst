@@ -36,6 +36,11 @@ The worst setup path now ends in the command arbiter's new count, with
 32.9 ps to spare at the slow corner. Run 12 had 47.1 ps on a path in the
 frame allocator.
 
+The first global routes of this database overflowed by 6,651 tracks on
+2,210 gcell edges (5,899 in run 13). The router's rip-up and two extra
+rounds cleared them, as run 13 describes, and the final layout has no router
+marker.
+
 Project checks
 --------------
 
