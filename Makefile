@@ -8,12 +8,14 @@ include scripts/random_start.mk
 include scripts/views.mk
 include model/model.mk
 include scripts/seeds.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/cressida_rce.toml
+ECO_SIGNOFF_CONFIG := signoff/cressida_rce_eco1.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all ci ci-function ci-early signoff release clean
+.PHONY: all ci ci-function ci-eco-function ci-early signoff release clean
 
 all: flow-handoff
 
@@ -23,6 +25,10 @@ ci: ci-function check-random-start flow-ci equiv ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+# the function checks of release 1.1 on the patched copy
+ci-eco-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1_function
 
 ci-early: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early

@@ -1,0 +1,114 @@
+# Cressida-RCE sign-off, release 1.1: the functional ECO on the routed block of release 1.0
+include = "signoff/cressida_rce.limits.toml"
+design = "build/eco/design.json"
+
+# The timing audit reads every port in each mode, which took 42 minutes on the routed block.
+patience = 3
+
+# netlist and layout from the ECO stages, on the patched copy that make eco-source writes
+[files]
+synth = "build/eco/syn/cressida_rce.v"
+def = "build/eco/pnr/6_final.def"
+gds = "build/eco/pnr/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit's models OR each write into the old word and drive X after an idle cycle, so the project's models serve.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after placement, and the RTL ties scan_out low"
+
+# reset pins
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "in test mode each reset pin drives its domain's reset directly, so the tester controls it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "each reset pin enters its own two-flop reset synchronizer"
+
+# register access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.reg_request*"]
+reason = "the ring node's request, synchronized in the core clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.reg_acknowledge*"]
+reason = "the acknowledge of the register access, synchronized in the ring clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage_n*"]
+reason = "the synchronized core reset, synchronized again in the ring clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_write*", "u_ring_node.reg_address*"]
+reason = "access fields held by the ring node from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_read_data*"]
+reason = "read data held by the registers while the acknowledge is high, taken only once the acknowledge is seen"
+
+# static pins
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+reason = "the node number is strapped and does not change while the ring runs"
+
+# unread pins
+[[allow]]
+what = "unread_input"
+names = ["east_rdata_tag[8]", "east_rdata_tag[9]", "east_rdata_tag[10]"]
+reason = "DRAM tag bits 10 to 8 carry no information for any destination"
+
+# rule report of the ECO's database, committed as generated beside release 1.0's
+[[rebuilt]]
+committed = "views/rules_eco1.rpt"
+built = "build/eco/views/rules.rpt"
+
+# the bounds of release 1.1, under the conditions of the specification, section Known limits
+[[goal]]
+figure = "bench_max_flush_cycles"
+max = 50000
+
+[[goal]]
+figure = "bench_max_host_stall_cycles"
+max = 256
+
+# The copy without the arbitration patch is the RTL of release 1.0, on which the bench's bounds must fail.
+[[fault]]
+patch = "tests/faults/eco1_release10_arbitration.patch"
+build = "make eco-source"
+fails = "bench"
+
+# What the ECO keeps of the released layout
+[frozen]
+start = "build/flow/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional ECO on the routed block of release 1.0, already handed to chip integration"
+except = []
