@@ -7,10 +7,14 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_PATCHES ?= $(wildcard eco/arbitration.patch eco/bench.patch)
 
-.PHONY: eco-source
+.PHONY: eco-source eco-seeds
 
 eco-source: $(ECO_DESIGN)
 
 # The copy is rewritten file by file where its content changes, and the description only when it changes.
 $(ECO_DESIGN): FORCE
 	@python3 eco/source.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES)
+
+# every randomized bench run with every seed, on the patched copy
+eco-seeds: eco-source
+	$(MAKE) seeds SEEDS_DESIGN=$(ECO_DESIGN) SEEDS_DIR=$(ECO_DIR)/seeds

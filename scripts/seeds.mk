@@ -3,6 +3,7 @@
 # make seeds runs each randomized test of the bench with every seed of SEEDS_LIST, outside CI.
 
 SEEDS_DIR ?= build/seeds
+SEEDS_DESIGN ?= design.json
 SEEDS_TESTS ?= workload relocate pool ordering stalls reset_core reset_ring relocate,traffic_flush pool,traffic_flush
 SEEDS_LIST ?= 1-20
 SEEDS_JOBS ?= 4
@@ -12,5 +13,5 @@ SEEDS_MODELS := sim/fakeram_256x128.sv sim/fakeram7_256x32.sv \
 .PHONY: seeds
 
 seeds:
-	python3 scripts/bench_seeds.py --design design.json --folder $(SEEDS_DIR) --tests "$(SEEDS_TESTS)" \
+	python3 scripts/bench_seeds.py --design $(SEEDS_DESIGN) --folder $(SEEDS_DIR) --tests "$(SEEDS_TESTS)" \
 		--seeds "$(SEEDS_LIST)" --jobs $(SEEDS_JOBS) $(SEEDS_MODELS)
