@@ -301,6 +301,13 @@ A write with ``units`` of 0 has no data burst. The burst of a write with
 ``units`` above 128 is taken and dropped. A write answered with ``ERROR``
 changes no translation entry, and a relocation of its block goes on.
 
+The block limits the host write backlog, which is the beats of accepted
+writes of 1 to 128 units that have not yet appeared on ``east_wdata``. A
+request of any kind is accepted only while at most 192 such beats wait, so
+the backlog never exceeds 256 beats. Up to four 64-beat writes are accepted
+in consecutive cycles, and further requests wait, with ``west_req_ready`` at
+0, until enough of that data has left.
+
 An appended block goes to the append frame at the append pointer. A frame
 takes at most eight appended blocks, so that one job descriptor can always
 list every block in it. When the block does not fit before the end of the
@@ -316,9 +323,15 @@ A write that must append while no spare frame is available is held, and
 ``west_req_ready`` stays 0, until the pool can give a frame. Relocation
 keeps running meanwhile. Such a write is also held while the retire record
 of the previous append frame waits to be written, and ``STATUS`` bit 3 then
-shows 1 as well. This hold is usually a few cycles, but while a flush runs it
-can last until the sweep ends or a miss stops it (section Known limits). The pool gives host appends no
-frame once it holds two or fewer, which are kept for relocation.
+shows 1 as well. This hold lasts until the record's command has entered the
+command arbiter. That needs room in the front end's command queue (at most
+four commands waiting), a free place in the beat buffer beyond those kept
+for flush steps and victims, no command of a resolving operation in that
+cycle and no fill read waiting. It is a few cycles unless host reads wait
+in the queue for read room or behind a miss chain. The record's beat can
+still be waiting behind host write bursts on ``east_wdata`` when the hold
+ends. The pool gives host appends no frame once it holds two or
+fewer, which are kept for relocation.
 
 Host responses
 ~~~~~~~~~~~~~~
@@ -774,34 +787,34 @@ Edge ``k`` is the rising edge that ends cycle ``k``.
 Known limits
 ~~~~~~~~~~~~
 
-Neither the time that a host request waits while background work runs nor
-the time of a flush has an upper bound. A host stall is counted from the
-first cycle in which ``west_req_valid`` is 1 and ``west_req_ready`` is 0 to
-the cycle before the request is taken. A flush is counted from the first
-ring slot of the ``CONTROL`` write that sets ``flush`` to the response of
-the first ``STATUS`` read that shows ``flush_busy`` at 0, and the reads were
-100 core cycles apart, so the figure is late by up to 100 cycles. Run 14
-(``make seeds``, seeds 1 to 20 of each randomized run) measured these
-worst cases:
+A flush ends within 50,000 cycles of the ``CONTROL`` write that starts it,
+including saturating host writes, when ``CONTROL.enable`` is 1, the cache
+clear after a reset has ended, you take responses and read data in every
+cycle, you offer the first beat of each write burst within 4 cycles of the
+later of its request's acceptance and the end of the previous burst, and
+the fabric takes every command and beat and makes each read ready 4 to 12
+cycles after taking it. The specification, section Known limits, derives
+the bound and gives the formula for a slower fabric.
 
-.. table::
+While a flush sweep runs, host requests share P0 with it. Each request lets
+the sweep finish at least eight steps before the next request is accepted,
+and a write lets it take one more step for each eight beats of data. A
+relocation operation also lets the sweep take eight steps, after which you
+are offered the next turn. You therefore see ``west_req_ready`` at 0 for
+several tens of cycles after each request, and never two requests accepted
+in consecutive cycles. A stream of 64-beat writes gets roughly half of the
+``east_wdata`` bandwidth during a sweep (an estimate from the share, not
+measured).
+The engine's own commands on ``east_cmd`` (fills, write-backs and log
+records) can go ahead of host reads that were resolved before them, and
+fills ahead of host writes as well. Their ranges never overlap host data.
 
-   ========================================  ================  ========================================
-   Condition                                 Figure            Cause
-   ========================================  ================  ========================================
-   flush without host traffic                6,269 cycles      2,048 steps, two in flight
-   flush under the workload's mixed traffic  15,081 cycles     each miss stops the sweep and drops its
-                                                               steps in flight
-   flush under the stalls run's              55,898 cycles     as above, with the fabric holding
-   back-pressure                                               ``east_cmd`` and ``east_rdata``
-   flush while host writes keep               over 200,000     admission opens for single cycles, and
-   ``east_wdata`` busy                        cycles           the host slot takes almost all of them
-   host stall during a flush, workload run    1,116 cycles     a miss waits for its fill beat behind
-                                                               host read bursts on ``east_rdata``
-   host stall during a flush, stalls run      1,075 cycles     an append waits for the retire record of
-                                                               the previous append frame
-   ========================================  ================  ========================================
-
-While host writes keep ``east_wdata`` busy in nearly every cycle, a flush can
-take as long as that traffic lasts. Software that needs a flush to end should
-pause host writes.
+The time that a host request waits behind background work and misses has
+no bound of 256 cycles in release 1.1. A metadata fill can be returned after
+every read outstanding, up to 321 beats, because the lookup rate of 0.95
+over a burst of 64 hits needs that many, and a request also waits for host
+reads already accepted to load. Under the conditions above the derived
+bound is 1,455 cycles outside a flush sweep and 1,717 cycles during one.
+The specification, section Known limits, derives both and gives the
+formula. The sign-off bench's workload run measured 463 cycles on the
+release 1.1 RTL, against 802 cycles for release 1.0.

@@ -18,9 +18,12 @@ behavior. The block is built flat as one level, ``cressida_rce``, on ASAP7 at
 1.0 GHz, with 12 SRAM macros and about 38,200 standard cells. There is no
 hardened partition, so the timing of the block is its flat timing.
 
-This document describes release 1.0 of the block, tagged ``v1.0``. Its
-sign-off of record is run 16 at commit 35813c6, and its release run is
-run 17 at commit 58c9a11.
+This document describes release 1.1 of the block. Release 1.0, tagged
+``v1.0``, has its sign-off of record in run 16 at commit 35813c6 and its
+release run in run 17 at commit 58c9a11. Release 1.1 changes only the
+arbitration at P0 and on ``east_cmd`` (sections `Admission at P0`_, `DRAM
+commands and write order`_ and `Known limits`_), and is carried into the
+routed database of release 1.0 as an ECO.
 
 Units
 -----
@@ -284,8 +287,10 @@ Operations
 
 Writing 1 to ``CONTROL.flush`` starts a sweep over every location, one step
 per bank, macro address and way, 2,048 steps in all. Up to two steps are in
-flight, also while a miss waits for its fill beat. A squash drops the steps
-in flight, and the sweep goes on from the last step that resolved. A start
+flight, also while a miss waits for its fill beat. While a freed-space
+record waits to be logged, a step enters P0 only when it leaves one place of
+the front end's write data queue free for the record. A squash drops the
+steps in flight, and the sweep goes on from the last step that resolved. A start
 while a sweep runs begins a new sweep once the steps in flight have
 resolved. ``STATUS.flush_busy`` falls when every step has resolved and the
 last write-back beat has left the front end for the ``east_wdata`` register.
@@ -355,6 +360,21 @@ read, replays from the replay store, relocation operations (lookups and
 commits, from one register of the repack path), flush steps and host
 requests. Internal operations thus win over host requests.
 
+While a flush sweep has steps left to issue, P0 is shared with the sweep by
+a share count. Each host request and each relocation operation that enters
+P0 adds 64 to the count, and a host write adds its beats as well. Each flush
+step that resolves takes 8 off, down to 0. A step dropped by a squash pays
+nothing, because the sweep issues it again. While the count is above 0, no
+host request is accepted, no relocation operation enters P0 and no drain
+piece starts on ``east_cmd``. Every host request or relocation operation
+therefore gives the sweep at least eight resolved steps, and a 64-beat
+write sixteen. During a sweep the host slot is never given in the cycle after a
+host request or relocation operation has entered P0, so that the count is
+up to date when the next slot is decided. After a relocation operation's
+turn, the first cycle in which the count is 0 again is kept from relocation
+operations, so that the host slot is offered before the next one. A stream
+of relocation operations thus cannot keep the host out for a whole sweep.
+
 Admission is decided one cycle ahead and registered. P0 takes an operation
 only when no cache clear runs, no miss is foreseen from the hit bits in P2,
 the write buffer has room for the word of every writing operation between P0
@@ -368,14 +388,37 @@ registered burst queue flag. The host slot is given only when no other
 source can claim P0 in that cycle, ``CONTROL.enable`` is 1, the replay store
 is empty, no miss is pending, and a response credit is free (eight credits,
 one for each host request in flight or response queued). An internal
-operation that arrives while the slot is given waits one cycle. A request
+operation that arrives while the slot is given waits one cycle.
+
+The write path counts the host write backlog: the beats of accepted host
+writes of 1 to 128 units that have not yet been loaded into the
+``east_wdata`` register. Its burst queue flag is also set while the backlog,
+including the beats of a write accepted in that cycle and not reduced by a
+beat loaded in that cycle, is above 192, and the host slot is not given
+while the flag is set. A request is thus accepted only while at most 192
+beats wait, so the backlog never exceeds 256 beats. Up to four 64-beat
+writes are accepted in consecutive cycles, and further writes follow as
+their data leaves. A request
 seen with ready at 1 is always accepted. It enters P0, or the replay store
 when a hold for a free frame squashes at that edge.
 
-The arbiter's room flag is 1 while at least eight of its 16 front-end places
-are free. From the cycle in which it is sampled to the resolve of the
-admitted operation at most six front-end commands can be added, so the
-queue never overflows.
+The arbiter's room flag is 1 while at least twelve of its 16 front-end
+places are free. From the cycle in which it is sampled to the resolve of the
+admitted operation at most six front-end commands can be added. While a miss
+chain runs (section `DRAM commands and write order`_), host reads wait in
+the queue, and the victim read and the replays of the chain enter P0
+without the room flag, so that the chain never waits for those reads. A
+chain adds at most one command for each operation in the replay store and
+each of the front end's own commands, so the queue never overflows.
+
+The freed-space records still need the room flag. When the miss engine is
+idle with replays waiting, the log queue is too full to admit one (its
+records, reservations and a pending repack record above four) and the room
+flag is 0, the chain hold is lifted. The held host reads then load, the
+queue drains to the records, the records leave and the replays are admitted
+again. Without the lift the reads would wait for the replays, the replays
+for log room and the records for the reads. The lift only lets commands
+leave the queue, so it cannot overflow it.
 
 Misses
 ~~~~~~
@@ -694,7 +737,42 @@ turn, the 16-cycle rule and a queue head that waits for room in the write
 order queue all leave it behind those writes. Newer front-end commands can
 still be passed.
 
-The rule is needed because the fabric keeps overlapping commands in the
+Three rules of release 1.1 set the order where a share of the data buses
+is needed. The fabric returns reads that do not overlap in any order, so a
+fill read can wait behind every read outstanding. Write bursts follow the
+order of the write commands, so a write-back waits behind every burst
+commanded before it. The host write backlog of section `Admission at P0`_
+keeps the host beats ahead of it to 256.
+
+- Read room. A read other than a metadata fill loads into ``east_cmd`` only
+  while at most 256 read beats are outstanding. A read counts from its load
+  until its beats arrive on ``east_rdata``, and an arriving beat is counted
+  one cycle late, so at most 320 beats of such reads and one fill beat are
+  outstanding. Fills do not wait for read room.
+- Own commands first. The front end's own commands (fills, write-backs and
+  log records) go straight into the ``east_cmd`` register ahead of queued
+  host commands and ahead of the repack path and the allocator, even when
+  one of those has waited 16 cycles. A write-back or log record passes only
+  host reads, because its word or record may describe a queued host write.
+  Own commands keep their order, and one that has to queue stops the
+  passing until it has loaded.
+- Miss chain hold. From a miss until the last operation in the replay store
+  has resolved, no host read, repack command or allocator command loads.
+  A hold for a free frame does not count. Fills, write-backs, log records
+  and host writes go on, so a replayed host read does not go ahead of a
+  fill that a later replay of the same chain needs. While an own command
+  waits in the queue and no fill is outstanding, host reads are let through
+  so that the queue drains to it. A fill counts as outstanding from its
+  load until its beat arrives. The hold is also lifted between fills when
+  the log queue blocks the replays (section `Admission at P0`_). Host reads
+  let through in either case can go ahead of a later fill of the chain,
+  and the stall bound counts them.
+
+One drain piece at most is owed its data: a drain write loads only after
+the last beat of the previous drain piece has entered the ``east_wdata``
+register.
+
+The repack-read rule is needed because the fabric keeps overlapping commands in the
 order of ``east_cmd``. A host write in place can resolve while its command
 waits in the queue, behind flush write-backs for example. The relocation
 lookup of the same block then resolves after the write and takes its
@@ -1174,30 +1252,134 @@ requests per cycle.
 Known limits
 ~~~~~~~~~~~~
 
-The flush time and the time that a host request waits while background work
-runs have no upper bound. Every run of the testbench prints both as
-``host_stall_cycles`` and ``flush_cycles``, and run 14 (``make seeds``,
-seeds 1 to 20) measured the worst cases that the interface specification,
-section Known limits, lists. Without host traffic a flush takes 6,269
-cycles. Under the workload's mixed traffic it took up to 15,081 cycles, and
-under the back-pressure of the stalls run up to 55,898, because each miss
-stops the sweep and drops its steps in flight.
+Release 1.1 bounds the flush time under these conditions:
 
-When host writes keep ``east_wdata`` busy in nearly every cycle, the
-freed-space log queue stays full and admission opens only for single
-cycles. The host slot, which is chosen a cycle ahead, takes almost all of
-them, so flush steps enter P0 about five times in 1,000 cycles, against the
-rule that internal operations win over host requests. In the pool run with a
-flush under such traffic the flush had not ended after 200,000 cycles. A
-host write that needs a new append frame waits for the retire record of the
-previous frame, and while a flush sweeps, its two steps in flight keep the
-front end's beat buffer claimed, so that wait can last until the sweep ends
-or a miss stops it (1,075 cycles in the stalls run, seed 20). The longest
-stall seen, 1,116 cycles in the workload run with seed 1, came from a miss
-whose one-beat fill waited behind host read bursts on ``east_rdata``. A
-bound on both figures needs a change of the P0 arbitration, which is later
-work. The flush variants of ``make seeds`` stay in as failing runs until
-then.
+- ``CONTROL.enable`` is 1, and counting starts after the cache clear that
+  follows a reset.
+- The host takes responses and read data in every cycle. It offers the
+  first beat of each write burst no later than 4 cycles (D) after the later
+  of its request's acceptance and the end of the previous burst, with no
+  gaps inside a burst.
+- The fabric takes every command and beat, makes each read ready 4 to 12
+  cycles (L) after taking it, and returns ready reads back to back.
+
+Holds in which no refill can start (the pool at its reserve while the free
+list holds fewer than eight frames) are capacity, not arbitration, and are
+not counted. Neither are the cache clear after a reset, ``CONTROL.enable``
+at 0, and a host that holds responses, read data or write data. Outside the
+conditions the formulas below take L, the longest times that the fabric
+holds ``east_cmd`` (Tc), ``east_wdata`` (Tw) and a ready read (Tr) for one
+transfer, D, and the longest hold of a response or read beat by the host
+(Th). Each figure given at the conditions uses L = 12 and no holds.
+
+Flush bound
+^^^^^^^^^^^
+
+The sweep has 2,048 steps, two in flight, at 3.5 + Tc + Tw cycles each when
+nothing else runs. Every other cycle of the flush is charged either once or
+to a turn, which is a host request or relocation operation that enters P0
+during the sweep. The share count lets a turn in only after the steps that
+the previous turn bought, so each turn pays for its own steps.
+
+A link of a miss chain takes T_link = 18 + L + Tc + Tr cycles from a miss's
+resolve to the resolve of the next miss of the chain. An operation misses at
+most once, so each turn is charged one link and the two steps in flight that
+its squash drops (7 cycles). Host reads are charged their beats as well,
+because reads that wait for read room or for a miss chain fill the front
+end's command queue, and P0 admits nothing, steps included, while more than
+four commands wait there. A block has at most 128 units and takes at least
+two relocation operations (its lookup and its commit), so a relocation
+operation is charged two drain pieces of at most 32 cycles, half of a live
+block read of 64 beats and one beat of descriptor or refill reads. Every
+turn is charged two one-beat writes (log records or spills).
+
+.. table:: Cycles charged to a turn and steps that it buys
+
+   =========================  =============================================  ==============  =====================
+   Turn                       Cycles charged                                 Steps bought    At the conditions
+   =========================  =============================================  ==============  =====================
+   host read of b beats       2 + (T_link + 7) + b x (1 + Tr)                8               105 for 8 steps
+                              + 2 x (1 + Tw)                                                 (b = 64)
+   host write of b beats      2 + (T_link + 7) + D + b x (1 + Tw)            8 + ceil(b/8)   109 for 16 steps
+                              + 2 x (1 + Tw)                                                 (b = 64), 46 for 9
+                                                                                             (b = 1)
+   relocation operation       3 + (T_link + 7) + 2 x (32 + 16 x Tw)          8               139 for 8 steps
+                              + 33 x (1 + Tr) + 2 x (1 + Tw)
+   =========================  =============================================  ==============  =====================
+
+K is the largest ratio of cycles charged to steps bought in the table, with
+b from 1 to 64. At the conditions K = 139 / 8 = 17.4, set by relocation
+operations. Charged once are the ring transfer of the ``CONTROL`` write and
+the ``STATUS`` read that sees ``flush_busy`` at 0 (200 cycles), a miss chain
+running at the start (4 x T_link), the host write backlog and the read
+beats outstanding at the start (257 x (1 + Tw) and 321 x (1 + Tr)), the
+drain pieces of the two staging frames whose lookups came before the sweep
+and the piece owed at the start (17 x (32 + 16 x Tw)), and one turn C_max
+beyond those that the steps paid for. The flush therefore takes at most
+
+  F = 200 + 4 x T_link + 257 x (1 + Tw) + 321 x (1 + Tr) + 17 x (32 + 16 x Tw) + C_max + 2,048 x (3.5 + Tc + Tw + K)
+
+cycles. At the conditions this is 1,581 + 2,048 x 20.9 = 44,333 cycles,
+against the bound of 50,000. When only the host writes, K is 6.8 and F is
+about 22,700 cycles.
+
+Host stall bound
+^^^^^^^^^^^^^^^^
+
+A host stall is the sum of a miss chain and the work queued ahead of it. A
+chain has at most four misses (the missed operation and the three behind
+it). The read beats ahead (R) are those outstanding when the stall starts
+and those of host reads accepted but not yet loaded into ``east_cmd``. Host
+reads let through by a lift of the chain hold can go ahead of any later
+fill, so the fills of a chain together can wait for all of R, and the
+request itself waits until the queued reads have loaded far enough for the
+room flag. At most 321 beats are outstanding, at most ten host commands
+wait in the front end (four at the room flag and six added up to the
+resolve) and one live block read can load during a lift, so R is at most
+321 + 640 + 65 = 1,026 beats. Host write commands can wait behind queued
+reads, so the host write backlog (V, at most 256 beats, and one beat in the
+``east_wdata`` register) and one drain piece add to the read term rather
+than overlap it. The stall is at most
+
+  S = 8 + 4 x T_link + R x (1 + Tr) + L + (V + 1) x (1 + Tw) + 32 + 16 x Tw + 8 x Th
+
+cycles, which at the conditions is 8 + 120 + 1,026 + 12 + 257 + 32 = 1,455
+cycles. This is a loose bound; the stalls measured are below a third of it.
+During a sweep a request can also wait for the steps that the two turns
+ahead of it bought (16 after a 64-beat write and 8 after a relocation
+operation), for the three cycles from each turn's last paid step to its
+resolve, and for those turns' bursts, drain pieces and reads. This adds at
+most 24 x (3.5 + Tc + Tw) + 6 + D + 66 x (1 + Tw) + 3 + 2 x (32 + 16 x Tw) +
+33 x (1 + Tr) + 2 x (1 + Tw) cycles, 262 at the conditions.
+
+The stall goal of 256 cycles is not met in release 1.1. A metadata fill can
+wait behind every read outstanding when it is commanded, up to 321 beats,
+because the fabric returns reads in any order. The read room must allow
+that many, because the lookup rate of 0.95 over a burst of 64 hits needs
+about 300 read beats outstanding. The sign-off bench's workload run with a
+read room of 192 measured a lookup rate of 0.52. Even a single miss behind
+230 outstanding read beats waits 8 + 30 + 230 + 12 = 280 cycles.
+
+A fabric that returns a ready metadata fill ahead of other ready reads
+leaves only the burst in progress ahead of each fill. The request still
+waits for the queued reads to load, so R stays in the bound, and each fill
+adds at most 64 x (1 + Tr) instead.
+
+.. table:: Figures of the release 1.1 RTL (commit 44b92e5)
+
+   =====================================  ======================  =====================
+   Run                                    ``flush_cycles``        ``host_stall_cycles``
+   =====================================  ======================  =====================
+   sign-off bench, workload               6,710                   463
+   workload with a flush, seeds 1 to 6    7,039 at most (seed 3)  438 at most (seed 6)
+   pool with a flush, seeds 1 to 6        8,252 at most (seed 2)  251 at most (seed 1)
+   relocate with a flush, seeds 1 to 6    7,150 at most (seed 3)  296 at most (seed 3)
+   =====================================  ======================  =====================
+
+The last three rows come from ``make seeds`` with the flush variants. In
+release 1.0 the pool run with a flush had not ended after 200,000 cycles.
+None of these runs holds host writes at the full rate through a whole
+flush, so the flush bound is derived, not measured.
 
 Protocol models
 ---------------
@@ -1324,7 +1506,11 @@ follows, in agreement with the interface specification:
   Admission is registered one cycle ahead.
 - P0 priority is victim read, replay, relocation operation, flush step,
   host request. ``west_req_ready`` is a register ANDed with the write
-  path's registered burst queue flag.
+  path's registered burst queue flag, which is also set while more than
+  192 host write beats wait to be loaded into ``east_wdata``. During a flush
+  sweep a share count gives the sweep eight steps for each host request or
+  relocation operation and one step for each eight beats of a host write,
+  and the host slot is offered after each relocation operation's turn.
 - A miss squashes into a replay store of six slots, issues the fill read,
   reads the victim through the pipeline and writes it back when dirty,
   writes the fill once the write buffer and the pipeline are empty, and
@@ -1353,8 +1539,13 @@ follows, in agreement with the interface specification:
 - A flush visits each of the 2,048 locations once, with up to two steps in
   flight.
 - Front-end commands have priority on ``east_cmd``, except for a source that
-  has waited 16 cycles. The front-end queue holds 16 commands and the write
+  has waited 16 cycles. The front end's own commands pass queued host reads
+  (fills pass every host command) and every other source. The front-end
+  queue holds 16 commands, of which P0 admits against four, and the write
   order queue 32 entries.
+- Reads other than fills load with at most 256 read beats outstanding, and
+  none loads while a miss chain runs. One drain piece at most is owed its
+  data.
 - ``test_mode`` passes each reset pin around its synchronizer. The macros
   are not held while the chains shift.
 - Synchronizers sit on the clock ahead of every gate. Those of the ring node
