@@ -21,7 +21,7 @@ all: flow-handoff
 
 # checks of every landing: sources, bench, mutants and coverage, the bench from random values, the flow through
 # placement, equivalence, constraints
-ci: ci-function check-random-start flow-ci equiv ci-early
+ci: ci-function ci-eco-function check-random-start flow-ci equiv ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
@@ -33,14 +33,22 @@ ci-eco-function: eco-source
 ci-early: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off on the routed block, with the project's own checks; SIGNOFF_FLAGS=--record renews the record
+# The whole sign-off of both releases, each on its routed block with the project's own checks and views: release
+# 1.0 with its own configuration, then release 1.1 (the patched copy) with the ECO's. SIGNOFF_FLAGS=--record renews
+# the record of release 1.1 in runs/signoff.csv. Both run even if the first fails.
 SIGNOFF_FLAGS ?=
-signoff: flow-handoff checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff: flow-handoff checks eco-checks eco-handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
-# the whole sign-off with the release bars, on the same build and views as make signoff
-release: flow-handoff checks handoff
-	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release
+# the whole sign-off of both releases with the release bars, on the same builds and views as make signoff
+release: flow-handoff checks handoff eco-checks eco-handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_eco1 || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

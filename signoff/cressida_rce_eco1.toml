@@ -5,11 +5,11 @@ design = "build/eco/design.json"
 # The timing audit reads every port in each mode, which took 42 minutes on the routed block.
 patience = 3
 
-# netlist and layout from the ECO stages, on the patched copy that make eco-source writes
+# netlist and layout of the released flow on the patched copy that make eco-source writes (make eco-flow)
 [files]
-synth = "build/eco/syn/cressida_rce.v"
-def = "build/eco/pnr/6_final.def"
-gds = "build/eco/pnr/6_final.gds"
+synth = "build/eco/flow/syn/cressida_rce.v"
+def = "build/eco/flow/pnr/6_final.def"
+gds = "build/eco/flow/pnr/6_final.gds"
 
 # modes
 [[mode]]
@@ -86,7 +86,7 @@ what = "unread_input"
 names = ["east_rdata_tag[8]", "east_rdata_tag[9]", "east_rdata_tag[10]"]
 reason = "DRAM tag bits 10 to 8 carry no information for any destination"
 
-# rule report of the ECO's database, committed as generated beside release 1.0's
+# rule report of the routed block of release 1.1, committed as generated beside release 1.0's
 [[rebuilt]]
 committed = "views/rules_eco1.rpt"
 built = "build/eco/views/rules.rpt"
@@ -106,9 +106,9 @@ patch = "tests/faults/eco1_release10_arbitration.patch"
 build = "make eco-source"
 fails = "bench"
 
-# What the ECO keeps of the released layout
+# What release 1.1 keeps of the released layout. The patch into the routed database exceeded the size of an ECO
+# (run 18), so the block was placed and routed again inside the frozen outline, with the pins and macros held.
 [frozen]
 start = "build/flow/pnr/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the routed block of release 1.0, already handed to chip integration"
-except = []
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.0 is handed to chip integration, whose top holds its outline, pins and pin order"
