@@ -250,7 +250,7 @@ index d819ab9..18ae784 100644
      always_comb begin
          if (resolve_command_possible) begin
 diff --git a/rtl/rce_front.sv b/rtl/rce_front.sv
-index 6a695fe..9d8685f 100644
+index 6a695fe..b51653f 100644
 --- a/rtl/rce_front.sv
 +++ b/rtl/rce_front.sv
 @@ -74,6 +74,10 @@ module rce_front #(
@@ -264,16 +264,17 @@ index 6a695fe..9d8685f 100644
      // configuration and status
      input  logic                 cfg_enable,
      input  logic [24:0]          cfg_table_base,
-@@ -112,6 +116,8 @@ module rce_front #(
+@@ -112,6 +116,9 @@ module rce_front #(
      localparam int RESPONSE_DEPTH = 8;
      localparam int BUFFER_ENTRIES = 8;
      localparam int LOG_DEPTH = 6;
 +    localparam int SHARE_OPERATION = 64;
++    localparam int SHARE_RELOCATION = 96;
 +    localparam int SHARE_STEP = 8;
  
      // A stage holds one operation. Host requests keep their tag in the frame field and their
      // units in the offset field; flush and victim reads keep their way in frame bits 1:0.
-@@ -195,6 +201,7 @@ module rce_front #(
+@@ -195,6 +202,7 @@ module rce_front #(
      logic [2:0]                 log_reserved;
      logic [3:0]                 log_load;
      logic                       log_room;
@@ -281,7 +282,7 @@ index 6a695fe..9d8685f 100644
      logic                       p2_will_miss;
      logic [2:0]                 release_history;
      logic                       lock_reuse_ok;
-@@ -318,6 +325,13 @@ module rce_front #(
+@@ -318,6 +326,13 @@ module rce_front #(
      logic                       flush_window;
      logic                       flush_restart;
      logic [1:0]                 beat_claims;
@@ -295,7 +296,7 @@ index 6a695fe..9d8685f 100644
  
      // cache clear
      logic [7:0]                 clear_address;
-@@ -492,6 +506,7 @@ module rce_front #(
+@@ -492,6 +507,7 @@ module rce_front #(
      assign log_room_after = incoming_valid ? ({1'b0, log_load} + {4'd0, repack_log_valid} <= 5'(LOG_DEPTH - 3))
                                             : ({1'b0, log_load} + {4'd0, repack_log_valid} <= 5'(LOG_DEPTH - 2));
      assign admit_next = ~clearing & ~p2_will_miss & buffer_room_after & log_room_after;
@@ -303,7 +304,7 @@ index 6a695fe..9d8685f 100644
  
      always_ff @(posedge control_clk) begin
          if (rst) begin
-@@ -516,25 +531,27 @@ module rce_front #(
+@@ -516,25 +532,27 @@ module rce_front #(
      end
  
      // victim read of the miss engine
@@ -337,7 +338,7 @@ index 6a695fe..9d8685f 100644
  
      // host requests
      assign west_req_ready = host_slot & ~write_accept_full;
-@@ -559,7 +576,7 @@ module rce_front #(
+@@ -559,7 +577,7 @@ module rce_front #(
      // The data of the operation is chosen from early conditions, each implied by its source's
      // handshake; only the valid bit waits for the handshakes.
      assign pick_flush = flush_want & ~host_slot;
@@ -346,7 +347,7 @@ index 6a695fe..9d8685f 100644
      assign pick_replay = store_issue_candidate & ~miss_active;
      assign pick_victim = miss_state == MISS_VICTIM;
  
-@@ -610,9 +627,53 @@ module rce_front #(
+@@ -610,9 +628,54 @@ module rce_front #(
      assign credit_ok = response_credit > 4'd1 || (response_credit == 4'd1 && !go_host);
  
      // The command queue room seen one cycle early is safe: from that cycle to the resolve of
@@ -364,6 +365,7 @@ index 6a695fe..9d8685f 100644
 +
 +    // Flush share. While a sweep has steps to issue, every host request and relocation operation adds
 +    // to the share, a host write its beats as well, and every step that resolves takes SHARE_STEP off.
++    // A relocation operation adds more, because its live block reads hold east_rdata two cycles a beat.
 +    // Steps dropped by a squash pay nothing, because they are issued again. Host requests, relocation
 +    // operations and drain pieces wait while the share is above zero.
 +    assign sweep_open = flush_busy & ~flush_restart & ~flush_issued[11];
@@ -380,7 +382,7 @@ index 6a695fe..9d8685f 100644
 +        end else if (!sweep_open) begin
 +            flush_share <= '0;
 +        end else if (go_host || go_internal) begin
-+            flush_share <= flush_share + 8'(SHARE_OPERATION) + host_write_beats;
++            flush_share <= flush_share + (go_internal ? 8'(SHARE_RELOCATION) : 8'(SHARE_OPERATION)) + host_write_beats;
 +        end else if (flush_resolved) begin
 +            flush_share <= (flush_share > 8'(SHARE_STEP)) ? flush_share - 8'(SHARE_STEP) : 8'd0;
 +        end
@@ -402,7 +404,7 @@ index 6a695fe..9d8685f 100644
  
      always_ff @(posedge control_clk) begin
          if (rst) begin
-@@ -973,6 +1034,7 @@ module rce_front #(
+@@ -973,6 +1036,7 @@ module rce_front #(
          .beat_empty            (beat_empty),
          .log_count             (log_count),
          .log_reserved          (log_reserved),
@@ -410,7 +412,7 @@ index 6a695fe..9d8685f 100644
          .front_cmd_valid       (front_cmd_valid),
          .front_cmd_write       (front_cmd_write),
          .front_cmd_addr        (front_cmd_addr),
-@@ -1321,6 +1383,10 @@ module rce_front #(
+@@ -1321,6 +1385,10 @@ module rce_front #(
              assert (!(clearing && (fill_write || commit_write_possible)));
              assert (!(store_push && response_stored >= 4'(RESPONSE_DEPTH)));
              assert (!(host_slot && !(store_empty && !miss_active && !squash_miss && log_room && buffer_room)));

@@ -15,9 +15,9 @@ eco-source: $(ECO_DESIGN)
 $(ECO_DESIGN): FORCE
 	@python3 eco/source.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES)
 
-# every randomized bench run with every seed, on the patched copy
+# every randomized bench run with every seed, on the patched copy, with the two runs that release 1.1 adds
 eco-seeds: eco-source
-	$(MAKE) seeds SEEDS_DESIGN=$(ECO_DESIGN) SEEDS_DIR=$(ECO_DIR)/seeds
+	$(MAKE) seeds SEEDS_DESIGN=$(ECO_DESIGN) SEEDS_DIR=$(ECO_DIR)/seeds SEEDS_TESTS="$(SEEDS_TESTS) flush_writes miss_reads"
 
 # Layout of release 1.1. The change touches the fan-in of about 1,000 registers of the arbiter's queue and the
 # front end, so a patch into the routed database of release 1.0 exceeds the size of an ECO (run 18). The released

@@ -95,8 +95,9 @@ def run(test, seed):
     passed = code == 0 and bool(lines) and lines[-1].strip() == "BENCH PASS" and not errors \
         and "BENCH FAIL" not in output
     figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\S+) (\S+)", output, re.M)}
-    notes = dict(re.findall(r"^\[cycle \d+\] longest (host stall in background work|flush): \d+ cycles, (.*)$",
-                            output, re.M))
+    notes = dict(re.findall(r"^\[cycle \d+\] longest (\S+): \d+ cycles, (.*)$", output, re.M))
+    if re.search(r"^\[cycle \d+\] longest host stall under the conditions is \d+ cycles, above the goal", output, re.M):
+        notes["above_goal"] = "yes"
     if passed:
         cause = ""
     elif errors:
@@ -116,31 +117,40 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results.append((test, seed, passed, figures, notes, cause, seconds, log))
         text = (f"seeds: {test:<22} seed {seed:<3} {'PASS' if passed else 'FAIL'}  {seconds:5.1f} s"
                 f"  cycles {figures.get('cycles', 0):.0f}  host stall {figures.get('host_stall_cycles', 0):.0f}"
-                f"  flush {figures.get('flush_cycles', 0):.0f}")
+                f" ({figures.get('host_stall_cycles_backpressure', 0):.0f} with back-pressure)"
+                f"  flush {figures.get('flush_cycles', 0):.0f}"
+                f" ({figures.get('flush_cycles_backpressure', 0):.0f} with back-pressure)")
         if not passed:
             text += f"  {cause}  ({log})"
         print(text, flush=True)
 
-# Summarize by test
+# Summarize by test: the longest figures under the conditions and with back-pressure, and the runs whose longest
+# stall under the conditions is above the goal of 256 cycles
 results.sort(key=lambda entry: (tests.index(entry[0]), entry[1]))
+columns = (("host_stall_cycles", "stall"), ("host_stall_cycles_backpressure", "stall bp"), ("flush_cycles", "flush"),
+           ("flush_cycles_backpressure", "flush bp"))
 print()
-print(f"{'test':<22} {'passed':>7} {'failed':>7}  {'worst stall':>12} {'seed':>5}  {'worst flush':>12} {'seed':>5}  failing seeds")
+print(f"{'test':<22} {'passed':>7} {'failed':>7}" + "".join(f"  {title:>9} {'seed':>4}" for _, title in columns)
+      + f"  {'over 256':>8}  failing seeds")
 failures = []
 for test in tests:
     own = [entry for entry in results if entry[0] == test]
     failed = [entry for entry in own if not entry[2]]
     failures += failed
-    stall = max(own, key=lambda entry: entry[3].get("host_stall_cycles", -1))
-    flush = max(own, key=lambda entry: entry[3].get("flush_cycles", -1))
-    print(f"{test:<22} {len(own) - len(failed):>7} {len(failed):>7}  "
-          f"{stall[3].get('host_stall_cycles', 0):>12.0f} {stall[1]:>5}  {flush[3].get('flush_cycles', 0):>12.0f} "
-          f"{flush[1]:>5}  {' '.join(str(entry[1]) for entry in failed)}")
+    line = f"{test:<22} {len(own) - len(failed):>7} {len(failed):>7}"
+    for figure, _ in columns:
+        worst = max(own, key=lambda entry: entry[3].get(figure, -1))
+        line += f"  {worst[3].get(figure, 0):>9.0f} {worst[1]:>4}"
+    above = sum(1 for entry in own if "above_goal" in entry[4])
+    print(f"{line}  {above:>8}  {' '.join(str(entry[1]) for entry in failed)}")
 
 # worst cases over every run, with their conditions
-for figure, note in (("host_stall_cycles", "host stall in background work"), ("flush_cycles", "flush")):
+for figure, _ in columns:
     worst = max(results, key=lambda entry: entry[3].get(figure, -1))
-    print(f"\nworst {note}: {worst[3].get(figure, 0):.0f} cycles in {worst[0]} seed {worst[1]}")
-    print(f"  {worst[4].get(note, 'no conditions printed')}")
+    print(f"\nworst {figure}: {worst[3].get(figure, 0):.0f} cycles in {worst[0]} seed {worst[1]}")
+    print(f"  {worst[4].get(figure, 'no conditions printed')}")
+above = sum(1 for entry in results if "above_goal" in entry[4])
+print(f"\nruns with a host stall under the conditions above 256 cycles: {above} of {len(results)}")
 
 for test, seed, passed, figures, notes, cause, seconds, log in failures:
     print(f"\nFAIL {test} seed {seed}: {cause}\n  log {log}")
