@@ -799,7 +799,7 @@ the bound and gives the formula for a slower fabric.
 While a flush sweep runs, host requests share P0 with it. Each request lets
 the sweep finish at least eight steps before the next request is accepted,
 and a write lets it take one more step for each eight beats of data. A
-relocation operation also lets the sweep take eight steps, after which you
+relocation operation lets the sweep take twelve steps, after which you
 are offered the next turn. You therefore see ``west_req_ready`` at 0 for
 several tens of cycles after each request, and never two requests accepted
 in consecutive cycles. A stream of 64-beat writes gets roughly half of the
@@ -814,7 +814,7 @@ no bound of 256 cycles in release 1.1. A metadata fill can be returned after
 every read outstanding, up to 321 beats, because the lookup rate of 0.95
 over a burst of 64 hits needs that many, and a request also waits for host
 reads already accepted to load. Under the conditions above the derived
-bound is 1,455 cycles outside a flush sweep and 1,717 cycles during one.
+bound is 1,841 cycles outside a flush sweep and 2,150 cycles during one.
 The specification, section Known limits, derives both and gives the
 formula. The sign-off bench's workload run measured 463 cycles on the
 release 1.1 RTL, against 802 cycles for release 1.0.

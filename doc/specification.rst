@@ -362,13 +362,15 @@ requests. Internal operations thus win over host requests.
 
 While a flush sweep has steps left to issue, P0 is shared with the sweep by
 a share count. Each host request and each relocation operation that enters
-P0 adds 64 to the count, and a host write adds its beats as well. Each flush
+P0 adds to the count: 64 for a host request, with the beats of a host write
+as well, and 96 for a relocation operation. Each flush
 step that resolves takes 8 off, down to 0. A step dropped by a squash pays
 nothing, because the sweep issues it again. While the count is above 0, no
 host request is accepted, no relocation operation enters P0 and no drain
 piece starts on ``east_cmd``. Every host request or relocation operation
-therefore gives the sweep at least eight resolved steps, and a 64-beat
-write sixteen. During a sweep the host slot is never given in the cycle after a
+therefore gives the sweep at least eight resolved steps, a 64-beat write
+sixteen and a relocation operation twelve, because its live block reads
+hold ``east_rdata`` two cycles a beat. During a sweep the host slot is never given in the cycle after a
 host request or relocation operation has entered P0, so that the count is
 up to date when the next slot is decided. After a relocation operation's
 turn, the first cycle in which the count is 0 again is kept from relocation
@@ -1290,7 +1292,10 @@ end's command queue, and P0 admits nothing, steps included, while more than
 four commands wait there. A block has at most 128 units and takes at least
 two relocation operations (its lookup and its commit), so a relocation
 operation is charged two drain pieces of at most 32 cycles, half of a live
-block read of 64 beats and one beat of descriptor or refill reads. Every
+block read of 64 beats and one beat of descriptor or refill reads. The read
+path holds each beat of a repack read two cycles at its input register
+(section `Repack data path`_), so each such beat costs 2 + Tr cycles on
+``east_rdata``, and so does every read beat whose kind is not known. Every
 turn is charged two one-beat writes (log records or spills).
 
 .. table:: Cycles charged to a turn and steps that it buys
@@ -1303,25 +1308,25 @@ turn is charged two one-beat writes (log records or spills).
    host write of b beats      2 + (T_link + 7) + D + b x (1 + Tw)            8 + ceil(b/8)   109 for 16 steps
                               + 2 x (1 + Tw)                                                 (b = 64), 46 for 9
                                                                                              (b = 1)
-   relocation operation       3 + (T_link + 7) + 2 x (32 + 16 x Tw)          8               139 for 8 steps
-                              + 33 x (1 + Tr) + 2 x (1 + Tw)
+   relocation operation       3 + (T_link + 7) + 2 x (32 + 16 x Tw)          12              172 for 12 steps
+                              + 33 x (2 + Tr) + 2 x (1 + Tw)
    =========================  =============================================  ==============  =====================
 
 K is the largest ratio of cycles charged to steps bought in the table, with
-b from 1 to 64. At the conditions K = 139 / 8 = 17.4, set by relocation
+b from 1 to 64. At the conditions K = 172 / 12 = 14.3, set by relocation
 operations. Charged once are the ring transfer of the ``CONTROL`` write and
 the ``STATUS`` read that sees ``flush_busy`` at 0 (200 cycles), a miss chain
 running at the start (4 x T_link), the host write backlog and the read
-beats outstanding at the start (257 x (1 + Tw) and 321 x (1 + Tr)), the
+beats outstanding at the start (257 x (1 + Tw) and 321 x (2 + Tr)), the
 drain pieces of the two staging frames whose lookups came before the sweep
 and the piece owed at the start (17 x (32 + 16 x Tw)), and one turn C_max
 beyond those that the steps paid for. The flush therefore takes at most
 
-  F = 200 + 4 x T_link + 257 x (1 + Tw) + 321 x (1 + Tr) + 17 x (32 + 16 x Tw) + C_max + 2,048 x (3.5 + Tc + Tw + K)
+  F = 200 + 4 x T_link + 257 x (1 + Tw) + 321 x (2 + Tr) + 17 x (32 + 16 x Tw) + C_max + 2,048 x (3.5 + Tc + Tw + K)
 
-cycles. At the conditions this is 1,581 + 2,048 x 20.9 = 44,333 cycles,
+cycles. At the conditions this is 1,935 + 2,048 x 17.8 = 38,458 cycles,
 against the bound of 50,000. When only the host writes, K is 6.8 and F is
-about 22,700 cycles.
+about 23,000 cycles.
 
 Host stall bound
 ^^^^^^^^^^^^^^^^
@@ -1336,21 +1341,24 @@ request itself waits until the queued reads have loaded far enough for the
 room flag. At most 321 beats are outstanding, at most ten host commands
 wait in the front end (four at the room flag and six added up to the
 resolve) and one live block read can load during a lift, so R is at most
-321 + 640 + 65 = 1,026 beats. Host write commands can wait behind queued
+321 + 640 + 65 = 1,026 beats. The outstanding beats and the live block read
+may be repack beats, which cost 2 + Tr cycles each, and the queued host
+reads cost 1 + Tr, so the read term R_t is at most 386 x (2 + Tr) + 640 x
+(1 + Tr) cycles. Host write commands can wait behind queued
 reads, so the host write backlog (V, at most 256 beats, and one beat in the
 ``east_wdata`` register) and one drain piece add to the read term rather
 than overlap it. The stall is at most
 
-  S = 8 + 4 x T_link + R x (1 + Tr) + L + (V + 1) x (1 + Tw) + 32 + 16 x Tw + 8 x Th
+  S = 8 + 4 x T_link + R_t + L + (V + 1) x (1 + Tw) + 32 + 16 x Tw + 8 x Th
 
-cycles, which at the conditions is 8 + 120 + 1,026 + 12 + 257 + 32 = 1,455
-cycles. This is a loose bound; the stalls measured are below a third of it.
+cycles, which at the conditions is 8 + 120 + 1,412 + 12 + 257 + 32 = 1,841
+cycles. This is a loose bound, and the stalls measured are below a third of it.
 During a sweep a request can also wait for the steps that the two turns
-ahead of it bought (16 after a 64-beat write and 8 after a relocation
+ahead of it bought (16 after a 64-beat write and 12 after a relocation
 operation), for the three cycles from each turn's last paid step to its
 resolve, and for those turns' bursts, drain pieces and reads. This adds at
-most 24 x (3.5 + Tc + Tw) + 6 + D + 66 x (1 + Tw) + 3 + 2 x (32 + 16 x Tw) +
-33 x (1 + Tr) + 2 x (1 + Tw) cycles, 262 at the conditions.
+most 28 x (3.5 + Tc + Tw) + 6 + D + 66 x (1 + Tw) + 3 + 2 x (32 + 16 x Tw) +
+33 x (2 + Tr) + 2 x (1 + Tw) cycles, 309 at the conditions.
 
 The stall goal of 256 cycles is not met in release 1.1. A metadata fill can
 wait behind every read outstanding when it is commanded, up to 321 beats,
@@ -1508,8 +1516,9 @@ follows, in agreement with the interface specification:
   host request. ``west_req_ready`` is a register ANDed with the write
   path's registered burst queue flag, which is also set while more than
   192 host write beats wait to be loaded into ``east_wdata``. During a flush
-  sweep a share count gives the sweep eight steps for each host request or
-  relocation operation and one step for each eight beats of a host write,
+  sweep a share count gives the sweep eight steps for each host request,
+  twelve for each relocation operation and one step for each eight beats of
+  a host write,
   and the host slot is offered after each relocation operation's turn.
 - A miss squashes into a replay store of six slots, issues the fill read,
   reads the victim through the pipeline and writes it back when dirty,
