@@ -13,15 +13,19 @@ cases were already fixed, as the models had found them, and each now has a
 directed test. Rows 21 and 23 changed the specification and the RTL. Rows
 25 to 33 come from a review of the repository after the RTL freeze, and row
 34 from the runs with other seeds that it asked for. Row 34 changed the
-specification and the RTL. The specification carries every fix, in the form
-that the RTL implements.
+specification and the RTL. Rows 35 to 39 come from a review of the plan for
+release 1.1, which bounds the flush time and the host stall, and rows 40 to
+45 from a review of its design and from its bench. Release 1.1 changes the
+RTL through a patch (section Release 1.1 of the specification). The
+specification carries every fix, in the form that the RTL implements.
 
 The last column names the runs that cover the case:
 
 - ``test=NAME`` is a run of the top-level testbench, started with the
   plusarg ``+test=NAME``. The runs are ``workload``, ``directed``, ``miss``,
   ``relocate``, ``pool``, ``ordering``, ``reset_core``, ``reset_ring``,
-  ``errors`` and ``stalls``.
+  ``errors`` and ``stalls``, and from release 1.1 on ``flush_writes`` and
+  ``miss_reads``.
 - The relocation model and the pipeline model are the protocol models of the
   specification, section Protocol models, run by ``make model``.
 - The placed database and the routed database are the flow's stages through
@@ -380,3 +384,119 @@ The last column names the runs that cover the case:
        that no repack read loads while an older write overlaps it.
      - ``test=relocate`` (``queued_write_sweep_case``), ``make seeds``
        (relocate with a flush under traffic, seed 11), run 15
+   * - 35
+     - A share of the cycles of ``east_wdata`` or ``east_rdata`` cannot be
+       granted, because bursts follow the order of ``east_cmd`` and the
+       fabric may return reads that do not overlap in any order. With 1,024
+       host write beats commanded ahead of a flush write-back, or six
+       64-beat reads ahead of a fill, no such share holds.
+     - high
+     - The share is set where the engine sets the order and counted in
+       beats: a flush share at P0, a host write backlog of at most 256
+       beats, a read room of 256 beats on ``east_cmd``, a miss chain hold
+       and the engine's own commands first. The specification derives both
+       bounds from these caps (section Known limits).
+     - ``test=flush_writes``, ``test=miss_reads`` (both fail on release
+       1.0), ``make eco-seeds``
+   * - 36
+     - Holds longer than 256 cycles are part of the design: the cache clear
+       after a reset, ``CONTROL.enable`` at 0, a pool at its reserve with
+       fewer frames in the free list than a refill takes, and a host that
+       holds responses or write data. A bound that does not name them is
+       wrong.
+     - medium
+     - The specification states the conditions of both bounds and names
+       each such hold as outside them. The bench recognises each and prints
+       it under a figure of its own.
+     - FIGURE lines of every run (``host_stall_cycles_clearing``,
+       ``_disabled``, ``_capacity``, ``_host_hold``)
+   * - 37
+     - Fixed bounds were applied to runs outside their conditions: a read
+       latency up to 70 cycles and back-pressure give about 316 cycles from
+       replayed misses alone. The stall figure skipped directed cases and
+       the stalls of a miss.
+     - medium
+     - Outside the conditions the specification gives each bound as a
+       formula of the read latency and the times that the fabric and the
+       host hold their channels. The bench holds every phase to its formula
+       and counts every stall and flush, directed cases and misses
+       included.
+     - ``test=stalls`` and every run (``_backpressure`` figures),
+       ``make eco-seeds``
+   * - 38
+     - An RTL change committed in place would leave release 1.0 buildable
+       only from the history.
+     - medium
+     - The released RTL, bench, flow and sign-off configuration stay as
+       they are. The change is a patch in ``eco/`` that make applies to a
+       copy, with a sign-off configuration of its own.
+     - ``make signoff`` with both configurations
+   * - 39
+     - Start cells that are resized move under a frozen placement, and the
+       plan did not hold the clock tree.
+     - medium
+     - The patch into the routed database of release 1.0 resized 1,361
+       start cells and added 2,304 cells (run 18), beyond an ECO. The block
+       was placed and routed again inside the frozen outline, and the
+       ``[frozen]`` table of release 1.1 keeps ports, pins, pin order and
+       outline, with the macros held by the floorplan script.
+     - run 18, ``frozen`` check of ``make signoff``
+   * - 40
+     - The stall goal of 256 cycles cannot be met with the lookup rate of
+       release 1.0. The burst of 64 hits needs about 300 read beats
+       outstanding, and a fill may be returned after all of them, so a
+       single miss behind 230 beats already waits 280 cycles. A read room
+       of 192 beats gave a lookup rate of 0.52.
+     - high
+     - None in release 1.1. The specification states the derived bound,
+       the cause and what would meet the goal. The sign-off goal on
+       ``bench_max_host_stall_cycles`` stays at 256 and is listed open.
+     - ``test=workload``, ``test=miss_reads``, sign-off goal
+   * - 41
+     - A miss chain held queued host reads while its replays waited for
+       room in the freed-space log queue, and the log records waited for
+       room in the command queue, which only the held reads could free.
+       Ten 64-beat reads, four shrinking writes and a read miss, with a
+       relocation record arriving during the fill wait, stopped the block.
+     - high
+     - The chain hold is lifted while the log queue blocks the replays and
+       the command queue has no room. An RTL assertion checks that the
+       loop's state never holds.
+     - RTL assertion in every run, ``test=miss_reads`` (the case and a
+       watchdog; the case did not stop the first design in nine seeds)
+   * - 42
+     - Once the chain hold was lifted for a queued write-back, host reads
+       replayed by the chain loaded while a later fill of the same chain
+       was outstanding, and the fill waited behind them.
+     - medium
+     - Host reads stay held while a fill is outstanding, and the bench
+       checks the rule at the ports.
+     - ``test=miss_reads`` (replay sequence with a dirty victim; fails on
+       the first design)
+   * - 43
+     - A flush step paid its share when it entered P0, and a squash then
+       dropped it, so a request that missed bought two steps instead of
+       four.
+     - medium
+     - A step pays when it resolves.
+     - ``test=reset_ring`` (misses during a sweep, steps counted between
+       host acceptances; fails on the first design)
+   * - 44
+     - The interface specification said that a write held for a free frame
+       waits until the retire record's beat has left. It waits until the
+       record's command enters the arbiter, which also needs command queue
+       room.
+     - low
+     - The text states the RTL's rule. It cannot be checked at the ports,
+       because the command may still wait in the queue.
+     - none at the ports
+   * - 45
+     - The bounds charged each read beat ahead of a fill one cycle, but the
+       read path holds a repack beat two cycles, so a fill behind 187
+       repack beats waited 434 cycles against a formula of 369.
+     - medium
+     - Both formulas charge repack beats two cycles, and a relocation
+       operation adds 96 to the flush share, so that it buys twelve steps
+       and the flush bound stays under 50,000 cycles.
+     - ``test=miss_reads`` (seed 6 of an earlier bench), the bench's
+       formulas in every run
