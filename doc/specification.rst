@@ -18,12 +18,34 @@ behavior. The block is built flat as one level, ``cressida_rce``, on ASAP7 at
 1.0 GHz, with 12 SRAM macros and about 38,200 standard cells. There is no
 hardened partition, so the timing of the block is its flat timing.
 
-This document describes release 1.1 of the block. Release 1.0, tagged
-``v1.0``, has its sign-off of record in run 16 at commit 35813c6 and its
-release run in run 17 at commit 58c9a11. Release 1.1 changes only the
-arbitration at P0 and on ``east_cmd`` (sections `Admission at P0`_, `DRAM
-commands and write order`_ and `Known limits`_), and is carried into the
-routed database of release 1.0 as an ECO.
+This document describes release 1.1 of the block.
+
+Releases
+--------
+
+.. table::
+
+   =======  ==========================  ============================  ==================================
+   Release  Sign-off of record          Release run                   Change
+   =======  ==========================  ============================  ==================================
+   1.0      run 16, commit 35813c6      run 17, commit 58c9a11        first release
+   1.1      run 19, commit RELEASE11    run 20, commit RELEASE11      bounds on the flush time and the
+                                                                      host stall
+   =======  ==========================  ============================  ==================================
+
+Release 1.1 changes only the arbitration at P0 and on ``east_cmd`` (sections
+`Admission at P0`_, `DRAM commands and write order`_ and `Known limits`_).
+Its RTL and bench are the released sources with the patches in ``eco/``
+applied to a copy (``make eco-source``), so that ``make`` still rebuilds
+release 1.0 from the same checkout. The change alters the function of about
+2,500 register inputs, macro pins and outputs, mostly the wide data behind the
+new selects at P0 and in the command arbiter. A patch of those cones into
+the routed database of release 1.0 added 2,304 cells, removed 1,743 and
+resized 1,361, and missed setup by 64 ps at SS (run 18). That is beyond an
+ECO, so release 1.1 is placed and routed again by the released flow inside
+the frozen outline (``make eco-flow``). The flow's settings hold the die, the
+core, every pin and every macro, and the sign-off of release 1.1 checks that
+its ports, pins, pin order and outline equal those of release 1.0.
 
 Units
 -----
