@@ -37,7 +37,7 @@ ci-early: $(PNR_DIR)/2_place.def
 # 1.0 with its own configuration, then release 1.1 (the patched copy) with the ECO's. SIGNOFF_FLAGS=--record renews
 # the record of release 1.1 in runs/signoff.csv. Both run even if the first fails.
 SIGNOFF_FLAGS ?=
-signoff: flow-handoff checks eco-checks eco-handoff
+signoff: flow-handoff checks eco-checks eco-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -28,7 +28,7 @@ ECO_PNR := $(ECO_FLOW_DIR)/pnr
 ECO_FLOW_VARS = FLOW_DESIGN=$(ECO_DESIGN) FLOW_BUILD_DIR=$(ECO_FLOW_DIR)
 ECO_HANDOFF_RUN ?= 19_eco1_signoff_record
 
-.PHONY: eco-flow eco-checks eco-checks-refused eco-handoff eco-equiv eco-pin-order eco-pin-order-refused
+.PHONY: eco-flow eco-checks eco-checks-refused eco-views eco-views-commit eco-handoff eco-equiv eco-pin-order eco-pin-order-refused
 
 eco-flow: eco-source
 	@$(MAKE) --no-print-directory $(ECO_FLOW_VARS) flow-handoff
@@ -40,9 +40,16 @@ eco-checks: eco-flow
 eco-checks-refused: eco-flow
 	@$(MAKE) --no-print-directory $(ECO_FLOW_VARS) CHECK_DIR=$(ECO_DIR)/checks CHECK_DESIGN=$(ECO_DESIGN) checks-refused
 
+ECO_VIEWS_VARS = $(ECO_FLOW_VARS) VIEWS_DIR=$(ECO_DIR)/views HANDOFF_DIR=$(ECO_DIR)/handoff CHECK_DIR=$(ECO_DIR)/checks \
+	HANDOFF_RUN=$(ECO_HANDOFF_RUN)
+
+# the rule report and pin order, which the sign-off reads
+eco-views: eco-flow
+	@$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) views-rules pin-order
+	@$(MAKE) --no-print-directory eco-pin-order
+
 eco-handoff: eco-flow
-	@$(MAKE) --no-print-directory $(ECO_FLOW_VARS) VIEWS_DIR=$(ECO_DIR)/views HANDOFF_DIR=$(ECO_DIR)/handoff \
-		CHECK_DIR=$(ECO_DIR)/checks HANDOFF_RUN=$(ECO_HANDOFF_RUN) handoff
+	@$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) handoff
 	@$(MAKE) --no-print-directory eco-pin-order
 
 eco-equiv: eco-flow
@@ -60,3 +67,7 @@ eco-pin-order-refused: $(ECO_DIR)/views/pin_order.csv eco/same_pin_order.py
 	@status=0; $(call pin_order_same,views/pin_order.csv,$(ECO_DIR)/views/pin_order_swapped.csv) > $(ECO_DIR)/views/pin_order_swapped.log 2>&1 \
 		|| status=$$?; if [ $$status -eq 1 ]; then echo "pin order comparison: refused a swapped pin order as it should be"; \
 	else cat $(ECO_DIR)/views/pin_order_swapped.log; echo "pin order comparison: ended with $$status on a swapped pin order"; exit 1; fi
+
+# Copy the built rule report of release 1.1 over its committed copy, after a change that moves it.
+eco-views-commit: $(ECO_DIR)/views/rules.rpt
+	cp $< views/rules_eco1.rpt

@@ -44,7 +44,7 @@ def main():
             print(f"pin order: row {i}: committed {left}, built {right}")
         print(f"PIN ORDER DIFFERS in {len(differing)} of {len(committed) - 1} pins")
         sys.exit(1)
-    print(f"pin order: the {len(built) - 1} pins of {args.built} equal {args.committed}")
+    print(f"pin order: the {len(built) - 1} rows of {args.built} equal {args.committed}")
 
 
 if __name__ == "__main__":
