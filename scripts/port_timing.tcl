@@ -34,7 +34,9 @@ read_def $::env(PORT_TIMING_DEF)
 # The constraints leave out the drivers, as the abstract's do, so every input switches with no slew. Their derates
 # on every cell are noted: the abstract's delay arcs leave them out, and the top applies them.
 set out_file $::env(PORT_TIMING_OUT)
-set sdc_file [file join [file dirname $out_file] port_timing_$corner.sdc]
+set no_output_arcs [expr {[info exists ::env(PORT_TIMING_NO_OUTPUT_ARCS)] && $::env(PORT_TIMING_NO_OUTPUT_ARCS)}]
+set sdc_name port_timing_$corner[expr {$no_output_arcs ? "_no_output_arcs" : ""}].sdc
+set sdc_file [file join [file dirname $out_file] $sdc_name]
 set source [open $::env(PORT_TIMING_SDC)]
 set target [open $sdc_file w]
 set dropped 0
@@ -61,6 +63,34 @@ if {[catch {read_spef $::env(PORT_TIMING_SPEF)} message]} {
     fail "cannot read the parasitics: $message"
 }
 puts "port_timing: $corner, [llength [all_inputs]] inputs and [llength [all_outputs]] outputs"
+
+# With PORT_TIMING_NO_OUTPUT_ARCS=1, every arc from one output pin of a cell to another (CON -> SN of the full and
+# half adders) is disabled. The timing model writer does not follow a path through such an arc, so this table is
+# the one that its model must match.
+if {$no_output_arcs} {
+    set disabled {}
+    foreach cell [get_lib_cells */*] {
+        foreach arc_set [$cell timing_arc_sets] {
+            set from [$arc_set from]
+            set to [$arc_set to]
+            if {$from eq "NULL" || $to eq "NULL"} {
+                continue
+            }
+            if {[sta::liberty_port_direction $from] ne "output" || [sta::liberty_port_direction $to] ne "output"} {
+                continue
+            }
+            set arc "[get_name $cell] [get_name $from] [get_name $to]"
+            if {$arc ni $disabled} {
+                set_disable_timing -from [get_name $from] -to [get_name $to] $cell
+                lappend disabled $arc
+            }
+        }
+    }
+    puts "port_timing: [llength $disabled] arcs between output pins disabled"
+    foreach arc $disabled {
+        puts "port_timing: disabled [lindex $arc 0] [lindex $arc 1] -> [lindex $arc 2]"
+    }
+}
 
 # Sort the ports into clocks, inputs and outputs.
 set clock_ports {}
