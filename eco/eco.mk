@@ -28,7 +28,8 @@ ECO_PNR := $(ECO_FLOW_DIR)/pnr
 ECO_FLOW_VARS = FLOW_DESIGN=$(ECO_DESIGN) FLOW_BUILD_DIR=$(ECO_FLOW_DIR)
 ECO_HANDOFF_RUN ?= 19_eco1_signoff_record
 
-.PHONY: eco-flow eco-checks eco-checks-refused eco-handoff eco-equiv eco-pin-order eco-pin-order-refused
+.PHONY: eco-flow eco-checks eco-checks-refused eco-handoff eco-equiv eco-pin-order eco-pin-order-refused \
+	eco-abstract eco-abstract-refused
 
 eco-flow: eco-source
 	@$(MAKE) --no-print-directory $(ECO_FLOW_VARS) flow-handoff
@@ -40,10 +41,56 @@ eco-checks: eco-flow
 eco-checks-refused: eco-flow
 	@$(MAKE) --no-print-directory $(ECO_FLOW_VARS) CHECK_DIR=$(ECO_DIR)/checks CHECK_DESIGN=$(ECO_DESIGN) checks-refused
 
+# The views of release 1.1 are checked and handed off with the corrected Liberty of each corner.
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_VIEWS_VARS = $(ECO_FLOW_VARS) VIEWS_DIR=$(ECO_VIEWS) CHECK_DIR=$(ECO_DIR)/checks \
+	HANDOFF_LIBERTY=$(ECO_VIEWS)/corrected_%.lib
+
 eco-handoff: eco-flow
-	@$(MAKE) --no-print-directory $(ECO_FLOW_VARS) VIEWS_DIR=$(ECO_DIR)/views HANDOFF_DIR=$(ECO_DIR)/handoff \
-		CHECK_DIR=$(ECO_DIR)/checks HANDOFF_RUN=$(ECO_HANDOFF_RUN) handoff
+	@$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_RUN=$(ECO_HANDOFF_RUN) handoff
 	@$(MAKE) --no-print-directory eco-pin-order
+
+# the corrected abstract of each corner against the full flat timing
+eco-abstract: eco-flow
+	@$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) views-abstract
+
+# Flat timing at the ports with every arc between two output pins of a cell disabled, which is what the timing
+# model writer follows.
+$(ECO_VIEWS)/flat_no_output_arcs_%.txt: $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final_%.spef constraints/func.sdc scripts/port_timing.tcl
+	@mkdir -p $(ECO_VIEWS)
+	@echo "flat port timing at $* without arcs between output pins, log in $(ECO_VIEWS)/flat_no_output_arcs_$*.log"
+	@PORT_TIMING_NO_OUTPUT_ARCS=1 PORT_TIMING_CORNER=$* PORT_TIMING_LIBS="$(call check_libs,$*)" \
+		PORT_TIMING_LEFS="$(CHECK_LEFS)" PORT_TIMING_DEF=$< PORT_TIMING_SPEF=$(ECO_PNR)/6_final_$*.spef \
+		PORT_TIMING_SDC=constraints/func.sdc PORT_TIMING_OUT=$@.new $(LAYOUT_COMMAND) scripts/port_timing.tcl \
+		> $(ECO_VIEWS)/flat_no_output_arcs_$*.log 2>&1 \
+		|| (grep -E "port_timing|ERROR|Error" $(ECO_VIEWS)/flat_no_output_arcs_$*.log | tail -20; exit 1)
+	@mv $@.new $@
+
+# The writer's Liberty, with each arc where the full flat timing is worse raised to it. The correction refuses a
+# Liberty that differs from the flat timing without those arcs, which would be a fault of another kind.
+ABSTRACT_AGREEMENT_PS := 0.05
+correct_abstract = python3 eco/correct_abstract.py --liberty $(1) --flat $(ECO_VIEWS)/port_timing_$(2).txt \
+	--flat-without $(ECO_VIEWS)/flat_no_output_arcs_$(2).txt --agreement $(ABSTRACT_AGREEMENT_PS) \
+	--tolerance $(ABSTRACT_TOLERANCE_PS)
+
+$(ECO_VIEWS)/corrected_%.lib: $(ECO_PNR)/6_final_%.lib $(ECO_VIEWS)/port_timing_%.txt $(ECO_VIEWS)/flat_no_output_arcs_%.txt \
+		eco/correct_abstract.py scripts/compare_abstract.py
+	@$(call correct_abstract,$<,$*) --out $@.new > $(ECO_VIEWS)/corrected_$*.log 2>&1 \
+		|| (cat $(ECO_VIEWS)/corrected_$*.log; exit 1)
+	@mv $@.new $@
+	@grep -E "^correct_abstract: (corrected|[0-9]+ corrections)" $(ECO_VIEWS)/corrected_$*.log
+
+# The correction must refuse the slow corner's Liberty with the setup of west_req_units[0] raised by 10 ps.
+eco-abstract-refused: eco-flow
+	@$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) $(ECO_VIEWS)/port_timing_SS.txt $(ECO_VIEWS)/flat_no_output_arcs_SS.txt
+	@python3 tests/cases/raised_setup.py --liberty $(ECO_PNR)/6_final_SS.lib --port "west_req_units[0]" --raise 10 \
+		--out $(ECO_VIEWS)/raised_setup_SS.lib
+	@rm -f $(ECO_VIEWS)/raised_setup_corrected_SS.lib
+	@status=0; $(call correct_abstract,$(ECO_VIEWS)/raised_setup_SS.lib,SS) --out $(ECO_VIEWS)/raised_setup_corrected_SS.lib \
+		> $(ECO_VIEWS)/raised_setup_SS.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && [ ! -e $(ECO_VIEWS)/raised_setup_corrected_SS.lib ]; then \
+		grep "^correct_abstract: FAULT" $(ECO_VIEWS)/raised_setup_SS.log; echo "correct_abstract: refused a raised setup as it should be"; \
+	else tail -5 $(ECO_VIEWS)/raised_setup_SS.log; echo "correct_abstract: ended with $$status on a raised setup, not with its failing verdict"; exit 1; fi
 
 eco-equiv: eco-flow
 	@$(MAKE) --no-print-directory $(ECO_FLOW_VARS) EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_PNR)/6_final.v equiv

@@ -11,15 +11,21 @@ VIEWS_BAD_DEF := tests/cases/pin_order_no_pins.def
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 
+# The Liberty of each corner that the abstract check reads and the hand-off takes, % standing for the corner.
+HANDOFF_LIBERTY ?= $(VIEWS_PNR)/6_final_%.lib
+handoff_liberty = $(subst %,$(1),$(HANDOFF_LIBERTY))
+
 # The run of record, named in the pin order and the rule report, so that the built files equal the committed ones.
 HANDOFF_RUN ?= 16_signoff_record
 
 # Largest difference between the timing abstract and the flat timing at a port, in ps, 0.5% of the core period.
 # Reading the abstract's output tables between their load points and rounding their figures cost under 1 ps. Inputs
-# are read on the tables' first point, at no slew, and agree to 0.01 ps, but for two ports whose paths end in chains
-# of full adders: there the flat timing takes at each pin the worst slew of every path that meets it, and the
-# abstract does not, which comes to 4 ps at the slow corner. The slow corner's view differs from the fast corner's
-# flat timing by up to 332 ps.
+# are read on the tables' first point, at no slew, and agree to 0.01 ps or lie up to 1.6 ps on the safe side, but
+# where a path runs through an arc from one output pin of a cell to another (CON to SN of the full adder). The
+# timing model writer does not follow such an arc and the flat timing does, so the abstract's setup at
+# west_req_valid and west_rsp_ready is optimistic, by 2 ps in the views of release 1.0 at the slow corner. Those
+# views stay as built, within this tolerance. The slow corner's view differs from the fast corner's flat timing by
+# up to 332 ps.
 ABSTRACT_TOLERANCE_PS ?= 5.0
 
 .PHONY: handoff handoff-refused pin-order pin-order-refused views-rules views-abstract views-commit
@@ -75,7 +81,7 @@ $(VIEWS_DIR)/port_timing_%.txt: $(VIEWS_PNR)/6_final.def $(VIEWS_PNR)/6_final_%.
 	@mv $@.new $@
 
 # the timing abstract of each corner against the flat timing of that corner
-$(VIEWS_DIR)/abstract_%.rpt: $(VIEWS_PNR)/6_final_%.lib $(VIEWS_DIR)/port_timing_%.txt scripts/compare_abstract.py
+$(VIEWS_DIR)/abstract_%.rpt: $(HANDOFF_LIBERTY) $(VIEWS_DIR)/port_timing_%.txt scripts/compare_abstract.py
 	@python3 scripts/compare_abstract.py --liberty $< --flat $(VIEWS_DIR)/port_timing_$*.txt \
 		--tolerance $(ABSTRACT_TOLERANCE_PS) --report $@.new > $(VIEWS_DIR)/abstract_$*.log 2>&1 \
 		|| (cat $(VIEWS_DIR)/abstract_$*.log; exit 1)
@@ -92,7 +98,7 @@ HANDOFF_FILES := \
 	$(VIEWS_PNR)/6_final.v:cressida_rce.v \
 	$(VIEWS_PNR)/6_final.sdc:cressida_rce_func.sdc \
 	$(VIEWS_PNR)/6_final_shift.sdc:cressida_rce_shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_PNR)/6_final_$(corner).lib:cressida_rce_$(corner).lib \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(corner)):cressida_rce_$(corner).lib \
 		$(VIEWS_PNR)/6_final_$(corner).spef:cressida_rce_$(corner).spef \
 		$(VIEWS_DIR)/abstract_$(corner).rpt:abstract_$(corner).rpt) \
 	$(VIEWS_PNR)/scan_chains.txt:scan_chains.txt \
