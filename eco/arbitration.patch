@@ -32,7 +32,7 @@ index 4c21ade..c1de16f 100644
          .front_cmd_write (front_cmd_write),
          .front_cmd_addr  (front_cmd_addr),
 diff --git a/rtl/rce_cmd_arbiter.sv b/rtl/rce_cmd_arbiter.sv
-index 5549b7d..16a0836 100644
+index 5549b7d..bb784c8 100644
 --- a/rtl/rce_cmd_arbiter.sv
 +++ b/rtl/rce_cmd_arbiter.sv
 @@ -5,6 +5,12 @@ module rce_cmd_arbiter (
@@ -199,7 +199,7 @@ index 5549b7d..16a0836 100644
      // update the control state
      always_ff @(posedge control_clock) begin
          if (rst) begin
-@@ -338,6 +430,19 @@ module rce_cmd_arbiter (
+@@ -338,6 +430,27 @@ module rce_cmd_arbiter (
  
      // The front end stops sending while the queue holds more than FRONT_DEPTH - FRONT_ROOM commands, so the
      // queue never fills and the top bit of its count stays 0.
@@ -215,6 +215,14 @@ index 5549b7d..16a0836 100644
 +    fill_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
 +        reset_seen & fill_outstanding |-> !(grant_internal | (grant_front & ~front_selected.write &
 +          (front_selected.tag[15:13] == 3'd0))));
++
++    // An own command that can load, queued or arriving, goes before the repack path and the allocator, also
++    // when one of them has waited WAIT_LIMIT cycles. Own commands load in the order in which they arrived, so
++    // none goes straight to the register while an older one waits in the queue.
++    own_before_internal: assert property (@(posedge clk) disable iff (rst !== 1'b0)
++        reset_seen & ((head_eligible & ~head_is_host) | (direct_eligible & front_cmd_own)) |-> !grant_internal);
++    own_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
++        reset_seen & (own_queued != 5'd0) |-> !(grant_front & use_direct & front_cmd_own));
 +
      front_below_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
          reset_seen |-> (front_count < 5'(FRONT_DEPTH)));
@@ -250,7 +258,7 @@ index d819ab9..18ae784 100644
      always_comb begin
          if (resolve_command_possible) begin
 diff --git a/rtl/rce_front.sv b/rtl/rce_front.sv
-index 6a695fe..b51653f 100644
+index 6a695fe..03cb087 100644
 --- a/rtl/rce_front.sv
 +++ b/rtl/rce_front.sv
 @@ -74,6 +74,10 @@ module rce_front #(
@@ -412,10 +420,12 @@ index 6a695fe..b51653f 100644
          .front_cmd_valid       (front_cmd_valid),
          .front_cmd_write       (front_cmd_write),
          .front_cmd_addr        (front_cmd_addr),
-@@ -1321,6 +1385,10 @@ module rce_front #(
+@@ -1321,6 +1385,12 @@ module rce_front #(
              assert (!(clearing && (fill_write || commit_write_possible)));
              assert (!(store_push && response_stored >= 4'(RESPONSE_DEPTH)));
              assert (!(host_slot && !(store_empty && !miss_active && !squash_miss && log_room && buffer_room)));
++            // The miss engine holds only its five named states, so its default item is never taken.
++            assert (miss_state <= MISS_FILL_WAIT);
 +            // The share stays within one operation with its burst.
 +            assert (flush_share <= 8'(SHARE_OPERATION + 64));
 +            // A chain never holds the reads that the log records wait for.
