@@ -1,4 +1,4 @@
-# Release 1.1: a functional ECO on the routed database of release 1.0
+# Release 1.1: the patched sources, their layout inside the frozen outline, its checks and views
 
 # make eco-source copies the released sources to ECO_SRC and applies the ECO's patches there, so that the
 # released RTL, bench and flow stay as they are and make still rebuilds release 1.0.
