@@ -1395,21 +1395,29 @@ leaves only the burst in progress ahead of each fill. The request still
 waits for the queued reads to load, so R stays in the bound, and each fill
 adds at most 64 x (1 + Tr) instead.
 
-.. table:: Figures of the release 1.1 RTL (commit 44b92e5)
+.. list-table:: Longest flush and stall of release 1.1 over seeds 1 to 20 (``make eco-seeds``, run 19)
+   :header-rows: 1
+   :widths: 34 36 30
 
-   =====================================  ======================  =====================
-   Run                                    ``flush_cycles``        ``host_stall_cycles``
-   =====================================  ======================  =====================
-   sign-off bench, workload               6,710                   463
-   workload with a flush, seeds 1 to 6    7,039 at most (seed 3)  438 at most (seed 6)
-   pool with a flush, seeds 1 to 6        8,252 at most (seed 2)  251 at most (seed 1)
-   relocate with a flush, seeds 1 to 6    7,150 at most (seed 3)  296 at most (seed 3)
-   =====================================  ======================  =====================
+   * - Figure
+     - Longest
+     - Run
+   * - ``flush_cycles``
+     - 10,345 cycles (bound 50,000, formula 38,458)
+     - ``flush_writes``, seed 14
+   * - ``host_stall_cycles``
+     - 489 cycles (formula 865 for that stall)
+     - ``miss_reads``, seed 16
+   * - ``flush_cycles_backpressure``
+     - 7,260 cycles
+     - relocate with a flush, seed 16
+   * - ``host_stall_cycles_backpressure``
+     - 690 cycles (formula 1,612)
+     - ``miss_reads``, seed 20, read latency up to 200
 
-The last three rows come from ``make seeds`` with the flush variants. In
-release 1.0 the pool run with a flush had not ended after 200,000 cycles.
-None of these runs holds host writes at the full rate through a whole
-flush, so the flush bound is derived, not measured.
+Every one of the 220 runs passed, and 122 of them had a stall under the
+conditions above 256 cycles. In release 1.0 the pool run with a flush had
+not ended after 200,000 cycles, and ``flush_writes`` fails there.
 
 Protocol models
 ---------------
@@ -1418,6 +1426,15 @@ Two Murphi models check the relocation protocol and the metadata pipeline.
 You run them with ``make model``, which builds each verifier with Rumur in
 ``build/model/`` and runs it on four threads. The target fails when a model
 finds an error or runs for more than five minutes. CI does not run it.
+
+Release 1.1 changes no rule that the models hold. Its share, backlog cap
+and read room only hold back a host request, a relocation operation or a
+command for a while, and the pipeline model already offers any request in
+any cycle. The relocation model already completes commands that do not
+overlap in any order, which covers own commands passing queued host reads.
+Neither model holds the flush sweep or the command queue, so the bounds and
+the port rules of release 1.1 rest on the testbench alone. The models were
+not extended for release 1.1.
 
 The relocation model (``model/relocation.m``) follows the messages of one
 repack job against host reads, in-place writes and growing writes. A message
