@@ -816,5 +816,6 @@ over a burst of 64 hits needs that many, and a request also waits for host
 reads already accepted to load. Under the conditions above the derived
 bound is 1,841 cycles outside a flush sweep and 2,150 cycles during one.
 The specification, section Known limits, derives both and gives the
-formula. The sign-off bench's workload run measured 463 cycles on the
-release 1.1 RTL, against 802 cycles for release 1.0.
+formula. The longest stall that the testbench saw under these conditions
+over seeds 1 to 20 is 489 cycles (run 19), and the longest in release 1.0
+was 1,116 cycles (run 14).
