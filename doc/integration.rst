@@ -11,19 +11,44 @@ interface specification, and the design in the specification.
 Release
 -------
 
-This is release 1.0 of the block, tagged ``v1.0``. Its database is the one
-that the sign-off of record built and signed off (run 16, commit 35813c6),
-and the release run rebuilt it from a clean clone with the sign-off's
-release bars (run 17, commit 58c9a11). Later commits change only documents
-and run records. The README lists every target against its measured figure
-and what stays open.
+This is release 1.1 of the block. Release 1.1 bounds the time of a flush
+and changes the arbitration at P0 and on ``east_cmd`` (specification,
+sections Releases and Known limits). The block was placed and routed again
+inside the outline of release 1.0, and its sign-off holds the ports, pins,
+pin order and outline of release 1.0 unchanged. Its sign-off of record is
+run 19 and its release run is run 20. The README names the commit of each
+and lists every target against its measured figure and what stays open.
+
+What changes for the top, against release 1.0 (run 16):
+
+- The pin order, the outline, the pin shapes and the macro places are
+  unchanged, so ``views/pin_order.csv`` still holds.
+- Every other view is new: the database, GDS, DEF, LEF abstract, netlist,
+  parasitics and timing abstracts. Time the top again with them.
+- The timing abstracts of release 1.1 are corrected where the layout tool's
+  writer is optimistic (section Timing abstracts).
+- The host side behaves differently during a flush. P0 is shared with the
+  sweep, so ``west_req_ready`` stays 0 for several tens of cycles after
+  each request, and never two requests are accepted in consecutive cycles.
+  Outside a flush, at most 192 host write beats may wait for their data when
+  a request is accepted, and host reads wait for read room on ``east_cmd``
+  and behind a miss chain. The interface specification, section Known
+  limits, gives the bounds and their conditions.
+- The clock insertion, the IR drop and the power are those of run 19, given
+  below.
+
+Release 1.0 (sign-off of record run 16 at commit 35813c6, release run 17 at
+commit 58c9a11) still builds from the same checkout with ``make
+flow-handoff`` and ``make handoff``, and its sign-off passes again in
+run 19.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the routed block and its views in
-``build/handoff``. It reruns no stage of the flow whose inputs are
-unchanged. It fills the folder only when every timing abstract agrees with
+``make eco-handoff`` gathers the routed block of release 1.1 and its views
+in ``build/eco/handoff``, and ``make handoff`` those of release 1.0 in
+``build/handoff``. Neither reruns a stage of the flow whose inputs are
+unchanged. Each fills its folder only when every timing abstract agrees with
 the block's flat timing and the rule checker counts zero on the routed DEF
 and on the LEF abstract. ``manifest.txt`` lists each file with its size,
 checksum and source, and is written only when every copy equals its source.
@@ -48,7 +73,8 @@ checksum and source, and is written only when every copy equals its source.
      - netlist with the scan chains stitched, without fillers and taps
    * - ``cressida_rce_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing abstract of each corner, functional mode, each written in a
-       session with that corner alone
+       session with that corner alone, and in release 1.1 corrected as
+       described below
    * - ``cressida_rce_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of the routed wires
    * - ``cressida_rce_func.sdc``, ``cressida_rce_shift.sdc``
@@ -67,7 +93,9 @@ checksum and source, and is written only when every copy equals its source.
 The constraint files of both modes are also kept in the repository, in
 ``constraints/func.sdc`` and ``constraints/shift.sdc``. The pin order and
 the rule report are committed in ``views/``, and the sign-off holds them
-equal to the ones just built. After a change that moves pins or counts,
+equal to the ones just built. Release 1.1's rule report is
+``views/rules_eco1.rpt``, and ``make eco-pin-order`` holds its pin order
+equal to ``views/pin_order.csv``. After a change that moves pins or counts,
 ``make views-commit`` copies the built files over the committed ones.
 
 Timing abstracts
@@ -92,16 +120,42 @@ port or arc on one side only, an unreadable line, or a difference over 5 ps
 fails the check. The tolerance is 0.5% of the core period. Reading the
 output tables between their load points and rounding their figures costs
 under 1 ps, and inputs read on the tables' first point agree within 0.01 ps.
-The exception is ``west_req_valid`` and ``west_rsp_ready``, whose worst
-paths end in a chain of full adders. There the flat timing takes at each
-pin the worst slew of every path that meets it and the abstract does not,
-which comes to up to 4 ps at the slow corner. ``make handoff-refused``
-passes only when the check refuses the slow corner's abstract timed against
-the fast corner, and the rule checker refuses an abstract with shapes on
-and beside reserved tracks.
 
-In run 16 every port of the three abstracts compared, with these worst
-differences, abstract minus flat timing:
+The layout tool's timing view writer follows no path through an arc from one
+output pin of a cell to another, such as the carry to sum arc of a full
+adder, and the flat timing does. In release 1.1 such an adder lies behind
+``west_req_valid`` and ``west_rsp_ready``, so their written setup was 2.3 to
+14.4 ps below the flat timing. ``eco/correct_abstract.py`` first times the
+block flat with every such arc disabled and refuses the written view unless
+the two agree to 0.05 ps, which shows that the arc is the only cause. It then
+raises each setup table of the written view by the difference to the full
+flat timing, logs each change, and leaves every other line as written. The
+hand-off of release 1.1 carries the corrected files, and their header names
+the script. ``make eco-abstract-refused`` passes only when the correction
+refuses a view with one setup table raised by 10 ps. Release 1.0's views
+stay as written, within 2.03 ps of the flat timing.
+
+.. table:: Corrections of release 1.1 (``make eco-handoff`` on the database of run 19)
+
+   ======  =========================  ===========  ===========
+   Corner  Port, edge of data         Written      Corrected
+   ======  =========================  ===========  ===========
+   SS      ``west_req_valid``, fall   127.28 ps    136.66 ps
+   SS      ``west_rsp_ready``, rise   55.68 ps     63.27 ps
+   SS      ``west_rsp_ready``, fall   59.22 ps     73.62 ps
+   TT      ``west_req_valid``, fall   77.86 ps     80.16 ps
+   TT      ``west_rsp_ready``, rise   23.57 ps     29.38 ps
+   TT      ``west_rsp_ready``, fall   25.24 ps     34.65 ps
+   FF      ``west_rsp_ready``, rise   11.06 ps     15.48 ps
+   FF      ``west_rsp_ready``, fall   11.96 ps     18.98 ps
+   ======  =========================  ===========  ===========
+
+``make handoff-refused`` passes only when the check refuses the slow
+corner's abstract timed against the fast corner, and the rule checker
+refuses an abstract with shapes on and beside reserved tracks.
+
+After the correction every port of the three abstracts compared, with these
+worst differences, abstract minus flat timing (same run):
 
 .. table::
 
@@ -109,9 +163,9 @@ differences, abstract minus flat timing:
    Corner  Setup        Hold        Clock to output,     Clock to output,
                                     late                 early
    ======  ===========  ==========  ===================  ===================
-   SS      -2.03 ps     +0.01 ps    +0.53 ps             -0.54 ps
-   TT      -0.98 ps     +0.01 ps    +0.83 ps             -0.29 ps
-   FF      -0.89 ps     -0.01 ps    +0.51 ps             -0.19 ps
+   SS      +1.31 ps     -0.01 ps    +0.61 ps             -0.55 ps
+   TT      +0.93 ps     +0.01 ps    +0.85 ps             -0.31 ps
+   FF      +0.78 ps     +0.01 ps    +0.53 ps             -0.31 ps
    ======  ===========  ==========  ===================  ===================
 
 The arcs of the clock pins themselves (pulse width, minimum period) are
@@ -218,12 +272,14 @@ Clocks
    ============  ============  ============  ============  ==========================
 
 The two clocks are asynchronous to each other. Each has its own tree from
-its pin. In run 16 the mean insertion delay from the ``core_clk`` pin to the
-3,691 port registers was 341.9 ps at the slow corner (336.3 to 353.1 ps),
-251.6 ps at TT and 200.7 ps at FF, within the specification's 350 ps and
-30 ps. The arrivals at all 14,155 ``core_clk`` clock pins spread over
-29.4 ps at the slow corner. ``ring_clk`` reaches its 110 port registers at
-363.6 ps. Balance the neighbors on both sides to these insertions at each
+its pin. In run 19 the mean insertion delay from the ``core_clk`` pin to the
+3,725 port registers was 351.9 ps at the slow corner (341.5 to 362.5 ps),
+258.2 ps at TT and 205.3 ps at FF, within the specification's 350 ps and
+30 ps. The arrivals at all 14,190 ``core_clk`` clock pins spread over
+23.5 ps at the slow corner. ``ring_clk`` reaches its 110 port registers at
+365.5 ps. Release 1.0 had 341.9 ps to its 3,691 port registers (run 16), so
+the insertion of release 1.1 is 10.0 ps later at the slow corner. Balance
+the neighbors on both sides to these insertions at each
 corner. The timing abstracts are written with propagated clocks,
 so their arcs include the block's insertion delay.
 
@@ -323,11 +379,12 @@ those pins.
 Known limits
 ------------
 
-- A host request can wait more than 1,000 cycles while background work
-  runs, and a flush has no upper bound while host writes keep ``east_wdata``
-  busy. The interface specification, section Known limits, gives the worst
-  cases that run 14 measured. Software that needs a flush to end should
-  pause host writes.
+- A flush ends within 50,000 cycles under the conditions of the interface
+  specification, section Known limits. A host request can still wait more
+  than 256 cycles behind a miss. The derived bound under those conditions
+  is 1,841 cycles outside a flush sweep and 2,150 during one, and the
+  longest stall that the testbench saw is 489 cycles (run 19). The goal of
+  256 cycles is open.
 - A frame takes at most eight blocks, so blocks that average under 32 units
   leave room unused, and a relocation job of eight such blocks gains no
   frame. Host appends held at the pool's reserve then resume only through a
