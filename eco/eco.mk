@@ -116,3 +116,100 @@ eco-pin-order-refused: $(ECO_DIR)/views/pin_order.csv eco/same_pin_order.py
 # Copy the built rule report of release 1.1 over its committed copy, after a change that moves it.
 eco-views-commit: $(ECO_DIR)/views/rules.rpt
 	cp $< views/rules_eco1.rpt
+
+# The layout stages below patch the routed database of release 1.0. The flow's own synthesis rule builds the
+# patched netlist in a second make with the copy's description, in which this part is left out.
+ECO_SYN_DIR := $(ECO_DIR)/syn
+ECO_NETLIST := $(ECO_SYN_DIR)/$(FLOW_TOP).v
+ECO_PNR := $(ECO_DIR)/pnr
+
+# The ECO starts from the release's final database and netlist.
+ECO_START := $(PNR_DIR)/6_final
+
+# Names of the patch's cells and nets begin with this prefix.
+ECO_PREFIX ?= eco1_
+
+ifneq ($(SYN_DIR),$(ECO_SYN_DIR))
+
+.PHONY: eco-synth eco-patch eco-place eco-groute eco-repair eco-route eco-fill eco-final eco-views eco-gds
+
+eco-synth: $(ECO_NETLIST)
+eco-patch: $(ECO_PNR)/1_patch.odb
+eco-place: $(ECO_PNR)/2_place.odb
+eco-groute: $(ECO_PNR)/3_groute.odb
+eco-repair: $(ECO_PNR)/4_repair.odb
+eco-route: $(ECO_PNR)/5_route.odb
+eco-fill: $(ECO_PNR)/6_final.odb
+eco-views: $(foreach corner,SS TT FF,$(ECO_PNR)/6_final_$(corner).lib)
+eco-gds: $(ECO_PNR)/6_final.gds
+eco-final: eco-views eco-gds
+
+# Synthesis of the patched copy, with the flow's script and settings, so that register names match.
+$(ECO_NETLIST): $(ECO_DESIGN) FORCE
+	@$(MAKE) --no-print-directory FLOW_DESIGN=$(ECO_DESIGN) FLOW_BUILD_DIR=$(ECO_DIR) flow-synth
+
+# Slow corner Liberty of every flavor, for the cells' functions.
+ECO_LIBERTY = $(call check_libs,SS)
+
+# The patch list: the changed endpoints' cones of the patched netlist, against the release's netlist and the
+# netlist of the routed database.
+$(ECO_PNR)/patch.stamp: FORCE | $(ECO_PNR)
+	@$(FLOW_STAMP) $@ eco/cones.py $(FLOW_NETLIST) $(ECO_NETLIST) $(ECO_START).v
+$(ECO_PNR)/patch.txt: $(ECO_PNR)/patch.stamp $(ECO_NETLIST)
+	@echo "patch list, log in $(ECO_PNR)/patch.log"
+	@python3 eco/cones.py --old $(FLOW_NETLIST) --new $(ECO_NETLIST) --layout $(ECO_START).v \
+		$(addprefix --lef ,$(FLOW_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) --prefix $(ECO_PREFIX) --out $@.new \
+		> $(ECO_PNR)/patch.log 2>&1 || (cat $(ECO_PNR)/patch.log; exit 1)
+	@mv $@.new $@
+	@cat $(ECO_PNR)/patch.log
+
+# An ECO stage: name, script, the stage before it, other inputs. It reruns only when the stamp of its inputs changes.
+ECO_ENV = FLOW_BUILD=$(ECO_PNR) FLOW_NETLIST=$(ECO_NETLIST) ECO_START=$(ECO_START) ECO_PREFIX=$(ECO_PREFIX) \
+	ECO_PATCH_LIST=$(ECO_PNR)/patch.txt ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt
+ECO_COMMON := flow/settings.tcl flow/common.tcl eco/common.tcl tools/tools.mk
+define eco_stage
+$(ECO_PNR)/$(1).stamp: $(2) $(3) $(4) $(ECO_COMMON) FORCE | $(ECO_PNR)
+	@$$(FLOW_STAMP) $$@ $(2) $(3) $(4) $(ECO_COMMON)
+$(ECO_PNR)/$(1).odb: $(ECO_PNR)/$(1).stamp
+	@echo "ECO stage $(1), log in $(ECO_PNR)/$(1).log"
+	@start=$$$$(date +%s); $$(ECO_ENV) $(5) $$(LAYOUT_COMMAND) -log $(ECO_PNR)/$(1).log $(2) > /dev/null 2>&1 \
+		|| (grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PNR)/$(1).log | tail -20; exit 1); \
+		echo "$(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO_PNR)/$(1).time
+	@grep -E "^(patch|repair|global route|detailed route|[0-9]+ (cells|new|nets|touched|registers|start|release|fillers))|: .*setup .* hold|^final layout" $(ECO_PNR)/$(1).log || true
+endef
+
+$(eval $(call eco_stage,1_patch,eco/patch.tcl,$(ECO_START).odb,$(ECO_PNR)/patch.txt,))
+$(eval $(call eco_stage,2_place,eco/place.tcl,$(ECO_PNR)/1_patch.odb,$(PNR_DIR)/scan_chains.txt flow/rules.tcl,))
+$(eval $(call eco_stage,3_groute,eco/groute.tcl,$(ECO_PNR)/2_place.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
+$(eval $(call eco_stage,4_repair,eco/repair.tcl,$(ECO_PNR)/3_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
+$(eval $(call eco_stage,5_route,eco/route.tcl,$(ECO_PNR)/4_repair.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
+$(eval $(call eco_stage,6_final,flow/final.tcl,$(ECO_PNR)/5_route.odb,$(BACK_INPUTS),FINAL_STEP=layout FINAL_FROM=5_route))
+
+# The patched database must give every endpoint the patched netlist's function on random patterns, before any
+# layout work; the equivalence check proves the final netlist.
+$(ECO_PNR)/1_patch.v: $(ECO_PNR)/1_patch.odb
+	@test -f $@ || (echo "$@ is missing; remove $(ECO_PNR)/1_patch.stamp to patch again"; exit 1)
+$(ECO_PNR)/1_patch.compare: $(ECO_PNR)/1_patch.v eco/compare.py
+	@python3 eco/compare.py --synthesis $(ECO_NETLIST) --layout $< $(addprefix --lef ,$(FLOW_LEFS)) \
+		$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-prefix scan_out > $@.new 2>&1 || (cat $@.new; exit 1)
+	@mv $@.new $@
+	@tail -1 $@
+$(ECO_PNR)/2_place.stamp: $(ECO_PNR)/1_patch.compare
+
+$(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.v $(ECO_PNR)/6_final.sdc $(ECO_PNR)/6_final_shift.sdc $(ECO_PNR)/6_final.lef: $(ECO_PNR)/6_final.odb
+	@test -f $@ || (echo "$@ is missing; remove $(ECO_PNR)/6_final.stamp to finish again"; exit 1)
+$(ECO_PNR)/scan_chains.txt: $(ECO_PNR)/2_place.odb
+	@test -f $@ || (echo "$@ is missing; remove $(ECO_PNR)/2_place.stamp to place again"; exit 1)
+
+# Each corner's parasitics and timing view, one session a corner, as in the flow.
+$(ECO_PNR)/6_final_%.lib $(ECO_PNR)/6_final_%.spef: $(ECO_PNR)/6_final.odb flow/final.tcl
+	@$(ECO_ENV) FINAL_STEP=view FINAL_CORNER=$* $(LAYOUT_COMMAND) -log $(ECO_PNR)/6_view_$*.log flow/final.tcl > /dev/null 2>&1 \
+		|| (grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PNR)/6_view_$*.log | tail -20; exit 1)
+	@grep -E "^view " $(ECO_PNR)/6_view_$*.log
+
+$(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.def flow/gds.py
+	@$(PYTHON_EXE) flow/gds.py --def $< --tech $(FLOW_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_LEFS)) \
+		$(addprefix --gds ,$(FLOW_CELL_GDS)) --out $@ > $(ECO_PNR)/gds.log 2>&1 || (tail -20 $(ECO_PNR)/gds.log; exit 1)
+	@tail -1 $(ECO_PNR)/gds.log
+
+endif
