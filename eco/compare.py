@@ -15,7 +15,7 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist written from the patched database")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
-    parser.add_argument("--patterns", type=int, default=8192)
+    parser.add_argument("--patterns", type=int, default=131072)
     parser.add_argument("--ignore-prefix", default="", help="output ports that scan adds to, left out")
     arguments = parser.parse_args()
 
@@ -35,7 +35,7 @@ def main():
     for key in missing[:10]:
         print(f"compare.py: endpoint {key[0]}/{key[1]} is missing from the layout")
     differ = [key for key in differ if not (key[0] == "port" and key[1].startswith(arguments.ignore_prefix))] if arguments.ignore_prefix else differ
-    for key in differ[:20]:
+    for key in differ[:int(os.environ.get("COMPARE_LIST", "20"))]:
         print(f"compare.py: endpoint {key[0]}/{key[1]} differs")
     print(f"compare.py: {len(wanted)} endpoints, {len(missing)} missing, {len(differ)} differ "
           f"on {arguments.patterns} random patterns")

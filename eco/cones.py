@@ -319,8 +319,18 @@ class Signatures:
         self.memo = {}
 
     def random(self, key):
+        """Patterns of a leaf: half of them even, the rest in eighths of rising and falling density (1/8, 7/8,
+        1/32, 31/32), so that wide conditions and counts near their ends also show."""
         seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], "little")
-        return random.Random(seed).getrandbits(self.width)
+        draw = random.Random(seed)
+        part = self.width // 8
+        value = draw.getrandbits(self.width - 4 * part)
+        for count, rising in ((3, False), (3, True), (5, False), (5, True)):
+            word = (1 << part) - 1 if not rising else 0
+            for _ in range(count):
+                word = word & draw.getrandbits(part) if not rising else word | draw.getrandbits(part)
+            value = (value << part) | word
+        return value
 
     def leaf(self, net):
         netlist = self.netlist
@@ -474,7 +484,7 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist of the routed database")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True, help="Liberty files for the cells' functions")
-    parser.add_argument("--patterns", type=int, default=8192, help="random patterns of the functional comparison")
+    parser.add_argument("--patterns", type=int, default=131072, help="random patterns of the functional comparison")
     parser.add_argument("--prefix", default="eco_", help="prefix of new cell and net names")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()

@@ -131,7 +131,7 @@ ECO_PREFIX ?= eco1_
 
 ifneq ($(SYN_DIR),$(ECO_SYN_DIR))
 
-.PHONY: eco-synth eco-patch eco-place eco-groute eco-repair eco-route eco-fill eco-final eco-views eco-gds
+.PHONY: eco-synth eco-patch eco-place eco-groute eco-repair eco-route eco-fill eco-final eco-views eco-gds eco-equiv
 
 eco-synth: $(ECO_NETLIST)
 eco-patch: $(ECO_PNR)/1_patch.odb
@@ -143,6 +143,7 @@ eco-fill: $(ECO_PNR)/6_final.odb
 eco-views: $(foreach corner,SS TT FF,$(ECO_PNR)/6_final_$(corner).lib)
 eco-gds: $(ECO_PNR)/6_final.gds
 eco-final: eco-views eco-gds
+eco-equiv: $(ECO_DIR)/equiv/final.v
 
 # Synthesis of the patched copy, with the flow's script and settings, so that register names match.
 $(ECO_NETLIST): $(ECO_DESIGN) FORCE
@@ -211,5 +212,14 @@ $(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.def flow/gds.py
 	@$(PYTHON_EXE) flow/gds.py --def $< --tech $(FLOW_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_LEFS)) \
 		$(addprefix --gds ,$(FLOW_CELL_GDS)) --out $@ > $(ECO_PNR)/gds.log 2>&1 || (tail -20 $(ECO_PNR)/gds.log; exit 1)
 	@tail -1 $(ECO_PNR)/gds.log
+
+# Equivalence of the ECO's final netlist and the patched RTL, by the flow's own rule in a second make with the
+# copy's description. The netlist is copied out of the layout folder, which the second make takes for the flow's.
+$(ECO_DIR)/equiv/final.v: $(ECO_PNR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+eco-equiv:
+	@$(MAKE) --no-print-directory FLOW_DESIGN=$(ECO_DESIGN) FLOW_BUILD_DIR=$(ECO_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
+		EQUIV_NETLIST=$(ECO_DIR)/equiv/final.v equiv
 
 endif
