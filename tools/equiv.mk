@@ -76,3 +76,9 @@ equiv-refused: $(EQUIV_NETLIST) $(FLOW_NETLIST) $(EQUIV_REFERENCE) tools/equiv/j
 	@($(call equiv_run,$(EQUIV_DIR)/refused)); status=$$?; \
 		if [ $$status -ne 1 ]; then echo "equivalence did not refuse the swapped copy: exit $$status"; exit 1; fi; \
 		echo "equivalence refused the swapped copy"
+
+# Register-by-register comparison of two netlists, for a patch of the layout: give --golden, --candidate, --work and
+# --points. Exit 0 is a proof, 1 a difference whose points are listed, any other no answer.
+EQUIV_PAIR = python3 tools/equiv/pair.py --command "$(EQUIV_COMMAND)" --top $(FLOW_TOP) --clock core_clk --clock ring_clk \
+	$(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	$(addprefix --constant ,$(EQUIV_CONSTANTS)) $(addprefix --ignore-cell ,$(EQUIV_IGNORED_CELLS)) --threads $(FLOW_THREADS)
