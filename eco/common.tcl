@@ -17,13 +17,13 @@ proc read_names {path} {
     return $names
 }
 
-# The release's cells and their masters, as the patch stage recorded them.
+# The release's cells with their masters and places, as the patch stage recorded them.
 proc start_cells {} {
     set cells {}
     set file [open $::build_dir/start_cells.txt]
     foreach line [split [read $file] \n] {
-        if {[regexp {^(\S+) (\S+)$} $line -> name master]} {
-            dict set cells $name $master
+        if {[regexp {^(\S+) (\S+) (-?\d+) (-?\d+)$} $line -> name master x y]} {
+            dict set cells $name [list $master $x $y]
         }
     }
     close $file

@@ -6,6 +6,7 @@ import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
 
 sys.setrecursionlimit(20000)
@@ -385,6 +386,148 @@ class Signatures:
         return min(ones, self.width - ones) >= self.width // 64
 
 
+def smt_function(function, values):
+    """A Liberty function as an SMT-LIB term over the terms of its inputs."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()]", function)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            term = either()
+            take()
+        elif token in ("0", "1"):
+            term = "true" if token == "1" else "false"
+        else:
+            term = values[token]
+        while peek() == "'":
+            take()
+            term = f"(not {term})"
+        return term
+
+    def product():
+        terms = [primary()]
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")")):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(primary())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def exclusive():
+        term = product()
+        while peek() == "^":
+            take()
+            term = f"(xor {term} {product()})"
+        return term
+
+    def either():
+        terms = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    return either()
+
+
+class Prover:
+    """Proofs that two nets, of the same or of different netlists, compute the same function of the shared leaves,
+    by the SMT solver z3 on the two cones alone. A proof that runs out of time counts as a difference."""
+
+    def __init__(self, functions, register_names, timeout_ms):
+        self.functions = functions
+        self.register_names = register_names
+        self.timeout_ms = timeout_ms
+        self.process = subprocess.Popen(["z3", "-in", "-smt2"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                        text=True)
+        self.memo = {}
+        self.proved = 0
+        self.refused = 0
+
+    def leaf(self, netlist, net, symbols, lines):
+        if net in ("1'b0", "1'b1"):
+            return "true" if net == "1'b1" else "false"
+        if net in netlist.inputs:
+            key = ("port", net)
+        elif net not in netlist.driver:
+            key = ("undriven", net)
+        else:
+            name, pin = netlist.driver[net]
+            kind = netlist.kind(name)
+            if kind == "register":
+                key = ("register", self.register_names(name), pin)
+            elif kind == "tie":
+                return "true" if "HI" in netlist.masters[name] else "false"
+            elif kind in ("gate", "macro"):
+                key = (kind, name, pin)
+            else:
+                return None
+        if key not in symbols:
+            symbols[key] = f"s{len(symbols)}"
+            lines.append(f"(declare-const {symbols[key]} Bool)")
+        return symbols[key]
+
+    def term(self, netlist, net, symbols, lines):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = ("net", id(netlist), current)
+            if key in symbols:
+                stack.pop()
+                continue
+            leaf = self.leaf(netlist, current, symbols, lines)
+            if leaf is not None:
+                symbols[key] = leaf
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            master = netlist.masters[name]
+            pins = netlist.lef_pins[master]
+            inputs = {input_pin: input_net for input_pin, input_net in netlist.connections[name].items()
+                      if pins.get(input_pin) != "OUTPUT"}
+            missing = [input_net for input_net in inputs.values() if ("net", id(netlist), input_net) not in symbols]
+            if missing:
+                stack.extend(missing)
+                continue
+            values = {input_pin: symbols[("net", id(netlist), input_net)] for input_pin, input_net in inputs.items()}
+            symbol = f"s{len(symbols)}"
+            symbols[key] = symbol
+            lines.append(f"(define-fun {symbol} () Bool {smt_function(self.functions[master][pin], values)})")
+            stack.pop()
+        return symbols[("net", id(netlist), net)]
+
+    def equal(self, first, first_net, second, second_net):
+        memo_key = (id(first), first_net, id(second), second_net)
+        if memo_key not in self.memo:
+            symbols = {}
+            lines = ["(reset)", f"(set-option :timeout {self.timeout_ms})"]
+            a = self.term(first, first_net, symbols, lines)
+            b = self.term(second, second_net, symbols, lines)
+            if a == b:
+                self.memo[memo_key] = True
+            else:
+                lines.append(f"(assert (not (= {a} {b})))")
+                lines.append("(check-sat)")
+                self.process.stdin.write("\n".join(lines) + "\n")
+                self.process.stdin.flush()
+                self.memo[memo_key] = self.process.stdout.readline().strip() == "unsat"
+            if self.memo[memo_key]:
+                self.proved += 1
+            else:
+                self.refused += 1
+        return self.memo[memo_key]
+
+
 class Shapes:
     """Structural identity of every net: equal numbers mean the same logic from the same leaves."""
 
@@ -486,6 +629,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty files for the cells' functions")
     parser.add_argument("--patterns", type=int, default=131072, help="random patterns of the functional comparison")
     parser.add_argument("--prefix", default="eco_", help="prefix of new cell and net names")
+    parser.add_argument("--changed", help="endpoints that a proof found different: register, gate, pin or port lines")
+    parser.add_argument("--proof-ms", type=int, default=1000, help="time for a proof that two nets are equal")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -526,14 +671,15 @@ def main():
     new_shapes = Shapes(new, base_register)
     new_shapes.table = old_shapes.table
 
-    # Compare every endpoint's logic, by structure, else by its values on random patterns. Synthesis restructures
-    # much logic that the patch does not change, and an equal structure or equal values on every pattern keep
-    # the endpoint. Values that rarely leave one level prove little, so such an endpoint needs an equal structure.
-    # The equivalence check of the final netlist against the patched RTL proves the outcome.
+    # Compare every endpoint's logic, by structure, else by its values on random patterns and then a proof.
+    # Synthesis restructures much logic that the patch does not change; an equal structure, or equal values that
+    # the solver proves equal, keep the endpoint. Equal values alone missed differences that only rare inputs show.
     functions = read_functions(arguments.liberty)
     old_values = Signatures(old, functions, base_register, arguments.patterns)
     new_values = Signatures(new, functions, base_register, arguments.patterns)
     layout_values = Signatures(layout, functions, base_register, arguments.patterns)
+    prover = Prover(functions, base_register, arguments.proof_ms)
+    unproved = 0
     old_ends = endpoints(old, base_register)
     new_ends = endpoints(new, base_register)
     changed = []
@@ -547,11 +693,43 @@ def main():
         if new_shapes.of(net) == old_shapes.of(old_ends[key]):
             continue
         value = new_values.of(net)
-        if value == old_values.of(old_ends[key]) and new_values.balanced(value):
-            by_values += 1
-            continue
+        if value == old_values.of(old_ends[key]):
+            if prover.equal(old, old_ends[key], new, net):
+                by_values += 1
+                continue
+            unproved += 1
         changed.append(key)
-    print(f"cones.py: {len(new_ends)} endpoints, {len(changed)} changed, {by_values} kept by their values; "
+    # Endpoints that a proof found different are changed whatever the patterns show. One found twice has its cone
+    # copied whole, without nets of equal values on the patterns or cells rewired in place.
+    found = defaultdict(int)
+    if arguments.changed:
+        def escaped(name):
+            return name.replace("[", "\\[").replace("]", "\\]")
+        for line in open(arguments.changed):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "register" and new.masters.get(escaped(words[1]), "").startswith("ICG"):
+                key = (escaped(words[1]), "ENA")
+            elif words[0] == "register":
+                key = (base_register(escaped(words[1])), "D")
+            elif words[0] == "gate":
+                key = (escaped(words[1]), "ENA")
+            elif words[0] == "pin":
+                key = (escaped(words[1]), words[2])
+            elif words[0] == "port":
+                key = ("port", words[1])
+            else:
+                fail(f"{arguments.changed}: line {line.strip()} is not understood")
+            if key not in new_ends:
+                fail(f"{arguments.changed}: endpoint {key} is not in the patched netlist")
+            found[key] += 1
+            if key not in changed:
+                changed.append(key)
+    whole = {key for key, count in found.items() if count > 1}
+    print(f"cones.py: {len(found)} endpoints found different by a proof, {len(whole)} of them copied whole")
+    print(f"cones.py: {len(new_ends)} endpoints, {len(changed)} changed, {by_values} proved unchanged, "
+          f"{unproved} of equal values not proved; "
           f"{len(added_registers)} registers added, {len(removed_registers)} removed, {len(renamed)} renamed")
 
     # Registers keep their clock; an added one takes the clock of a register on the same clock gate or port.
@@ -592,6 +770,8 @@ def main():
             return None
         output = outputs(old, name)[0]
         if layout_values.of(layout.connections[name].get(output)) != old_values.of(old.connections[name][output]):
+            return None
+        if not prover.equal(layout, layout.connections[name][output], old, old.connections[name][output]):
             return None
         pins = lef_pins[layout.masters[name]]
         sources = {}
@@ -651,7 +831,8 @@ def main():
                 visit(("pin", old_cell, pin), old.connections[old_cell].get(pin), net)
 
     for key in changed:
-        visit(("end", key), old_ends.get(key), new_ends[key])
+        if key not in whole:
+            visit(("end", key), old_ends.get(key), new_ends[key])
 
     # A paired cell stays in place only if every reader of its output in the release wants the patched net, as an
     # endpoint or as a cell that stays in place itself.
@@ -746,8 +927,8 @@ def main():
         if re.match(r"^(BUF|HB\d)$", family(layout.masters[name])) and layout.connections[name].get("A") in layout.driver:
             continue
         value = layout_values.of(net)
-        if layout_values.balanced(value):
-            reusable_values.setdefault(value, (name, pin))
+        if layout_values.balanced(value) and len(reusable_values.setdefault(value, [])) < 4:
+            reusable_values[value].append((net, name, pin))
 
     lines = []
     cells = {}
@@ -759,9 +940,9 @@ def main():
 
     # The net of the patched netlist, as a reference into the database: an existing driver pin, a port, a
     # constant or a net of the patch.
-    def build(net):
-        if net in nets:
-            return nets[net]
+    def build(net, exact=False):
+        if (net, exact) in nets:
+            return nets[(net, exact)]
         if net in ("1'b0", "1'b1"):
             return f"tie {net[-1]}"
         if net in new.inputs:
@@ -777,28 +958,35 @@ def main():
         elif kind in ("gate", "macro"):
             reference = f"pin {name} {pin}"
         else:
+            # A layout net of equal values stands in for the patched one where the proof agrees.
             value = new_values.of(net)
-            if value in reusable_values:
-                reused.add(reusable_values[value])
-                reference = "pin {} {}".format(*reusable_values[value])
+            match = None
+            if not exact:
+                for candidate, candidate_cell, candidate_pin in reusable_values.get(value, []):
+                    if prover.equal(new, net, layout, candidate):
+                        match = (candidate_cell, candidate_pin)
+                        break
+            if match:
+                reused.add(match)
+                reference = "pin {} {}".format(*match)
             else:
-                reference = f"new {arguments.prefix}{plain(net)}"
-                nets[net] = reference
-                lines.append(f"output {cell_of(name)} {pin} {reference.split()[1]}")
+                reference = f"new {arguments.prefix}{'x' if exact else ''}{plain(net)}"
+                nets[(net, exact)] = reference
+                lines.append(f"output {cell_of(name, exact)} {pin} {reference.split()[1]}")
                 return reference
-        nets[net] = reference
+        nets[(net, exact)] = reference
         return reference
 
     # A cell of the patched netlist, copied once with every input.
-    def cell_of(name):
-        if name in cells:
-            return cells[name]
-        cell = f"{arguments.prefix}{plain(name)}"
-        cells[name] = cell
+    def cell_of(name, exact):
+        if (name, exact) in cells:
+            return cells[(name, exact)]
+        cell = f"{arguments.prefix}{'x' if exact else ''}{plain(name)}"
+        cells[(name, exact)] = cell
         lines.append(f"cell {cell} {new.masters[name]}")
         for input_pin, input_net in sorted(new.connections[name].items()):
             if lef_pins[new.masters[name]].get(input_pin) != "OUTPUT":
-                lines.append(f"connect {cell} {input_pin} {build(input_net)}")
+                lines.append(f"connect {cell} {input_pin} {build(input_net, exact)}")
         return cell
 
     # added registers, as scan twins on a clock net of a register on the same clock gate or port
@@ -841,13 +1029,23 @@ def main():
             source, inverted = layout_source(net)
             if source == (old.driver[before][0], old.driver[before][1]) and not inverted:
                 continue
-        if net is not None and net not in tainted and layout_values.of(net) == new_values.of(after):
+        if net is not None and net not in tainted and layout_values.of(net) == new_values.of(after) \
+                and prover.equal(layout, net, new, after):
             continue
         moved_pins += 1
         if instance == "port":
             endpoint_lines.append(f"endpoint_port {pin} {build(after)}")
         else:
             endpoint_lines.append(f"endpoint {instance} {pin} {build(after)}")
+
+    # endpoints copied whole
+    for key in sorted(whole):
+        moved_pins += 1
+        if key[0] == "port":
+            endpoint_lines.append(f"endpoint_port {key[1]} {build(new_ends[key], True)}")
+        else:
+            instance = layout_register(key[0]) if key[0] in new_registers else key[0]
+            endpoint_lines.append(f"endpoint {instance} {key[1]} {build(new_ends[key], True)}")
 
     removal_lines = [f"remove_register {old_registers[base]}" for base in removed_registers]
 
@@ -856,6 +1054,7 @@ def main():
         target.write(f"# release {arguments.old}, patched {arguments.new}, layout {arguments.layout}\n")
         for line in register_lines + lines + endpoint_lines + removal_lines:
             target.write(line + "\n")
+    print(f"cones.py: {prover.proved} equal nets proved, {prover.refused} not proved")
     print(f"cones.py: {len(in_place)} cells rewired in place, {len(cells)} cells to add, {len(reused)} nets of the "
           f"layout reused, {moved_pins} pins to move, list in {arguments.out}")
 

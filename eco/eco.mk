@@ -152,21 +152,15 @@ $(ECO_NETLIST): $(ECO_DESIGN) FORCE
 # Slow corner Liberty of every flavor, for the cells' functions.
 ECO_LIBERTY = $(call check_libs,SS)
 
-# The patch list: the changed endpoints' cones of the patched netlist, against the release's netlist and the
-# netlist of the routed database.
-$(ECO_PNR)/patch.stamp: FORCE | $(ECO_PNR)
-	@$(FLOW_STAMP) $@ eco/cones.py $(FLOW_NETLIST) $(ECO_NETLIST) $(ECO_START).v
-$(ECO_PNR)/patch.txt: $(ECO_PNR)/patch.stamp $(ECO_NETLIST)
-	@echo "patch list, log in $(ECO_PNR)/patch.log"
-	@python3 eco/cones.py --old $(FLOW_NETLIST) --new $(ECO_NETLIST) --layout $(ECO_START).v \
-		$(addprefix --lef ,$(FLOW_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) --prefix $(ECO_PREFIX) --out $@.new \
-		> $(ECO_PNR)/patch.log 2>&1 || (cat $(ECO_PNR)/patch.log; exit 1)
-	@mv $@.new $@
-	@cat $(ECO_PNR)/patch.log
-
 # An ECO stage: name, script, the stage before it, other inputs. It reruns only when the stamp of its inputs changes.
 ECO_ENV = FLOW_BUILD=$(ECO_PNR) FLOW_NETLIST=$(ECO_NETLIST) ECO_START=$(ECO_START) ECO_PREFIX=$(ECO_PREFIX) \
-	ECO_PATCH_LIST=$(ECO_PNR)/patch.txt ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt
+	ECO_PATCH_LIST=$(ECO_PNR)/patch.txt ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt ECO_RESIZE_START=$(ECO_RESIZE_START)
+
+# ECO_RESIZE_START=1 lets the repair resize start cells on the paths that still miss setup. The setting is a file
+# of its own, rewritten only when it changes, so that the repair reruns then.
+ECO_RESIZE_START ?= 0
+$(ECO_PNR)/resize_start.txt: FORCE | $(ECO_PNR)
+	@echo "$(ECO_RESIZE_START)" | cmp -s - $@ || echo "$(ECO_RESIZE_START)" > $@
 ECO_COMMON := flow/settings.tcl flow/common.tcl eco/common.tcl tools/tools.mk
 define eco_stage
 $(ECO_PNR)/$(1).stamp: $(2) $(3) $(4) $(ECO_COMMON) FORCE | $(ECO_PNR)
@@ -174,28 +168,48 @@ $(ECO_PNR)/$(1).stamp: $(2) $(3) $(4) $(ECO_COMMON) FORCE | $(ECO_PNR)
 $(ECO_PNR)/$(1).odb: $(ECO_PNR)/$(1).stamp
 	@echo "ECO stage $(1), log in $(ECO_PNR)/$(1).log"
 	@start=$$$$(date +%s); $$(ECO_ENV) $(5) $$(LAYOUT_COMMAND) -log $(ECO_PNR)/$(1).log $(2) > /dev/null 2>&1 \
-		|| (grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PNR)/$(1).log | tail -20; exit 1); \
+		|| { grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PNR)/$(1).log | tail -20; exit 1; }; \
 		echo "$(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO_PNR)/$(1).time
-	@grep -E "^(patch|repair|global route|detailed route|[0-9]+ (cells|new|nets|touched|registers|start|release|fillers))|: .*setup .* hold|^final layout" $(ECO_PNR)/$(1).log || true
+	@grep -E "^(patch|repair|global route|detailed route|ECO totals|[0-9]+ (cells|new|nets|touched|registers|start|release|fillers))|: .*setup .* hold|^final layout" $(ECO_PNR)/$(1).log || true
 endef
 
-$(eval $(call eco_stage,1_patch,eco/patch.tcl,$(ECO_START).odb,$(ECO_PNR)/patch.txt,))
+# The patch: a list of the changed endpoints' cones of the patched netlist, against the release's netlist and
+# the netlist of the routed database, applied to that database. The patched database's netlist must then equal
+# the patched synthesis register by register. The comparison of the list runs on random patterns, which can miss
+# rare differences, so each endpoint that the proof finds different is patched anew, and a second time with its
+# whole cone copied, up to four rounds.
+ECO_PATCH_ROUNDS ?= 4
+$(ECO_PNR)/1_patch.stamp: FORCE | $(ECO_PNR)
+	@$(FLOW_STAMP) $@ eco/cones.py eco/patch.tcl $(FLOW_NETLIST) $(ECO_NETLIST) $(ECO_START).odb $(ECO_START).v \
+		$(ECO_COMMON) tools/equiv.mk tools/equiv/pair.py
+$(ECO_PNR)/1_patch.odb: $(ECO_PNR)/1_patch.stamp $(ECO_NETLIST)
+	@echo "ECO stage 1_patch, logs in $(ECO_PNR)/patch.log, $(ECO_PNR)/1_patch.log and $(ECO_PNR)/check"
+	@start=$$(date +%s); rm -f $(ECO_PNR)/changed.txt; touch $(ECO_PNR)/changed.txt; \
+	for round in $$(seq 1 $(ECO_PATCH_ROUNDS)); do \
+		python3 eco/cones.py --old $(FLOW_NETLIST) --new $(ECO_NETLIST) --layout $(ECO_START).v \
+			$(addprefix --lef ,$(FLOW_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) --prefix $(ECO_PREFIX) \
+			--changed $(ECO_PNR)/changed.txt --out $(ECO_PNR)/patch.txt > $(ECO_PNR)/patch.log 2>&1 \
+			|| (cat $(ECO_PNR)/patch.log; exit 1) || exit 1; \
+		sed "s/^/round $$round: /" $(ECO_PNR)/patch.log; \
+		$(ECO_ENV) $(LAYOUT_COMMAND) -log $(ECO_PNR)/1_patch.log eco/patch.tcl > /dev/null 2>&1 \
+			|| (grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PNR)/1_patch.log | tail -20; exit 1) || exit 1; \
+		grep -E "^patch:" $(ECO_PNR)/1_patch.log | sed "s/^/round $$round: /"; \
+		status=0; $(EQUIV_PAIR) --golden $(ECO_NETLIST) --candidate $(ECO_PNR)/1_patch.v --work $(ECO_PNR)/check \
+			--points $(ECO_PNR)/check_points.txt || status=$$?; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$status -ne 1 ] || [ $$round -eq $(ECO_PATCH_ROUNDS) ]; then \
+			echo "the patched database differs from the patched synthesis after round $$round"; exit 1; fi; \
+		cat $(ECO_PNR)/check_points.txt >> $(ECO_PNR)/changed.txt; \
+	done; \
+	echo "1_patch took $$(( $$(date +%s) - start )) s" | tee $(ECO_PNR)/1_patch.time
 $(eval $(call eco_stage,2_place,eco/place.tcl,$(ECO_PNR)/1_patch.odb,$(PNR_DIR)/scan_chains.txt flow/rules.tcl,))
 $(eval $(call eco_stage,3_groute,eco/groute.tcl,$(ECO_PNR)/2_place.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
-$(eval $(call eco_stage,4_repair,eco/repair.tcl,$(ECO_PNR)/3_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
+$(eval $(call eco_stage,4_repair,eco/repair.tcl,$(ECO_PNR)/3_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS) $(ECO_PNR)/resize_start.txt,))
 $(eval $(call eco_stage,5_route,eco/route.tcl,$(ECO_PNR)/4_repair.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
 $(eval $(call eco_stage,6_final,flow/final.tcl,$(ECO_PNR)/5_route.odb,$(BACK_INPUTS),FINAL_STEP=layout FINAL_FROM=5_route))
 
-# The patched database must give every endpoint the patched netlist's function on random patterns, before any
-# layout work; the equivalence check proves the final netlist.
 $(ECO_PNR)/1_patch.v: $(ECO_PNR)/1_patch.odb
 	@test -f $@ || (echo "$@ is missing; remove $(ECO_PNR)/1_patch.stamp to patch again"; exit 1)
-$(ECO_PNR)/1_patch.compare: $(ECO_PNR)/1_patch.v eco/compare.py
-	@python3 eco/compare.py --synthesis $(ECO_NETLIST) --layout $< $(addprefix --lef ,$(FLOW_LEFS)) \
-		$(addprefix --liberty ,$(ECO_LIBERTY)) --ignore-prefix scan_out > $@.new 2>&1 || (cat $@.new; exit 1)
-	@mv $@.new $@
-	@tail -1 $@
-$(ECO_PNR)/2_place.stamp: $(ECO_PNR)/1_patch.compare
 
 $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.v $(ECO_PNR)/6_final.sdc $(ECO_PNR)/6_final_shift.sdc $(ECO_PNR)/6_final.lef: $(ECO_PNR)/6_final.odb
 	@test -f $@ || (echo "$@ is missing; remove $(ECO_PNR)/6_final.stamp to finish again"; exit 1)
@@ -219,6 +233,9 @@ $(ECO_DIR)/equiv/final.v: $(ECO_PNR)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 eco-equiv:
+	@echo "final netlist against the patched synthesis, register by register, log in $(ECO_DIR)/equiv/pair"
+	@$(EQUIV_PAIR) --golden $(ECO_NETLIST) --candidate $(ECO_DIR)/equiv/final.v --work $(ECO_DIR)/equiv/pair \
+		--points $(ECO_DIR)/equiv/pair_points.txt || (echo "the final netlist differs from the patched synthesis"; exit 1)
 	@$(MAKE) --no-print-directory FLOW_DESIGN=$(ECO_DESIGN) FLOW_BUILD_DIR=$(ECO_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
 		EQUIV_NETLIST=$(ECO_DIR)/equiv/final.v equiv
 

@@ -23,7 +23,7 @@ puts "$fillers fillers removed"
 # Record the release's cells, so that every later stage can tell start cells from new ones.
 set start_file [open $build_dir/start_cells.txt w]
 foreach inst [$block getInsts] {
-    puts $start_file "[$inst getName] [[$inst getMaster] getName]"
+    puts $start_file "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]]"
 }
 close $start_file
 

@@ -20,18 +20,24 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 
 # Start cells keep their size and place: only the patch's cells and the repair's own buffers change.
 set start [start_cells]
+# They are held by dont_touch against sizing and locked against the moves that the repairs make for room.
 set held 0
 set own_holds {}
+set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]]} {
         if {[$inst isDoNotTouch]} {
             dict set own_holds [$inst getName] 1
         }
         $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
         incr held
     }
 }
-puts "$held start cells held"
+puts "$held start cells held, [llength $locked] of them locked"
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -45,6 +51,29 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+
+# With ECO_RESIZE_START=1, start cells on the paths that still miss setup may change size, though not place,
+# and the run record lists them. Clock cells stay held.
+set resize_start [expr {[info exists ::env(ECO_RESIZE_START)] && $::env(ECO_RESIZE_START)}]
+if {$resize_start && [worst_slack -corner SS -max] < 0} {
+    set freed {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -corner SS] {
+        foreach point [get_property $path points] {
+            set inst [[get_property $point pin] instance]
+            if {$inst eq "NULL" || $inst eq ""} continue
+            set name [get_full_name $inst]
+            set db_inst [$block findInst $name]
+            if {$db_inst eq "NULL" || ![dict exists $start [$db_inst getName]]} continue
+            if {[regexp {^(ICG|clkbuf|core_clk_pad|ring_clk_pad)} [[$db_inst getMaster] getName]]} continue
+            if {[dict exists $own_holds [$db_inst getName]]} continue
+            $db_inst setDoNotTouch 0
+            dict set freed [$db_inst getName] 1
+        }
+    }
+    puts "[dict size $freed] start cells on missing paths may change size"
+    repair_timing -setup -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+}
 set share [slvt_share]
 if {$share > $slvt_max_share} {
     fail "SLVT cells are [format %.1f [expr {100 * $share}]]% of instances, over [expr {100 * $slvt_max_share}]%"
@@ -60,7 +89,7 @@ foreach inst [$block getInsts] {
         lappend added $name
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend resized $name
-        if {[dict exists $start $name] && [dict get $start $name] ne [[$inst getMaster] getName]} {
+        if {[dict exists $start $name] && [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
             lappend start_resized $name
         }
     }
@@ -70,14 +99,18 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-if {[llength $start_resized]} {
+if {[llength $start_resized] && !$resize_start} {
     fail "the repair resized [llength $start_resized] start cells, among them [lrange $start_resized 0 4]"
 }
+puts "[llength $start_resized] start cells resized"
 puts "repair: [llength $added] cells added, [llength $resized] patch cells resized"
 
 # Only cells of the patch and the repair move in the legalization.
 set free [concat [added_cells {1_patch}] $added]
 legalize_only $free
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -congestion_report_file $build_dir/4_repair_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 set after [timing_summary "repaired, global route"]

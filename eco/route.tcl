@@ -69,6 +69,34 @@ set violations [detailed_route_num_drvs]
 puts "detailed route of the ECO: $violations violations and $trunk_off trunk wires below the trunk layers left"
 check_placement
 
+# The ECO against the release's cells: added, removed, resized and moved. Fillers come back in the final step.
+set start [start_cells]
+set found {}
+set added 0
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set found $name 1
+    if {![dict exists $start $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $start $name] master x y
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend resized $name
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+        lappend moved $name
+    }
+}
+set removed [llength [lmap name [dict keys $start] { expr {[dict exists $found $name] ? [continue] : $name} }]]
+write_names $build_dir/5_route.resized $resized
+puts "ECO totals: $added cells added, $removed removed, [llength $resized] resized, [llength $moved] moved, [dict size $rerouted] nets routed again"
+if {[llength $moved]} {
+    fail "[llength $moved] start cells moved, among them [lrange $moved 0 4]"
+}
+
 # Write the database and DEF before extraction, which drops the router's patches.
 save_stage 5_route
 write_def $build_dir/5_route.def
@@ -83,6 +111,10 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $build_dir/5_route_hold.rpt
 set report [open $build_dir/5_route.rpt w]
 puts $report $after
+puts $report "cells_added $added"
+puts $report "cells_removed $removed"
+puts $report "cells_resized [llength $resized]"
+puts $report "cells_moved [llength $moved]"
 puts $report "nets_rerouted [dict size $rerouted]"
 puts $report "route_violations $violations"
 puts $report "trunk_off_layers $trunk_off"
