@@ -154,13 +154,7 @@ ECO_LIBERTY = $(call check_libs,SS)
 
 # An ECO stage: name, script, the stage before it, other inputs. It reruns only when the stamp of its inputs changes.
 ECO_ENV = FLOW_BUILD=$(ECO_PNR) FLOW_NETLIST=$(ECO_NETLIST) ECO_START=$(ECO_START) ECO_PREFIX=$(ECO_PREFIX) \
-	ECO_PATCH_LIST=$(ECO_PNR)/patch.txt ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt ECO_RESIZE_START=$(ECO_RESIZE_START)
-
-# ECO_RESIZE_START=1 lets the repair resize start cells on the paths that still miss setup. The setting is a file
-# of its own, rewritten only when it changes, so that the repair reruns then.
-ECO_RESIZE_START ?= 0
-$(ECO_PNR)/resize_start.txt: FORCE | $(ECO_PNR)
-	@echo "$(ECO_RESIZE_START)" | cmp -s - $@ || echo "$(ECO_RESIZE_START)" > $@
+	ECO_PATCH_LIST=$(ECO_PNR)/patch.txt ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt
 ECO_COMMON := flow/settings.tcl flow/common.tcl eco/common.tcl tools/tools.mk
 define eco_stage
 $(ECO_PNR)/$(1).stamp: $(2) $(3) $(4) $(ECO_COMMON) FORCE | $(ECO_PNR)
@@ -204,7 +198,7 @@ $(ECO_PNR)/1_patch.odb: $(ECO_PNR)/1_patch.stamp $(ECO_NETLIST)
 	echo "1_patch took $$(( $$(date +%s) - start )) s" | tee $(ECO_PNR)/1_patch.time
 $(eval $(call eco_stage,2_place,eco/place.tcl,$(ECO_PNR)/1_patch.odb,$(PNR_DIR)/scan_chains.txt flow/rules.tcl,))
 $(eval $(call eco_stage,3_groute,eco/groute.tcl,$(ECO_PNR)/2_place.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
-$(eval $(call eco_stage,4_repair,eco/repair.tcl,$(ECO_PNR)/3_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS) $(ECO_PNR)/resize_start.txt,))
+$(eval $(call eco_stage,4_repair,eco/repair.tcl,$(ECO_PNR)/3_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
 $(eval $(call eco_stage,5_route,eco/route.tcl,$(ECO_PNR)/4_repair.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
 $(eval $(call eco_stage,6_final,flow/final.tcl,$(ECO_PNR)/5_route.odb,$(BACK_INPUTS),FINAL_STEP=layout FINAL_FROM=5_route))
 

@@ -52,28 +52,6 @@ repair_design
 repair_timing -setup -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
 
-# With ECO_RESIZE_START=1, start cells on the paths that still miss setup may change size, though not place,
-# and the run record lists them. Clock cells stay held.
-set resize_start [expr {[info exists ::env(ECO_RESIZE_START)] && $::env(ECO_RESIZE_START)}]
-if {$resize_start && [worst_slack -corner SS -max] < 0} {
-    set freed {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 -corner SS] {
-        foreach point [get_property $path points] {
-            set inst [[get_property $point pin] instance]
-            if {$inst eq "NULL" || $inst eq ""} continue
-            set name [get_full_name $inst]
-            set db_inst [$block findInst $name]
-            if {$db_inst eq "NULL" || ![dict exists $start [$db_inst getName]]} continue
-            if {[regexp {^(ICG|clkbuf|core_clk_pad|ring_clk_pad)} [[$db_inst getMaster] getName]]} continue
-            if {[dict exists $own_holds [$db_inst getName]]} continue
-            $db_inst setDoNotTouch 0
-            dict set freed [$db_inst getName] 1
-        }
-    }
-    puts "[dict size $freed] start cells on missing paths may change size"
-    repair_timing -setup -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
-}
 set share [slvt_share]
 if {$share > $slvt_max_share} {
     fail "SLVT cells are [format %.1f [expr {100 * $share}]]% of instances, over [expr {100 * $slvt_max_share}]%"
@@ -99,10 +77,9 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-if {[llength $start_resized] && !$resize_start} {
+if {[llength $start_resized]} {
     fail "the repair resized [llength $start_resized] start cells, among them [lrange $start_resized 0 4]"
 }
-puts "[llength $start_resized] start cells resized"
 puts "repair: [llength $added] cells added, [llength $resized] patch cells resized"
 
 # Only cells of the patch and the repair move in the legalization.
