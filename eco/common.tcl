@@ -77,3 +77,12 @@ proc legalize_only {names} {
     }
     check_placement
 }
+
+# Source the tool's own settings for an ECO stage, where the tools folder has them.
+proc source_eco_hook {stage} {
+    set hook tools/eco/$stage.tcl
+    if {[file exists $hook]} {
+        puts "tool settings from $hook"
+        uplevel #0 [list source $hook]
+    }
+}

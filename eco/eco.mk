@@ -198,7 +198,7 @@ $(ECO_PNR)/1_patch.odb: $(ECO_PNR)/1_patch.stamp $(ECO_NETLIST)
 	echo "1_patch took $$(( $$(date +%s) - start )) s" | tee $(ECO_PNR)/1_patch.time
 $(eval $(call eco_stage,2_place,eco/place.tcl,$(ECO_PNR)/1_patch.odb,$(PNR_DIR)/scan_chains.txt flow/rules.tcl,))
 $(eval $(call eco_stage,3_groute,eco/groute.tcl,$(ECO_PNR)/2_place.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
-$(eval $(call eco_stage,4_repair,eco/repair.tcl,$(ECO_PNR)/3_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
+$(eval $(call eco_stage,4_repair,eco/repair.tcl,$(ECO_PNR)/3_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS) $(wildcard tools/eco/*.tcl),))
 $(eval $(call eco_stage,5_route,eco/route.tcl,$(ECO_PNR)/4_repair.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
 $(eval $(call eco_stage,6_final,flow/final.tcl,$(ECO_PNR)/5_route.odb,$(BACK_INPUTS),FINAL_STEP=layout FINAL_FROM=5_route))
 

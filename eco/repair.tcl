@@ -12,6 +12,7 @@ apply_padding
 set trunks [assign_trunk_rule]
 set route_options {}
 source_tool_hook eco
+source_eco_hook repair
 
 estimate_parasitics -global_routing
 set before [timing_summary "patched, global route"]
