@@ -145,6 +145,9 @@ eco-gds: $(ECO_PNR)/6_final.gds
 eco-final: eco-views eco-gds
 eco-equiv: $(ECO_DIR)/equiv/final.v
 
+$(ECO_PNR):
+	mkdir -p $@
+
 # Synthesis of the patched copy, with the flow's script and settings, so that register names match.
 $(ECO_NETLIST): $(ECO_DESIGN) FORCE
 	@$(MAKE) --no-print-directory FLOW_DESIGN=$(ECO_DESIGN) FLOW_BUILD_DIR=$(ECO_DIR) flow-synth
