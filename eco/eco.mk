@@ -176,7 +176,7 @@ endef
 # rare differences, so each endpoint that the proof finds different is patched anew, and a second time with its
 # whole cone copied, up to four rounds.
 ECO_PATCH_ROUNDS ?= 4
-$(ECO_PNR)/1_patch.stamp: FORCE | $(ECO_PNR)
+$(ECO_PNR)/1_patch.stamp: $(ECO_NETLIST) $(ECO_START).odb $(ECO_START).v FORCE | $(ECO_PNR)
 	@$(FLOW_STAMP) $@ eco/cones.py eco/patch.tcl $(FLOW_NETLIST) $(ECO_NETLIST) $(ECO_START).odb $(ECO_START).v \
 		$(ECO_COMMON) tools/equiv.mk tools/equiv/pair.py
 $(ECO_PNR)/1_patch.odb: $(ECO_PNR)/1_patch.stamp $(ECO_NETLIST)
