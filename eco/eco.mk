@@ -172,9 +172,9 @@ endef
 
 # The patch: a list of the changed endpoints' cones of the patched netlist, against the release's netlist and
 # the netlist of the routed database, applied to that database. The patched database's netlist must then equal
-# the patched synthesis register by register. The comparison of the list runs on random patterns, which can miss
-# rare differences, so each endpoint that the proof finds different is patched anew, and a second time with its
-# whole cone copied, up to four rounds.
+# the patched synthesis register by register. The list's comparisons rest on random patterns and on a solver's
+# proofs within a time limit, so each endpoint that this proof finds different is patched anew, and a second time
+# with its whole cone copied, up to four rounds.
 ECO_PATCH_ROUNDS ?= 4
 $(ECO_PNR)/1_patch.stamp: $(ECO_NETLIST) $(ECO_START).odb $(ECO_START).v FORCE | $(ECO_PNR)
 	@$(FLOW_STAMP) $@ eco/cones.py eco/patch.tcl $(FLOW_NETLIST) $(ECO_NETLIST) $(ECO_START).odb $(ECO_START).v \
