@@ -117,57 +117,57 @@ eco-pin-order-refused: $(ECO_DIR)/views/pin_order.csv eco/same_pin_order.py
 eco-views-commit: $(ECO_DIR)/views/rules.rpt
 	cp $< views/rules_eco1.rpt
 
-# The layout stages below patch the routed database of release 1.0. The flow's own synthesis rule builds the
-# patched netlist in a second make with the copy's description, in which this part is left out.
-ECO_SYN_DIR := $(ECO_DIR)/syn
-ECO_NETLIST := $(ECO_SYN_DIR)/$(FLOW_TOP).v
-ECO_PNR := $(ECO_DIR)/pnr
+# Functional patch of the routed database of release 1.0, beside the layout above: the changed endpoints' cones of
+# the patched netlist are copied into the release's final database, placed, routed and repaired with every start
+# cell held. It shares the layout's synthesis of the patched copy.
+ECO_NETLIST := $(ECO_FLOW_DIR)/syn/$(FLOW_TOP).v
+ECO_PATCH_PNR := $(ECO_DIR)/pnr
 
-# The ECO starts from the release's final database and netlist.
+# The patch starts from the release's final database and netlist.
 ECO_START := $(PNR_DIR)/6_final
 
 # Names of the patch's cells and nets begin with this prefix.
 ECO_PREFIX ?= eco1_
 
-ifneq ($(SYN_DIR),$(ECO_SYN_DIR))
+ifneq ($(SYN_DIR),$(ECO_FLOW_DIR)/syn)
 
-.PHONY: eco-synth eco-patch eco-place eco-groute eco-repair eco-route eco-fill eco-final eco-views eco-gds eco-equiv
+.PHONY: eco-patch eco-patch-place eco-patch-groute eco-patch-repair eco-patch-route eco-patch-fill eco-patch-final \
+	eco-patch-views eco-patch-gds eco-patch-equiv
 
-eco-synth: $(ECO_NETLIST)
-eco-patch: $(ECO_PNR)/1_patch.odb
-eco-place: $(ECO_PNR)/2_place.odb
-eco-groute: $(ECO_PNR)/3_groute.odb
-eco-repair: $(ECO_PNR)/4_repair.odb
-eco-route: $(ECO_PNR)/5_route.odb
-eco-fill: $(ECO_PNR)/6_final.odb
-eco-views: $(foreach corner,SS TT FF,$(ECO_PNR)/6_final_$(corner).lib)
-eco-gds: $(ECO_PNR)/6_final.gds
-eco-final: eco-views eco-gds
-eco-equiv: $(ECO_DIR)/equiv/final.v
+eco-patch: $(ECO_PATCH_PNR)/1_patch.odb
+eco-patch-place: $(ECO_PATCH_PNR)/2_place.odb
+eco-patch-groute: $(ECO_PATCH_PNR)/3_groute.odb
+eco-patch-repair: $(ECO_PATCH_PNR)/4_repair.odb
+eco-patch-route: $(ECO_PATCH_PNR)/5_route.odb
+eco-patch-fill: $(ECO_PATCH_PNR)/6_final.odb
+eco-patch-views: $(foreach corner,SS TT FF,$(ECO_PATCH_PNR)/6_final_$(corner).lib)
+eco-patch-gds: $(ECO_PATCH_PNR)/6_final.gds
+eco-patch-final: eco-patch-views eco-patch-gds
+eco-patch-equiv: $(ECO_DIR)/patch_equiv/final.v
 
-$(ECO_PNR):
+$(ECO_PATCH_PNR):
 	mkdir -p $@
 
-# Synthesis of the patched copy, with the flow's script and settings, so that register names match.
+# Synthesis of the patched copy, by the layout's flow with the released script and settings.
 $(ECO_NETLIST): $(ECO_DESIGN) FORCE
-	@$(MAKE) --no-print-directory FLOW_DESIGN=$(ECO_DESIGN) FLOW_BUILD_DIR=$(ECO_DIR) flow-synth
+	@$(MAKE) --no-print-directory $(ECO_FLOW_VARS) flow-synth
 
 # Slow corner Liberty of every flavor, for the cells' functions.
 ECO_LIBERTY = $(call check_libs,SS)
 
 # An ECO stage: name, script, the stage before it, other inputs. It reruns only when the stamp of its inputs changes.
-ECO_ENV = FLOW_BUILD=$(ECO_PNR) FLOW_NETLIST=$(ECO_NETLIST) ECO_START=$(ECO_START) ECO_PREFIX=$(ECO_PREFIX) \
-	ECO_PATCH_LIST=$(ECO_PNR)/patch.txt ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt
+ECO_ENV = FLOW_BUILD=$(ECO_PATCH_PNR) FLOW_NETLIST=$(ECO_NETLIST) ECO_START=$(ECO_START) ECO_PREFIX=$(ECO_PREFIX) \
+	ECO_PATCH_LIST=$(ECO_PATCH_PNR)/patch.txt ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt
 ECO_COMMON := flow/settings.tcl flow/common.tcl eco/common.tcl tools/tools.mk
 define eco_stage
-$(ECO_PNR)/$(1).stamp: $(2) $(3) $(4) $(ECO_COMMON) FORCE | $(ECO_PNR)
+$(ECO_PATCH_PNR)/$(1).stamp: $(2) $(3) $(4) $(ECO_COMMON) FORCE | $(ECO_PATCH_PNR)
 	@$$(FLOW_STAMP) $$@ $(2) $(3) $(4) $(ECO_COMMON)
-$(ECO_PNR)/$(1).odb: $(ECO_PNR)/$(1).stamp
-	@echo "ECO stage $(1), log in $(ECO_PNR)/$(1).log"
-	@start=$$$$(date +%s); $$(ECO_ENV) $(5) $$(LAYOUT_COMMAND) -log $(ECO_PNR)/$(1).log $(2) > /dev/null 2>&1 \
-		|| { grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PNR)/$(1).log | tail -20; exit 1; }; \
-		echo "$(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO_PNR)/$(1).time
-	@grep -E "^(patch|repair|global route|detailed route|ECO totals|[0-9]+ (cells|new|nets|touched|registers|start|release|fillers))|: .*setup .* hold|^final layout" $(ECO_PNR)/$(1).log || true
+$(ECO_PATCH_PNR)/$(1).odb: $(ECO_PATCH_PNR)/$(1).stamp
+	@echo "ECO stage $(1), log in $(ECO_PATCH_PNR)/$(1).log"
+	@start=$$$$(date +%s); $$(ECO_ENV) $(5) $$(LAYOUT_COMMAND) -log $(ECO_PATCH_PNR)/$(1).log $(2) > /dev/null 2>&1 \
+		|| { grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PATCH_PNR)/$(1).log | tail -20; exit 1; }; \
+		echo "$(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(ECO_PATCH_PNR)/$(1).time
+	@grep -E "^(patch|repair|global route|detailed route|ECO totals|[0-9]+ (cells|new|nets|touched|registers|start|release|fillers))|: .*setup .* hold|^final layout" $(ECO_PATCH_PNR)/$(1).log || true
 endef
 
 # The patch: a list of the changed endpoints' cones of the patched netlist, against the release's netlist and
@@ -176,64 +176,63 @@ endef
 # proofs within a time limit, so each endpoint that this proof finds different is patched anew, and a second time
 # with its whole cone copied, up to four rounds.
 ECO_PATCH_ROUNDS ?= 4
-$(ECO_PNR)/1_patch.stamp: $(ECO_NETLIST) $(ECO_START).odb $(ECO_START).v FORCE | $(ECO_PNR)
+$(ECO_PATCH_PNR)/1_patch.stamp: $(ECO_NETLIST) $(ECO_START).odb $(ECO_START).v FORCE | $(ECO_PATCH_PNR)
 	@$(FLOW_STAMP) $@ eco/cones.py eco/patch.tcl $(FLOW_NETLIST) $(ECO_NETLIST) $(ECO_START).odb $(ECO_START).v \
 		$(ECO_COMMON) tools/equiv.mk tools/equiv/pair.py
-$(ECO_PNR)/1_patch.odb: $(ECO_PNR)/1_patch.stamp $(ECO_NETLIST)
-	@echo "ECO stage 1_patch, logs in $(ECO_PNR)/patch.log, $(ECO_PNR)/1_patch.log and $(ECO_PNR)/check"
-	@start=$$(date +%s); rm -f $(ECO_PNR)/changed.txt; touch $(ECO_PNR)/changed.txt; \
+$(ECO_PATCH_PNR)/1_patch.odb: $(ECO_PATCH_PNR)/1_patch.stamp $(ECO_NETLIST)
+	@echo "ECO stage 1_patch, logs in $(ECO_PATCH_PNR)/patch.log, $(ECO_PATCH_PNR)/1_patch.log and $(ECO_PATCH_PNR)/check"
+	@start=$$(date +%s); rm -f $(ECO_PATCH_PNR)/changed.txt; touch $(ECO_PATCH_PNR)/changed.txt; \
 	for round in $$(seq 1 $(ECO_PATCH_ROUNDS)); do \
 		python3 eco/cones.py --old $(FLOW_NETLIST) --new $(ECO_NETLIST) --layout $(ECO_START).v \
 			$(addprefix --lef ,$(FLOW_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) --prefix $(ECO_PREFIX) \
-			--changed $(ECO_PNR)/changed.txt --out $(ECO_PNR)/patch.txt > $(ECO_PNR)/patch.log 2>&1 \
-			|| (cat $(ECO_PNR)/patch.log; exit 1) || exit 1; \
-		sed "s/^/round $$round: /" $(ECO_PNR)/patch.log; \
-		$(ECO_ENV) $(LAYOUT_COMMAND) -log $(ECO_PNR)/1_patch.log eco/patch.tcl > /dev/null 2>&1 \
-			|| (grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PNR)/1_patch.log | tail -20; exit 1) || exit 1; \
-		grep -E "^patch:" $(ECO_PNR)/1_patch.log | sed "s/^/round $$round: /"; \
-		status=0; $(EQUIV_PAIR) --golden $(ECO_NETLIST) --candidate $(ECO_PNR)/1_patch.v --work $(ECO_PNR)/check \
-			--points $(ECO_PNR)/check_points.txt || status=$$?; \
+			--changed $(ECO_PATCH_PNR)/changed.txt --out $(ECO_PATCH_PNR)/patch.txt > $(ECO_PATCH_PNR)/patch.log 2>&1 \
+			|| (cat $(ECO_PATCH_PNR)/patch.log; exit 1) || exit 1; \
+		sed "s/^/round $$round: /" $(ECO_PATCH_PNR)/patch.log; \
+		$(ECO_ENV) $(LAYOUT_COMMAND) -log $(ECO_PATCH_PNR)/1_patch.log eco/patch.tcl > /dev/null 2>&1 \
+			|| (grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PATCH_PNR)/1_patch.log | tail -20; exit 1) || exit 1; \
+		grep -E "^patch:" $(ECO_PATCH_PNR)/1_patch.log | sed "s/^/round $$round: /"; \
+		status=0; $(EQUIV_PAIR) --golden $(ECO_NETLIST) --candidate $(ECO_PATCH_PNR)/1_patch.v --work $(ECO_PATCH_PNR)/check \
+			--points $(ECO_PATCH_PNR)/check_points.txt || status=$$?; \
 		if [ $$status -eq 0 ]; then break; fi; \
 		if [ $$status -ne 1 ] || [ $$round -eq $(ECO_PATCH_ROUNDS) ]; then \
 			echo "the patched database differs from the patched synthesis after round $$round"; exit 1; fi; \
-		cat $(ECO_PNR)/check_points.txt >> $(ECO_PNR)/changed.txt; \
+		cat $(ECO_PATCH_PNR)/check_points.txt >> $(ECO_PATCH_PNR)/changed.txt; \
 	done; \
-	echo "1_patch took $$(( $$(date +%s) - start )) s" | tee $(ECO_PNR)/1_patch.time
-$(eval $(call eco_stage,2_place,eco/place.tcl,$(ECO_PNR)/1_patch.odb,$(PNR_DIR)/scan_chains.txt flow/rules.tcl,))
-$(eval $(call eco_stage,3_groute,eco/groute.tcl,$(ECO_PNR)/2_place.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
-$(eval $(call eco_stage,4_repair,eco/repair.tcl,$(ECO_PNR)/3_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS) $(wildcard tools/eco/*.tcl),))
-$(eval $(call eco_stage,5_route,eco/route.tcl,$(ECO_PNR)/4_repair.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
-$(eval $(call eco_stage,6_final,flow/final.tcl,$(ECO_PNR)/5_route.odb,$(BACK_INPUTS),FINAL_STEP=layout FINAL_FROM=5_route))
+	echo "1_patch took $$(( $$(date +%s) - start )) s" | tee $(ECO_PATCH_PNR)/1_patch.time
+$(eval $(call eco_stage,2_place,eco/place.tcl,$(ECO_PATCH_PNR)/1_patch.odb,$(PNR_DIR)/scan_chains.txt flow/rules.tcl,))
+$(eval $(call eco_stage,3_groute,eco/groute.tcl,$(ECO_PATCH_PNR)/2_place.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
+$(eval $(call eco_stage,4_repair,eco/repair.tcl,$(ECO_PATCH_PNR)/3_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS) $(wildcard tools/eco/*.tcl),))
+$(eval $(call eco_stage,5_route,eco/route.tcl,$(ECO_PATCH_PNR)/4_repair.odb,$(BACK_INPUTS) $(BACK_HOOKS),))
+$(eval $(call eco_stage,6_final,flow/final.tcl,$(ECO_PATCH_PNR)/5_route.odb,$(BACK_INPUTS),FINAL_STEP=layout FINAL_FROM=5_route))
 
-$(ECO_PNR)/1_patch.v: $(ECO_PNR)/1_patch.odb
-	@test -f $@ || (echo "$@ is missing; remove $(ECO_PNR)/1_patch.stamp to patch again"; exit 1)
+$(ECO_PATCH_PNR)/1_patch.v: $(ECO_PATCH_PNR)/1_patch.odb
+	@test -f $@ || (echo "$@ is missing; remove $(ECO_PATCH_PNR)/1_patch.stamp to patch again"; exit 1)
 
-$(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.v $(ECO_PNR)/6_final.sdc $(ECO_PNR)/6_final_shift.sdc $(ECO_PNR)/6_final.lef: $(ECO_PNR)/6_final.odb
-	@test -f $@ || (echo "$@ is missing; remove $(ECO_PNR)/6_final.stamp to finish again"; exit 1)
-$(ECO_PNR)/scan_chains.txt: $(ECO_PNR)/2_place.odb
-	@test -f $@ || (echo "$@ is missing; remove $(ECO_PNR)/2_place.stamp to place again"; exit 1)
+$(ECO_PATCH_PNR)/6_final.def $(ECO_PATCH_PNR)/6_final.v $(ECO_PATCH_PNR)/6_final.sdc $(ECO_PATCH_PNR)/6_final_shift.sdc $(ECO_PATCH_PNR)/6_final.lef: $(ECO_PATCH_PNR)/6_final.odb
+	@test -f $@ || (echo "$@ is missing; remove $(ECO_PATCH_PNR)/6_final.stamp to finish again"; exit 1)
+$(ECO_PATCH_PNR)/scan_chains.txt: $(ECO_PATCH_PNR)/2_place.odb
+	@test -f $@ || (echo "$@ is missing; remove $(ECO_PATCH_PNR)/2_place.stamp to place again"; exit 1)
 
 # Each corner's parasitics and timing view, one session a corner, as in the flow.
-$(ECO_PNR)/6_final_%.lib $(ECO_PNR)/6_final_%.spef: $(ECO_PNR)/6_final.odb flow/final.tcl
-	@$(ECO_ENV) FINAL_STEP=view FINAL_CORNER=$* $(LAYOUT_COMMAND) -log $(ECO_PNR)/6_view_$*.log flow/final.tcl > /dev/null 2>&1 \
-		|| (grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PNR)/6_view_$*.log | tail -20; exit 1)
-	@grep -E "^view " $(ECO_PNR)/6_view_$*.log
+$(ECO_PATCH_PNR)/6_final_%.lib $(ECO_PATCH_PNR)/6_final_%.spef: $(ECO_PATCH_PNR)/6_final.odb flow/final.tcl
+	@$(ECO_ENV) FINAL_STEP=view FINAL_CORNER=$* $(LAYOUT_COMMAND) -log $(ECO_PATCH_PNR)/6_view_$*.log flow/final.tcl > /dev/null 2>&1 \
+		|| (grep -E "FLOW-ERROR|ERROR|Error" $(ECO_PATCH_PNR)/6_view_$*.log | tail -20; exit 1)
+	@grep -E "^view " $(ECO_PATCH_PNR)/6_view_$*.log
 
-$(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.def flow/gds.py
+$(ECO_PATCH_PNR)/6_final.gds: $(ECO_PATCH_PNR)/6_final.def flow/gds.py
 	@$(PYTHON_EXE) flow/gds.py --def $< --tech $(FLOW_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_LEFS)) \
-		$(addprefix --gds ,$(FLOW_CELL_GDS)) --out $@ > $(ECO_PNR)/gds.log 2>&1 || (tail -20 $(ECO_PNR)/gds.log; exit 1)
-	@tail -1 $(ECO_PNR)/gds.log
+		$(addprefix --gds ,$(FLOW_CELL_GDS)) --out $@ > $(ECO_PATCH_PNR)/gds.log 2>&1 || (tail -20 $(ECO_PATCH_PNR)/gds.log; exit 1)
+	@tail -1 $(ECO_PATCH_PNR)/gds.log
 
-# Equivalence of the ECO's final netlist and the patched RTL, by the flow's own rule in a second make with the
-# copy's description. The netlist is copied out of the layout folder, which the second make takes for the flow's.
-$(ECO_DIR)/equiv/final.v: $(ECO_PNR)/6_final.v
+# Equivalence of the patch's final netlist and the patched RTL, by the flow's own rule in a second make with the
+# copy's description, after a register-by-register proof against the patched synthesis.
+$(ECO_DIR)/patch_equiv/final.v: $(ECO_PATCH_PNR)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
-eco-equiv:
-	@echo "final netlist against the patched synthesis, register by register, log in $(ECO_DIR)/equiv/pair"
-	@$(EQUIV_PAIR) --golden $(ECO_NETLIST) --candidate $(ECO_DIR)/equiv/final.v --work $(ECO_DIR)/equiv/pair \
-		--points $(ECO_DIR)/equiv/pair_points.txt || (echo "the final netlist differs from the patched synthesis"; exit 1)
-	@$(MAKE) --no-print-directory FLOW_DESIGN=$(ECO_DESIGN) FLOW_BUILD_DIR=$(ECO_DIR) EQUIV_DIR=$(ECO_DIR)/equiv \
-		EQUIV_NETLIST=$(ECO_DIR)/equiv/final.v equiv
+eco-patch-equiv:
+	@echo "final netlist against the patched synthesis, register by register, log in $(ECO_DIR)/patch_equiv/pair"
+	@$(EQUIV_PAIR) --golden $(ECO_NETLIST) --candidate $(ECO_DIR)/patch_equiv/final.v --work $(ECO_DIR)/patch_equiv/pair \
+		--points $(ECO_DIR)/patch_equiv/pair_points.txt || (echo "the final netlist differs from the patched synthesis"; exit 1)
+	@$(MAKE) --no-print-directory $(ECO_FLOW_VARS) EQUIV_DIR=$(ECO_DIR)/patch_equiv EQUIV_NETLIST=$(ECO_DIR)/patch_equiv/final.v equiv
 
 endif
