@@ -435,9 +435,10 @@ The last column names the runs that cover the case:
      - Start cells that are resized move under a frozen placement, and the
        plan did not hold the clock tree.
      - medium
-     - The patch into the routed database of release 1.0 resized 1,361
-       start cells and added 2,304 cells (run 18), beyond an ECO. The block
-       was placed and routed again inside the frozen outline, and the
+     - The patch into the routed database of release 1.0 resizes no start
+       cell. It added 4,651 cells and missed setup by 59.5 ps (run 18), beyond
+       an ECO, so the block was placed and routed again inside the frozen
+       outline, and the
        ``[frozen]`` table of release 1.1 keeps ports, pins, pin order and
        outline, with the macros held by the floorplan script.
      - run 18, ``frozen`` check of ``make signoff``

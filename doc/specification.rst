@@ -37,12 +37,12 @@ Release 1.1 changes only the arbitration at P0 and on ``east_cmd`` (sections
 `Admission at P0`_, `DRAM commands and write order`_ and `Known limits`_).
 Its RTL and bench are the released sources with the patches in ``eco/``
 applied to a copy (``make eco-source``), so that ``make`` still rebuilds
-release 1.0 from the same checkout. The change alters the function of about
-2,500 register inputs, macro pins and outputs, mostly the wide data behind the
+release 1.0 from the same checkout. The change alters the function of 2,637
+register inputs, macro pins and outputs, mostly the wide data behind the
 new selects at P0 and in the command arbiter. A patch of those cones into
-the routed database of release 1.0 added 2,304 cells, removed 1,743 and
-resized 1,361, and missed setup by 64 ps at SS (run 18). That is beyond an
-ECO, so release 1.1 is placed and routed again by the released flow inside
+the routed database of release 1.0, with every start cell kept, added 4,651
+cells and removed 2,462, and missed setup by 59.5 ps at SS (run 18). That is
+beyond an ECO, so release 1.1 is placed and routed again by the released flow inside
 the frozen outline (``make eco-flow``). The flow's settings hold the die, the
 core, every pin and every macro, and the sign-off of release 1.1 checks that
 its ports, pins, pin order and outline equal those of release 1.0.
