@@ -3,7 +3,8 @@ Runs
 
 Each row is one run that decided something. Setup and TNS are at the slow
 corner (SS) in the functional mode, hold is the worst of SS and FF, in ps.
-The record of each run names its commit and has the report lines.
+The record of each run names its commit and has the report lines. Runs 18
+and up are of release 1.1.
 
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
 Run  Record                      Stage         Setup WNS   TNS      Hold    Overflow  DRC     Area (um2)
@@ -25,4 +26,6 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 15   15_repack_read_order        final         +35.0       0        +13.2   0         0       23,616
 16   16_signoff_record           sign-off      +32.9       0        +13.1   0         0       23,616
 17   17_release                  sign-off      +32.9       0        +13.1   0         0       23,616
+18   18_eco_attempt              ECO route     -59.5       -3,786   +12.3   24        0       n/a
+19   19_eco1_signoff_record      sign-off      +7.8        0        +12.1   0         0       23,775
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
