@@ -7,109 +7,128 @@ blocks of sparse 4 KiB frames into fresh frames while host traffic goes on. It
 sits between the compression engines on the west and the memory fabric on the
 east, with 256-bit buses each way, and is configured through a register ring on
 its own clock. This repository holds one block, `cressida_rce`, at full size on
-ASAP7 at 1.0 GHz, from RTL to GDS.
+ASAP7 at 1.0 GHz, from RTL to GDS, in two releases.
 
 ![Placed block](doc/layout.png)
 
-The picture shows the final placement without wires (run 16, the released
-database): the eight metadata macros in the west half, the staging pair in
-the south-east corner, the allocator pair on the north edge, the placed cells
-in grey, and the span and count of the pins on each edge.
-`doc/layout_routed.png` shows the routed layout of the same run.
+The picture shows the final placement of release 1.1 without wires (run 19):
+the eight metadata macros in the west half, the staging pair in the south-east
+corner, the allocator pair on the north edge, the placed cells in grey, and the
+span and count of the pins on each edge. `doc/layout_routed.png` shows the
+routed layout of the same run.
 
-**Release 1.0 is signed off.** The sign-off of record (run 16, commit
-35813c6, `make signoff` from a clean clone) gave SIGNOFF PASS and wrote
-`runs/signoff.csv`. The release run (run 17, commit 58c9a11, `make release`
-from a clean clone, with the sign-off's release bars) gave SIGNOFF PASS with 30 checks passed,
-the record included, and rebuilt the same DEF and netlist.
-The release is tagged `v1.0`, and the commits after 58c9a11 change only
-documents and run records. The figures below come from run 16, whose
-database run 17 rebuilt. `runs/table.rst` lists every run, and
-`doc/integration.rst` describes the hand-off.
+## Releases
 
-## Targets and results
-
-| Target | Specification | Measured | Run |
+| Release | Commit | Sign-off | What it is |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +32.9 ps WNS, TNS 0 (sign-off) | run 16 |
-| Hold at FF | 8 ps uncertainty | +13.1 ps (sign-off; +30.8 ps at SS) | run 16 |
-| Scan shift and ring clock | 100 MHz | shift setup +233.3 ps at SS, hold +13.1 ps at FF | run 16 |
-| Hit latency, request to DRAM command | at most 5 cycles | 5 | run 16, test=workload |
-| Write and read bus latency, edge to edge | at most 4 cycles | 4 and 4 | run 16, test=workload |
-| Lookup rate over 64 hits, 3 reads to 1 write | at least 0.95 per cycle | 1.000 | run 16, test=workload |
-| Write and read stream | at least 30 bytes per cycle | 31.83 and 31.88 | run 16, test=workload |
-| Clock insertion at the port registers, SS | 350 ps within 30 ps | core_clk 341.9 ps (336.3 to 353.1), ring_clk 363.6 ps, `make check-clock` | run 16 |
-| Clock skew | at most 80 ps | 29.4 ps spread over all 14,155 core_clk clock pins at SS | run 16 |
-| SLVT share of instances | at most 25% | 0%, `make check-vt` | run 16 |
-| Outline | 4:3, long edges west and east, 52% at first placement; die at most 44,700 um2 | die 183.924 x 243.000 um (44,694 um2), core 179.604 x 238.680 um, 52.2% planned, 53.61% placed | run 16 |
-| Signal layers | M1 to M7, M8 and M9 power only | trunk nets on M6 and M7, no signal above M7 | run 16 |
-| Scan | chains of at most 300 flops | 64 chains of 117 to 225 flops, 14,260 flops | run 16 |
-| Manufacturability rule counts | 0, 0, 0 | 0, 0, 0 (reserved tracks, unpadded instances, trunk off M6/M7), and 0 abstract shapes on or beside reserved tracks, `views/rules.rpt` | run 16 |
-| Router markers | 0 | 0 | run 16 |
-| Kit DRC deck | no class beyond a stock block's | pass on 95 of 475 windows; two more draws pass, 180 windows in all | run 16 |
-| Static IR drop | 2.5% per rail | VDD 2.11%, VSS 2.01% at 45.6 mW | run 16 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 in control; seeds 2 and 3: 28 and 27 of 30, 18 and 19 of 20 | run 16 |
-| Coverage | 90% of lines and branches | 99.30% of lines, 98.19% of branches | run 16 |
-| Cells | about 38,200 planned (corrected after trial synthesis, run 1), at most 76,400 | 37,932 at the sign-off's synthesis, 37,998 at the flow's, LOCK_ENTRIES 48 | run 16 |
-| Timing abstract against flat timing | within 5 ps | 2.03 ps at SS, 0.98 at TT, 0.89 at FF | run 16 |
+| 1.0 | 58c9a11 | SIGNOFF PASS (run 16 at 35813c6, release run 17 at 58c9a11), and again in run 19 | first release |
+| 1.1 | RELEASE11 | **not signed off**: SIGNOFF OPEN in run 19, the host stall goal is open | bounds the flush time, changes the arbitration at P0 and on `east_cmd` |
 
-The bench figures come from the workload run of the bench on the RTL (seed
-20). The macros have a typical timing view only, so every timing figure that
-passes through an SRAM is an estimate with a 10% derate on the macro.
+Release 1.1 is built from the released sources with the patches in `eco/`
+applied to a copy, so `make` still builds release 1.0 from the same checkout.
+A patch of the change into the routed database of release 1.0 came to 4,651
+new cells and missed setup by 59.5 ps (run 18), so release 1.1 was placed and
+routed again by the released flow inside the frozen outline. Its sign-off
+checks that its ports, pins, pin order and outline equal those of release
+1.0.
+
+## Targets and results of release 1.1
+
+The figures come from run 19, the sign-off of record of release 1.1 from a
+clean clone at commit 75bcb31, unless a row names another run. Release
+1.0's figures of run 16 are beside them.
+
+| Target | Specification | Release 1.1 (run 19) | Release 1.0 (run 16) |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz, 30 ps uncertainty, 5% OCV | +7.8 ps WNS, TNS 0 | +32.9 ps |
+| Hold at FF | 8 ps uncertainty | +12.1 ps (+33.7 ps at SS) | +13.1 ps |
+| Scan shift and ring clock | 100 MHz | shift setup +187.6 ps at SS | +233.3 ps |
+| Flush, `CONTROL` write to `flush_busy` at 0, under the conditions of the specification | at most 50,000 cycles (release 1.1) | derived 38,458; longest 9,574 in the sign-off bench, 10,345 over seeds 1 to 20 | unbounded, over 200,000 (run 14) |
+| `west_req_ready` low while `west_req_valid` is 1, under the same conditions | at most 256 cycles (release 1.1) | **open**: derived bound 1,841 (2,150 during a flush); longest 343 in the sign-off bench, 489 over seeds 1 to 20 | 1,116 (run 14) |
+| Hit latency, request to DRAM command | at most 5 cycles | 5 | 5 |
+| Write and read bus latency, edge to edge | at most 4 cycles | 4 and 4 | 4 and 4 |
+| Lookup rate over 64 hits, 3 reads to 1 write | at least 0.95 per cycle | 1.000 | 1.000 |
+| Write and read stream | at least 30 bytes per cycle | 31.87 and 31.85 | 31.83 and 31.88 |
+| Clock insertion at the port registers, SS | 350 ps within 30 ps | core_clk 351.9 ps (341.5 to 362.5), ring_clk 365.5 ps, `make eco-checks` | 341.9 ps |
+| Clock skew | at most 80 ps | 23.5 ps spread over all 14,190 core_clk clock pins at SS | 29.4 ps |
+| SLVT share of instances | at most 25% | 0% | 0% |
+| Outline | die at most 44,700 um2, frozen at release 1.0 | die 183.924 x 243.000 um (44,694 um2), unchanged with ports, pins and pin order (`frozen` check); 53.77% placed | 53.61% placed |
+| Signal layers | M1 to M7, M8 and M9 power only | trunk nets on M6 and M7, no signal above M7 | same |
+| Scan | chains of at most 300 flops | 64 chains of 117 to 226 flops, 14,295 flops | 64 chains, 14,260 flops |
+| Manufacturability rule counts | 0, 0, 0 | 0, 0, 0 and 0 abstract shapes on or beside reserved tracks, `views/rules_eco1.rpt` | 0, 0, 0 and 0 |
+| Router markers | 0 | 0 | 0 |
+| Kit DRC deck | no class beyond a stock block's | pass on 95 of 475 windows; the draws of run 20 reach WINDOWS of 475 | pass, 180 of 475 windows in three draws |
+| Static IR drop | 2.5% per rail | VDD 2.11%, VSS 2.01% at 45.2 mW | 2.11%, 2.01% at 45.6 mW |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; seeds 2 and 3: 27 and 27 of 30, 18 and 18 of 20 (run 19's notes) | 28 of 30, 20 of 20 |
+| Coverage | 90% of lines and branches | 99.32% of lines, 98.12% of branches | 99.30%, 98.19% |
+| Cells | at most 76,400 | 38,952 at the sign-off's synthesis | 37,998 |
+| Timing abstract against flat timing | within 5 ps | 1.31 ps at SS, 0.93 at TT, 0.78 at FF, after the correction of two inputs' setup | 2.03, 0.98, 0.89 ps |
+
+The bench figures come from the bench's 12 runs on the RTL. The macros have a
+typical timing view only, so every timing figure that passes through an SRAM
+is an estimate with a 10% derate on the macro, and their power is an
+estimate too.
 
 ## What is closed and what is open
 
-Closed:
+Closed in release 1.1:
 
-- The RTL of every unit at full size, with the project's own macro models, and
-  the self-checking bench with its reference model. The RTL was frozen with
-  the content of commit 317e321. Since then it changed only where a failing
-  test or a review finding asked: the command arbiter keeps repack reads
-  behind older front-end writes (run 15), and the RTL's assertions wait for
-  the first reset and check array indexes and the reasoning behind surviving
-  mutants. The outline is a flow setting and did not move.
-- Both protocol models pass (`make model`, outside CI).
-- The cases of both plan reviews and of the review after the freeze (rows 19
-  to 34 of the design review) each have a test or run.
-- The flow from synthesis to GDS, with scan, is held to the floorplan and
-  scan targets, the placed netlist is proved equal to the RTL, and the
-  routed database has no router marker.
-- The whole sign-off passes from a clean clone (run 16), and the project's
-  own checks pass on the same database and refuse their bad inputs.
-- The hand-off views: `make handoff` gathers the database, GDS, DEF, LEF
-  abstract, timing abstracts at SS, TT and FF, netlist, SPEF, the SDC of
-  both modes, the scan chains, the pin order and the rule report, and
-  checks the abstracts against the flat timing.
-- Every randomized bench run has a seed of its own, and `make seeds` runs
-  each with 20 seeds (run 14). The sweep found a data loss in the command
-  arbiter, now fixed, and a fault of the bench's model.
+- A flush ends within 50,000 cycles under the stated conditions, saturating
+  host writes included. The specification derives the bound (38,458 cycles at
+  the conditions) from a share of P0 counted in turns and steps, and the
+  bench holds every flush to 50,000 and to the formula. The new runs
+  `flush_writes` and `miss_reads` fail on release 1.0's RTL and pass on
+  release 1.1's, and `make eco-seeds` passes all 220 runs.
+- The host write backlog, the read room, the miss chain hold, the order of
+  the engine's own commands and the single drain piece are checked at the
+  ports in every run, and a watchdog fails a run that stops.
+- The bench counts every stall and flush that the bounds cover, directed
+  cases and misses included, and prints those outside the conditions under
+  figures of their own, held to the specification's formulas. Its final
+  frame count is exact.
+- A review of the design found a deadlock between the miss chain hold and
+  the log queue, replayed reads ahead of a later fill, squashed flush steps
+  paying the share and a wrong interface text, and the bench found repack
+  beats missing from the formulas. All are fixed, with design review rows
+  35 to 45 and tests.
+- Release 1.0 is untouched: `make flow-handoff` and `make handoff` rebuild
+  it from the same checkout, and it passed its sign-off again in run 19.
+- Release 1.1's layout keeps release 1.0's outline, ports, pins, pin order
+  and macro places. Its sign-off passes every check but the stall goal, and
+  its abstracts, corrected where the layout tool's writer skips arcs between
+  output pins, agree with the flat timing.
 
 Open and listed:
 
-- A flush has no upper bound while host writes keep `east_wdata` busy, and
-  a host request can wait over 1,000 cycles while background work runs
-  (1,116 cycles in the workload run, seed 1). The interface specification,
-  section Known limits, gives the worst cases. A bound needs a change of the
-  P0 arbitration. The two flush variants of `make seeds` (relocate and pool
-  with `+traffic_flush`) fail on this limit in all 40 of their runs and stay
-  in as failing runs, so `make seeds` exits 1.
-- A frame takes at most eight blocks, so blocks that average under 32 units
-  leave room unused, and a job of eight such blocks gains no frame. Host
-  appends held at the pool's reserve then resume only through a refill from
-  the free list or through jobs of fewer blocks.
-- Mutant survivors whose change cannot reach the ports are answered by RTL
-  assertions of the reasoning, checked in simulation and not proved. The
-  reset term of each macro wrapper's clock gate and the reset value of
-  `first_index` serve no function and are listed for removal by a later
-  functional change.
-- The equivalence proof takes a read past an array's end as free. The RTL's
-  assertions show in every bench run that no such read is used, which rests
-  on simulation.
-- The final frame count of the bench allows 3 frames outside `POOL_COUNT`,
-  so a single counting error can hide there.
-- The three DRC draws reached 180 of the die's 475 windows, not all.
-- The macros have a typical timing view only, so paths through them, and
-  their power, are estimates.
+- **The host stall goal of 256 cycles is not met** (`signoff/pending`). A
+  metadata fill may return after every read outstanding, and the lookup rate
+  of 0.95 needs about 300 read beats outstanding, so one miss can already
+  wait about 280 cycles. The derived bound is 1,841 cycles outside a flush
+  and 2,150 during one, and the bench saw 343 in its sign-off runs and 489
+  over 20 seeds. The specification, section Known limits, says what would
+  meet the goal. The 256-cycle check is the sign-off goal's, not the bench's,
+  so that the bench stays a working regression.
+- Release 1.1 is therefore not signed off, and its release run (run 20)
+  fails on this goal alone.
+- The patch into the routed database of release 1.0 was too large for an
+  ECO (4,651 cells, setup -59.5 ps, run 18), so release 1.1 was placed and
+  routed again inside the frozen outline. Its placement and clock tree
+  differ from release 1.0's.
+- Setup at SS of release 1.1 has 7.8 ps of margin, on a path from
+  `west_req_units[0]` through the new admission logic.
+- Seed 2's mutant 11 (`own_first` in the arbiter) survives: no run brings
+  an own command to the queue head while a repack command has waited 16
+  cycles. The review's deadlock case did not stop the first design in nine
+  seeds, so it rests on the RTL assertion. The 12-step share of a relocation
+  turn is not checked at the ports.
+- The protocol models hold neither the flush sweep nor the command queue, so
+  the bounds rest on the bench. The models were not extended for release 1.1.
+- The DRC draws of release 1.1 reached WINDOWS of the die's 475 windows,
+  not all (run 20).
+- From release 1.0 and still open: the eight-block frame limit, survivors of
+  earlier draws answered by assertions checked in simulation, the
+  equivalence proof taking reads past an array's end as free, and macro
+  timing and power as estimates.
 
 ## Using the repository
 
@@ -118,7 +137,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the bench from random register values, the flow through placement
+checks on release 1.0 and on the patched copy of release 1.1, the bench from
+random register values, the flow through placement
 with the floorplan and scan check and the floorplan's bad inputs, the
 equivalence proof of the placed netlist, and the sign-off command's early
 check of the placed DEF.
@@ -133,9 +153,14 @@ Other targets:
 | `make checks-refused`, `make handoff-refused`, `make flow-refused`, `make pin-order-refused` | each own check on its bad input from `tests/cases`, which it must refuse |
 | `make check-random-start` | bench runs from random register values; `make check-random-start-refused` shows it failing on unguarded assertions |
 | `make assertions-refused` | each RTL assertion that checks an array index or a mutant's reasoning, on a copy of the RTL that breaks its rule |
-| `make signoff` | the whole flow, the own checks, the hand-off views and the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make release` | the same with the sign-off's release bars |
-| `make seeds` | every randomized bench run with seeds 1 to 20, outside CI |
+| `make signoff` | both releases' flows, own checks and views, then the whole sign-off of release 1.0 and of release 1.1 (`SIGNOFF_FLAGS=--record` renews release 1.1's record in `runs/signoff.csv`) |
+| `make release` | the same with the sign-off's release bars and both hand-offs |
+| `make eco-source` | the patched copy of release 1.1 in `build/eco/src`, from `eco/arbitration.patch` and `eco/bench.patch` |
+| `make eco-flow`, `make eco-checks`, `make eco-views`, `make eco-handoff`, `make eco-equiv` | release 1.1's layout in `build/eco/flow/pnr`, its own checks, rule report and pin order, its hand-off with corrected abstracts in `build/eco/handoff`, and its equivalence proof |
+| `make eco-pin-order-refused`, `make eco-abstract-refused`, `make eco-checks-refused` | release 1.1's own checks on their bad inputs |
+| `make eco-seeds` | every randomized run of release 1.1's bench with seeds 1 to 20 |
+| `make eco-patch` to `make eco-patch-final` | the patch into release 1.0's routed database of run 18, kept for the record |
+| `make seeds` | every randomized bench run of release 1.0 with seeds 1 to 20, outside CI |
 | `make model` | the two Murphi protocol models (needs the Debian package `rumur`) |
 | `make views-commit` | copies the built pin order and rule report over `views/` after a change that moves them |
 | `make readme-picture`, `make congestion-picture` | the pictures in `doc/` and `runs/` (need ImageMagick) |
@@ -158,8 +183,10 @@ folder outside the checkout.
 | `flow/` | layout stages and their settings |
 | `tools/` | everything that names the four tools |
 | `scripts/` | the project's own checks, the hand-off views and the seed runs |
-| `views/` | the committed pin order and rule report, generated |
+| `views/` | the committed pin order and rule reports of both releases, generated |
+| `eco/` | release 1.1: the patches of the RTL and the bench, the make include, the abstract correction and the patch scripts of run 18 |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and their records |
 | `tests/cases/` | bad inputs that the own checks must refuse |
+| `tests/faults/` | the fault of release 1.1's sign-off: the copy without the arbitration patch |
