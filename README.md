@@ -175,9 +175,9 @@ folder outside the checkout.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `sim/` | behavioral models of the two SRAM macros |
-| `tb/` | the testbench and its reference model |
+| `tb/` | the testbench of release 1.0 and its reference model |
 | `model/` | the Murphi protocol models |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | layout stages and their settings |
