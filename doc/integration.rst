@@ -371,8 +371,9 @@ The specification limits the static IR drop to 2.5% of the supply per rail,
 and that limit covers the block and the top together, since their drops add.
 The block's share is the worst static drop that the sign-off measures inside
 the block, fed at its M9 pins, with 3 mW for each 256x128 macro and 1.5 mW
-for each 256x32 macro at full rate (estimates). In run 16 it was 2.11% on
-``VDD`` and 2.01% on ``VSS`` at 45.6 mW, so your grid may drop at most
+for each 256x32 macro at full rate (estimates). In run 19 it was 2.11% on
+``VDD`` and 2.01% on ``VSS`` at 45.2 mW for release 1.1, as it was for
+release 1.0 at 45.6 mW (run 16), so your grid may drop at most
 0.39% of the supply on ``VDD`` and 0.49% on ``VSS``, from the supply to
 those pins.
 
