@@ -57,7 +57,7 @@ clean clone at commit 75bcb31, unless a row names another run. Release
 | Scan | chains of at most 300 flops | 64 chains of 117 to 226 flops, 14,295 flops | 64 chains, 14,260 flops |
 | Manufacturability rule counts | 0, 0, 0 | 0, 0, 0 and 0 abstract shapes on or beside reserved tracks, `views/rules_eco1.rpt` | 0, 0, 0 and 0 |
 | Router markers | 0 | 0 | 0 |
-| Kit DRC deck | no class beyond a stock block's | pass on 95 of 475 windows; the draws of run 20 reach WINDOWS of 475 | pass, 180 of 475 windows in three draws |
+| Kit DRC deck | no class beyond a stock block's | pass on 95 of 475 windows; eight draws (run 20) reached 241 of 475, with no violation | pass, 180 of 475 windows in three draws |
 | Static IR drop | 2.5% per rail | VDD 2.11%, VSS 2.01% at 45.2 mW | 2.11%, 2.01% at 45.6 mW |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; seeds 2 and 3: 27 and 27 of 30, 18 and 18 of 20 (run 19's notes) | 28 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches | 99.32% of lines, 98.12% of branches | 99.30%, 98.19% |
@@ -123,8 +123,9 @@ Open and listed:
   turn is not checked at the ports.
 - The protocol models hold neither the flush sweep nor the command queue, so
   the bounds rest on the bench. The models were not extended for release 1.1.
-- The DRC draws of release 1.1 reached WINDOWS of the die's 475 windows,
-  not all (run 20).
+- The eight DRC draws of release 1.1 reached 241 of the die's 475 windows,
+  not all (run 20). Each draw took 21 to 24 minutes on 4 threads, and the
+  last one added 8 new windows.
 - From release 1.0 and still open: the eight-block frame limit, survivors of
   earlier draws answered by assertions checked in simulation, the
   equivalence proof taking reads past an array's end as free, and macro
