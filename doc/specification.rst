@@ -29,9 +29,14 @@ Releases
    Release  Sign-off of record          Release run                   Change
    =======  ==========================  ============================  ==================================
    1.0      run 16, commit 35813c6      run 17, commit 58c9a11        first release
-   1.1      run 19, commit RELEASE11    run 20, commit RELEASE11      bounds on the flush time and the
+   1.1      run 19, commit 75bcb31      run 20, commit 03f35f9        bounds on the flush time and the
                                                                       host stall
    =======  ==========================  ============================  ==================================
+
+Release 1.1 is not signed off, because its host stall goal of 256 cycles is
+open (section `Known limits`_). Commit 03f35f9 differs from 75bcb31 only in
+documents, run records and the patch scripts of run 18, and later commits
+only in documents and run records.
 
 Release 1.1 changes only the arbitration at P0 and on ``east_cmd`` (sections
 `Admission at P0`_, `DRAM commands and write order`_ and `Known limits`_).

@@ -22,7 +22,11 @@ routed layout of the same run.
 | Release | Commit | Sign-off | What it is |
 |---|---|---|---|
 | 1.0 | 58c9a11 | SIGNOFF PASS (run 16 at 35813c6, release run 17 at 58c9a11), and again in run 19 | first release |
-| 1.1 | RELEASE11 | **not signed off**: SIGNOFF OPEN in run 19, the host stall goal is open | bounds the flush time, changes the arbitration at P0 and on `east_cmd` |
+| 1.1 | 03f35f9 | **not signed off**: SIGNOFF OPEN in run 19 at 75bcb31, the host stall goal is open; release run 20 at 03f35f9 | bounds the flush time, changes the arbitration at P0 and on `east_cmd` |
+
+Commit 03f35f9 differs from 75bcb31 only in documents, run records and the
+patch scripts of run 18, and the commits after 03f35f9 only in documents and
+run records.
 
 Release 1.1 is built from the released sources with the patches in `eco/`
 applied to a copy, so `make` still builds release 1.0 from the same checkout.
