@@ -92,5 +92,5 @@ layouts:
   each in its own folder, 21 to 23 minutes each on 4 threads). Run 20
   records the windows that they reached.
 
-Not run: the gate-level simulation of the ECO patch of run 18, the sign-off
-on run 18's layout, and the random-start bench on release 1.1.
+Not run: the gate-level simulation of the ECO patch of run 18 and the
+sign-off on run 18's layout.

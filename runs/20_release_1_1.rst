@@ -1,0 +1,43 @@
+Release run of release 1.1
+==========================
+
+``make release`` ran at commit 03f35f9 in the clone of run 19, after a pull
+of the commits since 75bcb31, which change no input of either build. It
+reused run 19's layouts, whose stamps were unchanged, built both hand-offs
+and ran both sign-off configurations with the release bars, one after the
+other.
+
+RELEASE_LINES
+
+DRC windows of release 1.1
+--------------------------
+
+Beside runs 19 and 20, ``signoff run signoff/cressida_rce_eco1.toml --only
+drc --seed N`` drew further windows of the same layout, each with its own
+``--out``, in the development checkout (its DEF equals run 19's). Every
+draw passed with no violation, and ``scripts/drc_windows.py`` reads where
+each window's layout lies:
+
+.. table::
+
+   ==============  ===========  ===========  ==================
+   Draw            Windows      New          Reached so far
+   ==============  ===========  ===========  ==================
+   run 19          95           95           95
+   seed 4          95           50           145
+   seed 5          95           28           173
+   seed 6          95           22           195
+   seed 7          95           13           208
+   seed 8          95           14           222
+   seed 9          95           11           233
+   seed 10         95           8            241
+   ==============  ===========  ===========  ==================
+
+The eight draws reached 241 of the die's 475 windows, not all. A draw took
+21 to 24 minutes on 4 threads (1,239 to 1,414 s), and the new windows per
+draw fell to 8, so the draws were stopped.
+
+Also at commit 7976a96, on the same layout: ``make check-random-start`` on
+the patched copy (``RANDOM_START_DESIGN=build/eco/design.json``) passed 6 of
+6 runs, and ``make ci`` from a clean clone at 367cab6 with an empty ``HOME``
+passed in 14 minutes 39 seconds.
