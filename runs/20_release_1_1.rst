@@ -7,7 +7,25 @@ reused run 19's layouts, whose stamps were unchanged, built both hand-offs
 and ran both sign-off configurations with the release bars, one after the
 other.
 
-RELEASE_LINES
+The whole run took 81 minutes. Release 1.0 passed with the release bars,
+its record included::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS cressida_rce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1 failed on its open goal alone, since the release bars allow
+nothing open. Every other check passed, its record of run 19 included::
+
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail bench_max_host_stall_cycles: 343 (at most 256) [open: 343 cycles in the bench's runs against 256 ...]
+    PASS  faults       1 of 1 items passed, 128 s
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF FAIL cressida_rce_eco1 (not signed off): 31 passed; failed: goals; not applicable: antenna, levels
+
+Before the sign-off runs, ``make eco-handoff`` built release 1.1's hand-off
+in ``build/eco/handoff`` with the corrected abstracts, all three of which
+passed their check, and its pin order equals ``views/pin_order.csv``.
+``make handoff`` built release 1.0's.
 
 DRC windows of release 1.1
 --------------------------

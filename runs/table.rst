@@ -28,4 +28,5 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 17   17_release                  sign-off      +32.9       0        +13.1   0         0       23,616
 18   18_eco_attempt              ECO route     -59.5       -3,786   +12.3   24        0       n/a
 19   19_eco1_signoff_record      sign-off      +7.8        0        +12.1   0         0       23,775
+20   20_release_1_1              sign-off      +7.8        0        +12.1   0         0       23,775
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
