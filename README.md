@@ -21,8 +21,8 @@ routed layout of the same run.
 
 | Release | Commit | Sign-off | What it is |
 |---|---|---|---|
-| 1.0 | 58c9a11 | SIGNOFF PASS (run 16 at 35813c6, release run 17 at 58c9a11), and again in run 19 | first release |
-| 1.1 | 03f35f9 | **not signed off**: SIGNOFF OPEN in run 19 at 75bcb31, the host stall goal is open; release run 20 at 03f35f9 | bounds the flush time, changes the arbitration at P0 and on `east_cmd` |
+| 1.0 | 58c9a11 | SIGNOFF PASS (run 16 at 35813c6, release run 17 at 58c9a11), and again in runs 19 and 20 | first release |
+| 1.1 | 03f35f9 | **not signed off**: SIGNOFF OPEN in run 19 at 75bcb31 and SIGNOFF FAIL with the release bars in run 20 at 03f35f9, both on the host stall goal alone (31 checks passed) | bounds the flush time, changes the arbitration at P0 and on `east_cmd` |
 
 Commit 03f35f9 differs from 75bcb31 only in documents, run records and the
 patch scripts of run 18, and the commits after 03f35f9 only in documents and
@@ -113,7 +113,7 @@ Open and listed:
   meet the goal. The 256-cycle check is the sign-off goal's, not the bench's,
   so that the bench stays a working regression.
 - Release 1.1 is therefore not signed off, and its release run (run 20)
-  fails on this goal alone.
+  fails on this goal alone, with every other check passed.
 - The patch into the routed database of release 1.0 was too large for an
   ECO (4,651 cells, setup -59.5 ps, run 18), so release 1.1 was placed and
   routed again inside the frozen outline. Its placement and clock tree
