@@ -96,9 +96,12 @@ built = "build/eco/views/rules.rpt"
 figure = "bench_max_flush_cycles"
 max = 50000
 
+# The host stall bound is the one derived in the specification, section Host stall bound, at the conditions, with
+# a flush sweep running (1,841 + 309 cycles). It covers every stall that the bench counts, flush phases included. The
+# first aim of 256 cycles cannot hold with release 1.0's lookup rate when the fabric returns reads in any order.
 [[goal]]
 figure = "bench_max_host_stall_cycles"
-max = 256
+max = 2150
 
 # The copy without the arbitration patch is the RTL of release 1.0, on which the bench's bounds must fail.
 [[fault]]
