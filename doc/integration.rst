@@ -380,12 +380,15 @@ those pins.
 Known limits
 ------------
 
-- A flush ends within 50,000 cycles under the conditions of the interface
-  specification, section Known limits. A host request can still wait more
-  than 256 cycles behind a miss. The derived bound under those conditions
-  is 1,841 cycles outside a flush sweep and 2,150 during one, and the
-  longest stall that the testbench saw is 489 cycles (run 19). The goal of
-  256 cycles is open.
+- A flush ends within 50,000 cycles, and a host request waits at most
+  2,150 cycles during a flush sweep and 1,841 otherwise, under the
+  conditions of the interface specification, section Known limits. The
+  longest stall that the testbench saw is 489 cycles (run 19). The first
+  aim of 256 cycles was not kept, because it cannot hold with the lookup
+  rate of release 1.0 when the fabric returns reads in any order. A fabric
+  that returns a ready metadata fill ahead of other ready reads, with a
+  host command queue inside the engine that a fill can pass, would lower
+  the bound but not to 256 cycles (specification, section Known limits).
 - A frame takes at most eight blocks, so blocks that average under 32 units
   leave room unused, and a relocation job of eight such blocks gains no
   frame. Host appends held at the pool's reserve then resume only through a

@@ -809,13 +809,13 @@ The engine's own commands on ``east_cmd`` (fills, write-backs and log
 records) can go ahead of host reads that were resolved before them, and
 fills ahead of host writes as well. Their ranges never overlap host data.
 
-The time that a host request waits behind background work and misses has
-no bound of 256 cycles in release 1.1. A metadata fill can be returned after
-every read outstanding, up to 321 beats, because the lookup rate of 0.95
-over a burst of 64 hits needs that many, and a request also waits for host
-reads already accepted to load. Under the conditions above the derived
-bound is 1,841 cycles outside a flush sweep and 2,150 cycles during one.
-The specification, section Known limits, derives both and gives the
-formula. The longest stall that the testbench saw under these conditions
-over seeds 1 to 20 is 489 cycles (run 19), and the longest in release 1.0
-was 1,116 cycles (run 14).
+Under the conditions above, a host request waits at most 2,150 cycles
+behind background work and misses during a flush sweep, and at most 1,841
+cycles otherwise. The specification, section Known limits, derives both
+and gives the formula outside the conditions. The bound is well above the
+first aim of 256 cycles, because a metadata fill can be returned after
+every read outstanding, up to 321 beats, and the lookup rate of 0.95 over a
+burst of 64 hits needs that many. A request also waits for host reads
+already accepted to load. The longest stall that the testbench saw under
+these conditions over seeds 1 to 20 is 489 cycles (run 19), and the longest
+in release 1.0 was 1,116 cycles (run 14).
