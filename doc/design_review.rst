@@ -463,8 +463,10 @@ The last column names the runs that cover the case:
      - The chain hold is lifted while the log queue blocks the replays and
        the command queue has no room. An RTL assertion checks that the
        loop's state never holds.
-     - RTL assertion in every run, ``test=miss_reads`` (the case and a
-       watchdog; the case did not stop the first design in nine seeds)
+     - RTL assertion in every run, ``test=miss_reads``
+       (``chain_log_lift_case`` reaches the state in each of its four
+       rounds and fails on the first design at the watchdog), fault
+       ``eco1_chain_hold_no_lift`` of the release 1.1 sign-off
    * - 42
      - Once the chain hold was lifted for a queued write-back, host reads
        replayed by the chain loaded while a later fill of the same chain
