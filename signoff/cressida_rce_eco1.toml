@@ -106,6 +106,12 @@ patch = "tests/faults/eco1_release10_arbitration.patch"
 build = "make eco-source"
 fails = "bench"
 
+# Without the lift of the chain hold, the directed case of miss_reads stops the block and the bench's watchdog fires.
+[[fault]]
+patch = "tests/faults/eco1_chain_hold_no_lift.patch"
+build = "make eco-source"
+fails = "bench:run/test=miss_reads,seed=6"
+
 # What release 1.1 keeps of the released layout. The patch into the routed database exceeded the size of an ECO
 # (run 18), so the block was placed and routed again inside the frozen outline, with the pins and macros held.
 [frozen]
