@@ -106,6 +106,13 @@ patch = "tests/faults/eco1_release10_arbitration.patch"
 build = "make eco-source"
 fails = "bench"
 
+# A relocation operation that buys sixteen flush steps instead of twelve must fail the bound on the steps between
+# two host reads during a sweep.
+[[fault]]
+patch = "tests/faults/eco1_relocation_share.patch"
+build = "make eco-source"
+fails = "bench:run/test=flush_writes,seed=9"
+
 # What release 1.1 keeps of the released layout. The patch into the routed database exceeded the size of an ECO
 # (run 18), so the block was placed and routed again inside the frozen outline, with the pins and macros held.
 [frozen]
