@@ -505,4 +505,6 @@ The last column names the runs that cover the case:
        operation adds 96 to the flush share, so that it buys twelve steps
        and the flush bound stays under 50,000 cycles.
      - ``test=miss_reads`` (seed 6 of an earlier bench), the bench's
-       formulas in every run
+       formulas in every run, ``test=flush_writes`` (at most 23 steps
+       between two host reads with relocation turns between them), fault
+       ``eco1_relocation_share`` of the release 1.1 sign-off

@@ -397,7 +397,11 @@ host request is accepted, no relocation operation enters P0 and no drain
 piece starts on ``east_cmd``. Every host request or relocation operation
 therefore gives the sweep at least eight resolved steps, a 64-beat write
 sixteen and a relocation operation twelve, because its live block reads
-hold ``east_rdata`` two cycles a beat. During a sweep the host slot is never given in the cycle after a
+hold ``east_rdata`` two cycles a beat. A step that resolves in the cycle in
+which a turn enters, or while the count is 0, takes nothing off. Between
+two host reads accepted during a sweep, with a read offered in every cycle,
+at most 23 steps therefore resolve: the eight of the first read, the twelve
+of at most one relocation operation and three that pay nothing. During a sweep the host slot is never given in the cycle after a
 host request or relocation operation has entered P0, so that the count is
 up to date when the next slot is decided. After a relocation operation's
 turn, the first cycle in which the count is 0 again is kept from relocation
