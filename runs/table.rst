@@ -29,4 +29,5 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 18   18_eco_attempt              ECO route     -59.5       -3,786   +12.3   24        0       n/a
 19   19_eco1_signoff_record      sign-off      +7.8        0        +12.1   0         0       23,775
 20   20_release_1_1              sign-off      +7.8        0        +12.1   0         0       23,775
+21   21_release_derived_bound    sign-off      +7.8        0        +12.1   0         0       23,775
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
