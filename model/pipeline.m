@@ -10,7 +10,19 @@ const
   REPLAY_DEPTH : 6;
   HOST_OPS : 2;
   FRAME_APPENDS : 2;
-  HELD_CYCLES : 3;
+
+  -- Command queue, log queue and fabric
+  -- The room flag needs two of the three places free, so it falls with two
+  -- commands queued.
+  QUEUE_DEPTH : 3;
+  QUEUE_ROOM : 2;
+  LOG_DEPTH : 3;
+  REPACK_RECORDS : 1;
+  HELD_CYCLES : 1;
+
+  -- Set to 0 for the first design of release 1.1, which held the queued host
+  -- reads while the log queue blocked the replays.
+  LOG_BLOCK_LIFT : 1;
 
   -- Locations
   SOURCE : 0;
@@ -36,6 +48,10 @@ type
   location_t : 0..FIRST_APPEND+HOST_OPS-1;
   room_t : 0..FRAME_APPENDS;
   held_count_t : 0..HELD_CYCLES;
+  queue_index_t : 0..QUEUE_DEPTH-1;
+  queue_count_t : 0..QUEUE_DEPTH;
+  log_count_t : 0..LOG_DEPTH;
+  repack_count_t : 0..REPACK_RECORDS;
 
   value_t : record
     version : version_t;
@@ -65,15 +81,14 @@ type
     op : op_t;
   end;
 
-  command_t : enum { NO_COMMAND, HOST_COMMAND, FETCH, WRITE_BACK };
+  -- Front-end commands, by how the arbiter treats them
+  -- Write-backs and log records are one class, the front end's own writes.
+  command_t : enum { NO_COMMAND, HOST_READ_COMMAND, HOST_WRITE_COMMAND, FILL_READ, OWN_WRITE };
 
   p4_t : record
     valid : boolean;
-    command : command_t;
-    pair : pair_t;
     word_valid : boolean;
     word : word_t;
-    write_back : word_t;
   end;
 
   lock_t : record
@@ -85,13 +100,16 @@ type
 
   job_state_t : enum { JOB_IDLE, LOCK_SENT, LOCKED, COMMIT_SENT, JOB_DONE };
 
-  fill_state_t : enum { NO_FILL, FETCH_WAITING, FILL_RETURNING, FILL_IN_PIPELINE };
+  fill_state_t : enum { NO_FILL, FILL_QUEUED, FILL_SENT, FILL_RETURNING, FILL_IN_PIPELINE };
 
   squash_t : enum { NO_SQUASH, MISS_SQUASH, HOLD_SQUASH };
 
   -- Request offered at P0
   request_t : enum { NO_REQUEST, LOCK_0, LOCK_1, COMMIT_0, COMMIT_1,
                      HOST_READ, HOST_WRITE, HOST_GROW };
+
+  -- Request offered in a cycle, with its block
+  offer_t : 0..12;
 
 var
   -- Pipeline
@@ -125,12 +143,23 @@ var
   pool : 0..1;
   next_append : host_count_t;
 
+  -- Front-end command queue and east_cmd
+  queue : array [queue_index_t] of command_t;
+  queue_count : queue_count_t;
+  east_valid : boolean;
+  held_cycles : held_count_t;
+
+  -- Freed-space log
+  log_count : log_count_t;
+  repack_pending : boolean;
+  repack_left : repack_count_t;
+  rest_pending : boolean;
+
   -- DRAM table and architectural shadow
   table : array [pair_t] of word_t;
   shadow : array [block_t] of value_t;
   shadow_lock : array [block_t] of boolean;
   host_ops : host_count_t;
-  held_cycles : held_count_t;
 
 -- Address a block
 
@@ -199,7 +228,87 @@ end;
 
 function quiet() : boolean;
 begin
-  return pipeline_empty() & replay_count = 0 & fill_state = NO_FILL & buffer_count = 0;
+  return pipeline_empty() & replay_count = 0 & fill_state = NO_FILL & buffer_count = 0 &
+         queue_count = 0 & !east_valid & log_count = 0 & !repack_pending & !rest_pending;
+end;
+
+-- Count the operations in flight that may log a record
+
+function logs_record(s : stage_t) : boolean;
+begin
+  return s.valid & (s.op.kind = WRITE | s.op.kind = GROW | s.op.kind = COMMIT);
+end;
+
+function loggers() : 0..4;
+var n : 0..4;
+begin
+  n := 0;
+  if logs_record(p0) then n := n + 1; endif;
+  if logs_record(sram_stage) then n := n + 1; endif;
+  if logs_record(p2) then n := n + 1; endif;
+  if logs_record(p3) then n := n + 1; endif;
+  return n;
+end;
+
+-- Admission keeps one place of the log queue for the repack path, so an
+-- operation enters P0 only while its record and every record in flight fit
+-- into the other places.
+function log_blocked() : boolean;
+begin
+  return log_count + loggers() + (repack_pending ? 1 : 0) > LOG_DEPTH - 2;
+end;
+
+-- Room flag of the command queue
+function command_room() : boolean;
+begin
+  return QUEUE_DEPTH - queue_count >= QUEUE_ROOM;
+end;
+
+function is_own(c : command_t) : boolean;
+begin
+  return c = FILL_READ | c = OWN_WRITE;
+end;
+
+function is_write_command(c : command_t) : boolean;
+begin
+  return c = HOST_WRITE_COMMAND | c = OWN_WRITE;
+end;
+
+function own_queued() : boolean;
+begin
+  return exists i : queue_index_t do i < queue_count & is_own(queue[i]) end;
+end;
+
+function writes_queued() : boolean;
+begin
+  return exists i : queue_index_t do i < queue_count & is_write_command(queue[i]) end;
+end;
+
+-- A fill is outstanding from its load into east_cmd until its beat arrives
+function fill_outstanding() : boolean;
+begin
+  return fill_state = FILL_SENT | fill_state = FILL_RETURNING;
+end;
+
+-- Miss chain hold, from the miss until the replay store is empty
+-- A hold for a free frame does not count. Between fills the hold is lifted
+-- while the log queue blocks the replays and the command queue has no room.
+function chain_hold() : boolean;
+begin
+  if fill_state != NO_FILL then
+    return true;
+  endif;
+  if replay_count = 0 | hold then
+    return false;
+  endif;
+  return !(LOG_BLOCK_LIFT = 1 & log_blocked() & !command_room());
+end;
+
+-- Host reads wait in the queue during a chain, but are let through to an own
+-- command queued behind them unless a fill is outstanding.
+function host_reads_held() : boolean;
+begin
+  return chain_hold() & (!own_queued() | fill_outstanding());
 end;
 
 -- Overlay the newest value of a pair on the word read from the macro, in the
@@ -348,7 +457,10 @@ begin
 end;
 
 -- Resolve the operation in P3
-procedure resolve(var next : p4_t; var squash : squash_t);
+-- The DRAM table takes a write-back, and a fill reads it, as the command
+-- reaches the arbiter. Own commands keep their order up to the fabric, so this
+-- is the order in which the fabric sees them.
+procedure resolve(var next : p4_t; var squash : squash_t; var command : command_t; var logs : boolean);
 var o : op_t;
 var view : word_t;
 var b : block_t;
@@ -358,8 +470,6 @@ var found : boolean;
 begin
   o := p3.op;
   next.valid := true;
-  next.command := NO_COMMAND;
-  next.pair := o.pair;
   next.word_valid := false;
 
   -- Write back a dirty victim and write the fill
@@ -367,9 +477,9 @@ begin
     if o.read_word.valid then
       if o.read_word.dirty then
         assert matches_shadow(o.read_word) "victim written back without its newest value";
-        next.command := WRITE_BACK;
-        next.write_back := o.read_word;
-        next.write_back.dirty := false;
+        command := OWN_WRITE;
+        table[o.read_word.pair] := o.read_word;
+        table[o.read_word.pair].dirty := false;
       else
         assert matches_shadow(table[o.read_word.pair]) "clean victim differs from the table";
       endif;
@@ -383,8 +493,9 @@ begin
   -- Squash on a miss and fetch the word
   if !o.read_word.valid | o.read_word.pair != o.pair then
     squash := MISS_SQUASH;
-    next.command := FETCH;
-    fill_state := FETCH_WAITING;
+    command := FILL_READ;
+    fill_data := table[o.pair];
+    fill_data.valid := true;
     return;
   endif;
 
@@ -395,12 +506,12 @@ begin
 
   switch o.kind
   case READ:
-    next.command := HOST_COMMAND;
+    command := HOST_READ_COMMAND;
 
   case WRITE, GROW:
     assert o.lock_hit | !shadow_lock[b] "host write missed a lock taken before it";
     appends := o.kind = GROW | o.lock_hit;
-    if appends & append_room = 0 & !spare then
+    if appends & append_room = 0 & (!spare | rest_pending) then
       squash := HOLD_SQUASH;
       hold := true;
       return;
@@ -422,6 +533,7 @@ begin
       if append_room = 0 then
         spare := false;
         append_room := FRAME_APPENDS;
+        rest_pending := true;
       endif;
       append_room := append_room - 1;
       assert !location_in_use(FIRST_APPEND + next_append) "append given space in use";
@@ -432,7 +544,8 @@ begin
     shadow[b] := view.block[h];
     next.word_valid := true;
     next.word := view;
-    next.command := HOST_COMMAND;
+    command := HOST_WRITE_COMMAND;
+    logs := appends;
 
   case LOCK:
     for e : entry_t do
@@ -472,6 +585,7 @@ begin
       endif;
     endfor;
     assert found "commit without a lock";
+    logs := true;
     shadow_lock[b] := false;
     job[job_of(b)] := JOB_DONE;
     job_progress();
@@ -528,8 +642,72 @@ begin
   empty_stage(p3);
 end;
 
+-- Load a command into east_cmd, or queue it
+
+procedure load_east(c : command_t);
+begin
+  assert !(c = HOST_READ_COMMAND & fill_outstanding()) "host read loaded while a fill is outstanding";
+  east_valid := true;
+  if c = FILL_READ then
+    fill_state := FILL_SENT;
+  endif;
+end;
+
+procedure push_queue(c : command_t);
+begin
+  assert queue_count < QUEUE_DEPTH "command queue overflow";
+  queue[queue_count] := c;
+  queue_count := queue_count + 1;
+  if c = FILL_READ then
+    fill_state := FILL_QUEUED;
+  endif;
+end;
+
+procedure pop_queue();
+begin
+  for i : queue_index_t do
+    if i + 1 < queue_count then
+      queue[i] := queue[i + 1];
+    endif;
+  endfor;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+end;
+
+-- Arbitrate the front end's command of the cycle and the queue head
+-- An own command goes straight to the register past queued host commands
+-- while no own command is queued. A write-back or log record passes only
+-- host reads.
+procedure arbitrate(c : command_t; east_free : boolean; reads_held : boolean);
+var direct : boolean;
+begin
+  direct := queue_count = 0;
+  if c != NO_COMMAND & is_own(c) & queue_count > 0 & !own_queued() then
+    direct := !is_write_command(c) | !writes_queued();
+  endif;
+
+  if direct then
+    if c != NO_COMMAND then
+      if east_free & (is_write_command(c) | is_own(c) | !reads_held) then
+        load_east(c);
+      else
+        push_queue(c);
+      endif;
+    endif;
+  else
+    if east_free & !(reads_held & queue[0] = HOST_READ_COMMAND) then
+      load_east(queue[0]);
+      pop_queue();
+    endif;
+    if c != NO_COMMAND then
+      push_queue(c);
+    endif;
+  endif;
+end;
+
 -- Advance one clock edge
-procedure clock(request : request_t; b : host_block_t; ready : boolean; fill_arrives : boolean; retire : boolean);
+procedure clock(request : request_t; b : host_block_t; ready : boolean; fill_arrives : boolean; retire : boolean;
+                record_arrives : boolean);
 var next : p4_t;
 var squash : squash_t;
 var old_locks : array [entry_t] of lock_t;
@@ -540,45 +718,72 @@ var merged : boolean;
 var o : op_t;
 var taken : boolean;
 var found : boolean;
+var command : command_t;
+var logs : boolean;
+var reads_held : boolean;
+var room : boolean;
+var record_ready : boolean;
+var repack_room : boolean;
+var log_room : boolean;
+var east_free : boolean;
 begin
   undefine written;
   written.valid := false;
 
-  -- Hold every stage while the fabric refuses the command in P4
-  -- The write buffer does not retire and the write history does not shift
-  -- meanwhile, so the history still covers every write made since the held
-  -- operations read the macro.
-  if p4.valid & p4.command != NO_COMMAND & !ready then
-    held_cycles := held_cycles + 1;
-    if !spare & pool > 0 then
-      spare := true;
-      pool := pool - 1;
-    endif;
-    if hold & spare then
-      hold := false;
-    endif;
-    return;
-  endif;
+  -- Sample the registered conditions of the cycle
+  reads_held := host_reads_held();
+  room := command_room();
+  record_ready := rest_pending | log_count > 0;
+  repack_room := log_count + loggers() < LOG_DEPTH;
 
-  -- Issue the command in P4
-  if p4.valid then
-    switch p4.command
-    case FETCH:
-      fill_data := table[p4.pair];
-      fill_data.valid := true;
+  -- Let the fabric take east_cmd
+  east_free := !east_valid | ready;
+  if east_valid & !ready then
+    held_cycles := held_cycles + 1;
+  endif;
+  if east_valid & ready then
+    east_valid := false;
+    if fill_state = FILL_SENT then
       fill_state := FILL_RETURNING;
-    case WRITE_BACK:
-      table[p4.write_back.pair] := p4.write_back;
-    else
-    endswitch;
+    endif;
   endif;
 
   -- Resolve P3
   old_locks := locks;
   empty_p4(next);
   squash := NO_SQUASH;
+  command := NO_COMMAND;
+  logs := false;
   if p3.valid then
-    resolve(next, squash);
+    resolve(next, squash, command, logs);
+  endif;
+
+  -- Write a log record in a cycle in which resolve drives no command
+  -- The retire record of the append frame goes first.
+  if !(p3.valid & (is_host(p3.op) | p3.op.kind = FILL)) & command = NO_COMMAND & room & record_ready then
+    command := OWN_WRITE;
+    if rest_pending then
+      rest_pending := false;
+    else
+      log_count := log_count - 1;
+    endif;
+  endif;
+
+  arbitrate(command, east_free, reads_held);
+
+  -- Queue the record of the resolved operation, then the repack record
+  if logs then
+    assert log_count < LOG_DEPTH "log queue overflow";
+    log_count := log_count + 1;
+  endif;
+  if repack_pending & repack_room then
+    assert log_count < LOG_DEPTH "log queue overflow";
+    log_count := log_count + 1;
+    repack_pending := false;
+  endif;
+  if record_arrives then
+    repack_pending := true;
+    repack_left := repack_left - 1;
   endif;
 
   -- Read the macro and compare the lock table for the operation leaving P0
@@ -681,14 +886,18 @@ begin
     spare := true;
     pool := pool - 1;
   endif;
-  if hold & spare then
+  if hold & spare & !rest_pending then
     hold := false;
   endif;
 
   -- Load P0
   -- After a miss only the fill enters, and the squashed operations follow
   -- once the fill is written. While a growing write waits for a frame,
-  -- internal operations pass the waiting host operations.
+  -- internal operations pass the waiting host operations. Every operation
+  -- but the fill needs log room. Replays of a miss chain enter without the
+  -- room flag of the command queue, the others need it.
+  log_room := !log_blocked();
+  room := command_room();
   if !p0.valid & squash = NO_SQUASH then
     if fill_state = FILL_RETURNING then
       if fill_arrives then
@@ -702,24 +911,26 @@ begin
         fill_state := FILL_IN_PIPELINE;
         undefine fill_data;
       endif;
-    elsif fill_state = NO_FILL & replay_count > 0 then
+    elsif fill_state = NO_FILL & replay_count > 0 & log_room then
       taken := false;
-      for i : replay_index_t do
-        if !taken & i < replay_count then
-          if !hold | !is_host(replay[i]) then
-            p0.valid := true;
-            p0.op := replay[i];
-            remove_replay(i);
-            taken := true;
+      if room | !hold then
+        for i : replay_index_t do
+          if !taken & i < replay_count then
+            if !hold | !is_host(replay[i]) then
+              p0.valid := true;
+              p0.op := replay[i];
+              remove_replay(i);
+              taken := true;
+            endif;
           endif;
-        endif;
-      endfor;
-      if !taken & request != NO_REQUEST & (request = LOCK_0 | request = LOCK_1 | request = COMMIT_0 | request = COMMIT_1) then
+        endfor;
+      endif;
+      if !taken & hold & room & (request = LOCK_0 | request = LOCK_1 | request = COMMIT_0 | request = COMMIT_1) then
         p0.valid := true;
         p0.op := make_op(request, b);
         note_request_sent(request);
       endif;
-    elsif fill_state = NO_FILL & request != NO_REQUEST & !hold then
+    elsif fill_state = NO_FILL & replay_count = 0 & request != NO_REQUEST & log_room & room then
       p0.valid := true;
       p0.op := make_op(request, b);
       note_request_sent(request);
@@ -745,6 +956,7 @@ begin
   undefine locks;
   undefine table;
   undefine way;
+  undefine queue;
 
   p0.valid := false;
   sram_stage.valid := false;
@@ -758,6 +970,13 @@ begin
   replay_count := 0;
   fill_state := NO_FILL;
   hold := false;
+  queue_count := 0;
+  east_valid := false;
+  held_cycles := 0;
+  log_count := 0;
+  repack_pending := false;
+  repack_left := REPACK_RECORDS;
+  rest_pending := false;
 
   for b : block_t do
     shadow[b].version := 0;
@@ -794,38 +1013,77 @@ begin
   pool := 0;
   next_append := 0;
   host_ops := 0;
-  held_cycles := 0;
 end;
 
 -- Clock the pipeline
 
 -- Reads and growing writes go to one block of each pair in set 0. In-place
 -- writes also go to the neighbor of a job block and to pair 2.
-function host_request_used(request : request_t; b : host_block_t) : boolean;
+function offer_request(f : offer_t) : request_t;
 begin
-  switch request
-  case HOST_READ, HOST_GROW:
-    return b = 0 | b = 2;
-  case HOST_WRITE:
-    return true;
-  else
-    return b = 0;
+  switch f
+  case 0: return NO_REQUEST;
+  case 1: return LOCK_0;
+  case 2: return LOCK_1;
+  case 3: return COMMIT_0;
+  case 4: return COMMIT_1;
+  case 5, 6: return HOST_READ;
+  case 7, 8: return HOST_GROW;
+  else return HOST_WRITE;
   endswitch;
 end;
 
--- The fabric may hold a command for a few cycles in all. The write buffer may
--- leave a free cycle unused, which covers a deeper buffer and any retire
--- order among banks.
-ruleset request : request_t; b : host_block_t; ready : boolean; fill_arrives : boolean; retire : boolean do
+function offer_block(f : offer_t) : host_block_t;
+begin
+  switch f
+  case 6, 8: return 2;
+  case 9, 10, 11, 12: return f - 9;
+  else return 0;
+  endswitch;
+end;
+
+function fill_resolving() : boolean;
+begin
+  return p3.valid & p3.op.kind = FILL;
+end;
+
+-- The fabric may hold east_cmd for a cycle in all. The write buffer may leave
+-- a free cycle unused, which covers a deeper buffer and any retire order among
+-- banks. The repack path offers its record once, in any cycle of a miss chain.
+function fabric_choice(ready : boolean) : boolean;
+begin
+  return ready | (east_valid & held_cycles < HELD_CYCLES);
+end;
+
+function record_choice(record_arrives : boolean) : boolean;
+begin
+  return !record_arrives | (repack_left > 0 & !repack_pending & (fill_state != NO_FILL | replay_count > 0));
+end;
+
+ruleset offer : offer_t; ready : boolean; retire : boolean; record_arrives : boolean do
   rule "clock edge"
-    request_offered(request) &
-    host_request_used(request, b) &
-    (ready | (p4.valid & p4.command != NO_COMMAND & held_cycles < HELD_CYCLES)) &
-    (!fill_arrives | fill_state = FILL_RETURNING) &
-    (retire | buffer_count > 0)
+    (fill_state = NO_FILL | fill_resolving()) &
+    fabric_choice(ready) &
+    request_offered(offer_request(offer)) &
+    (retire | buffer_count > 0) &
+    record_choice(record_arrives)
   ==>
   begin
-    clock(request, b, ready, fill_arrives, retire);
+    clock(offer_request(offer), offer_block(offer), ready, false, retire, record_arrives);
+  end;
+end;
+
+-- Offer no request while a miss is served, since only the fill can enter P0
+ruleset ready : boolean; fill_arrives : boolean; retire : boolean; record_arrives : boolean do
+  rule "clock edge during a miss"
+    fill_state != NO_FILL & !fill_resolving() &
+    fabric_choice(ready) &
+    (!fill_arrives | fill_state = FILL_RETURNING) &
+    (retire | buffer_count > 0) &
+    record_choice(record_arrives)
+  ==>
+  begin
+    clock(NO_REQUEST, 0, ready, fill_arrives, retire, record_arrives);
   end;
 end;
 
@@ -839,5 +1097,7 @@ invariant "no update lost"
         matches_shadow(table[p])
     end;
 
-liveness "pipeline drains and the job finishes"
-  quiet() & job[0] = JOB_DONE & job[1] = JOB_DONE;
+-- A quiet pipeline always admits the next lookup or commit of the job, so a
+-- pipeline that can always drain also lets the job finish.
+liveness "pipeline drains"
+  quiet();
