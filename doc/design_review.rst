@@ -464,7 +464,8 @@ The last column names the runs that cover the case:
        the command queue has no room. An RTL assertion checks that the
        loop's state never holds.
      - RTL assertion in every run, ``test=miss_reads`` (the case and a
-       watchdog; the case did not stop the first design in nine seeds)
+       watchdog; the case did not stop the first design in nine seeds),
+       pipeline model (``make model-first-design`` stops without the lift)
    * - 42
      - Once the chain hold was lifted for a queued write-back, host reads
        replayed by the chain loaded while a later fill of the same chain
@@ -473,7 +474,8 @@ The last column names the runs that cover the case:
      - Host reads stay held while a fill is outstanding, and the bench
        checks the rule at the ports.
      - ``test=miss_reads`` (replay sequence with a dirty victim; fails on
-       the first design)
+       the first design), pipeline model (its check at ``east_cmd`` fails on
+       a copy without the rule)
    * - 43
      - A flush step paid its share when it entered P0, and a squash then
        dropped it, so a request that missed bought two steps instead of

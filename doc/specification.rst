@@ -1432,14 +1432,21 @@ You run them with ``make model``, which builds each verifier with Rumur in
 ``build/model/`` and runs it on four threads. The target fails when a model
 finds an error or runs for more than five minutes. CI does not run it.
 
-Release 1.1 changes no rule that the models hold. Its share, backlog cap
-and read room only hold back a host request, a relocation operation or a
-command for a while, and the pipeline model already offers any request in
-any cycle. The relocation model already completes commands that do not
-overlap in any order, which covers own commands passing queued host reads.
-Neither model holds the flush sweep or the command queue, so the bounds and
-the port rules of release 1.1 rest on the testbench alone. The models were
-not extended for release 1.1.
+For release 1.1 the pipeline model also holds the rules of the command
+arbiter and of admission that can stop the pipeline: the front end's command
+queue and its room flag, own commands first, the miss chain hold with both
+of its lifts, and the block that a full log queue puts on replays. ``make
+model-first-design`` runs a copy of the pipeline model in which the lift for
+a blocked log queue is removed (``LOG_BLOCK_LIFT`` set to 0), and passes only
+when the verifier exits with the liveness property violated and no other
+error. A time-out, a crash, a pass or a safety error fails it.
+
+The share, the host write backlog and the read room only hold back a request,
+an operation or a command for a while, and the pipeline model already offers
+any request in any cycle. Neither model holds them or the flush sweep, so
+the bounds of release 1.1 rest on the testbench alone. The relocation model
+already completes commands that do not overlap in any order, which covers
+own commands passing queued host reads.
 
 The relocation model (``model/relocation.m``) follows the messages of one
 repack job against host reads, in-place writes and growing writes. A message
@@ -1451,35 +1458,50 @@ read returns the last write, and that the job and all traffic can finish.
 The pipeline model (``model/pipeline.m``) runs the plan's pipeline cycle by
 cycle, with P0 to P4, the lock table, the posted write buffer, a history of
 the words written at the last three edges, miss squash and replay with a
-dirty write-back, the hold of a growing write that finds no frame, and
-backpressure on ``east_cmd`` at P4. Two pairs share one set of a one-way
-cache, so that a miss replaces the other pair. Each operation is compared at
-its resolve with a table that is updated in resolve order. The model also
-checks locks, append space, lost updates and that the pipeline drains.
+dirty write-back, and the hold of a growing write that finds no frame. Two
+pairs share one set of a one-way cache, so that a miss replaces the other
+pair. Resolve hands its command to the arbiter, which loads ``east_cmd`` or
+queues the command by the rules of section `DRAM commands and write order`_,
+while the fabric may hold ``east_cmd``. Growing writes, writes to a locked
+block and commits log a record, and the retire record of a replaced append
+frame goes ahead of the log queue. P0 admits an operation only with log room,
+and with the room flag unless it is a replay of a miss chain. Each operation
+is compared at its resolve with a table that is updated in resolve order.
+The model also checks locks, append space and lost updates, that neither
+queue overflows, and that no host read loads while a fill is outstanding.
 
-==========  ====================================================  =========  =====
+Its liveness property is that the pipeline can always drain: every stage,
+the replay store, the write buffer, the command queue, ``east_cmd`` and the
+log queue empty. A drained pipeline always admits the next lookup or commit
+of the job, so a pipeline that can always drain also lets the job finish.
+
+==========  ====================================================  =========  ======
 Model       Size                                                  States     Time
-==========  ====================================================  =========  =====
-relocation  3 blocks, 4 frames of 3 units, a job, 3 host writes   2,345,140  1 min
-pipeline    3 pairs, 2 lock entries, 2 buffer entries, a job of   1,029,064  3 min
-            2 blocks, 2 host requests
-==========  ====================================================  =========  =====
+==========  ====================================================  =========  ======
+relocation  3 blocks, 4 frames of 3 units, a job, 3 host writes   2,345,140  46 s
+pipeline    3 pairs, 2 lock entries, 2 buffer entries, a job of   1,384,050  121 s
+            2 blocks, 2 host requests, 3 command queue places,
+            3 log queue places, 1 repack record, 1 cycle of
+            ``east_cmd`` held
+==========  ====================================================  =========  ======
 
-The figures come from the ``make model`` run on the first full RTL version, on
-four threads. The relocation model has no metadata cache. The pipeline model
-has one bank and no choice among four ways. Neither covers the freed-space
-log, flush, reset or error writes. With 4 host writes and 3 host requests the
-models pass their safety checks in 13.4 and 12.5 million states, but their
-liveness checks were not run at that size.
+The figures come from ``make model`` on four threads, run on the sources of
+release 1.1 when the command queue was added to the pipeline model. The
+relocation model has no metadata cache. The pipeline model has one bank and
+no choice among four ways. Neither covers flush, reset or error writes. With
+4 host writes the relocation model passes its safety checks in 13.4 million
+states. The pipeline model of release 1.0, without the command and log
+queues, passed its safety checks with 3 host requests in 12.5 million
+states. Neither liveness check was run at that size.
 
 The pipeline model keeps the plan's structure where the RTL differs. The RTL
 forwards only from write buffer entries that stay visible for two cycles
-after they reach their macro, in place of the history and P4, and never
-holds a resolved command, because the arbiter queues every front-end
-command. Its miss engine reads the victim through the pipeline, where the
-model's fill reads the victim once the posted words of its set have retired.
-The model therefore checks the rules that the RTL keeps, not the RTL's own
-registers. The testbench runs cover the RTL's versions.
+after they reach their macro, in place of the history and P4. Its miss
+engine reads the victim through the pipeline, where the model's fill reads
+the victim once the posted words of its set have retired, and it sends the
+fill read in the cycle after the miss, where the model sends it from the
+miss's resolve. The model therefore checks the rules that the RTL keeps, not
+the RTL's own registers. The testbench runs cover the RTL's versions.
 
 The models found five faults in the plan and one gap in the job rules. Each
 fix below is a rule of this specification, and the design review keeps each
@@ -1525,6 +1547,83 @@ one with the run that covers it.
      - The victim is read through the pipeline, where it sees forwarding,
        and the fill is written only once the write buffer and the pipeline
        are empty.
+
+Sizes of the queues
+~~~~~~~~~~~~~~~~~~~
+
+The command queue has three places, and its room flag is 1 while at most one
+command waits. This stands for the twelve free places of 16 in the RTL. One
+held host read still leaves room for a log record, which the case of the
+fill-outstanding rule needs, and two held reads take the room away, which the
+stop needs. With two places the design overflows the queue: a held read and
+a host write wait, and the write-back of a dirty victim cannot pass the
+write.
+
+The log queue has three places, and one is kept for the repack path as in
+the RTL. An operation enters P0 only while the records waiting, the writes
+and commits in flight, a pending repack record and its own record fit into
+the other two. Two records waiting therefore block the replays, which the
+stop needs, and two writes or commits can still be in flight together, so
+that a write still meets a commit ahead of it in the pipeline.
+
+What the pipeline model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model was cut down to stay within five minutes. It leaves out:
+
+- the repack path's and the allocator's commands, so the 16-cycle rule, the
+  repack read order and the chain hold's effect on those sources are not
+  held,
+- the read room, the write order queue, the front end's write data queue,
+  the host write backlog, response credits and the flush sweep with its
+  share,
+- a fabric that holds ``east_cmd`` for more than one cycle in a run, or that
+  delays a command other than by that hold,
+- log records of in-place writes that shrink a block, because the model
+  keeps no lengths, and any repack record but one, which arrives in a cycle
+  of a miss chain (while a miss is served or its replays wait),
+- three or four writes and commits in flight at once, which the log queue of
+  three places does not admit, where the RTL admits four,
+- the one cycle by which admission is decided ahead in the RTL. The model
+  decides log room and the room flag in the cycle in which an operation
+  enters P0.
+
+The pipeline model of release 1.0 had no log queue, so it admitted any
+number of writes and commits in flight. Its P4 held every stage while the
+fabric refused the command, where release 1.1's model queues the command
+and runs on, as the RTL does.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two runs below were made one after the other on four threads.
+
+.. table::
+
+   ============================  ==========================  =========  =====
+   Run                           Result                      States     Time
+   ============================  ==========================  =========  =====
+   ``make model``, pipeline      no error found              1,384,050  121 s
+   ``make model-first-design``   liveness property violated  1,383,985  136 s
+   ============================  ==========================  =========  =====
+
+Without the lift, the model stops in the loop of row 41 of the design
+review, in a counterexample of 44 clock edges. A host read misses, and a
+growing write and a commit behind it wait in the replay store. After the
+fill, the read and the growing write replay and resolve. The read's command
+is held in the queue, the write's command queues behind it, and the write's
+record joins the repack record in the log queue. The commit cannot replay, because two
+records are waiting, and the records cannot leave, because two commands are
+queued. Only the held read could free the queue. With the lift, the read
+loads once the log queue blocks the replays and the queue has no room, and
+the pipeline drains from every state.
+
+With the rule that host reads stay held while a fill is outstanding removed,
+so that reads are let through to any queued own command, the model fails its
+check that no host read loads while a fill is outstanding. A log record that
+finds ``east_cmd`` held by the fabric queues behind a held read, and the read
+then loads while the fill of the chain is outstanding. This was a run of a
+changed copy, not a make target. The model found no new fault in the design of release 1.1.
 
 Arrays read past their end
 --------------------------
