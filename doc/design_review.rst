@@ -469,7 +469,9 @@ The last column names the runs that cover the case:
      - RTL assertion in every run, ``test=miss_reads``
        (``chain_log_lift_case`` reaches the state in each of its four
        rounds and fails on the first design at the watchdog), fault
-       ``eco1_chain_hold_no_lift`` of the release 1.1 sign-off
+       ``eco1_chain_hold_no_lift`` of the release 1.1 sign-off, pipeline
+       model of release 1.1 (``make model-first-design`` stops without the
+       lift)
    * - 42
      - Once the chain hold was lifted for a queued write-back, host reads
        replayed by the chain loaded while a later fill of the same chain
@@ -478,7 +480,8 @@ The last column names the runs that cover the case:
      - Host reads stay held while a fill is outstanding, and the bench
        checks the rule at the ports.
      - ``test=miss_reads`` (replay sequence with a dirty victim; fails on
-       the first design)
+       the first design), pipeline model of release 1.1 (its check at
+       ``east_cmd`` fails on a copy without the rule)
    * - 43
      - A flush step paid its share when it entered P0, and a squash then
        dropped it, so a request that missed bought two steps instead of
