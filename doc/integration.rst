@@ -11,13 +11,15 @@ interface specification, and the design in the specification.
 Release
 -------
 
-This is release 1.1 of the block. Release 1.1 bounds the time of a flush
-and changes the arbitration at P0 and on ``east_cmd`` (specification,
-sections Releases and Known limits). The block was placed and routed again
-inside the outline of release 1.0, and its sign-off holds the ports, pins,
-pin order and outline of release 1.0 unchanged. Its sign-off of record is
-run 19 and its release run is run 20. The README names the commit of each
-and lists every target against its measured figure and what stays open.
+This is release 1.1 of the block, at commit 15702f7. Release 1.1 bounds
+the time of a flush and of a host stall and changes the arbitration at P0
+and on ``east_cmd`` (specification, sections Releases and Known limits).
+The block was placed and routed again inside the outline of release 1.0,
+and its sign-off holds the ports, pins, pin order and outline of release
+1.0 unchanged. Its release run from a fresh clone, run 22, gave SIGNOFF
+PASS with the release bars and met the record of run 19, whose layout
+figures it repeats. The README lists every target against its measured
+figure and what stays open.
 
 What changes for the top, against release 1.0 (run 16):
 
@@ -35,12 +37,12 @@ What changes for the top, against release 1.0 (run 16):
   and behind a miss chain. The interface specification, section Known
   limits, gives the bounds and their conditions.
 - The clock insertion, the IR drop and the power are those of run 19, given
-  below.
+  below, and run 22 measured the same layout again.
 
 Release 1.0 (sign-off of record run 16 at commit 35813c6, release run 17 at
 commit 58c9a11) still builds from the same checkout with ``make
 flow-handoff`` and ``make handoff``, and its sign-off passes again in
-run 19.
+runs 19, 21 and 22.
 
 Hand-off views
 --------------
@@ -383,7 +385,7 @@ Known limits
 - A flush ends within 50,000 cycles, and a host request waits at most
   2,150 cycles during a flush sweep and 1,841 otherwise, under the
   conditions of the interface specification, section Known limits. The
-  longest stall that the testbench saw is 489 cycles (run 19). The first
+  longest stall that the testbench saw is 414 cycles (run 22). The first
   aim of 256 cycles was not kept, because it cannot hold with the lookup
   rate of release 1.0 when the fabric returns reads in any order. A fabric
   that returns a ready metadata fill ahead of other ready reads, with a

@@ -817,5 +817,5 @@ first aim of 256 cycles, because a metadata fill can be returned after
 every read outstanding, up to 321 beats, and the lookup rate of 0.95 over a
 burst of 64 hits needs that many. A request also waits for host reads
 already accepted to load. The longest stall that the testbench saw under
-these conditions over seeds 1 to 20 is 489 cycles (run 19), and the longest
+these conditions over seeds 1 to 20 is 414 cycles (run 22), and the longest
 in release 1.0 was 1,116 cycles (run 14).
