@@ -91,6 +91,9 @@ RTL equal those of 15702f7, on the same layout:
   and 145 s), and the first design stopped as it should. The whole took 10
   minutes with the builds of the verifiers.
 
+After run 22, ``bash .ci/run`` (``make ci``) passed from a clean clone at
+a531cdc with an empty ``HOME`` in 11 minutes 37 seconds, release 1.1's new
+bench cases included (16 of 16 bench items).
+
 Not run here: further DRC draws (the deck ran on its default 95 of 475
-windows), the seed 3 mutant draw, and ``make ci`` from a clean clone, which
-runs when the work lands.
+windows) and the seed 3 mutant draw.
