@@ -9,6 +9,8 @@ include scripts/views.mk
 include model/model.mk
 include scripts/seeds.mk
 include eco/eco.mk
+include eco/eco2.mk
+include eco/eco3.mk
 
 SIGNOFF_CONFIG := signoff/cressida_rce.toml
 ECO_SIGNOFF_CONFIG := signoff/cressida_rce_eco1.toml
