@@ -618,8 +618,8 @@ reads 0.
    * - 0x00
      - ``ID``
      - RO
-     - 0x52434501
-     - block identity and revision
+     - 0x52434502
+     - block identity and revision (0x52434501 in releases 1.0 to 1.2)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -629,9 +629,10 @@ reads 0.
    * - 0x02
      - ``STATUS``
      - RO
-     - 0x4
+     - 0x14
      - bit 0 flush busy, bit 1 repack busy, bit 2 cache clear in progress
-       after reset, bit 3 a write waits for a frame
+       after reset, bit 3 a write waits for a frame, bit 4 no refill
+       (release 1.3; reset 0x4 and bit 4 at 0 in releases 1.0 to 1.2)
    * - 0x03
      - ``TABLE_BASE``
      - RW
@@ -736,6 +737,29 @@ reads 0.
      - writes answered with ``ERROR``
 
 Counters wrap at 2^32.
+
+``STATUS`` bit 4, ``no_refill``, reads 1 while the allocator holds no frame
+above its repack reserve, runs no refill, and cannot start one, because the
+free list holds fewer than eight frames (``FREE_COUNT`` below 8) or
+``POOL_COUNT`` is not below ``POOL_MARKS.low``. The reserve is two frames,
+counted over every frame that the allocator holds: frames in the pool
+macros, in the spare and destination registers, in flight between them, and
+refill frames not yet pushed. The eight frames of a spill leave the count
+when the spill starts. A refill runs from its command until its last
+lane is pushed. While the bit is 1, a host write that needs the spare frame
+waits until software adds frames to the free list or raises
+``POOL_MARKS.low``. After a core reset the allocator holds no frames and the
+free list is empty, so ``STATUS`` reads 0x14 through the cache clear and
+0x10 after it, until software writes ``FREE_COUNT`` and the first refill
+lands.
+
+A read samples ``STATUS`` at one core clock edge between the request and
+its response, which the ring's synchronizers place only to within a few
+cycles. The allocator's counts also change a cycle or two apart: the frames
+held fall at each handshake of the spare and destination registers,
+``FREE_COUNT`` one cycle after the refill command is taken, and the frames
+held rise when the refill beat arrives. Software that needs a settled value
+reads the bit twice.
 
 Resets
 ------

@@ -708,6 +708,12 @@ counted over every frame that the allocator holds, offered ones included.
 The spare is offered only while that count is above 2, so host appends see
 the pool as empty at two.
 
+From release 1.3 the allocator flags a hold that no refill can end
+(``STATUS`` bit 4, ``no_refill``, defined in the interface specification).
+The flag is formed from the register of frames held, the refill states,
+``FREE_COUNT`` and the pool count. It does not use the next value of the
+frames held, because that adder lies on one of the block's worst paths.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 36 50
@@ -1302,9 +1308,12 @@ conditions:
 - The fabric takes every command and beat, makes each read ready 4 to 12
   cycles (L) after taking it, and returns ready reads back to back.
 
-Holds in which no refill can start (the pool at its reserve while the free
-list holds fewer than eight frames) are capacity, not arbitration, and are
-not counted. Neither are the cache clear after a reset, ``CONTROL.enable``
+Holds while the allocator holds no frame above its repack reserve, runs no
+refill, and cannot start one (the free list holds fewer than eight frames,
+or ``POOL_COUNT`` is not below ``POOL_MARKS.low``) are capacity, not
+arbitration, and are not counted. From release 1.3, ``STATUS`` bit 4
+(``no_refill``) reads 1 during such a hold, so that software can see it
+and add frames to the free list or raise the low mark. Neither are the cache clear after a reset, ``CONTROL.enable``
 at 0, and a host that holds responses, read data or write data. Outside the
 conditions the formulas below take L, the longest times that the fabric
 holds ``east_cmd`` (Tc), ``east_wdata`` (Tw) and a ready read (Tr) for one
