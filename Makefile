@@ -14,16 +14,18 @@ include eco/eco3.mk
 
 SIGNOFF_CONFIG := signoff/cressida_rce.toml
 ECO_SIGNOFF_CONFIG := signoff/cressida_rce_eco1.toml
+ECO2_SIGNOFF_CONFIG := signoff/cressida_rce_eco2.toml
+ECO3_SIGNOFF_CONFIG := signoff/cressida_rce_eco3.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all ci ci-function ci-eco-function ci-early signoff release clean
+.PHONY: all ci ci-function ci-eco-function ci-eco3-function ci-early signoff release signoff-spares release-spares clean
 
 all: flow-handoff
 
 # checks of every landing: sources, bench, mutants and coverage, the bench from random values, the flow through
 # placement, equivalence, constraints
-ci: ci-function ci-eco-function check-random-start flow-ci equiv ci-early
+ci: ci-function ci-eco-function ci-eco3-function check-random-start flow-ci equiv ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
@@ -31,6 +33,11 @@ ci-function:
 # the function checks of release 1.1 on the patched copy
 ci-eco-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1_function
+
+# the function checks of release 1.3, whose RTL and bench differ from release 1.1's by the fix of STATUS; release
+# 1.2 has release 1.1's RTL and bench
+ci-eco3-function: eco3-source
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco3_function
 
 ci-early: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
@@ -50,6 +57,22 @@ release: flow-handoff checks handoff eco-checks eco-handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/release_eco1 || status=1; \
+	exit $$status
+
+# The whole sign-off of releases 1.2 and 1.3, each on its routed block with the project's own checks and views.
+# Together with releases 1.0 and 1.1 the sign-offs pass three hours, so these two have targets of their own.
+# SIGNOFF_FLAGS=--record renews their records in runs/signoff.csv. Both run even if the first fails.
+signoff-spares: eco2-checks eco2-views eco2-spare-report eco3-edits eco3-checks eco3-views
+	@status=0; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco2 || status=1; \
+	signoff run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco3 || status=1; \
+	exit $$status
+
+# the same with the sign-off's release bars and both hand-offs
+release-spares: eco2-checks eco2-handoff eco2-spare-report eco3-edits eco3-checks eco3-handoff
+	@status=0; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_eco2 || status=1; \
+	signoff run $(ECO3_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_eco3 || status=1; \
 	exit $$status
 
 clean:
