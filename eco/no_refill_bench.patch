@@ -422,7 +422,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
        end
        fail("STATUS.clearing did not fall after reset");
      endtask
-@@ -2373,6 +2384,112 @@
+@@ -2373,6 +2384,122 @@
        case_end();
      endtask
  
@@ -464,7 +464,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
 +      if (value > 8)
 +        fail($sformatf("POOL_COUNT %0d above the high-water mark 8 after spills", value));
 +
-+      // append until a write waits for a frame
++      // Append until a write waits for a frame, reading STATUS at each count above the reserve.
 +      waiting = null;
 +      for (int i = 0; i < 48 && waiting == null; i++) begin
 +        r = make_write(unmapped_block(), 128);
@@ -472,6 +472,8 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
 +        wait_completed(r, 600, done);
 +        if (!done)
 +          waiting = r;
++        else
++          reg_read(REG_STATUS, status);
 +      end
 +      if (waiting == null) begin
 +        fail("every append was taken with the low-water mark at 0");
@@ -495,9 +497,17 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
 +                         status));
 +      end
 +
-+      // A refill starts at the reset marks, and its beat is held. The mark then falls to 0 again.
-+      fabric_rdata_valid_percent = 0;
++      // With the low-water mark at 64 a refill can start. The fabric first holds its command, then its beat, and the
++      // mark falls to 0 again while it runs.
++      fabric_cmd_stop = 1;
 +      set_marks(MARKS_RESET);
++      for (int i = 0; i < 2; i++) begin
++        reg_read(REG_STATUS, status);
++        if (status[STATUS_NO_REFILL])
++          fail($sformatf("STATUS %0h shows no_refill while a refill can start", status));
++      end
++      fabric_rdata_valid_percent = 0;
++      fabric_cmd_stop = 0;
 +      waited = 0;
 +      while (allocator.refills_open == 0 && waited < 2000) begin
 +        @(posedge pins.core_clk);
@@ -535,7 +545,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
      // Pool run
      task test_pool();
        block_list_t fresh;
-@@ -2384,6 +2501,8 @@
+@@ -2384,6 +2511,8 @@
        bit [31:0] value;
        longint writes_before;
        int waited;
@@ -544,7 +554,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
  
        start_run();
        configure(24, MARKS_RESET);
-@@ -2425,8 +2544,15 @@
+@@ -2425,8 +2554,15 @@
        lookup_miss_in_hold_case(2);
        lookup_miss_in_hold_case(3);
  
@@ -561,7 +571,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
        mapped_blocks(hot_blocks, 1, 128, -1, candidates);
        for (int i = 0; i < 72; i++) begin
          issue(make_write(fresh[i], 128));
-@@ -2454,6 +2580,9 @@
+@@ -2454,6 +2590,9 @@
        reg_read(REG_STATUS, status);
        if (!status[3])
          fail($sformatf("STATUS %0h does not show a write waiting for a frame", status));
@@ -571,7 +581,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
        reg_read(REG_POOL_COUNT, value);
        if (value > 2)
          fail($sformatf("writes wait for a frame while POOL_COUNT is %0d", value));
-@@ -2480,6 +2609,16 @@
+@@ -2480,6 +2619,16 @@
            give_frames(32);
        end
        wait_idle(20000, "appends after refill");
@@ -588,7 +598,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
  
        // spill and refill
        note("spill above the high-water mark");
-@@ -2497,6 +2636,7 @@
+@@ -2497,6 +2646,7 @@
        full_pool_case();
        full_pool_return_case();
        full_pool_push_wait_case();
@@ -596,7 +606,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
  
        traffic_read_percent = 40;
        traffic_grow_percent = 40;
-@@ -2858,7 +2998,7 @@
+@@ -2858,7 +3008,7 @@
        // check reset values
        note("register reset values");
        reg_expect(REG_CONTROL, 32'h1, "CONTROL");
@@ -605,7 +615,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
        reg_expect(REG_POOL_MARKS, MARKS_RESET, "POOL_MARKS");
        for (int a = 3; a <= 22; a++)
          if (8'(a) != REG_POOL_MARKS)
-@@ -2871,7 +3011,8 @@
+@@ -2871,7 +3021,8 @@
                      8'h80, 8'hFF};
        foreach (read_only[i]) begin
          reg_write(read_only[i], 32'hFFFFFFFF);
@@ -615,7 +625,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
        end
  
        // check unused bits
-@@ -2906,6 +3047,8 @@
+@@ -2906,6 +3057,8 @@
        hot_blocks = added_blocks;
        full_rate();
        warm(hot_blocks);
@@ -624,7 +634,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
  
        // write invalid lengths
        note("writes with invalid lengths");
-@@ -4948,6 +5091,9 @@
+@@ -4948,6 +5101,9 @@
        if (figure_longest.exists("host_stall_cycles") && figure_longest["host_stall_cycles"] > STALL_BOUND)
          note($sformatf("longest host stall under the conditions is %0d cycles, above the goal of %0d",
                         figure_longest["host_stall_cycles"], STALL_BOUND));
