@@ -745,13 +745,16 @@ free list holds fewer than eight frames (``FREE_COUNT`` below 8) or
 counted over every frame that the allocator holds: frames in the pool
 macros, in the spare and destination registers, in flight between them, and
 refill frames not yet pushed. The eight frames of a spill leave the count
-when the spill starts. A refill runs from its command until its last
-lane is pushed. While the bit is 1, a host write that needs the spare frame
-waits until software adds frames to the free list or raises
-``POOL_MARKS.low``. After a core reset the allocator holds no frames and the
-free list is empty, so ``STATUS`` reads 0x14 through the cache clear and
-0x10 after it, until software writes ``FREE_COUNT`` and the first refill
-lands.
+when the spill starts. A refill runs from the cycle after the allocator
+decides to start it, when its command is requested, until its last lane is
+pushed. Popped frames go to the destination register first and then to the
+spare register, so the pool macros hold frames only while both registers
+are full or a pop is in flight. While the bit is 1, a host write that needs
+the spare frame waits until software adds frames to the free list or raises
+``POOL_MARKS.low`` above ``POOL_COUNT``. After a core reset the allocator
+holds no frames and the free list is empty, so ``STATUS`` reads 0x14
+through the cache clear and 0x10 after it, until software writes
+``FREE_COUNT`` and the first refill lands.
 
 A read samples ``STATUS`` at one core clock edge between the request and
 its response, which the ring's synchronizers place only to within a few
