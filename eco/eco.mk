@@ -60,30 +60,33 @@ eco-abstract: eco-flow
 	@$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) views-abstract
 
 # Flat timing at the ports with every arc between two output pins of a cell disabled, which is what the timing
-# model writer follows.
-$(ECO_VIEWS)/flat_no_output_arcs_%.txt: $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final_%.spef constraints/func.sdc scripts/port_timing.tcl
-	@mkdir -p $(ECO_VIEWS)
-	@echo "flat port timing at $* without arcs between output pins, log in $(ECO_VIEWS)/flat_no_output_arcs_$*.log"
-	@PORT_TIMING_NO_OUTPUT_ARCS=1 PORT_TIMING_CORNER=$* PORT_TIMING_LIBS="$(call check_libs,$*)" \
-		PORT_TIMING_LEFS="$(CHECK_LEFS)" PORT_TIMING_DEF=$< PORT_TIMING_SPEF=$(ECO_PNR)/6_final_$*.spef \
-		PORT_TIMING_SDC=constraints/func.sdc PORT_TIMING_OUT=$@.new $(LAYOUT_COMMAND) scripts/port_timing.tcl \
-		> $(ECO_VIEWS)/flat_no_output_arcs_$*.log 2>&1 \
-		|| (grep -E "port_timing|ERROR|Error" $(ECO_VIEWS)/flat_no_output_arcs_$*.log | tail -20; exit 1)
-	@mv $@.new $@
-
-# The writer's Liberty, with each arc where the full flat timing is worse raised to it. The correction refuses a
-# Liberty that differs from the flat timing without those arcs, which would be a fault of another kind.
+# model writer follows, and the writer's Liberty with each arc where the full flat timing is worse raised to it. The
+# correction refuses a Liberty that differs from the flat timing without those arcs, which would be a fault of another
+# kind. The rules take the views folder and the layout folder, and serve the later releases too.
 ABSTRACT_AGREEMENT_PS := 0.05
-correct_abstract = python3 eco/correct_abstract.py --liberty $(1) --flat $(ECO_VIEWS)/port_timing_$(2).txt \
-	--flat-without $(ECO_VIEWS)/flat_no_output_arcs_$(2).txt --agreement $(ABSTRACT_AGREEMENT_PS) \
+correct_abstract = python3 eco/correct_abstract.py --liberty $(1) --flat $(3)/port_timing_$(2).txt \
+	--flat-without $(3)/flat_no_output_arcs_$(2).txt --agreement $(ABSTRACT_AGREEMENT_PS) \
 	--tolerance $(ABSTRACT_TOLERANCE_PS)
 
-$(ECO_VIEWS)/corrected_%.lib: $(ECO_PNR)/6_final_%.lib $(ECO_VIEWS)/port_timing_%.txt $(ECO_VIEWS)/flat_no_output_arcs_%.txt \
+define abstract_correction
+$(1)/flat_no_output_arcs_%.txt: $(2)/6_final.def $(2)/6_final_%.spef constraints/func.sdc scripts/port_timing.tcl
+	@mkdir -p $(1)
+	@echo "flat port timing at $$* without arcs between output pins, log in $(1)/flat_no_output_arcs_$$*.log"
+	@PORT_TIMING_NO_OUTPUT_ARCS=1 PORT_TIMING_CORNER=$$* PORT_TIMING_LIBS="$$(call check_libs,$$*)" \
+		PORT_TIMING_LEFS="$$(CHECK_LEFS)" PORT_TIMING_DEF=$$< PORT_TIMING_SPEF=$(2)/6_final_$$*.spef \
+		PORT_TIMING_SDC=constraints/func.sdc PORT_TIMING_OUT=$$@.new $$(LAYOUT_COMMAND) scripts/port_timing.tcl \
+		> $(1)/flat_no_output_arcs_$$*.log 2>&1 \
+		|| (grep -E "port_timing|ERROR|Error" $(1)/flat_no_output_arcs_$$*.log | tail -20; exit 1)
+	@mv $$@.new $$@
+
+$(1)/corrected_%.lib: $(2)/6_final_%.lib $(1)/port_timing_%.txt $(1)/flat_no_output_arcs_%.txt \
 		eco/correct_abstract.py scripts/compare_abstract.py
-	@$(call correct_abstract,$<,$*) --out $@.new > $(ECO_VIEWS)/corrected_$*.log 2>&1 \
-		|| (cat $(ECO_VIEWS)/corrected_$*.log; exit 1)
-	@mv $@.new $@
-	@grep -E "^correct_abstract: (corrected|[0-9]+ corrections)" $(ECO_VIEWS)/corrected_$*.log
+	@$$(call correct_abstract,$$<,$$*,$(1)) --out $$@.new > $(1)/corrected_$$*.log 2>&1 \
+		|| (cat $(1)/corrected_$$*.log; exit 1)
+	@mv $$@.new $$@
+	@grep -E "^correct_abstract: (corrected|[0-9]+ corrections)" $(1)/corrected_$$*.log
+endef
+$(eval $(call abstract_correction,$(ECO_VIEWS),$(ECO_PNR)))
 
 # The correction must refuse the slow corner's Liberty with the setup of west_req_units[0] raised by 10 ps.
 eco-abstract-refused: eco-flow
@@ -91,7 +94,7 @@ eco-abstract-refused: eco-flow
 	@python3 tests/cases/raised_setup.py --liberty $(ECO_PNR)/6_final_SS.lib --port "west_req_units[0]" --raise 10 \
 		--out $(ECO_VIEWS)/raised_setup_SS.lib
 	@rm -f $(ECO_VIEWS)/raised_setup_corrected_SS.lib
-	@status=0; $(call correct_abstract,$(ECO_VIEWS)/raised_setup_SS.lib,SS) --out $(ECO_VIEWS)/raised_setup_corrected_SS.lib \
+	@status=0; $(call correct_abstract,$(ECO_VIEWS)/raised_setup_SS.lib,SS,$(ECO_VIEWS)) --out $(ECO_VIEWS)/raised_setup_corrected_SS.lib \
 		> $(ECO_VIEWS)/raised_setup_SS.log 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ] && [ ! -e $(ECO_VIEWS)/raised_setup_corrected_SS.lib ]; then \
 		grep "^correct_abstract: FAULT" $(ECO_VIEWS)/raised_setup_SS.log; echo "correct_abstract: refused a raised setup as it should be"; \
