@@ -422,7 +422,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
        end
        fail("STATUS.clearing did not fall after reset");
      endtask
-@@ -2373,6 +2384,122 @@
+@@ -2373,6 +2384,248 @@
        case_end();
      endtask
  
@@ -542,10 +542,136 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
 +      case_end();
 +    endtask
 +
++    // Lower FREE_COUNT to its first beat. The frames of the beats above leave the free list.
++    task trim_free_list();
++      bit [32:0] address;
++      bit [255:0] beat;
++      if (model.free_count < 8 || model.free_count % 8 != 0)
++        fail($sformatf("free list of %0d frames, expected whole beats", model.free_count));
++      for (int index = 1; index < model.free_count / 8; index++) begin
++        address = unit_address(model.free_base, 0) + 33'(2 * index);
++        beat = {dram_read(address + 1), dram_read(address)};
++        for (int l = 0; l < 8; l++)
++          model.free_frames.delete(beat[32 * l +: 25]);
++      end
++      model.free_count = 8;
++      reg_write(REG_FREE_COUNT, 32'd8);
++    endtask
++
++    // A spill whose beat waits behind a held write keeps any refill from starting. With POOL_MARKS.low at 64 above
++    // POOL_COUNT, appends then bring the allocator to its reserve, and no_refill follows FREE_COUNT alone: 1 below
++    // 8 frames, and 0 from 8 to 15, since a refill starts as soon as the spill is written.
++    task no_refill_spill_hold_case();
++      block_list_t candidates;
++      host_request held_write;
++      host_request r;
++      bit [31:0] status;
++      bit [31:0] value;
++      int counts[$];
++      int ones;
++      int zeros;
++      int waited;
++      bit refilled;
++      bit fresh_needed;
++      bit done;
++      case_start("no_refill in a capacity hold behind a held spill, FREE_COUNT from 1 to 15");
++      wait_idle(20000, "traffic before the spill hold case");
++      if (model.free_count < 8)
++        give_frames(8);
++      ones = allocator.judged_ones;
++      zeros = allocator.judged_zeros;
++
++      // spill down to a few frames, with no refill
++      set_marks({6'd0, 10'd8, 6'd0, 10'd0});
++      value = 512;
++      for (int i = 0; i < 40 && value > 8; i++) begin
++        cycles(200);
++        reg_read(REG_POOL_COUNT, value);
++      end
++
++      // Append until one frame is left in the pool and the next append of 128 units needs a fresh frame.
++      fresh_needed = 0;
++      for (int i = 0; i < 40 && value >= 1 && !(value == 1 && fresh_needed); i++) begin
++        if (value > 1)
++          append_and_wait(128);
++        else
++          append_and_wait(129 - model.append_pointer);
++        reg_read(REG_POOL_COUNT, value);
++        fresh_needed = !model.append_known || model.append_count >= 8 || model.append_pointer > 128;
++      end
++      if (value != 1 || !fresh_needed) begin
++        fail($sformatf("POOL_COUNT %0d and append unit %0d before the spill hold, expected 1 and above 128", value,
++                       model.append_pointer));
++        set_marks(MARKS_RESET);
++        return;
++      end
++      trim_free_list();
++
++      // Hold east_wdata behind an in-place write, then let a refill and a spill run. The spill's command is taken,
++      // so FREE_COUNT is 8 again, and its beat waits.
++      mapped_blocks(hot_blocks, 1, 128, -1, candidates);
++      fabric_hold_wdata = 1;
++      held_write = make_write(candidates[0], same_units(candidates[0]));
++      issue(held_write);
++      cycles(100);
++      refilled = 0;
++      waited = 0;
++      fork
++        set_marks({6'd0, 10'd8, 6'd0, 10'd64});
++        while (!(refilled && model.free_count == 8) && waited < 3000) begin
++          @(posedge pins.core_clk);
++          waited++;
++          if (model.free_count == 0)
++            refilled = 1;
++        end
++      join
++      if (!(refilled && model.free_count == 8))
++        fail("no refill and spill after POOL_MARKS.low rose to 64");
++
++      // An append takes the front end's spare, which takes the allocator's last frame above its reserve.
++      r = make_write(unmapped_block(), 128);
++      issue(r);
++      cycles(200);
++      reg_read(REG_POOL_COUNT, value);
++      if (value != 0)
++        fail($sformatf("POOL_COUNT %0d with the spill held and the allocator at its reserve, expected 0", value));
++
++      // Write FREE_COUNT below 8 and from 8 to 15, ending at the one beat that the list holds.
++      counts = '{8, 5, 15, 1, 12, 7, 8};
++      foreach (counts[i]) begin
++        if (i > 0) begin
++          model.free_count = counts[i];
++          reg_write(REG_FREE_COUNT, 32'(counts[i]));
++        end
++        for (int k = 0; k < 3; k++) begin
++          reg_read(REG_STATUS, status);
++          if (status[STATUS_NO_REFILL] != (counts[i] < 8))
++            fail($sformatf("STATUS %0h with FREE_COUNT %0d, POOL_MARKS.low 64 and a spill held, expected no_refill %0d",
++                           status, counts[i], counts[i] < 8));
++        end
++      end
++
++      // The spill's beat goes, and a refill of that beat follows.
++      fabric_hold_wdata = 0;
++      wait_completed(r, 5000, done);
++      if (!done || !held_write.completed)
++        fail("the writes held behind the spill were not taken after it was written");
++      set_marks(MARKS_RESET);
++      give_frames(64);
++      wait_idle(20000, "appends after the spill hold case");
++      cycles(800);
++      if (allocator.judged_ones == ones || allocator.judged_zeros == zeros)
++        fail($sformatf("no_refill judged %0d reads at 1 and %0d at 0 in the spill hold case",
++                       allocator.judged_ones - ones, allocator.judged_zeros - zeros));
++      note($sformatf("no_refill judged %0d reads at 1 and %0d at 0 in the spill hold case",
++                     allocator.judged_ones - ones, allocator.judged_zeros - zeros));
++      case_end();
++    endtask
++
      // Pool run
      task test_pool();
        block_list_t fresh;
-@@ -2384,6 +2511,8 @@
+@@ -2384,6 +2637,8 @@
        bit [31:0] value;
        longint writes_before;
        int waited;
@@ -554,7 +680,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
  
        start_run();
        configure(24, MARKS_RESET);
-@@ -2425,8 +2554,15 @@
+@@ -2425,8 +2680,15 @@
        lookup_miss_in_hold_case(2);
        lookup_miss_in_hold_case(3);
  
@@ -571,7 +697,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
        mapped_blocks(hot_blocks, 1, 128, -1, candidates);
        for (int i = 0; i < 72; i++) begin
          issue(make_write(fresh[i], 128));
-@@ -2454,6 +2590,9 @@
+@@ -2454,6 +2716,9 @@
        reg_read(REG_STATUS, status);
        if (!status[3])
          fail($sformatf("STATUS %0h does not show a write waiting for a frame", status));
@@ -581,7 +707,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
        reg_read(REG_POOL_COUNT, value);
        if (value > 2)
          fail($sformatf("writes wait for a frame while POOL_COUNT is %0d", value));
-@@ -2480,6 +2619,16 @@
+@@ -2480,6 +2745,16 @@
            give_frames(32);
        end
        wait_idle(20000, "appends after refill");
@@ -598,15 +724,16 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
  
        // spill and refill
        note("spill above the high-water mark");
-@@ -2497,6 +2646,7 @@
+@@ -2497,6 +2772,8 @@
        full_pool_case();
        full_pool_return_case();
        full_pool_push_wait_case();
 +      no_refill_low_mark_case();
++      no_refill_spill_hold_case();
  
        traffic_read_percent = 40;
        traffic_grow_percent = 40;
-@@ -2858,7 +3008,7 @@
+@@ -2858,7 +3135,7 @@
        // check reset values
        note("register reset values");
        reg_expect(REG_CONTROL, 32'h1, "CONTROL");
@@ -615,7 +742,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
        reg_expect(REG_POOL_MARKS, MARKS_RESET, "POOL_MARKS");
        for (int a = 3; a <= 22; a++)
          if (8'(a) != REG_POOL_MARKS)
-@@ -2871,7 +3021,8 @@
+@@ -2871,7 +3148,8 @@
                      8'h80, 8'hFF};
        foreach (read_only[i]) begin
          reg_write(read_only[i], 32'hFFFFFFFF);
@@ -625,7 +752,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
        end
  
        // check unused bits
-@@ -2906,6 +3057,8 @@
+@@ -2906,6 +3184,8 @@
        hot_blocks = added_blocks;
        full_rate();
        warm(hot_blocks);
@@ -634,7 +761,7 @@ diff -ruN a/tb/rce_test_runner.sv b/tb/rce_test_runner.sv
  
        // write invalid lengths
        note("writes with invalid lengths");
-@@ -4948,6 +5101,9 @@
+@@ -4948,6 +5228,9 @@
        if (figure_longest.exists("host_stall_cycles") && figure_longest["host_stall_cycles"] > STALL_BOUND)
          note($sformatf("longest host stall under the conditions is %0d cycles, above the goal of %0d",
                         figure_longest["host_stall_cycles"], STALL_BOUND));
