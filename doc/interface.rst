@@ -749,7 +749,12 @@ when the spill starts. A refill runs from the cycle after the allocator
 decides to start it, when its command is requested, until its last lane is
 pushed. Popped frames go to the destination register first and then to the
 spare register, so the pool macros hold frames only while both registers
-are full or a pop is in flight. While the bit is 1, a host write that needs
+are full or a pop is in flight. The bit follows the same words while a
+spill runs: a refill that is due counts as one that can start, although it
+starts only once the spill's beat is written, and with ``FREE_COUNT`` below
+8 the bit reads 1, although the spill then adds eight frames to the free
+list. With ``POOL_MARKS.high`` at least eight above ``POOL_MARKS.low``, no
+refill is due when a spill ends. While the bit is 1, a host write that needs
 the spare frame waits until software adds frames to the free list or raises
 ``POOL_MARKS.low`` above ``POOL_COUNT``. After a core reset the allocator
 holds no frames and the free list is empty, so ``STATUS`` reads 0x14
