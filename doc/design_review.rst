@@ -16,7 +16,9 @@ directed test. Rows 21 and 23 changed the specification and the RTL. Rows
 specification and the RTL. Rows 35 to 39 come from a review of the plan for
 release 1.1, which bounds the flush time and the host stall, and rows 40 to
 45 from a review of its design and from its bench. Release 1.1 changes the
-RTL through a patch (section Release 1.1 of the specification). The
+RTL through a patch (section Release 1.1 of the specification). Rows 46 to
+50 come from a review of the plan for releases 1.2 and 1.3, which add spare
+cells and make the first fix in metal alone. The
 specification carries every fix, in the form that the RTL implements.
 
 The last column names the runs that cover the case:
@@ -511,3 +513,62 @@ The last column names the runs that cover the case:
        formulas in every run, ``test=flush_writes`` (at most 23 steps
        between two host reads with relocation turns between them), fault
        ``eco1_relocation_share`` of the release 1.1 sign-off
+   * - 46
+     - The clock tree check of the frozen table counts every added cell
+       with a clock pin as a new sink, so the tied flop of each cluster
+       fails it against release 1.1. The plan excepted only fill cells,
+       which have no signal pins and never enter the placement compare,
+       and an excepted name that matches no change fails by itself.
+     - high
+     - The frozen table of release 1.2 excepts the spare flops
+       (``spare_*_flop_*``), with the reason that their clocks are tied,
+       and nothing else.
+     - Sign-off of release 1.2, ``frozen`` (36 changes excepted, all of
+       them spare flops)
+   * - 47
+     - The kit's AOI22 has five signal pins, so the rule checker counts it
+       as pin-dense, while the plan padded only the flop. Tie cells count
+       as neighbors. Padding is not kept in the routed database, so a spare
+       in the free-looking site beside a scan flop of release 1.1 leaves
+       that flop unpadded.
+     - high
+     - Every spare with five or more signal pins gets a free site on each
+       side, the site beside each pin-dense cell of release 1.1 counts as
+       taken, and tie cells stay out of padding sites.
+     - Rule report of release 1.2 (``views/rules_eco2.rpt``, 0, 0, 0)
+   * - 48
+     - After a core reset the allocator holds no frames and the free list
+       is empty, so ``no_refill`` reads 1 and ``STATUS`` is 0x14 in reset
+       and through the cache clear, and 0x10 after it. The bench expected
+       0x4 and 0 and would fail correct RTL.
+     - medium
+     - The plan and the interface give the new reset value, and the
+       bench's expectations change with the patch of release 1.3.
+     - Release 1.3 bench, every reset and ``test=errors``; fault
+       ``eco3_release12`` of the release 1.3 sign-off
+   * - 49
+     - With ``POOL_MARKS.low`` at 0 and 64 frames in the free list, appends
+       bring the pool to its reserve, no refill starts, and a growing
+       write waits without bound while the planned bit reads 0. During the
+       refill of the last frames the count falls to 0 before they land, so
+       the planned bit reads 1 while a refill that ends the hold runs.
+     - medium
+     - The bit reads 1 while the allocator holds no frame above its
+       reserve, runs no refill and cannot start one (free list under eight
+       frames, or pool count not below the low mark). Known limits use the
+       same words.
+     - Release 1.3 bench, ``test=pool`` (the low mark at 0 with frames in
+       the free list, and a hold behind a held spill with ``FREE_COUNT``
+       from 1 to 15); fault ``eco3_no_low_mark``
+   * - 50
+     - The bench's model lowers the free count at the refill command's
+       handshake, the RTL one cycle later, and the pool count rises only
+       after the refill beat crosses the read path. A ring read samples
+       ``STATUS`` at a core edge known only within the synchronizer's two
+       or three cycles, so a strict compare fails correct RTL.
+     - medium
+     - The bench judges a read only when its model's condition is the same
+       from the ring request to its response, prints how many reads it
+       judged, and fails a case that judges none at 1 or none at 0.
+     - Release 1.3 bench, every run (``test=pool`` judged 43 reads at 1
+       and 175 at 0)

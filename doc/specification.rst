@@ -1225,6 +1225,61 @@ a checker counts three things, and each count must be zero:
 - pin-dense instances without padding,
 - trunk wire off M6 and M7 outside the via stacks at pins.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries spare cells, so that a later fix can be
+made by changing metal and vias only. A scripted stage adds them to release
+1.1's routed database (``eco/spare_cells.tcl``) and moves no cell of it.
+
+Clusters sit near the points of a staggered grid over the core: rows of
+points 21 um apart, the points of a row 42 um apart, and every other row
+shifted by 21 um. The diamonds of 21 um Manhattan radius around the points
+tile the core. A point with no free row within 10.5 um lies over a macro and
+gets no cluster, and its neighbors cover the rows around it. The grid gives
+36 clusters, and the largest distance from any point of the standard-cell
+area to a cluster is 28.4 um, under the 30 um that a fix may have to reach.
+Each cluster holds 15 spares, RVT like most of the logic:
+
+.. table::
+
+   ==========================  ======  ===============
+   Cell                        Count   Inputs tied
+   ==========================  ======  ===============
+   NAND2x1                     2       low
+   NOR2x1                      2       high
+   INVx1                       2       low
+   BUFx2                       1       low
+   AND2x2                      1       low
+   OR2x2                       1       high
+   AOI21x1                     1       low
+   OAI21x1                     1       high
+   AOI22x1                     1       low
+   XOR2x2                      1       low
+   XNOR2x2                     1       low
+   SDFHx1 (the register type)  1       low, clock too
+   TIELOx1, TIEHIx1            1 each  ties the rest
+   ==========================  ======  ===============
+
+The 540 spares are 1.05% of release 1.1's 51,321 standard cells. Inputs are
+tied so that the series transistors of each gate are off, which holds the
+output still and keeps its leakage low. Outputs are open. The spare flop's
+clock is tied low, so it is not on the clock tree and adds no load, skew or
+insertion delay, and it is in no scan chain. A fix that uses it must join it
+to a nearby leaf of the tree. Spares are named
+``spare_<cluster>_<type>_<n>``, such as ``spare_c07_nand2_1``, and the tie
+cells ``spare_<cluster>_tielo_0`` and ``spare_<cluster>_tiehi_0``. They are
+placed, fixed and marked do-not-touch, so that no repair, resize or removal
+touches them.
+
+The padding rule applies to the spares. The AOI22 and the flop have five
+signal pins, so each gets a free site on each side. The routed database does
+not keep padding, so the stage treats the site beside every pin-dense cell
+of release 1.1 as taken, and no spare or tie cell is placed there. A spare
+whose M2 shapes would meet a routed wire of release 1.1 (the flop's data pin
+and obstructions) is moved to the next free place. Only the tie nets are
+routed, and the rows are filled again.
+
 Clock tree
 ~~~~~~~~~~
 
