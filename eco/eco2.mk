@@ -39,8 +39,12 @@ $(ECO2_PNR)/6_final.odb: $(ECO2_PNR)/6_final.stamp $(ECO2_PNR)/5_spares.odb
 		> /dev/null 2>&1 || { grep -E "FLOW-ERROR|ERROR|Error" $(ECO2_PNR)/6_final.log | tail -20; exit 1; }
 	@grep -E "^(final layout|abstract)" $(ECO2_PNR)/6_final.log
 
-$(ECO2_PNR)/6_final.def $(ECO2_PNR)/6_final.v $(ECO2_PNR)/6_final.sdc $(ECO2_PNR)/6_final_shift.sdc $(ECO2_PNR)/6_final.lef: $(ECO2_PNR)/6_final.odb
+$(ECO2_PNR)/6_final.def $(ECO2_PNR)/6_final.v $(ECO2_PNR)/6_final.sdc $(ECO2_PNR)/6_final.lef: $(ECO2_PNR)/6_final.odb
 	@test -f $@ || (echo "$@ is missing; remove $(ECO2_PNR)/6_final.stamp to finish again"; exit 1)
+ifneq ($(VIEWS_PNR),$(ECO2_PNR))
+$(ECO2_PNR)/6_final_shift.sdc: $(ECO2_PNR)/6_final.odb
+	@test -f $@ || (echo "$@ is missing; remove $(ECO2_PNR)/6_final.stamp to finish again"; exit 1)
+endif
 
 # The spares join no scan chain, so the chains are release 1.1's.
 $(ECO2_PNR)/scan_chains.txt: $(dir $(ECO2_START))scan_chains.txt | $(ECO2_PNR)

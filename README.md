@@ -190,6 +190,13 @@ Other targets:
 | `make eco-flow`, `make eco-checks`, `make eco-views`, `make eco-handoff`, `make eco-equiv` | release 1.1's layout in `build/eco/flow/pnr`, its own checks, rule report and pin order, its hand-off with corrected abstracts in `build/eco/handoff`, and its equivalence proof |
 | `make eco-pin-order-refused`, `make eco-abstract-refused`, `make eco-checks-refused` | release 1.1's own checks on their bad inputs |
 | `make eco-seeds` | every randomized run of release 1.1's bench with seeds 1 to 20 |
+| `make eco2-flow`, `make eco2-checks`, `make eco2-views`, `make eco2-handoff` | release 1.2: the spare stage on release 1.1's routed block in `build/eco2/flow/pnr`, its own checks, rule report and pin order, and its hand-off in `build/eco2/handoff` |
+| `make eco2-spare-report`, `make eco2-spare-report-refused` | the spare report of release 1.2 (clusters, spares by type, largest distance to a cluster, untied inputs and connected outputs), and the same on its bad input |
+| `make eco3-source`, `make eco3-synth` | release 1.3's patched copy in `build/eco3/src` and its synthesized netlist, the reference of the metal-only fix |
+| `make eco3-edits`, `make eco3-edits-commit` | the spare edits written from release 1.2's netlist and the reference, held equal to `eco/no_refill_edits.txt` |
+| `make eco3-flow`, `make eco3-checks`, `make eco3-views`, `make eco3-handoff`, `make eco3-equiv` | release 1.3: the metal-only stage on release 1.2's routed block in `build/eco3/flow/pnr`, its checks, views, hand-off and equivalence proof against the reference |
+| `make eco3-seeds` | every randomized run of release 1.3's bench with seeds 1 to 20 |
+| `make signoff-spares`, `make release-spares` | the whole sign-off of releases 1.2 and 1.3, and the same with the release bars and their hand-offs |
 | `make eco-patch` to `make eco-patch-final` | the patch into release 1.0's routed database of run 18, kept for the record |
 | `make seeds` | every randomized bench run of release 1.0 with seeds 1 to 20, outside CI |
 | `make model` | the three Murphi protocol models, release 1.1's pipeline model included (needs the Debian package `rumur`) |
