@@ -53,7 +53,8 @@ SUBSTITUTES = {
     "xnor2": [],
 }
 
-SPARE_NAME = re.compile(r"^spare_(c\d+)_([a-z0-9]+?)_?(\d+)$")
+KINDS = sorted(list(SPARE_TYPES) + ["flop", "tiehi", "tielo"], key=len, reverse=True)
+SPARE_NAME = re.compile(r"^spare_(c\d+)_(" + "|".join(KINDS) + r")_?(\d+)$")
 
 
 def fail(message):
@@ -249,6 +250,10 @@ def main():
     parser.add_argument("--prefix", default="eco3_")
     parser.add_argument("--reach", type=float, default=60.0, help="largest distance of a spare from its gate's place")
     parser.add_argument("--width", type=int, default=4096)
+    parser.add_argument("--late-margin", type=int, default=2,
+                        help="levels by which an endpoint's deepest tap must lead the next to join at the last gate")
+    parser.add_argument("--substitute-penalty", type=float, default=10.0,
+                        help="distance in um that a spare of another type with tied inputs must save")
     parser.add_argument("--constant", action="append", default=["scan_en=0", "test_mode=0"])
     parser.add_argument("--skip-port", action="append", default=["scan_out"])
     parser.add_argument("--avoid-from", default=r"u_frame_alloc\.bank_count")
@@ -565,12 +570,78 @@ def main():
         else:
             term = f"({layout_term(*g[2])} {operators[g[1]]} {layout_term(*g[3])})"
         body.append(f"  assign {name} = {tap_names[layout_ends[key]]} {operators[plan[1]]} {term};")
-    lines = [f"module patch({', '.join(list(tap_names.values()) + list(end_names.values()))});"]
+    lines = [f"module core({', '.join(list(tap_names.values()) + list(end_names.values()))});"]
     lines += [f"  input {name};" for name in tap_names.values()]
     lines += [f"  output {name};" for name in end_names.values()]
     lines += [f"  wire {name};" for name in internal.values()] + body + ["endmodule"]
-    with open(os.path.join(arguments.work, "patch.v"), "w") as target:
-        target.write("\n".join(lines) + "\n")
+    core_text = "\n".join(lines) + "\n"
+
+    # logic depth of the layout's nets from registers and ports, as a measure of arrival
+    depth_memo = {}
+
+    def depth(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depth_memo:
+                stack.pop()
+                continue
+            if current not in layout.driver or layout.kind(layout.driver[current][0]) != "logic":
+                depth_memo[current] = 0
+                stack.pop()
+                continue
+            name, _ = layout.driver[current]
+            inputs = [n for p, n in layout.connections[name].items() if lef_pins[layout.masters[name]].get(p) != "OUTPUT"]
+            missing = [n for n in inputs if n not in depth_memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            depth_memo[current] = 1 + max([depth_memo[n] for n in inputs] + [0])
+            stack.pop()
+        return depth_memo[net]
+
+    # An endpoint of more than one gate takes its latest tap at its last gate: the patch is split into the two
+    # cofactors of that tap, and a last AOI21 and inverter (positive unate) or OAI21 (negative unate) joins them.
+    late = {}
+    for key, name in end_names.items():
+        plan = plans[key]
+        if plan[0] == "join" and plan[2][0] != "reference":
+            continue
+        support = set()
+        if plan[0] == "join":
+            support.add(layout_ends[key])
+            support.update(n for n, _ in cone(plan[2][1], set(), {})[1].values())
+        else:
+            support.update(n for n, _ in cone(reference_ends[key], set(), {})[1].values())
+        support = sorted((depth(n), n) for n in support if not n.startswith("1'b"))
+        if len(support) >= 2 and support[-1][0] >= support[-2][0] + arguments.late_margin:
+            late[name] = [tap_names[support[-1][1]], "positive", support[-1]]
+            say(f"  {key[1]} {key[2]}: tap {support[-1][1]} is {support[-1][0]} levels deep, "
+                f"the next {support[-2][0]}; it joins at the last gate")
+
+    def top_text():
+        ports = list(tap_names.values())
+        lines = []
+        plain = [name for name in end_names.values() if name not in late]
+        ports += plain
+        for name, (tap, form, _) in late.items():
+            ports += [f"lo_{name}", f"hi_{name}"]
+        lines.append(f"module patch({', '.join(ports)});")
+        lines += [f"  input {name};" for name in tap_names.values()]
+        lines += [f"  output {name};" for name in ports if name not in tap_names.values()]
+        connections = ", ".join(f".{t}({t})" for t in tap_names.values())
+        outputs = ", ".join(f".{name}({name if name in plain else ''})" for name in end_names.values())
+        lines.append(f"  core u_plain({connections}, {outputs});")
+        for name, (tap, form, _) in late.items():
+            for level, side in ((0, "lo"), (1, "hi")):
+                connections = ", ".join(f".{t}({t if t != tap else f'1' + chr(39) + f'b{level}'})" for t in tap_names.values())
+                outputs = ", ".join(f".{other}({f'{side}_raw_{name}' if other == name else ''})" for other in end_names.values())
+                lines.append(f"  wire {side}_raw_{name};")
+                lines.append(f"  core u_{side}_{name}({connections}, {outputs});")
+                invert = "~" if form == "negative" else ""
+                lines.append(f"  assign {side}_{name} = {invert}{side}_raw_{name};")
+        lines.append("endmodule")
+        return core_text + "\n".join(lines) + "\n"
 
     # spares of the layout by type and cluster, and the masters of each type
     spares = defaultdict(list)
@@ -603,51 +674,95 @@ def main():
     areas = {master: most / max(count, 1) for master, count in per_cluster.items()}
     liberty_cells([p for p in arguments.liberty], set(masters.values()), spare_liberty, areas)
     mapped = os.path.join(arguments.work, "mapped.v")
-    script = (f"read_verilog {os.path.join(arguments.work, 'patch.v')}; hierarchy -top patch; proc; flatten; opt; "
-              f"techmap; opt -full; abc -liberty {spare_liberty}; opt_clean -purge; "
-              f"stat -liberty {spare_liberty}; write_verilog -noattr -noexpr {mapped}")
-    with open(os.path.join(arguments.work, "map.log"), "w") as log:
-        status = subprocess.run([arguments.yosys, "-q", "-p", script], stdout=log, stderr=subprocess.STDOUT,
-                                env=dict(os.environ, TMPDIR="/tmp")).returncode
-    if status != 0:
-        fail(f"mapping onto the spare types failed, see {os.path.join(arguments.work, 'map.log')}")
     master_type = {m: k for k, m in masters.items()}
-    gates = []
-    assigns = []
-    text = open(mapped).read()
-    for match in re.finditer(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);", text, flags=re.S | re.M):
-        master = match.group(1)
-        if master in ("module", "input", "output", "wire", "assign"):
+    type_function = {kind: eval(f"lambda v, M: {python_function(function)}") for kind, (_, function) in SPARE_TYPES.items()}
+
+    def evaluate_gates(gates, assigns):
+        values = {name: layout_values.of(net) for net, name in tap_names.items()}
+        values.update({"1'b0": 0, "1'b1": mask})
+        pending = list(gates)
+        while pending:
+            waiting = []
+            for gate_name, kind, connections in pending:
+                inputs = {p: n for p, n in connections.items() if p != "Y"}
+                if all(n in values for n in inputs.values()):
+                    values[connections["Y"]] = type_function[kind]({p: values[n] for p, n in inputs.items()}, mask)
+                else:
+                    waiting.append((gate_name, kind, connections))
+            if len(waiting) == len(pending):
+                fail("the mapped patch has a loop or an undriven net")
+            pending = waiting
+            for target, source in assigns:
+                if source in values:
+                    values[target] = values[source]
+        return values
+
+    for attempt in range(4):
+        with open(os.path.join(arguments.work, "patch.v"), "w") as target:
+            target.write(top_text())
+        script = (f"read_verilog {os.path.join(arguments.work, 'patch.v')}; hierarchy -top patch; proc; flatten; opt; "
+                  f"techmap; opt -full; abc -liberty {spare_liberty}; opt_clean -purge; "
+                  f"stat -liberty {spare_liberty}; write_verilog -noattr -noexpr {mapped}")
+        with open(os.path.join(arguments.work, "map.log"), "w") as log:
+            status = subprocess.run([arguments.yosys, "-q", "-p", script], stdout=log, stderr=subprocess.STDOUT,
+                                    env=dict(os.environ, TMPDIR="/tmp")).returncode
+        if status != 0:
+            fail(f"mapping onto the spare types failed, see {os.path.join(arguments.work, 'map.log')}")
+        gates = []
+        assigns = []
+        text = open(mapped).read()
+        for match in re.finditer(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);", text, flags=re.S | re.M):
+            master = match.group(1)
+            if master in ("module", "input", "output", "wire", "assign"):
+                continue
+            if master not in master_type:
+                fail(f"mapping used {master}, which is no spare type")
+            connections = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+            gates.append((match.group(2), master_type[master], {p: n.strip() for p, n in connections.items()}))
+        for match in re.finditer(r"^\s*assign\s+(\S+)\s*=\s*(\S+?);", text, flags=re.M):
+            assigns.append((match.group(1), match.group(2)))
+
+        # the last gates of the late taps, where the cofactors are unate in them
+        values = evaluate_gates(gates, assigns)
+        retry = False
+        for name, entry in list(late.items()):
+            tap, form, _ = entry
+            low, high = values[f"lo_{name}"], values[f"hi_{name}"]
+            if form == "negative":
+                low, high = ~low & mask, ~high & mask
+            if low & ~high == 0:
+                wanted = "positive"
+            elif high & ~low == 0:
+                wanted = "negative"
+            else:
+                say(f"  {name} is binate in its late tap, which therefore stays inside the patch")
+                del late[name]
+                retry = True
+                continue
+            if wanted != form:
+                entry[1] = wanted
+                retry = True
+        if retry:
             continue
-        if master not in master_type:
-            fail(f"mapping used {master}, which is no spare type")
-        connections = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
-        gates.append((match.group(2), master_type[master], {p: n.strip() for p, n in connections.items()}))
-    for match in re.finditer(r"^\s*assign\s+(\S+)\s*=\s*(\S+?);", text, flags=re.M):
-        assigns.append((match.group(1), match.group(2)))
+        alias = dict(assigns)
+        for name, (tap, form, _) in late.items():
+            low, high = alias.get(f"lo_{name}", f"lo_{name}"), alias.get(f"hi_{name}", f"hi_{name}")
+            if form == "positive":
+                gates.append((f"_last_{name}_", "aoi21", {"A1": tap, "A2": high, "B": low, "Y": f"n_{name}"}))
+                gates.append((f"_last_inverter_{name}_", "inv", {"A": f"n_{name}", "Y": name}))
+            else:
+                gates.append((f"_last_{name}_", "oai21", {"A1": tap, "A2": low, "B": high, "Y": name}))
+        assigns = [(t, s) for t, s in assigns if not t.startswith(("lo_", "hi_"))]
+        break
+    else:
+        fail("the split at the late taps did not settle")
     count = defaultdict(int)
     for _, kind, _ in gates:
         count[kind] += 1
     say("mapped patch: " + ", ".join(f"{kind} {count[kind]}" for kind in sorted(count)) + f", {len(assigns)} plain connections")
 
     # check the mapped patch on the layout's values of its taps against the reference at every endpoint
-    mapped_values = {name: layout_values.of(net) for net, name in tap_names.items()}
-    mapped_values.update({"1'b0": 0, "1'b1": mask})
-    type_function = {kind: eval(f"lambda v, M: {python_function(function)}") for kind, (_, function) in SPARE_TYPES.items()}
-    pending = list(gates)
-    while pending:
-        waiting = []
-        for gate_name, kind, connections in pending:
-            inputs = {p: n for p, n in connections.items() if p != "Y"}
-            if all(n in mapped_values for n in inputs.values()):
-                mapped_values[connections["Y"]] = type_function[kind]({p: mapped_values[n] for p, n in inputs.items()}, mask)
-            else:
-                waiting.append((gate_name, kind, connections))
-        if len(waiting) == len(pending):
-            fail("the mapped patch has a loop or an undriven net")
-        pending = waiting
-    for target, source in assigns:
-        mapped_values[target] = mapped_values[source]
+    mapped_values = evaluate_gates(gates, assigns)
     for key, name in end_names.items():
         if mapped_values.get(name) != reference_values.of(reference_ends[key]):
             fail(f"the mapped patch differs from the reference at {key}")
@@ -774,21 +889,20 @@ def main():
     for gate_name, kind, connections in order:
         target = position[gate_name]
         best = None
-        for option in [(kind, {p: p for p in SPARE_TYPES[kind][0]}, {})] + SUBSTITUTES[kind]:
+        for rank_of_option, option in enumerate([(kind, {p: p for p in SPARE_TYPES[kind][0]}, {})] + SUBSTITUTES[kind]):
             spare_kind, pin_map, tied = option
-            for name in free.get(spare_kind, ()):
+            for name in sorted(free.get(spare_kind, ())):
                 if name not in places:
                     continue
                 gap = distance(places[name], target)
-                if gap <= arguments.reach and (best is None or gap < best[0]):
-                    best = (gap, name, option)
-            if best:
-                break
+                score = gap + (arguments.substitute_penalty if rank_of_option else 0)
+                if gap <= arguments.reach and (best is None or score < best[3]):
+                    best = (gap, name, option, score)
         if best is None:
             missing.append(f"{kind} for {gate_name} near ({target[0]:.1f}, {target[1]:.1f}) um")
             continue
         free[best[2][0]].discard(best[1])
-        chosen[gate_name] = best
+        chosen[gate_name] = best[:3]
     if missing:
         for line in missing:
             say(f"short within {arguments.reach:.0f} um: {line}")
@@ -798,7 +912,10 @@ def main():
     def layout_net(name):
         if name in tap_of_name:
             return tap_of_name[name]
-        return f"{arguments.prefix}{name}"
+        if name in end_of_name:
+            key = end_of_name[name]
+            return f"{arguments.prefix}{cones.plain(key[1]).strip('_')}_{key[2]}"
+        return f"{arguments.prefix}n{name.strip('_')}"
 
     edits = []
     for gate_name, kind, connections in gates:
@@ -821,7 +938,7 @@ def main():
                 fail(f"cluster {cluster} has no tie cell of level {level}")
             edits.append(f"connect {spare} {pin} {net_name}")
         say(f"{kind} {gate_name} on {spare} ({spare_kind}), {gap:.1f} um from its place")
-    for output_name, key in end_names.items():
+    for key, output_name in end_names.items():
         instance, pin = end_pin(key)
         source = output_name
         for target, assigned in assigns:
@@ -841,6 +958,30 @@ def main():
         if old is not None:
             lines.append(f"disconnect {instance} {pin}")
         lines.append(edit)
+
+    # apply the edits to the layout netlist and check every endpoint against the reference, on new patterns and by
+    # proof
+    for line in lines[1:]:
+        words = line.split()
+        if words[0] == "disconnect":
+            layout.connections[words[1]].pop(words[2], None)
+        else:
+            layout.connections[words[1]][words[2]] = words[3]
+    layout.driver = {}
+    layout.loads = defaultdict(list)
+    layout.index()
+    patched_values = Values(layout, functions, arguments.width, constants)
+    patched_values.draw.random = lambda key, draw=patched_values.draw.random: draw(("again", key))
+    reference_again = Values(reference, functions, arguments.width, constants)
+    reference_again.draw.random = patched_values.draw.random
+    patched_ends = endpoints(layout, arguments.skip_port)
+    still = [key for key in shared if patched_values.of(patched_ends[key]) != reference_again.of(reference_ends[key])]
+    if still:
+        fail(f"after the edits {len(still)} endpoints still differ on new patterns, such as {still[:3]}")
+    for key in differ:
+        if not proved(reference_ends[key], patched_ends[key], False):
+            fail(f"after the edits the solver does not prove {key} equal to the reference")
+    say(f"after the edits all {len(shared)} endpoints agree on new patterns, and the {len(differ)} patched ones are proved")
     with open(arguments.out, "w") as target:
         target.write("\n".join(lines) + "\n")
     say(f"{len(lines) - 1} edits on {len(chosen)} spares in {arguments.out}")
