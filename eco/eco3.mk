@@ -24,3 +24,133 @@ eco3-synth: eco3-source
 # every randomized bench run of release 1.3 with every seed
 eco3-seeds: eco3-source
 	$(MAKE) seeds SEEDS_DESIGN=$(ECO3_DESIGN) SEEDS_DIR=$(ECO3_DIR)/seeds SEEDS_TESTS="$(SEEDS_TESTS) flush_writes miss_reads"
+
+# layout of release 1.3
+
+# The fix starts from release 1.2's routed database, with its DEF and netlist beside it.
+ECO3_START_ODB ?= build/eco2/flow/pnr/6_final.odb
+ECO3_START = $(basename $(ECO3_START_ODB))
+ECO3_PNR := $(ECO3_FLOW_DIR)/pnr
+ECO3_EDITS := eco/no_refill_edits.txt
+ECO3_PREFIX ?= eco3_
+ECO3_REACH ?= 60
+ECO3_LIBERTY = $(call check_libs,SS)
+
+ifneq ($(PNR_DIR),$(ECO3_PNR))
+
+.PHONY: eco3-edits eco3-edits-commit eco3-edits-refused eco3-flow eco3-equiv eco3-same-cells eco3-same-cells-refused
+
+$(ECO3_PNR):
+	mkdir -p $@
+
+# Synthesis of the new RTL, by the released flow's script and settings.
+$(ECO3_REFERENCE): $(ECO3_DESIGN) FORCE
+	@$(MAKE) --no-print-directory FLOW_DESIGN=$(ECO3_DESIGN) FLOW_BUILD_DIR=$(ECO3_FLOW_DIR) flow-synth
+
+# The edits are written from release 1.2's netlist and the new RTL's, and must equal the committed file that the
+# layout reads, below its first line.
+spare_edits = python3 eco/spare_edits.py --layout $(1).v --def $(1).def --reference $(ECO3_REFERENCE) \
+	$(addprefix --lef ,$(FLOW_LEFS)) $(addprefix --liberty ,$(ECO3_LIBERTY)) --prefix $(ECO3_PREFIX) \
+	--reach $(ECO3_REACH) --work $(ECO3_DIR)/$(2) --needs $(ECO3_DIR)/$(2)/needs.txt
+
+$(ECO3_DIR)/edits.txt: $(ECO3_START).v $(ECO3_START).def $(ECO3_REFERENCE) eco/spare_edits.py eco/cones.py
+	@echo "spare edits, log in $(ECO3_DIR)/edits.log"
+	@$(call spare_edits,$(ECO3_START),edits_work) --out $@.new > $(ECO3_DIR)/edits.log 2>&1 \
+		|| (cat $(ECO3_DIR)/edits.log; exit 1)
+	@grep -E "^spare_edits: ([0-9]+ endpoints|mapped patch|estimated|after the edits|[0-9]+ edits)" $(ECO3_DIR)/edits.log
+	@mv $@.new $@
+
+eco3-edits: $(ECO3_DIR)/edits.txt
+	@if [ ! -f $(ECO3_EDITS) ]; then echo "$(ECO3_EDITS) is not committed yet: make eco3-edits-commit"; exit 1; fi
+	@tail -n +2 $(ECO3_EDITS) > $(ECO3_DIR)/edits_committed.body; tail -n +2 $< > $(ECO3_DIR)/edits_built.body; \
+	if diff $(ECO3_DIR)/edits_committed.body $(ECO3_DIR)/edits_built.body > $(ECO3_DIR)/edits.diff; then \
+		echo "spare edits: the built edits equal $(ECO3_EDITS)"; \
+	else head -20 $(ECO3_DIR)/edits.diff; echo "spare edits: the built edits differ from $(ECO3_EDITS)"; exit 1; fi
+
+eco3-edits-commit: $(ECO3_DIR)/edits.txt
+	cp $< $(ECO3_EDITS)
+
+# The edits must be refused on a copy of release 1.2 whose NAND2, AOI21 and AOI22 spares are all taken.
+eco3-edits-refused: $(ECO3_START).v $(ECO3_START).def $(ECO3_REFERENCE)
+	@mkdir -p $(ECO3_DIR)/refused
+	@python3 tests/cases/spares_taken.py --netlist $(ECO3_START).v --def $(ECO3_START).def --types nand2,aoi21,aoi22 \
+		--out $(ECO3_DIR)/refused/taken
+	@status=0; $(call spare_edits,$(ECO3_DIR)/refused/taken,refused) --out $(ECO3_DIR)/refused/edits.txt \
+		> $(ECO3_DIR)/refused/edits.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^spare_edits: short within" $(ECO3_DIR)/refused/edits.log; then \
+		grep -E "^spare_edits: (short within|FAILED)" $(ECO3_DIR)/refused/edits.log | head -5; \
+		echo "spare edits: refused a layout without free NAND2 spares as they should be"; \
+	else tail -5 $(ECO3_DIR)/refused/edits.log; echo "spare edits: ended with $$status without free NAND2 spares"; exit 1; fi
+
+# The metal-only stage: the committed edits on release 1.2's routed database, then the flow's final step, whose fill
+# finds every row filled already.
+ECO3_ENV = FLOW_BUILD=$(ECO3_PNR) FLOW_NETLIST=$(ECO3_REFERENCE) METAL_START=$(ECO3_START_ODB) METAL_EDITS=$(ECO3_EDITS) \
+	METAL_PREFIX=$(ECO3_PREFIX)
+ECO3_SCRIPTS := flow/settings.tcl flow/common.tcl flow/corners.tcl flow/rules.tcl eco/common.tcl tools/tools.mk
+
+$(ECO3_PNR)/5_metal.odb: $(ECO3_START_ODB) $(ECO3_EDITS) eco/metal_fix.tcl $(ECO3_SCRIPTS) $(wildcard tools/hooks/eco.tcl) | $(ECO3_PNR)
+	@echo "metal-only fix, log in $(ECO3_PNR)/5_metal.log"
+	@start=$$(date +%s); $(ECO3_ENV) $(LAYOUT_COMMAND) -log $(ECO3_PNR)/5_metal.log eco/metal_fix.tcl > /dev/null 2>&1 \
+		|| { grep -E "FLOW-ERROR|ERROR|Error" $(ECO3_PNR)/5_metal.log | tail -20; exit 1; }; \
+		echo "5_metal took $$(( $$(date +%s) - start )) s" | tee $(ECO3_PNR)/5_metal.time
+	@grep -E "^(metal fix|global route of|detailed route of)" $(ECO3_PNR)/5_metal.log
+
+$(ECO3_PNR)/6_final.odb: $(ECO3_PNR)/5_metal.odb flow/final.tcl
+	@echo "final layout of release 1.3, log in $(ECO3_PNR)/6_final.log"
+	@$(ECO3_ENV) FINAL_STEP=layout FINAL_FROM=5_metal $(LAYOUT_COMMAND) -log $(ECO3_PNR)/6_final.log flow/final.tcl > /dev/null 2>&1 \
+		|| { grep -E "FLOW-ERROR|ERROR|Error" $(ECO3_PNR)/6_final.log | tail -20; exit 1; }
+	@grep -E "^(final layout|abstract)" $(ECO3_PNR)/6_final.log
+
+$(ECO3_PNR)/6_final.def $(ECO3_PNR)/6_final.v $(ECO3_PNR)/6_final.sdc $(ECO3_PNR)/6_final_shift.sdc $(ECO3_PNR)/6_final.lef: $(ECO3_PNR)/6_final.odb
+	@test -f $@ || (echo "$@ is missing; remove $(ECO3_PNR)/6_final.odb to finish again"; exit 1)
+
+# each corner's parasitics and timing view, one session a corner
+$(ECO3_PNR)/6_final_%.lib $(ECO3_PNR)/6_final_%.spef: $(ECO3_PNR)/6_final.odb flow/final.tcl
+	@$(ECO3_ENV) FINAL_STEP=view FINAL_CORNER=$* $(LAYOUT_COMMAND) -log $(ECO3_PNR)/6_view_$*.log flow/final.tcl > /dev/null 2>&1 \
+		|| (grep -E "FLOW-ERROR|ERROR|Error" $(ECO3_PNR)/6_view_$*.log | tail -20; exit 1)
+	@grep -E "^view " $(ECO3_PNR)/6_view_$*.log
+
+$(ECO3_PNR)/6_final.gds: $(ECO3_PNR)/6_final.def flow/gds.py
+	@$(PYTHON_EXE) flow/gds.py --def $< --tech $(FLOW_KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(FLOW_LEFS)) \
+		$(addprefix --gds ,$(FLOW_CELL_GDS)) --out $@ > $(ECO3_PNR)/gds.log 2>&1 || (tail -20 $(ECO3_PNR)/gds.log; exit 1)
+	@tail -1 $(ECO3_PNR)/gds.log
+
+$(ECO3_PNR)/final.png: $(ECO3_PNR)/6_final.def flow/picture.tcl
+	@echo "picture $@"
+	@FLOW_BUILD=$(ECO3_PNR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+		> $(ECO3_PNR)/final_picture.log 2>&1 || (tail -20 $(ECO3_PNR)/final_picture.log; exit 1)
+
+eco3-flow: $(foreach corner,SS TT FF,$(ECO3_PNR)/6_final_$(corner).lib) $(ECO3_PNR)/6_final.gds $(ECO3_PNR)/final.png \
+	$(ECO3_PNR)/6_final.sdc $(ECO3_PNR)/6_final_shift.sdc $(ECO3_PNR)/6_final.lef
+
+# The final netlist must equal the new RTL's synthesized netlist register by register.
+$(ECO3_DIR)/equiv/final.v: $(ECO3_PNR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco3-equiv: $(ECO3_DIR)/equiv/final.v $(ECO3_REFERENCE)
+	@echo "final netlist against the new RTL's synthesis, register by register, log in $(ECO3_DIR)/equiv/pair"
+	@$(EQUIV_PAIR) --golden $(ECO3_REFERENCE) --candidate $(ECO3_DIR)/equiv/final.v --work $(ECO3_DIR)/equiv/pair \
+		--points $(ECO3_DIR)/equiv/pair_points.txt || (echo "the final netlist differs from the new RTL's synthesis"; exit 1)
+
+# Every cell of release 1.2, fill included, keeps its master, place and orientation, and none is added.
+eco3-same-cells: $(ECO3_PNR)/6_final.def $(ECO3_START).def
+	@python3 eco/same_cells.py --start $(ECO3_START).def --final $(ECO3_PNR)/6_final.def
+
+# The comparison must refuse a DEF with one cell moved by a site.
+eco3-same-cells-refused: $(ECO3_PNR)/6_final.def $(ECO3_START).def
+	@python3 tests/cases/cell_moved.py --def $(ECO3_PNR)/6_final.def --out $(ECO3_DIR)/refused_moved.def
+	@status=0; python3 eco/same_cells.py --start $(ECO3_START).def --final $(ECO3_DIR)/refused_moved.def \
+		> $(ECO3_DIR)/refused_moved.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then grep "^same_cells" $(ECO3_DIR)/refused_moved.log | head -3; \
+		echo "cell comparison: refused a moved cell as it should be"; \
+	else cat $(ECO3_DIR)/refused_moved.log; echo "cell comparison: ended with $$status on a moved cell"; exit 1; fi
+
+else
+
+# The layout of release 1.3 is the metal-only stage's. The flow's own layout stages must not rebuild it.
+ifneq ($(filter flow-floorplan flow-place flow-cts flow-groute flow-route flow-eco flow-final flow-views flow-gds flow-handoff,$(MAKECMDGOALS)),)
+$(error the layout in $(ECO3_PNR) is made by make eco3-flow, not by the flow's stages)
+endif
+
+endif
