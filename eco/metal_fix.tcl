@@ -37,6 +37,13 @@ set trunks [assign_trunk_rule]
 set route_options {}
 source_tool_hook eco
 
+# timing of the start database on its extracted wires, for comparison
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_metal_start.spef
+read_parasitics $build_dir/5_metal_start.spef
+set start_summary [timing_summary "start"]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $build_dir/5_metal_start_setup.rpt
+
 # Record every cell, fill included, with its master, place and orientation.
 set start {}
 foreach inst [$block getInsts] {
@@ -176,6 +183,7 @@ foreach line $lines {
     }
 }
 set report [open $build_dir/5_metal.rpt w]
+puts $report $start_summary
 puts $report $summary
 foreach corner $repair_corners {
     foreach delay {max min} {
@@ -190,6 +198,7 @@ puts $report "nets_rerouted [dict size $touched]"
 puts $report "route_violations $violations"
 puts $report "trunk_off_layers $trunk_off"
 close $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $build_dir/5_metal_worst_setup.rpt
 report_checks -path_delay max -to [get_pins $pins] -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $build_dir/5_metal_setup.rpt
 report_checks -path_delay min -to [get_pins $pins] -group_path_count 5 -format full_clock_expanded -digits 1 \
