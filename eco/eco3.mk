@@ -70,17 +70,18 @@ eco3-edits: $(ECO3_DIR)/edits.txt
 eco3-edits-commit: $(ECO3_DIR)/edits.txt
 	cp $< $(ECO3_EDITS)
 
-# The edits must be refused on a copy of release 1.2 whose NAND2, AOI21 and AOI22 spares are all taken.
+# The edits must be refused on a copy of release 1.2 whose spares within 70 um of the allocator's status logic are
+# all taken.
 eco3-edits-refused: $(ECO3_START).v $(ECO3_START).def $(ECO3_REFERENCE)
 	@mkdir -p $(ECO3_DIR)/refused
-	@python3 tests/cases/spares_taken.py --netlist $(ECO3_START).v --def $(ECO3_START).def --types nand2,aoi21,aoi22 \
+	@python3 tests/cases/spares_taken.py --netlist $(ECO3_START).v --def $(ECO3_START).def --near 122,190 --radius 70 \
 		--out $(ECO3_DIR)/refused/taken
 	@status=0; $(call spare_edits,$(ECO3_DIR)/refused/taken,refused) --out $(ECO3_DIR)/refused/edits.txt \
 		> $(ECO3_DIR)/refused/edits.log 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "^spare_edits: short within" $(ECO3_DIR)/refused/edits.log; then \
 		grep -E "^spare_edits: (short within|FAILED)" $(ECO3_DIR)/refused/edits.log | head -5; \
-		echo "spare edits: refused a layout without free NAND2 spares as they should be"; \
-	else tail -5 $(ECO3_DIR)/refused/edits.log; echo "spare edits: ended with $$status without free NAND2 spares"; exit 1; fi
+		echo "spare edits: refused a layout without free spares near the fix as they should be"; \
+	else tail -5 $(ECO3_DIR)/refused/edits.log; echo "spare edits: ended with $$status without free spares near the fix"; exit 1; fi
 
 # The metal-only stage: the committed edits on release 1.2's routed database, then the flow's final step, whose fill
 # finds every row filled already.
