@@ -51,7 +51,8 @@ foreach inst [$block getInsts] {
 }
 puts "[dict size $start] cells in the start database"
 
-# Apply the edits inside the router's incremental session, which follows the edits of its own session only.
+# Apply the edits inside the router's incremental session, which follows the edits of its own session only. Spares
+# and their tie nets are held against repair, so each hold is lifted for the edit alone.
 global_route -start_incremental
 set touched {}
 set created 0
@@ -80,7 +81,10 @@ foreach line $lines {
             fail "edit takes off a pin that has no net: $line"
         }
         dict set touched [$old getName] 1
+        set net_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $net_held
     } else {
         if {$net_name eq ""} {
             fail "connect without a net: $line"
@@ -97,7 +101,10 @@ foreach line $lines {
             $net setSigType SIGNAL
             incr created
         }
+        set net_held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         $iterm connect $net
+        $net setDoNotTouch $net_held
         dict set touched $net_name 1
     }
     $inst setDoNotTouch $held
