@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A copy of a netlist and its DEF in which the spares near a point are renamed as taken."""
+"""A copy of a netlist and its DEF in which the logic spares near a point are renamed as taken."""
 
 import argparse
 import re
@@ -13,14 +13,14 @@ parser.add_argument("--out", required=True, help="path without extension of the 
 arguments = parser.parse_args()
 x0, y0 = (float(value) for value in arguments.near.split(","))
 
-# find the spares within the radius
+# find the logic spares within the radius; flops and tie cells stay
 taken = set()
 units = 1000.0
 with open(arguments.def_path) as source:
     for line in source:
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
-        match = re.match(r"^\s*- (spare_\S+) \S+ .*\( (-?\d+) (-?\d+) \)", line)
+        match = re.match(r"^\s*- (spare_c\d+_(?!flop|tiehi|tielo)\S+) \S+ .*\( (-?\d+) (-?\d+) \)", line)
         if match and abs(int(match.group(2)) / units - x0) + abs(int(match.group(3)) / units - y0) <= arguments.radius:
             taken.add(match.group(1))
 
