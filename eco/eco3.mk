@@ -125,10 +125,13 @@ $(ECO3_PNR)/6_final.gds: $(ECO3_PNR)/6_final.def flow/gds.py
 		$(addprefix --gds ,$(FLOW_CELL_GDS)) --out $@ > $(ECO3_PNR)/gds.log 2>&1 || (tail -20 $(ECO3_PNR)/gds.log; exit 1)
 	@tail -1 $(ECO3_PNR)/gds.log
 
-$(ECO3_PNR)/final.png: $(ECO3_PNR)/6_final.def flow/picture.tcl
+# picture of the layout with the spare clusters and the spares that the fix uses marked
+$(ECO3_PNR)/final.png: $(ECO3_PNR)/6_final.def $(ECO3_EDITS) eco/spare_picture.tcl
 	@echo "picture $@"
-	@FLOW_BUILD=$(ECO3_PNR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
-		> $(ECO3_PNR)/final_picture.log 2>&1 || (tail -20 $(ECO3_PNR)/final_picture.log; exit 1)
+	@FLOW_BUILD=$(ECO3_PNR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_EDITS=$(ECO3_EDITS) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit eco/spare_picture.tcl > $(ECO3_PNR)/final_picture.log 2>&1 \
+		|| (tail -20 $(ECO3_PNR)/final_picture.log; exit 1)
+	@grep -E "^picture" $(ECO3_PNR)/final_picture.log
 
 eco3-flow: $(foreach corner,SS TT FF,$(ECO3_PNR)/6_final_$(corner).lib) $(ECO3_PNR)/6_final.gds $(ECO3_PNR)/final.png \
 	$(ECO3_PNR)/6_final.sdc $(ECO3_PNR)/6_final_shift.sdc $(ECO3_PNR)/6_final.lef

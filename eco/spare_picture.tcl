@@ -35,6 +35,19 @@ foreach inst [$block getInsts] {
 }
 puts "picture: [dict size $boxes] spare clusters"
 
+# Spares that a metal-only fix uses, named in its edits file, if PICTURE_EDITS gives one.
+set used {}
+if {[info exists ::env(PICTURE_EDITS)]} {
+    set file [open $::env(PICTURE_EDITS)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(?:dis)?connect (spare_\S+) } $line -> name]} {
+            dict set used $name 1
+        }
+    }
+    close $file
+    puts "picture: [dict size $used] spares used by the fix"
+}
+
 gui::show {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/Physical/Fill cell" visible false
@@ -42,6 +55,9 @@ gui::show {
 
     # Highlight the spares and name each cluster above it.
     select -type Inst -name spare_* -highlight 0
+    foreach name [dict keys $used] {
+        select -type Inst -name $name -highlight 1
+    }
     dict for {cluster box} $boxes {
         lassign [lmap value $box { expr {double($value) / $dbu} }] x0 y0 x1 y1
         gui::add_label [expr {($x0 + $x1) / 2}] [expr {$y1 + 2.5}] $cluster center yellow [expr {round(2.0 / $resolution)}]
