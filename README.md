@@ -7,7 +7,7 @@ blocks of sparse 4 KiB frames into fresh frames while host traffic goes on. It
 sits between the compression engines on the west and the memory fabric on the
 east, with 256-bit buses each way, and is configured through a register ring on
 its own clock. This repository holds one block, `cressida_rce`, at full size on
-ASAP7 at 1.0 GHz, from RTL to GDS, in two releases.
+ASAP7 at 1.0 GHz, from RTL to GDS, in four releases.
 
 ![Placed block](doc/layout.png)
 
@@ -23,6 +23,8 @@ routed layout of the same run.
 |---|---|---|---|
 | 1.0 | 58c9a11 | SIGNOFF PASS (run 16 at 35813c6, release run 17 at 58c9a11), and again in runs 19 and 20 | first release |
 | 1.1 | 15702f7 | SIGNOFF PASS with the release bars in run 22, `make release` from a fresh clone at 15702f7 (record of run 19 at 75bcb31 met) | bounds the flush time and the host stall, changes the arbitration at P0 and on `east_cmd` |
+| 1.2 | @REL12@ | @SIGN12@ | release 1.1 with 540 spare cells in 36 clusters |
+| 1.3 | @REL13@ | @SIGN13@ | `STATUS.no_refill` and `ID` 0x52434502, made in metal and vias alone on release 1.2's spares |
 
 Release 1.1's host stall goal is the bound that the specification derives
 (section Host stall bound), 2,150 cycles at the conditions with a flush
@@ -39,6 +41,41 @@ new cells and missed setup by 59.5 ps (run 18), so release 1.1 was placed and
 routed again by the released flow inside the frozen outline. Its sign-off
 checks that its ports, pins, pin order and outline equal those of release
 1.0.
+
+## Releases 1.2 and 1.3
+
+Release 1.2 gives the block spare cells, so that a later fix needs only new
+metal and via masks. A scripted stage (`eco/spare_cells.tcl`) places 36
+clusters of 15 spares on a staggered grid into free sites of release 1.1's
+routed database, ties their inputs through each cluster's tie cells, routes
+only the tie nets and fills the rows again. No cell of release 1.1 moves,
+and the sign-off holds release 1.1's ports, pins, pin order, outline,
+placement and clock tree, with the tied spare flops as the only new clock
+pins. `make eco2-spare-report` lists the clusters and the spares by type,
+measures the largest distance from the standard-cell area to a cluster
+(28.37 um, limit 30), and fails on any spare input that is not tied or
+output that is connected.
+
+Release 1.3 adds `STATUS` bit 4, `no_refill`, which reads 1 while the
+allocator holds no frame above its repack reserve, runs no refill, and
+cannot start one, and reads `ID` as 0x52434502. The RTL change is a patch
+(`eco/no_refill.patch`) with its bench patch. `eco/spare_edits.py` writes
+the change onto named spares from release 1.2's netlist and the new RTL's
+synthesized netlist, one connection a line (`eco/no_refill_edits.txt`), and
+`eco/metal_fix.tcl` reconnects them and routes only the touched nets. The
+sign-off holds every cell of release 1.2, fill included, and its clock tree,
+and proves the final netlist equal to the new RTL's synthesis.
+
+| Figure | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 24) |
+|---|---|---|---|
+| Setup at SS, functional mode | +7.8 ps | @S12@ | @S13@ |
+| Hold at FF | +12.1 ps | @H12@ | @H13@ |
+| Setup at SS, scan shift mode | +187.6 ps | @SH12@ | @SH13@ |
+| Standard cells in the layout (taps and fill aside) | 51,321 | 51,933 (540 spares, 72 tie cells) | 51,933, none added, moved or resized; 34 spares in use |
+| Nets routed anew against the start | n/a | @N12@ | @N13@ |
+| Power at SS with the bench's workload | 45.19 mW | @P12@ | @P13@ |
+| Static IR drop, VDD | 2.11% | @IR12@ | @IR13@ |
+| Rule counts | 0, 0, 0 | 0, 0, 0 (`views/rules_eco2.rpt`) | 0, 0, 0 (`views/rules_eco3.rpt`) |
 
 ## Targets and results of release 1.1
 
@@ -207,7 +244,8 @@ Other targets:
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, Verilator, KLayout with its Python module, Python
-3, GNU make, and ImageMagick for the pictures. `build/` should be a link to a
+3 with NumPy, GNU make, Yosys with ABC and the Z3 solver for the spare edits of
+release 1.3, and ImageMagick for the pictures. `build/` should be a link to a
 folder outside the checkout.
 
 ## Where things are
@@ -222,10 +260,10 @@ folder outside the checkout.
 | `flow/` | layout stages and their settings |
 | `tools/` | everything that names the four tools |
 | `scripts/` | the project's own checks, the hand-off views and the seed runs |
-| `views/` | the committed pin order and rule reports of both releases, generated |
-| `eco/` | release 1.1: the patches of the RTL and the bench, the make include, the abstract correction and the patch scripts of run 18 |
+| `views/` | the committed pin order and the rule reports of each release, generated |
+| `eco/` | releases 1.1 to 1.3: the patches of the RTL and the bench of releases 1.1 and 1.3, their make includes, the abstract correction, the patch scripts of run 18, the spare stage and picture of release 1.2, and the edit writer, edits and metal-only stage of release 1.3 |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and their records |
 | `tests/cases/` | bad inputs that the own checks must refuse, and the bad RTL copies that the faults apply |
-| `tests/faults/` | the faults of release 1.1's sign-off: the copy without the arbitration patch, a relocation turn that buys sixteen steps, and the chain hold without its lift |
+| `tests/faults/` | the faults of the sign-offs: for release 1.1 the copy without the arbitration patch, a relocation turn that buys sixteen steps, and the chain hold without its lift; for release 1.3 the copy without the fix and a bit that ignores the low mark |
