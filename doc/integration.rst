@@ -11,44 +11,45 @@ interface specification, and the design in the specification.
 Release
 -------
 
-This is release 1.1 of the block, at commit 15702f7. Release 1.1 bounds
-the time of a flush and of a host stall and changes the arbitration at P0
-and on ``east_cmd`` (specification, sections Releases and Known limits).
-The block was placed and routed again inside the outline of release 1.0,
-and its sign-off holds the ports, pins, pin order and outline of release
-1.0 unchanged. Its release run from a fresh clone, run 22, gave SIGNOFF
-PASS with the release bars and met the record of run 19, whose layout
-figures it repeats. The README lists every target against its measured
-figure and what stays open.
+This is release 1.3 of the block, at commit @REL13@. Release 1.2 added
+540 spare cells in 36 clusters to release 1.1's routed block, and release
+1.3 made its first fix on them in metal and vias alone: ``STATUS`` bit 4,
+``no_refill``, and ``ID`` 0x52434502 (specification, section Releases, and
+the interface specification). Neither release moved a cell of the one
+before it, and both keep release 1.0's ports, pins, pin order and outline.
+@RELRUNS@ The README lists every target against its measured figure and
+what stays open.
 
-What changes for the top, against release 1.0 (run 16):
+What changes for the top, against release 1.1 (run 19):
 
 - The pin order, the outline, the pin shapes and the macro places are
   unchanged, so ``views/pin_order.csv`` still holds.
-- Every other view is new: the database, GDS, DEF, LEF abstract, netlist,
-  parasitics and timing abstracts. Time the top again with them.
-- The timing abstracts of release 1.1 are corrected where the layout tool's
-  writer is optimistic (section Timing abstracts).
-- The host side behaves differently during a flush. P0 is shared with the
-  sweep, so ``west_req_ready`` stays 0 for several tens of cycles after
-  each request, and never two requests are accepted in consecutive cycles.
-  Outside a flush, at most 192 host write beats may wait for their data when
-  a request is accepted, and host reads wait for read room on ``east_cmd``
-  and behind a miss chain. The interface specification, section Known
-  limits, gives the bounds and their conditions.
-- The clock insertion, the IR drop and the power are those of run 19, given
-  below, and run 22 measured the same layout again.
+- The database, GDS, DEF, netlist and parasitics change. Release 1.2 only
+  adds cells and tie nets, and release 1.3 only changes metal and vias, so
+  a top that holds release 1.1 needs new masks of the block for those
+  layers alone when it takes release 1.3 over release 1.2.
+- The timing abstracts are written again for each release, corrected as
+  in release 1.1 (the same three arcs at SS and TT and two at FF, by the
+  same amounts), and agree with each release's flat timing as closely as
+  release 1.1's do (setup within +1.31 ps at SS, ``make eco2-handoff`` and
+  ``make eco3-handoff`` in run 25). Inside the block, setup at SS is
+  +7.4 ps and hold at FF +12.1 ps (run 24).
+- Software reads ``STATUS`` as 0x14 after a core reset in release 1.3,
+  where releases 1.0 to 1.2 read 0x4, and ``ID`` as 0x52434502.
+- Power and IR drop are those of release 1.1 to the reported figures (run
+  23 and run 24).
 
-Release 1.0 (sign-off of record run 16 at commit 35813c6, release run 17 at
-commit 58c9a11) still builds from the same checkout with ``make
-flow-handoff`` and ``make handoff``, and its sign-off passes again in
-runs 19, 21 and 22.
+Release 1.1 (sign-off of record run 19 at commit 75bcb31, release run 22 at
+commit 15702f7) and release 1.0 (run 16 at commit 35813c6, release run 17
+at commit 58c9a11) still build from the same checkout.
 
 Hand-off views
 --------------
 
-``make eco-handoff`` gathers the routed block of release 1.1 and its views
-in ``build/eco/handoff``, and ``make handoff`` those of release 1.0 in
+``make eco3-handoff`` gathers the routed block of release 1.3 and its views
+in ``build/eco3/handoff``, ``make eco2-handoff`` those of release 1.2 in
+``build/eco2/handoff``, ``make eco-handoff`` those of release 1.1 in
+``build/eco/handoff``, and ``make handoff`` those of release 1.0 in
 ``build/handoff``. Neither reruns a stage of the flow whose inputs are
 unchanged. Each fills its folder only when every timing abstract agrees with
 the block's flat timing and the rule checker counts zero on the routed DEF
@@ -95,9 +96,9 @@ checksum and source, and is written only when every copy equals its source.
 The constraint files of both modes are also kept in the repository, in
 ``constraints/func.sdc`` and ``constraints/shift.sdc``. The pin order and
 the rule report are committed in ``views/``, and the sign-off holds them
-equal to the ones just built. Release 1.1's rule report is
-``views/rules_eco1.rpt``, and ``make eco-pin-order`` holds its pin order
-equal to ``views/pin_order.csv``. After a change that moves pins or counts,
+equal to the ones just built. The rule reports of releases 1.1 to 1.3 are
+``views/rules_eco1.rpt`` to ``views/rules_eco3.rpt``, and the hand-off of
+each holds its pin order equal to ``views/pin_order.csv``. After a change that moves pins or counts,
 ``make views-commit`` copies the built files over the committed ones.
 
 Timing abstracts
