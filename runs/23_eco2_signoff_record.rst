@@ -19,7 +19,24 @@ highlighted and each cluster named above it.
 Verdict
 -------
 
-@VERDICT23@
+The builds took 9 minutes and the sign-off 37, in 46 minutes in all.
+Release 1.2 passed every check, and wrote its record of 31 figures into
+``runs/signoff.csv``::
+
+    PASS  frozen       7 of 7 items passed, 265 s
+            note: clock_tree: frozen.except allows 36 changes
+    PASS  drc          3 of 3 items passed, 1664 s
+            note: the deck ran on 95 of the die's 475 windows; --seed draws others
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 87 s
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cressida_rce_eco2: 31 passed; not applicable: antenna, levels, record
+
+Release 1.2 keeps release 1.1's bench, goals and faults, and its RTL, so
+the bench figures equal release 1.1's in run 22 (longest flush 9,574
+cycles, longest host stall 329), the three faults are caught by the same
+runs, and mutants and coverage come out at 28 of 30, 20 of 20, 99.32% of
+lines and 98.12% of branches, with the survivors 11 and 16 as before.
 
 Grid and placement
 ------------------
@@ -61,7 +78,29 @@ The own report and its bad input::
 Figures against release 1.1
 ---------------------------
 
-@TABLE23@
+.. table::
+
+   ===============================  ==================  ==================
+   Figure                           Release 1.1 (19)    Release 1.2 (23)
+   ===============================  ==================  ==================
+   setup at SS, functional mode     +7.8 ps             +7.2 ps
+   hold at FF                       +12.1 ps            +12.1 ps
+   setup at SS, scan shift mode     +187.6 ps           +187.6 ps
+   placed cells                     51,321              51,933
+   cell area                        8,929.7 um2         8,995.8 um2
+   wire length                      577,278 um          577,703 um
+   leakage at SS                    1.56866 mW          1.56872 mW
+   power, bench workload at SS      45.1851 mW          45.1854 mW
+   static IR drop, VDD              2.11%               2.11%
+   rule counts                      0, 0, 0             0, 0, 0
+   router markers                   0                   0
+   ===============================  ==================  ==================
+
+The worst setup path is release 1.1's, from ``west_req_units[0]`` into a
+clock gate of the lock table, and lost 0.6 ps to the router's rework of
+nets beside the tie nets. The spares and tie cells add 66.1 um2 of cells
+and 0.06 uW of leakage, and the switching power rises by 0.25 uW in the
+sign-off's estimate, which sees the tie nets and the reworked neighbors. The drop did not move at its two decimals.
 
 The frozen check found 612 cells added (540 spares and 72 tie cells), none
 moved, removed or resized, and 91 nets with new wires: the 72 tie nets and

@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something. Setup and TNS are at the slow
 corner (SS) in the functional mode, hold is the worst of SS and FF, in ps.
 The record of each run names its commit and has the report lines. Runs 18
-and up are of release 1.1.
+and up are of release 1.1, run 23 of release 1.2 and run 24 of release 1.3.
 
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
 Run  Record                      Stage         Setup WNS   TNS      Hold    Overflow  DRC     Area (um2)
@@ -31,4 +31,5 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 20   20_release_1_1              sign-off      +7.8        0        +12.1   0         0       23,775
 21   21_release_derived_bound    sign-off      +7.8        0        +12.1   0         0       23,775
 22   22_release_1_1_signed_off   sign-off      +7.8        0        +12.1   0         0       23,775
+23   23_eco2_signoff_record      sign-off      +7.2        0        +12.1   0         0       23,775
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
