@@ -18,7 +18,7 @@ behavior. The block is built flat as one level, ``cressida_rce``, on ASAP7 at
 1.0 GHz, with 12 SRAM macros and about 38,200 standard cells. There is no
 hardened partition, so the timing of the block is its flat timing.
 
-This document describes release 1.1 of the block.
+This document describes release 1.3 of the block.
 
 Releases
 --------
@@ -31,6 +31,9 @@ Releases
    1.0      run 16, commit 35813c6      run 17, commit 58c9a11        first release
    1.1      run 19, commit 75bcb31      run 22, commit 15702f7        bounds on the flush time and the
                                                                       host stall
+   1.2      run 23                      run 25                        spare cells
+   1.3      run 24                      run 25                        ``STATUS.no_refill`` and ``ID``
+                                                                      0x52434502, in metal only
    =======  ==========================  ============================  ==================================
 
 Release 1.1 is signed off by its release run, run 22, which gave SIGNOFF
@@ -56,6 +59,41 @@ beyond an ECO, so release 1.1 is placed and routed again by the released flow in
 the frozen outline (``make eco-flow``). The flow's settings hold the die, the
 core, every pin and every macro, and the sign-off of release 1.1 checks that
 its ports, pins, pin order and outline equal those of release 1.0.
+
+Release 1.2 is release 1.1 with spare cells (section `Spare cells`_). A
+scripted stage adds them to release 1.1's routed database, so that its RTL,
+bench, netlist and every cell of its layout stay as they are
+(``make eco2-flow``). Its sign-off checks that release 1.1's ports, pins,
+pin order, outline, placement and clock tree are unchanged, with the spare
+flops as the only new clock pins.
+
+Release 1.3 adds ``STATUS`` bit 4, ``no_refill``, which tells software that
+the allocator is in a hold that no refill can end (section `Free-frame
+allocator`_ and the interface specification), and reads ``ID`` as
+0x52434502. Its RTL is a patch that applies after release 1.1's
+(``eco/no_refill.patch``), with its bench patch. The change is made in metal
+and vias alone, on release 1.2's spare cells (``make eco3-flow``). The new
+RTL is synthesized as the reference netlist. ``eco/spare_edits.py`` compares
+that netlist with release 1.2's on the same random values of the ports and
+registers, finds the three register inputs whose functions differ (bits 0, 1
+and 4 of the register read data), builds the missing logic from nets that
+release 1.2 already has, maps it onto the spare types, and picks named
+spares near the nets that they join. It writes the edits into
+``eco/no_refill_edits.txt``, one connection a line. The stage
+(``eco/metal_fix.tcl``) reconnects the spares' pins, takes the wires off
+the touched nets, and routes those nets again. It adds, removes, moves or
+resizes no cell, and the fill stays. The sign-off of release 1.3 checks
+that every cell of release 1.2, fill included, and its clock tree are
+unchanged, and proves the final netlist equal to the reference.
+
+The fix takes 34 spares of 6 clusters: 14 NAND2, 7 NOR2, 7 inverters, 3
+AND2, 2 AOI21 and an OAI21. The pool count's compare with the low mark
+exists in release 1.2 only as the comparator that starts a refill, behind
+the adder of the pool count, and the fix taps its strongest driver. The plan
+meant the bit to stay off that adder, whose path was among release 1.0's
+worst. The path from the ring node's address register to bit 4 of the read
+data, a crossing with a 1,000 ps bound, is now the closest to its limit in
+the scan shift mode.
 
 Units
 -----

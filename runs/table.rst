@@ -31,5 +31,5 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 20   20_release_1_1              sign-off      +7.8        0        +12.1   0         0       23,775
 21   21_release_derived_bound    sign-off      +7.8        0        +12.1   0         0       23,775
 22   22_release_1_1_signed_off   sign-off      +7.8        0        +12.1   0         0       23,775
-23   23_eco2_signoff_record      sign-off      +7.2        0        +12.1   0         0       23,775
+23   23_eco2_signoff_record      sign-off      +7.2        0        +12.1   0         0       23,841
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================

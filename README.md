@@ -117,6 +117,32 @@ estimate too.
 
 ## What is closed and what is open
 
+Closed in releases 1.2 and 1.3:
+
+- @CLOSED_SIGNOFF@
+- Release 1.2 carries 540 spares in 36 clusters (1.05% of release 1.1's
+  cells), no point of the standard-cell area farther than 28.37 um from a
+  cluster, with every spare input tied in its cluster and every output open
+  (`make eco2-spare-report`, which refuses a copy with an untied input and
+  a connected output). AOI22 and flop spares keep a free site on each side,
+  no spare sits beside a pin-dense cell of release 1.1, and the rule counts
+  stay 0, 0, 0 (run 23).
+- No cell of release 1.1 moved, and the clock tree check allows the 36
+  tied spare flops and nothing else (run 23).
+- The fix of release 1.3 is made in metal and vias alone on 34 spares of 6
+  clusters: no cell of release 1.2 is added, removed, moved or resized,
+  fill included, and the final netlist is proved equal to the new RTL's
+  synthesis (run 24). The edits are written from the two netlists by
+  `eco/spare_edits.py`, and `make eco3-edits` holds them equal to the
+  committed file.
+- The bench of release 1.3 reads `STATUS` while the pool and free list are
+  emptied and refilled, with `POOL_MARKS.low` at 0 and frames left in the
+  free list, and in a hold behind a held spill with `FREE_COUNT` from 1 to
+  15. It judges a read only when its model's condition holds from request
+  to response, prints the count, and fails a case that judges none. The
+  copy without the fix and a bit that ignores the low mark both fail it
+  (faults of run 24).
+
 Closed in release 1.1:
 
 - Release 1.1 is signed off: `make release` from a fresh clone at 15702f7
@@ -161,6 +187,22 @@ Closed in release 1.1:
   writer skips arcs between output pins, agree with the flat timing.
 
 Open and listed:
+
+- The pool count's compare with the low mark in `no_refill` comes from the
+  comparator that starts a refill, behind the pool count's adder, which the
+  plan meant the bit to stay off. The fix taps its strongest driver, and
+  setup at SS stays at @S13@ (run 24).
+- The new bit's crossing from the ring node's address register to bit 4 of
+  the read data has @SHIFT13@ ps of its 1,000 ps bound left in the scan
+  shift mode (run 24), against 187.6 ps for the worst shift path of
+  releases 1.1 and 1.2.
+- The detailed router reworked 19 nets of release 1.1 beside the tie nets
+  of release 1.2, and @OTHER24@ beside the 72 touched nets of release 1.3,
+  where the plan meant only those nets to be routed. The router has no
+  setting that holds the other wires.
+- No fix has used a spare flop, so joining one to the clock tree is
+  untried.
+- @OPEN_OLD@
 
 - The host stall bound of release 1.1, 2,150 cycles, is far above the first
   aim of 256 cycles, by the product decision above. The bench's longest
