@@ -68,13 +68,13 @@ and proves the final netlist equal to the new RTL's synthesis.
 
 | Figure | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 24) |
 |---|---|---|---|
-| Setup at SS, functional mode | +7.8 ps | @S12@ | @S13@ |
-| Hold at FF | +12.1 ps | @H12@ | @H13@ |
-| Setup at SS, scan shift mode | +187.6 ps | @SH12@ | @SH13@ |
+| Setup at SS, functional mode | +7.8 ps | +7.2 ps | @S13@ |
+| Hold at FF | +12.1 ps | +12.1 ps | @H13@ |
+| Setup at SS, scan shift mode | +187.6 ps | +187.6 ps | @SH13@ |
 | Standard cells in the layout (taps and fill aside) | 51,321 | 51,933 (540 spares, 72 tie cells) | 51,933, none added, moved or resized; 34 spares in use |
-| Nets routed anew against the start | n/a | @N12@ | @N13@ |
-| Power at SS with the bench's workload | 45.19 mW | @P12@ | @P13@ |
-| Static IR drop, VDD | 2.11% | @IR12@ | @IR13@ |
+| Nets routed anew against the start | n/a | 91 (72 tie nets, 19 reworked by the router) | @N13@ |
+| Power at SS with the bench's workload | 45.19 mW | 45.19 mW | @P13@ |
+| Static IR drop, VDD | 2.11% | 2.11% | @IR13@ |
 | Rule counts | 0, 0, 0 | 0, 0, 0 (`views/rules_eco2.rpt`) | 0, 0, 0 (`views/rules_eco3.rpt`) |
 
 ## Targets and results of release 1.1
@@ -275,7 +275,7 @@ Other targets:
 | `make eco3-edits`, `make eco3-edits-commit` | the spare edits written from release 1.2's netlist and the reference, held equal to `eco/no_refill_edits.txt` |
 | `make eco3-flow`, `make eco3-checks`, `make eco3-views`, `make eco3-handoff`, `make eco3-equiv` | release 1.3: the metal-only stage on release 1.2's routed block in `build/eco3/flow/pnr`, its checks, views, hand-off and equivalence proof against the reference |
 | `make eco3-seeds` | every randomized run of release 1.3's bench with seeds 1 to 20 |
-| `make signoff-spares`, `make release-spares` | the whole sign-off of releases 1.2 and 1.3, and the same with the release bars and their hand-offs |
+| `make signoff-spares`, `make release-spares` | the whole sign-off of releases 1.2 and 1.3 (`SIGNOFF_FLAGS=--record` renews their records), and the same with the release bars and their hand-offs. `make signoff` and `make release` cover releases 1.0 and 1.1 only: each sign-off takes about 45 minutes (run 23), so all four in one target would pass three hours |
 | `make eco-patch` to `make eco-patch-final` | the patch into release 1.0's routed database of run 18, kept for the record |
 | `make seeds` | every randomized bench run of release 1.0 with seeds 1 to 20, outside CI |
 | `make model` | the three Murphi protocol models, release 1.1's pipeline model included (needs the Debian package `rumur`) |
