@@ -32,7 +32,7 @@ Releases
    1.1      run 19, commit 75bcb31      run 22, commit 15702f7        bounds on the flush time and the
                                                                       host stall
    1.2      run 23, commit 021ec00      run 25                        spare cells
-   1.3      run 24                      run 25                        ``STATUS.no_refill`` and ``ID``
+   1.3      run 24, commit 6c8dab2      run 25                        ``STATUS.no_refill`` and ``ID``
                                                                       0x52434502, in metal only
    =======  ==========================  ============================  ==================================
 

@@ -5,7 +5,7 @@ Release 1.3 adds ``STATUS`` bit 4, ``no_refill``, and reads ``ID`` as
 0x52434502. The RTL change is ``eco/no_refill.patch``, which applies after
 release 1.1's patches, with its bench patch ``eco/no_refill_bench.patch``.
 The change is made on release 1.2's routed block in metal and vias alone.
-This run built it in a clean clone at commit @COMMIT24@ (``make eco3-edits
+This run built it in a clean clone at commit 6c8dab2 (``make eco3-edits
 eco3-checks eco3-views``, then ``signoff run
 signoff/cressida_rce_eco3.toml --record``), with ``build/`` linked to an
 empty folder, after run 23 in the same way for release 1.2.
