@@ -202,7 +202,13 @@ Open and listed:
   setting that holds the other wires.
 - No fix has used a spare flop, so joining one to the clock tree is
   untried.
-- @OPEN_OLD@
+- Releases 1.0 and 1.1 were not signed off again after the work on releases
+  1.2 and 1.3: the four sign-offs take about three hours in a row, and the
+  time went to the two new ones. Their RTL, bench, constraints, flow and
+  sign-off configurations are unchanged since run 22. Release 1.1's make
+  include changed only in the form of its abstract correction rules, its
+  three faults were still caught in a faults-only run at commit 87efed6,
+  and its bench, mutants and coverage passed in CI.
 
 - The host stall bound of release 1.1, 2,150 cycles, is far above the first
   aim of 256 cycles, by the product decision above. The bench's longest
