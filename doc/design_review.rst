@@ -523,8 +523,8 @@ The last column names the runs that cover the case:
      - The frozen table of release 1.2 excepts the spare flops
        (``spare_*_flop_*``), with the reason that their clocks are tied,
        and nothing else.
-     - Sign-off of release 1.2, ``frozen`` (36 changes excepted, all of
-       them spare flops)
+     - Sign-off of release 1.2, ``frozen`` (run 23: 36 changes excepted,
+       all of them spare flops)
    * - 47
      - The kit's AOI22 has five signal pins, so the rule checker counts it
        as pin-dense, while the plan padded only the flop. Tie cells count
@@ -535,7 +535,8 @@ The last column names the runs that cover the case:
      - Every spare with five or more signal pins gets a free site on each
        side, the site beside each pin-dense cell of release 1.1 counts as
        taken, and tie cells stay out of padding sites.
-     - Rule report of release 1.2 (``views/rules_eco2.rpt``, 0, 0, 0)
+     - Rule report of release 1.2 (``views/rules_eco2.rpt``, 0, 0, 0 in
+       run 23)
    * - 48
      - After a core reset the allocator holds no frames and the free list
        is empty, so ``no_refill`` reads 1 and ``STATUS`` is 0x14 in reset
