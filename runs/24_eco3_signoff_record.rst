@@ -20,7 +20,46 @@ allocator pair.
 Verdict
 -------
 
-@VERDICT24@
+The builds took 9 minutes and the sign-off 43, in 52 minutes in all.
+Release 1.3 passed every check, and wrote its record of 31 figures into
+``runs/signoff.csv``::
+
+    PASS  frozen       6 of 6 items passed, 285 s
+    PASS  drc          3 of 3 items passed, 1683 s
+            note: the deck ran on 95 of the die's 475 windows; --seed draws others
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 151 s
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cressida_rce_eco3: 31 passed; not applicable: antenna, levels, record
+
+The frozen table held ports, pins, pin order, outline, base layers and
+clock tree against release 1.2 (0 cells added, removed, resized or moved),
+and the equivalence check proved the final netlist equal to the new RTL's
+synthesized netlist. Both faults were caught::
+
+    eco3_release12 caught by bench:run/test=workload,seed=20: ERROR cycle 281: STATUS 4: no_refill
+        reads 0, expected 1 (frames held 0 to 0, FREE_COUNT 0, low mark 64, 0 refills open)
+    eco3_no_low_mark caught by bench:run/test=pool,seed=14: ERROR cycle 13770: STATUS 8: no_refill
+        reads 0, expected 1 (frames held 2 to 2, FREE_COUNT 8, low mark 0, 0 refills open)
+
+The second fault is caught before the new low-mark case, in the part of
+the pool run that spills the pool down with the low mark at 0. The pool
+run's cases judged these reads of ``STATUS``::
+
+    [cycle 28758] no_refill judged 21 reads at 1 and 30 at 0 while the pool was emptied and refilled
+    [cycle 62794] no_refill judged 8 reads at 1 and 21 at 0 in the low-mark case
+    [cycle 70906] no_refill judged 9 reads at 1 and 12 at 0 in the spill hold case
+    [cycle 85632] no_refill: 218 reads of STATUS judged (43 with no_refill 1, 175 with 0), 7 not judged
+
+Every other run judged between 49 and 515 reads, most at 0, and left up to
+58 unjudged (``reset_ring``, whose resets cut reads short). Mutants came out
+at 28 of 30 and 20 of 20 on release 1.3's RTL, with release 1.1's survivors
+11 and 16, and coverage at 99.32% of lines and 98.28% of branches. The
+bench's longest host stall is 345 cycles and its longest flush 9,574
+(goals at most 2,150 and 50,000). No mutant of the draw falls in the new
+logic. Two mutants of the bit made by hand, the bit without the free-count
+term and with the threshold at 16 frames, fail the pool run (the second
+only in the case behind a held spill), and were not kept as faults.
 
 Edits
 -----
@@ -81,16 +120,33 @@ touched nets and routes them again::
     detailed route of the metal fix: 0 violations, 0 trunk wires off the trunk layers
     metal fix totals: 0 cells added, removed, resized or moved; 72 nets routed again
 
-@TABLE24@
+.. table::
 
-The path from the ring node's address register to bit 4 of the read data
-crosses from ``ring_clk`` with a 1,000 ps bound, and runs through four
-spares of clusters c27 and c29. It is now the closest path to its limit in
-the scan shift mode, where setup at SS fell from +187.6 to @SHIFT24@ ps.
-The frozen check found 0 cells added, moved, removed or resized, fill
-included, and @NETS24@ nets with new wires: the 72 that the edits touched and
-@OTHER24@ that the router reworked beside them. The clock tree is unchanged,
-since no spare flop is used.
+   ===============================  ==================  ==================
+   Figure                           Release 1.2 (23)    Release 1.3 (24)
+   ===============================  ==================  ==================
+   setup at SS, functional mode     +7.2 ps             +7.4 ps
+   hold at FF                       +12.1 ps            +12.1 ps
+   setup at SS, scan shift mode     +187.6 ps           +46.0 ps
+   placed cells                     51,933              51,933
+   wire length                      577,703 um          578,870 um
+   power, bench workload at SS      45.1854 mW          45.1857 mW
+   static IR drop, VDD              2.11%               2.11%
+   rule counts                      0, 0, 0             0, 0, 0
+   router markers                   0                   0
+   ===============================  ==================  ==================
+
+The functional mode's worst path is still release 1.1's, into a clock gate
+of the lock table, and gained 0.2 ps from the router's moves, so the fix's
+paths from the allocator's registers and the comparator tap have at least
+that margin. The fix's crossing from ``u_ring_node.reg_address[7]`` to
+``u_regs.reg_read_data[4]``, bounded at 1,000 ps, runs through
+``spare_c27_aoi21_0``, ``spare_c27_aoi22_0``, ``spare_c29_aoi21_0`` and
+``spare_c29_inv_0``, and is now the worst path of the scan shift mode,
+where setup at SS fell from +187.6 to +46.0 ps. The frozen check found 0
+cells added, moved, removed or resized, fill included, and 74 nets with new
+wires: the 72 that the edits touched and 2 that the router reworked beside
+them. The clock tree is unchanged, since no spare flop is used.
 
 What was not run
 ----------------

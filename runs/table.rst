@@ -32,4 +32,5 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 21   21_release_derived_bound    sign-off      +7.8        0        +12.1   0         0       23,775
 22   22_release_1_1_signed_off   sign-off      +7.8        0        +12.1   0         0       23,775
 23   23_eco2_signoff_record      sign-off      +7.2        0        +12.1   0         0       23,841
+24   24_eco3_signoff_record      sign-off      +7.4        0        +12.1   0         0       23,841
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
