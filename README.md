@@ -68,13 +68,13 @@ and proves the final netlist equal to the new RTL's synthesis.
 
 | Figure | Release 1.1 (run 19) | Release 1.2 (run 23) | Release 1.3 (run 24) |
 |---|---|---|---|
-| Setup at SS, functional mode | +7.8 ps | +7.2 ps | @S13@ |
-| Hold at FF | +12.1 ps | +12.1 ps | @H13@ |
-| Setup at SS, scan shift mode | +187.6 ps | +187.6 ps | @SH13@ |
+| Setup at SS, functional mode | +7.8 ps | +7.2 ps | +7.4 ps |
+| Hold at FF | +12.1 ps | +12.1 ps | +12.1 ps |
+| Setup at SS, scan shift mode | +187.6 ps | +187.6 ps | +46.0 ps |
 | Standard cells in the layout (taps and fill aside) | 51,321 | 51,933 (540 spares, 72 tie cells) | 51,933, none added, moved or resized; 34 spares in use |
-| Nets routed anew against the start | n/a | 91 (72 tie nets, 19 reworked by the router) | @N13@ |
-| Power at SS with the bench's workload | 45.19 mW | 45.19 mW | @P13@ |
-| Static IR drop, VDD | 2.11% | 2.11% | @IR13@ |
+| Nets routed anew against the start | n/a | 91 (72 tie nets, 19 reworked by the router) | 74 (72 touched by the edits, 2 reworked by the router) |
+| Power at SS with the bench's workload | 45.19 mW | 45.19 mW | 45.19 mW |
+| Static IR drop, VDD | 2.11% | 2.11% | 2.11% |
 | Rule counts | 0, 0, 0 | 0, 0, 0 (`views/rules_eco2.rpt`) | 0, 0, 0 (`views/rules_eco3.rpt`) |
 
 ## Targets and results of release 1.1
@@ -191,13 +191,13 @@ Open and listed:
 - The pool count's compare with the low mark in `no_refill` comes from the
   comparator that starts a refill, behind the pool count's adder, which the
   plan meant the bit to stay off. The fix taps its strongest driver, and
-  setup at SS stays at @S13@ (run 24).
+  setup at SS is +7.4 ps (run 24), against +7.2 ps for release 1.2.
 - The new bit's crossing from the ring node's address register to bit 4 of
-  the read data has @SHIFT13@ ps of its 1,000 ps bound left in the scan
+  the read data has 46.0 ps of its 1,000 ps bound left in the scan
   shift mode (run 24), against 187.6 ps for the worst shift path of
   releases 1.1 and 1.2.
 - The detailed router reworked 19 nets of release 1.1 beside the tie nets
-  of release 1.2, and @OTHER24@ beside the 72 touched nets of release 1.3,
+  of release 1.2, and 2 beside the 72 touched nets of release 1.3,
   where the plan meant only those nets to be routed. The router has no
   setting that holds the other wires.
 - No fix has used a spare flop, so joining one to the clock tree is
@@ -253,11 +253,15 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks on release 1.0 and on the patched copy of release 1.1, the bench from
-random register values, the flow through placement
-with the floorplan and scan check and the floorplan's bad inputs, the
-equivalence proof of the placed netlist, and the sign-off command's early
-check of the placed DEF.
+checks on release 1.0 and on the patched copies of releases 1.1 and 1.3
+(release 1.2 has release 1.1's RTL and bench), the bench from random register
+values, the flow through placement with the floorplan and scan check and the
+floorplan's bad inputs, the equivalence proof of the placed netlist, and the
+sign-off command's early check of the placed DEF. `bash .ci/run` passed from
+a clean clone at 6db4545 with an empty `HOME` in 31 minutes, with 3 sign-off
+jobs and 3 layout threads beside two other runs on the machine; at a531cdc,
+without release 1.3's checks and with the machine to itself, it took 11
+minutes 37 seconds.
 
 Other targets:
 
