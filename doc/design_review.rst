@@ -546,7 +546,7 @@ The last column names the runs that cover the case:
      - The plan and the interface give the new reset value, and the
        bench's expectations change with the patch of release 1.3.
      - Release 1.3 bench, every reset and ``test=errors``; fault
-       ``eco3_release12`` of the release 1.3 sign-off
+       ``eco3_release12`` of the release 1.3 sign-off (run 24)
    * - 49
      - With ``POOL_MARKS.low`` at 0 and 64 frames in the free list, appends
        bring the pool to its reserve, no refill starts, and a growing
@@ -560,7 +560,7 @@ The last column names the runs that cover the case:
        same words.
      - Release 1.3 bench, ``test=pool`` (the low mark at 0 with frames in
        the free list, and a hold behind a held spill with ``FREE_COUNT``
-       from 1 to 15); fault ``eco3_no_low_mark``
+       from 1 to 15); fault ``eco3_no_low_mark`` (run 24)
    * - 50
      - The bench's model lowers the free count at the refill command's
        handshake, the RTL one cycle later, and the pool count rises only
@@ -572,4 +572,4 @@ The last column names the runs that cover the case:
        from the ring request to its response, prints how many reads it
        judged, and fails a case that judges none at 1 or none at 0.
      - Release 1.3 bench, every run (``test=pool`` judged 43 reads at 1
-       and 175 at 0)
+       and 175 at 0 in run 24)
