@@ -101,8 +101,11 @@ the taps (the layout tool's timing after the fix):
    adder path
    ============================  ==========  ===============================  =================================
 
-On release 1.2 the fix takes 34 spares of 6 clusters, NAND2 being the
-scarcest type. ``make eco3-edits-refused`` holds the script to its failing
+On release 1.2 the fix takes 34 spares of 6 clusters (c23, c26, c27, c29,
+c30 and c32): 10 NAND2, 7 NOR2, 6 inverters, 3 AND2, 3 AOI21, 3 AOI22, an
+OAI21 and an XOR2, the AOI cells and the XOR2 standing in with tied inputs
+for the four NAND2 and the inverter that the nearer clusters lacked. NAND2
+is the scarcest type. ``make eco3-edits-refused`` holds the script to its failing
 verdict on a copy of release 1.2 whose logic spares near the fix are
 taken::
 
