@@ -88,8 +88,8 @@ unchanged, and proves the final netlist equal to the reference.
 
 The fix maps onto 14 NAND2, 7 NOR2, 7 inverters, 3 AND2, 2 AOI21 and an
 OAI21, and takes 34 spares of 6 clusters: 10 NAND2, 7 NOR2, 6 inverters, 3
-AND2, 3 AOI21 and 3 AOI22, of which five stand in for NAND2 with a tied
-input, an OAI21, and an XOR2 that serves as an inverter. The pool count's compare with the low mark
+AND2, 3 AOI21, 3 AOI22, an OAI21 and an XOR2. One AOI21 and the three AOI22
+stand in for NAND2 with tied inputs, and the XOR2 for an inverter. The pool count's compare with the low mark
 exists in release 1.2 only as the comparator that starts a refill, behind
 the adder of the pool count, and the fix taps its strongest driver. The plan
 meant the bit to stay off that adder, whose path was among release 1.0's
