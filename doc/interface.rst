@@ -11,6 +11,13 @@ Every data bus is a valid/ready channel. A transfer happens at a rising edge
 of ``core_clk`` where both valid and ready are 1. Valid never waits for
 ready, and a source holds its payload stable while valid is 1 and ready is 0.
 
+This document describes release 1.3, commit 5af2d63 (sign-off of record run
+24, release run 25). Release 1.3 differs from release 1.2 at the ports and
+registers only in ``STATUS`` bit 4 and ``ID``. Release 1.2 adds spare cells
+to release 1.1 and is the same at the ports and registers. Release 1.1 bounds
+the flush time and the host stall (section Known limits), where release 1.0
+gives no bound.
+
 Units and addresses
 -------------------
 
@@ -840,6 +847,10 @@ measured).
 The engine's own commands on ``east_cmd`` (fills, write-backs and log
 records) can go ahead of host reads that were resolved before them, and
 fills ahead of host writes as well. Their ranges never overlap host data.
+
+The bounds leave out holds in which the allocator holds no frame above its
+repack reserve, runs no refill, and cannot start one. From release 1.3,
+``STATUS.no_refill`` reads 1 during such a hold (section Registers).
 
 Under the conditions above, a host request waits at most 2,150 cycles
 behind background work and misses during a flush sweep, and at most 1,841
