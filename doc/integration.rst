@@ -11,13 +11,15 @@ interface specification, and the design in the specification.
 Release
 -------
 
-This is release 1.3 of the block, at commit @REL13@. Release 1.2 added
+This is release 1.3 of the block, at commit 5af2d63. Release 1.2 added
 540 spare cells in 36 clusters to release 1.1's routed block, and release
 1.3 made its first fix on them in metal and vias alone: ``STATUS`` bit 4,
 ``no_refill``, and ``ID`` 0x52434502 (specification, section Releases, and
 the interface specification). Neither release moved a cell of the one
 before it, and both keep release 1.0's ports, pins, pin order and outline.
-@RELRUNS@ The README lists every target against its measured figure and
+Their sign-offs of record (run 23 at commit 021ec00 and run 24 at
+6c8dab2) and their release run from a fresh clone (run 25 at 5af2d63) gave
+SIGNOFF PASS, the last with the release bars. The README lists every target against its measured figure and
 what stays open.
 
 What changes for the top, against release 1.1 (run 19):

@@ -31,8 +31,8 @@ Releases
    1.0      run 16, commit 35813c6      run 17, commit 58c9a11        first release
    1.1      run 19, commit 75bcb31      run 22, commit 15702f7        bounds on the flush time and the
                                                                       host stall
-   1.2      run 23, commit 021ec00      run 25                        spare cells
-   1.3      run 24, commit 6c8dab2      run 25                        ``STATUS.no_refill`` and ``ID``
+   1.2      run 23, commit 021ec00      run 25, commit 5af2d63        spare cells
+   1.3      run 24, commit 6c8dab2      run 25, commit 5af2d63        ``STATUS.no_refill`` and ``ID``
                                                                       0x52434502, in metal only
    =======  ==========================  ============================  ==================================
 
@@ -42,9 +42,10 @@ PASS for both releases with the release bars from a fresh clone at commit
 bound of section `Host stall bound`_. Commit 15702f7 differs from 75bcb31
 in the bench patch, the sign-off configuration of release 1.1 with its
 faults, the pipeline model of release 1.1, the patch scripts of run 18, the
-DRC window script, documents and run records, and later commits only in
-documents and run records. The layout of release 1.1
-is the same as in run 19.
+DRC window script, documents and run records. Later commits add releases
+1.2 and 1.3 and change nothing of release 1.1 but the form of the abstract
+correction rules in its make include. The layout of release 1.1 is the same
+as in run 19.
 
 Release 1.1 changes only the arbitration at P0 and on ``east_cmd`` (sections
 `Admission at P0`_, `DRAM commands and write order`_ and `Known limits`_).
@@ -59,6 +60,11 @@ beyond an ECO, so release 1.1 is placed and routed again by the released flow in
 the frozen outline (``make eco-flow``). The flow's settings hold the die, the
 core, every pin and every macro, and the sign-off of release 1.1 checks that
 its ports, pins, pin order and outline equal those of release 1.0.
+
+Releases 1.2 and 1.3 are signed off by their release run, run 25, which
+gave SIGNOFF PASS for both with the release bars from a fresh clone at
+commit 5af2d63 and met the records of runs 23 and 24. Later commits change
+only documents and run records.
 
 Release 1.2 is release 1.1 with spare cells (section `Spare cells`_). A
 scripted stage adds them to release 1.1's routed database, so that its RTL,

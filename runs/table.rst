@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something. Setup and TNS are at the slow
 corner (SS) in the functional mode, hold is the worst of SS and FF, in ps.
 The record of each run names its commit and has the report lines. Runs 18
-and up are of release 1.1, run 23 of release 1.2 and run 24 of release 1.3.
+and up are of release 1.1, run 23 of release 1.2, run 24 of release 1.3, and run 25 of both.
 
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
 Run  Record                      Stage         Setup WNS   TNS      Hold    Overflow  DRC     Area (um2)
@@ -33,4 +33,5 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 22   22_release_1_1_signed_off   sign-off      +7.8        0        +12.1   0         0       23,775
 23   23_eco2_signoff_record      sign-off      +7.2        0        +12.1   0         0       23,841
 24   24_eco3_signoff_record      sign-off      +7.4        0        +12.1   0         0       23,841
+25   25_release_1_2_1_3          sign-off      +7.2, +7.4  0        +12.1   0         0       23,841
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================

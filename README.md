@@ -23,16 +23,17 @@ routed layout of the same run.
 |---|---|---|---|
 | 1.0 | 58c9a11 | SIGNOFF PASS (run 16 at 35813c6, release run 17 at 58c9a11), and again in runs 19 and 20 | first release |
 | 1.1 | 15702f7 | SIGNOFF PASS with the release bars in run 22, `make release` from a fresh clone at 15702f7 (record of run 19 at 75bcb31 met) | bounds the flush time and the host stall, changes the arbitration at P0 and on `east_cmd` |
-| 1.2 | @REL12@ | @SIGN12@ | release 1.1 with 540 spare cells in 36 clusters |
-| 1.3 | @REL13@ | @SIGN13@ | `STATUS.no_refill` and `ID` 0x52434502, made in metal and vias alone on release 1.2's spares |
+| 1.2 | 5af2d63 | SIGNOFF PASS with the release bars in run 25, `make release-spares` from a fresh clone at 5af2d63 (record of run 23 at 021ec00 met) | release 1.1 with 540 spare cells in 36 clusters |
+| 1.3 | 5af2d63 | SIGNOFF PASS with the release bars in run 25, the same run (record of run 24 at 6c8dab2 met) | `STATUS.no_refill` and `ID` 0x52434502, made in metal and vias alone on release 1.2's spares |
 
 Release 1.1's host stall goal is the bound that the specification derives
 (section Host stall bound), 2,150 cycles at the conditions with a flush
 sweep running, and not the first aim of 256 cycles. Run 21 at ba66765
 passed with that goal before the last bench cases and the pipeline model of
 release 1.1 were added. The layout of release 1.1 is the same in runs 19,
-21 and 22. The commits after 15702f7 change only documents and run
-records.
+21 and 22. The commits after 15702f7 add releases 1.2 and 1.3, and change
+none of release 1.1's sources, flow or sign-off configuration, but for the
+form of the abstract correction rules in its make include.
 
 Release 1.1 is built from the released sources with the patches in `eco/`
 applied to a copy, so `make` still builds release 1.0 from the same checkout.
@@ -43,6 +44,11 @@ checks that its ports, pins, pin order and outline equal those of release
 1.0.
 
 ## Releases 1.2 and 1.3
+
+Both are built from the same checkout as releases 1.0 and 1.1, and the
+commits after 5af2d63 change only documents and run records. The figures
+below come from the sign-offs of record, runs 23 and 24, and run 25 measured
+the same layouts again.
 
 Release 1.2 gives the block spare cells, so that a later fix needs only new
 metal and via masks. A scripted stage (`eco/spare_cells.tcl`) places 36
@@ -76,6 +82,9 @@ and proves the final netlist equal to the new RTL's synthesis.
 | Power at SS with the bench's workload | 45.19 mW | 45.19 mW | 45.19 mW |
 | Static IR drop, VDD | 2.11% | 2.11% | 2.11% |
 | Rule counts | 0, 0, 0 | 0, 0, 0 (`views/rules_eco2.rpt`) | 0, 0, 0 (`views/rules_eco3.rpt`) |
+| Longest flush and host stall in the sign-off bench (goals 50,000 and 2,150 cycles) | 9,574 and 329 (run 22) | 9,574 and 329 | 9,574 and 345 |
+| Mutants caught, all and in control logic; coverage of lines and branches | 28/30, 20/20; 99.32%, 98.12% (run 22) | 28/30, 20/20; 99.32%, 98.12% | 28/30, 20/20; 99.32%, 98.28% |
+| Faults of the sign-off caught | 3 of 3 (run 22) | 3 of 3 (release 1.1's) | 2 of 2 (copy without the fix, bit without the low mark) |
 
 ## Targets and results of release 1.1
 
@@ -119,7 +128,10 @@ estimate too.
 
 Closed in releases 1.2 and 1.3:
 
-- @CLOSED_SIGNOFF@
+- Releases 1.2 and 1.3 are signed off: `make release-spares` from a fresh
+  clone at 5af2d63 gave SIGNOFF PASS for both with the release bars (run 25),
+  after their sign-offs of record from clean clones (run 23 at 021ec00 and
+  run 24 at 6c8dab2).
 - Release 1.2 carries 540 spares in 36 clusters (1.05% of release 1.1's
   cells), no point of the standard-cell area farther than 28.37 um from a
   cluster, with every spare input tied in its cluster and every output open
@@ -202,6 +214,8 @@ Open and listed:
   setting that holds the other wires.
 - No fix has used a spare flop, so joining one to the clock tree is
   untried.
+- `eco/spare_edits.py` repeats the netlist evaluator of `eco/cones.py` (the
+  patch scripts of run 18) instead of sharing it.
 - Releases 1.0 and 1.1 were not signed off again after the work on releases
   1.2 and 1.3: the four sign-offs take about three hours in a row, and the
   time went to the two new ones. Their RTL, bench, constraints, flow and
