@@ -91,15 +91,15 @@ the taps (the layout tool's timing after the fix):
 
 .. table::
 
-   ============================  ==========  ===============================  =================================
-   Spares                        Setup at SS Worst path after the fix         Finding
-   ============================  ==========  ===============================  =================================
-   x1, clusters 30 um apart      +5.6 ps     count adder to frames held       serves
-   xp33, clusters 30 um apart    -291 ps     refill state to read data bit 4  too weak for eight stages
-   x1, clusters 40 um apart      -25.8 ps    ring address to read data bit 4  distance, not count, limits
-   x1, tap on an INVx1 of the    -10.9 ps    count adder to frames held       load on the worst path
+   ============================  ===========  ===============================  =================================
+   Spares                        Setup at SS  Worst path after the fix         Finding
+   ============================  ===========  ===============================  =================================
+   x1, clusters 30 um apart      +5.6 ps      count adder to frames held       serves
+   xp33, clusters 30 um apart    -291 ps      refill state to read data bit 4  too weak for eight stages
+   x1, clusters 40 um apart      -25.8 ps     ring address to read data bit 4  distance, not count, limits
+   x1, tap on an INVx1 of the    -10.9 ps     count adder to frames held       load on the worst path
    adder path
-   ============================  ==========  ===============================  =================================
+   ============================  ===========  ===============================  =================================
 
 On release 1.2 the fix takes 34 spares of 6 clusters (c23, c26, c27, c29,
 c30 and c32): 10 NAND2, 7 NOR2, 6 inverters, 3 AND2, 3 AOI21, 3 AOI22, an
