@@ -2,6 +2,13 @@
 
 source flow/settings.tcl
 
+# Settings of a later release's layout replace those of release 1.0.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_SETTINGS) {
+        source $settings_file
+    }
+}
+
 set build_dir $::env(FLOW_BUILD)
 set netlist_file $::env(FLOW_NETLIST)
 
@@ -30,8 +37,11 @@ proc read_kit {} {
     }
 }
 
-# Open the database that an earlier stage saved.
+# Open the database that an earlier stage saved, or the one that make names as the stage before.
 proc open_stage {name} {
+    if {[info exists ::env(FLOW_FROM)]} {
+        set name $::env(FLOW_FROM)
+    }
     read_kit
     read_db $::build_dir/$name.odb
     puts "read $name.odb"

@@ -1,6 +1,11 @@
 # Congestion picture
 
 source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_SETTINGS) {
+        source $settings_file
+    }
+}
 
 # The layout tool writes no picture, so OpenROAD draws the DEF of the first global route, with the capacity and
 # usage of each gcell that the route session wrote, as its routing congestion heat map of one layer.

@@ -17,9 +17,16 @@ FLOW_STAMP := python3 flow/stamp.py
 FLOW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))')
 FLOW_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)")).get("inc") or []))')
 
+# A later release's layout may replace settings, the macro placement script and add a stage of spare cells.
+FLOW_SETTINGS ?=
+FLOW_MACRO_SCRIPT ?= flow/macros.tcl
+FLOW_SPARE_SCRIPT ?=
+FLOW_SETTINGS_ARGS = $(addprefix --settings ,flow/settings.tcl $(FLOW_SETTINGS))
+
 # environment of synthesis and of the layout stages
 SYNTH_ENV = SYN_DIR=$(SYN_DIR) FLOW_THREADS=$(FLOW_THREADS) RTL_FILES="$(FLOW_RTL)" RTL_INCLUDES="$(FLOW_INCLUDES)"
-LAYOUT_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SYNCHRONIZERS=$(FLOW_SYNCHRONIZERS)
+LAYOUT_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SYNCHRONIZERS=$(FLOW_SYNCHRONIZERS) \
+	$(if $(FLOW_SETTINGS),FLOW_SETTINGS="$(FLOW_SETTINGS)")
 
 .PHONY: flow-synth flow-floorplan flow-place flow-picture flow-check flow-refused flow-ci flow-clean FORCE
 
@@ -52,23 +59,29 @@ $(FLOW_SYNCHRONIZERS): $(SYN_DIR)/synth.stamp flow/hierarchy.py tools/hierarchy.
 	@python3 flow/hierarchy.py $(SYN_DIR)/hierarchy.v $(FLOW_TOP) rce_sync rce_reset_sync > $@
 
 # A layout stage: name, script, the stage before it, other inputs.
-# Its stamp hashes every input, and the stage reruns only when that stamp changes.
+# Its stamp hashes every input, and the stage reruns only when that stamp changes. The stage opens the database of
+# the stage before it.
 define layout_stage
-$(PNR_DIR)/$(1).stamp: $(2) $(3) $(4) flow/settings.tcl flow/common.tcl tools/tools.mk FORCE | $(PNR_DIR)
-	@$$(FLOW_STAMP) $$@ $(2) $(3) $(4) flow/settings.tcl flow/common.tcl tools/tools.mk
+$(PNR_DIR)/$(1).stamp: $(2) $(3) $(4) flow/settings.tcl flow/common.tcl tools/tools.mk $(FLOW_SETTINGS) FORCE | $(PNR_DIR)
+	@$$(FLOW_STAMP) $$@ $(2) $(3) $(4) flow/settings.tcl flow/common.tcl tools/tools.mk $(FLOW_SETTINGS)
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).stamp
 	@echo "stage $(1), log in $(PNR_DIR)/$(1).log"
-	@$$(LAYOUT_ENV) $$(LAYOUT_COMMAND) -log $(PNR_DIR)/$(1).log $(2) > /dev/null 2>&1 || (grep -E "FLOW-ERROR|ERROR|Error" $(PNR_DIR)/$(1).log | tail -20; exit 1)
+	@$$(LAYOUT_ENV) $(if $(filter %.odb,$(3)),FLOW_FROM=$(basename $(notdir $(3)))) $$(LAYOUT_COMMAND) -log $(PNR_DIR)/$(1).log $(2) > /dev/null 2>&1 || (grep -E "FLOW-ERROR|ERROR|Error" $(PNR_DIR)/$(1).log | tail -20; exit 1)
 	@grep -E "^(worst slack|every|[0-9]+ (macros|flops|chains|supply|vias|masters|ports))|^core |^placed|^SLVT|reserved tracks" $(PNR_DIR)/$(1).log || true
 endef
 
 $(eval $(call layout_stage,1_1_floorplan,flow/floorplan.tcl,$(FLOW_NETLIST),constraints/func.sdc))
 $(eval $(call layout_stage,1_2_tracks,flow/tracks.tcl,$(PNR_DIR)/1_1_floorplan.odb,))
-$(eval $(call layout_stage,1_3_macros,flow/macros.tcl,$(PNR_DIR)/1_2_tracks.odb,))
-$(eval $(call layout_stage,1_4_pins,flow/pins.tcl,$(PNR_DIR)/1_3_macros.odb,))
+$(eval $(call layout_stage,1_3_macros,$(FLOW_MACRO_SCRIPT),$(PNR_DIR)/1_2_tracks.odb,))
+$(eval $(call layout_stage,1_4_pins,flow/pins.tcl,$(PNR_DIR)/1_3_macros.odb,flow/rules.tcl))
 $(eval $(call layout_stage,1_5_taps,flow/taps.tcl,$(PNR_DIR)/1_4_pins.odb,))
 $(eval $(call layout_stage,1_6_power,flow/power.tcl,$(PNR_DIR)/1_5_taps.odb,flow/rules.tcl))
+ifneq ($(FLOW_SPARE_SCRIPT),)
+$(eval $(call layout_stage,1_6_spares,$(FLOW_SPARE_SCRIPT),$(PNR_DIR)/1_6_power.odb,flow/rules.tcl))
+$(eval $(call layout_stage,1_7_rules,flow/apply_rules.tcl,$(PNR_DIR)/1_6_spares.odb,flow/rules.tcl))
+else
 $(eval $(call layout_stage,1_7_rules,flow/apply_rules.tcl,$(PNR_DIR)/1_6_power.odb,flow/rules.tcl))
+endif
 $(eval $(call layout_stage,1_8_scan,flow/scan_swap.tcl,$(PNR_DIR)/1_7_rules.odb,))
 $(eval $(call layout_stage,2_1_global,flow/global_place.tcl,$(PNR_DIR)/1_8_scan.odb,flow/rules.tcl constraints/func.sdc tools/hooks/global_place.tcl))
 $(eval $(call layout_stage,2_2_stitch,flow/scan_stitch.tcl,$(PNR_DIR)/2_1_global.odb,$(FLOW_SYNCHRONIZERS)))
@@ -87,8 +100,8 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/2_place.def flow/picture.tcl
 	@test -s $@
 
 # The placed design against the floorplan and scan targets.
-$(PNR_DIR)/check_floorplan.log: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt $(FLOW_SYNCHRONIZERS) scripts/check_floorplan.py flow/settings.tcl
-	@python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def --settings flow/settings.tcl \
+$(PNR_DIR)/check_floorplan.log: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt $(FLOW_SYNCHRONIZERS) scripts/check_floorplan.py flow/settings.tcl $(FLOW_SETTINGS)
+	@python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def $(FLOW_SETTINGS_ARGS) \
 		--chains $(PNR_DIR)/scan_chains.txt --floorplan $(PNR_DIR)/floorplan.rpt --synchronizers $(FLOW_SYNCHRONIZERS) > $@.new 2>&1 || (cat $@.new; exit 1)
 	@mv $@.new $@
 	@cat $@
@@ -99,13 +112,13 @@ FLOW_CASES := $(FLOW_BUILD_DIR)/cases
 flow-refused: $(FLOW_NETLIST) $(PNR_DIR)/check_floorplan.log tests/cases/floorplan_overfull.py tests/cases/floorplan_moved_die.py flow/floorplan.tcl
 	@mkdir -p $(FLOW_CASES)
 	@python3 tests/cases/floorplan_overfull.py $(FLOW_NETLIST) $(FLOW_CASES)/overfull.v
-	@status=0; FLOW_BUILD=$(FLOW_CASES) FLOW_NETLIST=$(FLOW_CASES)/overfull.v $(LAYOUT_COMMAND) -log $(FLOW_CASES)/floorplan.log \
+	@status=0; FLOW_BUILD=$(FLOW_CASES) FLOW_NETLIST=$(FLOW_CASES)/overfull.v $(if $(FLOW_SETTINGS),FLOW_SETTINGS="$(FLOW_SETTINGS)") $(LAYOUT_COMMAND) -log $(FLOW_CASES)/floorplan.log \
 		flow/floorplan.tcl > /dev/null 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q "FLOW-ERROR: cells and macros need" $(FLOW_CASES)/floorplan.log; then \
 		grep FLOW-ERROR $(FLOW_CASES)/floorplan.log; echo "floorplan: refused as it should be"; \
 	else tail -5 $(FLOW_CASES)/floorplan.log; echo "floorplan: ended with $$status on an overfull netlist, not with its limit"; exit 1; fi
 	@python3 tests/cases/floorplan_moved_die.py $(PNR_DIR)/2_place.def $(FLOW_CASES)/moved_die.def
-	@python3 scripts/check_floorplan.py --def $(FLOW_CASES)/moved_die.def --settings flow/settings.tcl --chains $(PNR_DIR)/scan_chains.txt \
+	@python3 scripts/check_floorplan.py --def $(FLOW_CASES)/moved_die.def $(FLOW_SETTINGS_ARGS) --chains $(PNR_DIR)/scan_chains.txt \
 		--floorplan $(PNR_DIR)/floorplan.rpt --synchronizers $(FLOW_SYNCHRONIZERS) > $(FLOW_CASES)/check_floorplan.log 2>&1 || true
 	@if grep -q "^FAIL: die " $(FLOW_CASES)/check_floorplan.log && grep -q "^FLOORPLAN CHECK FAILED" $(FLOW_CASES)/check_floorplan.log; then \
 		grep "^FAIL" $(FLOW_CASES)/check_floorplan.log; echo "check_floorplan: refused as it should be"; \

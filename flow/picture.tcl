@@ -1,6 +1,11 @@
 # Layout picture
 
 source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_SETTINGS) {
+        source $settings_file
+    }
+}
 
 # The layout tool writes no picture, so this script runs in OpenROAD on a DEF, the placed one unless PICTURE_DEF
 # and PICTURE_PNG name another.

@@ -1,6 +1,7 @@
 # Pin placement
 
 source flow/common.tcl
+source flow/rules.tcl
 open_stage 1_3_macros
 
 set block [ord::get_db_block]
@@ -94,38 +95,79 @@ proc track_grid {layer_name} {
     return [list [expr {double($origin) / $dbu}] [expr {double($step) / $dbu}]]
 }
 
-# On the west and east edges core_clk takes the middle, read data lie below it, write data and requests above.
-lassign [track_grid $pin_layer_west_east] origin pitch
-set middle_track [expr {round(($die_y1 / 2 - $origin) / $pitch)}]
+# Track indices of the supply wires on a reserved layer, which pins must leave free.
+proc supply_track_indices {layer_name} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [track_pattern $layer_name] origin count step
+    set first [expr {([supply_track $layer_name $::band_core_y0] - $origin) / $step}]
+    set period [expr {round($::m8_strap_pitch * $dbu) / $step}]
+    return [list $first $period]
+}
+
+# Heights of the west and east pin slots on one side of the middle track, nearest first: every
+# pin_min_tracks-th track of each layer, off reserved and supply tracks, merged by height.
+proc column_slots {middle_y direction count limit_y} {
+    set candidates {}
+    foreach layer $::pin_layers_west_east {
+        lassign [track_grid $layer] origin pitch
+        set middle [expr {round(($middle_y - $origin) / $pitch)}]
+        set reserved [expr {$layer in $::reserved_layers}]
+        if {$reserved} {
+            lassign [supply_track_indices $layer] supply_first supply_period
+        }
+        for {set offset 1} {1} {incr offset} {
+            set index [expr {$middle + $direction * $offset}]
+            set y [expr {$origin + $index * $pitch}]
+            if {($y - $limit_y) * $direction > 1e-6} break
+            if {$direction * ($y - $middle_y) < 1e-6} continue
+            if {$reserved} {
+                if {[is_reserved $index] || $index % $::pin_min_tracks != ($::reserved_phase + 1) % $::pin_min_tracks} continue
+                if {($index - $supply_first) % $supply_period == 0} continue
+            } elseif {($index - $middle) % $::pin_min_tracks} continue
+            lappend candidates [list [expr {abs($y - $middle_y)}] $y $layer]
+        }
+    }
+    set slots {}
+    set last_y ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance y layer
+        if {$last_y ne "" && abs($y - $last_y) < 1e-6} continue
+        lappend slots [list $y $layer]
+        set last_y $y
+        if {[llength $slots] == $count} break
+    }
+    if {[llength $slots] < $count} {
+        fail "west and east pins do not fit between the macro rows at $::pin_min_tracks tracks apart on\
+            [join $::pin_layers_west_east { and }]: [llength $slots] of $count slots [expr {$direction > 0 ? "above" : "below"}] the middle"
+    }
+    return $slots
+}
+
+# On the west and east edges core_clk takes the middle track of the first layer, read data lie below it, write data
+# and requests above. Pins stand at least pin_min_tracks tracks apart on each layer, or the stage stops.
+set band_core_y0 [expr {double([$core yMin]) / $dbu}]
+set middle_layer [lindex $pin_layers_west_east 0]
+lassign [track_grid $middle_layer] origin pitch
+set middle_y [expr {$origin + round(($die_y1 / 2 - $origin) / $pitch) * $pitch}]
 set below [llength $read_slots]
 set above [expr {[llength $write_slots] + [llength $request_slots] + [llength $clock_slots] - 1}]
-set middle_y [expr {$origin + $middle_track * $pitch}]
-set room [expr {min(($middle_y - $band_y0) / $below, ($band_y1 - $middle_y) / $above)}]
-set step [expr {int(floor($room / $pitch))}]
-if {$step < 1} {
-    fail "west and east pins do not fit between the macro rows ([format %.1f [expr {$band_y1 - $band_y0}]] um)"
-}
-set step [expr {min($step, $pin_min_tracks)}]
-if {$step < $pin_min_tracks} {
-    puts "west and east pins stand one track apart to fit between the macro rows"
-}
+set places [concat [lreverse [column_slots $middle_y -1 $below $band_y0]] [list [list $middle_y $middle_layer]] \
+    [column_slots $middle_y 1 $above $band_y1]]
 set slot_list [concat [lreverse $read_slots] $clock_slots $write_slots $request_slots]
-set first_track [expr {$middle_track - $below * $step}]
 set placed 0
-foreach slot $slot_list {
+set layer_count {}
+foreach slot $slot_list place $places {
     lassign $slot west east
-    set y [expr {$origin + $first_track * $pitch}]
-    if {$west ne ""} {
-        place_pin -pin_name $west -layer $pin_layer_west_east -location [list 0 $y] -force_to_die_boundary
+    lassign $place y layer
+    foreach port [list $west $east] x [list 0 $die_x1] {
+        if {$port eq ""} continue
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+        dict incr layer_count $layer
         incr placed
     }
-    if {$east ne ""} {
-        place_pin -pin_name $east -layer $pin_layer_west_east -location [list $die_x1 $y] -force_to_die_boundary
-        incr placed
-    }
-    incr first_track $step
 }
-puts "placed $placed west and east pins from y [format %.3f [expr {$middle_y - $below * $step * $pitch}]] to [format %.3f [expr {$origin + ($first_track - $step) * $pitch}]]"
+puts "placed $placed west and east pins from y [format %.3f [lindex $places 0 0]] to [format %.3f [lindex $places end 0]]\
+    ([join [lmap {layer count} $layer_count {string cat "$count on $layer"}] {, }])"
 
 # On the north edge the scan and test ports come first, then the ring ports, east of the allocator pair.
 set north_x0 [expr {double([$core xMin]) / $dbu}]

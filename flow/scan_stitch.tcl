@@ -71,10 +71,16 @@ proc is_synchronizer {name} {
 }
 
 # scan flops by clock, with their places
+# Spare flops have their clocks tied, so they join no chain.
 set flops {}
 set synchronizer_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match $spare_pattern [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     set clock [clock_root [[$inst findITerm CLK] getNet]]
     if {$clock eq ""} {
         fail "scan flop [$inst getName] has no clock from a port"
@@ -85,6 +91,7 @@ foreach inst [$block getInsts] {
     dict lappend flops $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $synchronizer]
 }
 puts "$synchronizer_flops flops in [llength $synchronizers] synchronizers"
+puts "$spare_flops spare flops left out of the chains"
 dict for {clock members} $flops {
     puts "$clock: [llength $members] scan flops"
 }

@@ -89,7 +89,8 @@ set allocator_offset 4.0
 set macro_grid_x 0.048
 
 # pin placement
-set pin_layer_west_east M4
+# West and east pins take M4 alone.
+set pin_layers_west_east {M4}
 set pin_layer_north M5
 # Least spacing between pins, in tracks of their layer.
 set pin_min_tracks 2
@@ -155,6 +156,8 @@ set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_port scan_en
 # Chains whose ports the constraints give to ring_clk; the others belong to core_clk.
 set scan_ring_chains {63}
+# Spare cells, whose flops have tied clocks and stay off the chains.
+set spare_pattern spare_*
 
 # placement
 set place_density 0.60

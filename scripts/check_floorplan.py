@@ -2,6 +2,7 @@
 """Floorplan and scan check of the placed design."""
 
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -29,9 +30,9 @@ class Check:
             self.failures += 1
 
 
-def read_settings(path, names):
-    """Values of flow settings, by sourcing the settings file in tclsh."""
-    script = f"source {{{path}}}\n" + "".join(f'puts "{name}=[set {name}]"\n' for name in names)
+def read_settings(paths, names):
+    """Values of flow settings, by sourcing the settings files in tclsh, later ones over earlier ones."""
+    script = "".join(f"source {{{path}}}\n" for path in paths) + "".join(f'puts "{name}=[set {name}]"\n' for name in names)
     script += 'foreach vt $layout_vts { puts "lef=[kit_lef $vt]" }\nforeach lef $macro_lefs { puts "lef=$lef" }\n'
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=False)
     if result.returncode:
@@ -146,7 +147,7 @@ def unescape(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", required=True, action="append", help="flow settings (Tcl), repeated for later ones")
     parser.add_argument("--chains", required=True, help="scan chain list")
     parser.add_argument("--floorplan", required=True, help="floorplan report of the sizing stage")
     parser.add_argument("--synchronizers", help="synchronizer instances, one a line")
@@ -155,8 +156,8 @@ def main():
     names = ["core_utilization", "utilization_limit", "core_aspect", "core_margin", "core_width", "core_height",
              "die_width", "die_height", "macro_halo", "macro_channel",
              "scan_chain_count", "scan_chain_limit", "scan_ring_chains", "signal_layers",
-             "tap_master", "south_ways", "north_ways"]
-    print(f"reading settings {args.settings}", flush=True)
+             "tap_master", "south_ways", "north_ways", "spare_pattern"]
+    print(f"reading settings {', '.join(args.settings)}", flush=True)
     settings = read_settings(args.settings, names)
     print(f"reading {len(settings['lef'])} LEF files", flush=True)
     masters = read_lefs(settings["lef"])
@@ -396,7 +397,11 @@ def main():
     count = int(settings["scan_chain_count"])
     limit = int(settings["scan_chain_limit"])
     check.rule(len(chains) == count and sorted(chain["number"] for chain in chains) == list(range(count)), f"{len(chains)} scan chains, {count} asked")
-    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    # spare flops have tied clocks and join no chain
+    spare_flops = {name for name, component in design["components"].items()
+                   if component["master"].startswith("SDFH") and fnmatch.fnmatchcase(unescape(name), settings["spare_pattern"])}
+    scan_flops = {name for name, component in design["components"].items()
+                  if component["master"].startswith("SDFH") and name not in spare_flops}
     listed = set()
     bad_chains = 0
     for chain in chains:
@@ -431,6 +436,8 @@ def main():
         check.rule(True, f"every chain holds at most {limit} flops of one clock, linked from its input to its output through buffers")
     check.rule(listed == scan_flops, f"every one of {len(scan_flops)} scan flops lies on exactly one chain" +
                (f" ({len(scan_flops - listed)} missing)" if listed != scan_flops else ""))
+    check.rule(not listed & spare_flops, f"none of {len(spare_flops)} spare flops lies on a chain" +
+               (f" ({len(listed & spare_flops)} do)" if listed & spare_flops else ""))
     lengths = [len(chain["flops"]) for chain in chains]
     if lengths:
         print(f"chains hold {min(lengths)} to {max(lengths)} flops, limit {limit}", flush=True)
