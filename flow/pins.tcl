@@ -95,12 +95,13 @@ proc track_grid {layer_name} {
     return [list [expr {double($origin) / $dbu}] [expr {double($step) / $dbu}]]
 }
 
-# Track indices of the supply wires on a reserved layer, which pins must leave free.
+# First track index and period of the supply wires on M6, which pins must leave free. VDD and VSS wires alternate
+# at half the M8 pitch.
 proc supply_track_indices {layer_name} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [track_pattern $layer_name] origin count step
     set first [expr {([supply_track $layer_name $::band_core_y0] - $origin) / $step}]
-    set period [expr {round($::m8_strap_pitch * $dbu) / $step}]
+    set period [expr {round($::m8_strap_pitch * $dbu / 2) / $step}]
     return [list $first $period]
 }
 
@@ -169,12 +170,17 @@ foreach slot $slot_list place $places {
 puts "placed $placed west and east pins from y [format %.3f [lindex $places 0 0]] to [format %.3f [lindex $places end 0]]\
     ([join [lmap {layer count} $layer_count {string cat "$count on $layer"}] {, }])"
 
-# On the north edge the scan and test ports come first, then the ring ports, east of the allocator pair.
+# On the north edge the scan and test ports come first, then the ring ports, east of the macros that the settings name.
 set north_x0 [expr {double([$core xMin]) / $dbu}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
-        set north_x0 [expr {max($north_x0, double([[$inst getBBox] xMax]) / $dbu + $north_pin_gap)}]
+    set named 0
+    foreach pattern $north_pin_after {
+        if {[string match $pattern [[$inst getMaster] getName]] || [string match $pattern [$inst getName]]} {
+            set named 1
+        }
     }
+    if {!$named} continue
+    set north_x0 [expr {max($north_x0, double([[$inst getBBox] xMax]) / $dbu + $north_pin_gap)}]
 }
 set scan_ports {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {

@@ -32,7 +32,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M3 -width $m3_strap_width -pitch $m3_strap_pitch -offset $m3_strap_offset
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset $m57_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m8_strap_pitch -offset $m68_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m5_strap_pitch -offset $m57_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset $m57_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m68_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}

@@ -94,8 +94,9 @@ set pin_layers_west_east {M4}
 set pin_layer_north M5
 # Least spacing between pins, in tracks of their layer.
 set pin_min_tracks 2
-# North pins start this far east of the allocator pair.
+# North pins start this far east of the allocator pair, named by master or instance.
 set north_pin_gap 2.0
+set north_pin_after {fakeram7_256x32}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -116,6 +117,7 @@ set m5_strap_pitch 10.752
 # M6 and M7 carry only minimum-width wires on unreserved tracks, as landings for the vias to M8.
 set m6_strap_width 0.032
 set m7_strap_width 0.032
+set m7_strap_pitch $m5_strap_pitch
 # The M8 pitch is a multiple of four M6 tracks (0.256) and of the M8 pitch (0.08).
 set m8_strap_width 1.6
 set m8_strap_pitch 10.24
