@@ -11,6 +11,7 @@ include scripts/seeds.mk
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include release2/release2.mk
 
 SIGNOFF_CONFIG := signoff/cressida_rce.toml
 ECO_SIGNOFF_CONFIG := signoff/cressida_rce_eco1.toml
