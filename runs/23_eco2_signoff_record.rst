@@ -90,7 +90,7 @@ Figures against release 1.1
    cell area                        8,929.7 um2         8,995.8 um2
    wire length                      577,278 um          577,703 um
    leakage at SS                    1.56866 mW          1.56872 mW
-   power, bench workload at SS      45.1851 mW          45.1854 mW
+   power, bench workload at TT      45.1851 mW          45.1854 mW
    static IR drop, VDD              2.11%               2.11%
    rule counts                      0, 0, 0             0, 0, 0
    router markers                   0                   0

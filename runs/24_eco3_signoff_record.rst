@@ -133,7 +133,7 @@ touched nets and routes them again::
    setup at SS, scan shift mode     +187.6 ps           +46.0 ps
    placed cells                     51,933              51,933
    wire length                      577,703 um          578,870 um
-   power, bench workload at SS      45.1854 mW          45.1857 mW
+   power, bench workload at TT      45.1854 mW          45.1857 mW
    static IR drop, VDD              2.11%               2.11%
    rule counts                      0, 0, 0             0, 0, 0
    router markers                   0                   0

@@ -79,7 +79,7 @@ and proves the final netlist equal to the new RTL's synthesis.
 | Setup at SS, scan shift mode | +187.6 ps | +187.6 ps | +46.0 ps |
 | Standard cells in the layout (taps and fill aside) | 51,321 | 51,933 (540 spares, 72 tie cells) | 51,933, none added, moved or resized; 34 spares in use |
 | Nets routed anew against the start | n/a | 91 (72 tie nets, 19 reworked by the router) | 74 (72 touched by the edits, 2 reworked by the router) |
-| Power at SS with the bench's workload | 45.19 mW | 45.19 mW | 45.19 mW |
+| Power at TT with the bench's workload | 45.19 mW | 45.19 mW | 45.19 mW |
 | Static IR drop, VDD | 2.11% | 2.11% | 2.11% |
 | Rule counts | 0, 0, 0 | 0, 0, 0 (`views/rules_eco2.rpt`) | 0, 0, 0 (`views/rules_eco3.rpt`) |
 | Longest flush and host stall in the sign-off bench (goals 50,000 and 2,150 cycles) | 9,574 and 329 (run 22) | 9,574 and 329 | 9,574 and 345 |
