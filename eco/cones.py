@@ -2,6 +2,7 @@
 """Functional patch list from two synthesized netlists and the routed netlist."""
 
 import argparse
+import functools
 import gzip
 import hashlib
 import random
@@ -254,74 +255,71 @@ def read_functions(paths):
     return functions
 
 
-def evaluate(function, values, mask):
-    """Value of a Liberty function on bit-parallel inputs."""
+def python_function(function):
+    """A Liberty function as a Python expression over a dictionary v of bit-parallel pin values, masked by M."""
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()]", function)
-    position = 0
-
-    def peek():
-        return tokens[position] if position < len(tokens) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def primary():
-        token = take()
+    out = []
+    previous = None
+    for token in tokens:
+        operand_start = re.match(r"[A-Za-z_(!01]", token)
+        if previous is not None and operand_start and re.match(r"[A-Za-z0-9_)']", previous):
+            out.append("&")
         if token == "!":
-            return ~primary() & mask
-        if token == "(":
-            value = either()
-            take()
-        elif token in ("0", "1"):
-            value = mask if token == "1" else 0
+            out.append("~")
+        elif token in ("*", "&"):
+            out.append("&")
+        elif token in ("+", "|"):
+            out.append("|")
+        elif token == "^":
+            out.append("^")
+        elif token == "'":
+            # A postfix complement binds tighter than a prefix one, so its ~ goes right before its operand: the
+            # last name or constant, or the last group in parentheses.
+            start = len(out) - 1
+            depth = 0
+            while True:
+                depth += (out[start] == ")") - (out[start] == "(")
+                if depth == 0:
+                    break
+                start -= 1
+            out.insert(start, "~")
+        elif token in ("(", ")"):
+            out.append(token)
+        elif token == "0":
+            out.append("0")
+        elif token == "1":
+            out.append("M")
         else:
-            value = values[token]
-        while peek() == "'":
-            take()
-            value = ~value & mask
-        return value
+            out.append(f"v[{token!r}]")
+        previous = token
+    return "(" + " ".join(out) + ") & M"
 
-    def product():
-        value = primary()
-        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")")):
-            if peek() in ("*", "&"):
-                take()
-            value &= primary()
-        return value
 
-    def exclusive():
-        value = product()
-        while peek() == "^":
-            take()
-            value ^= product()
-        return value
-
-    def either():
-        value = exclusive()
-        while peek() in ("+", "|"):
-            take()
-            value |= exclusive()
-        return value
-
-    return either()
+@functools.lru_cache(maxsize=None)
+def compile_function(function):
+    """A Liberty function as a Python function of its pin values and the mask of all patterns."""
+    return eval(f"lambda v, M: {python_function(function)}")
 
 
 class Signatures:
-    """Values of every net on the same random patterns of the leaves, for a functional comparison."""
+    """Values of every net on the same random patterns of the leaves, for a functional comparison. Nets of constants
+    hold their level on every pattern, and a tag draws another set of patterns."""
 
-    def __init__(self, netlist, functions, register_names, width):
+    def __init__(self, netlist, functions, register_names, width, constants=None, tag=None):
         self.netlist = netlist
         self.functions = functions
         self.register_names = register_names
         self.width = width
         self.mask = (1 << width) - 1
+        self.constants = constants or {}
+        self.tag = tag
         self.memo = {}
 
     def random(self, key):
         """Patterns of a leaf: half of them even, the rest in eighths of rising and falling density (1/8, 7/8,
         1/32, 31/32), so that wide conditions and counts near their ends also show."""
+        if self.tag is not None:
+            key = (self.tag, key)
         seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], "little")
         draw = random.Random(seed)
         part = self.width // 8
@@ -337,6 +335,8 @@ class Signatures:
         netlist = self.netlist
         if net in ("1'b0", "1'b1"):
             return self.mask if net == "1'b1" else 0
+        if net in self.constants:
+            return self.mask if self.constants[net] else 0
         if net in netlist.inputs:
             return self.random(("port", net))
         if net not in netlist.driver:
@@ -376,7 +376,7 @@ class Signatures:
             if function is None:
                 fail(f"{self.netlist.path}: no function for {master} pin {pin}")
             values = {input_pin: self.memo[input_net] for input_pin, input_net in inputs.items()}
-            self.memo[current] = evaluate(function, values, self.mask)
+            self.memo[current] = compile_function(function)(values, self.mask)
             stack.pop()
         return self.memo[net]
 
