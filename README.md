@@ -214,8 +214,6 @@ Open and listed:
   setting that holds the other wires.
 - No fix has used a spare flop, so joining one to the clock tree is
   untried.
-- `eco/spare_edits.py` repeats the netlist evaluator of `eco/cones.py` (the
-  patch scripts of run 18) instead of sharing it.
 - Releases 1.0 and 1.1 were not signed off again after the work on releases
   1.2 and 1.3: the four sign-offs take about three hours in a row, and the
   time went to the two new ones. Their RTL, bench, constraints, flow and
