@@ -11,6 +11,7 @@ CHECK_DIR ?= build/checks
 CHECK_PNR ?= $(if $(PNR_DIR),$(PNR_DIR),build/flow/pnr)
 CHECK_DESIGN ?= design.json
 CHECK_PLACED_DEF ?= $(CHECK_PNR)/2_place.def
+CHECK_UTILIZATION_TARGET ?= 0.52
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_MODELS := $(CHECK_KIT)/verilog/stdcell
 CHECK_TIMER = $(LAYOUT_COMMAND)
@@ -65,7 +66,7 @@ check-vt: $(CHECK_PNR)/6_final.def scripts/vt_mix.py | $(CHECK_DIR)
 
 # utilization of the placed core
 check-utilization: $(CHECK_PLACED_DEF) scripts/utilization.py | $(CHECK_DIR)
-	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) --def $< --report $(CHECK_DIR)/utilization.rpt \
+	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_LEF_ARGS) --def $< --target $(CHECK_UTILIZATION_TARGET) --report $(CHECK_DIR)/utilization.rpt \
 		> $(CHECK_DIR)/utilization.log 2>&1 || (grep -v "^\[INFO" $(CHECK_DIR)/utilization.log; exit 1)
 	cat $(CHECK_DIR)/utilization.rpt
 
