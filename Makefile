@@ -20,13 +20,14 @@ ECO3_SIGNOFF_CONFIG := signoff/cressida_rce_eco3.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all ci ci-function ci-eco-function ci-eco3-function ci-early signoff release signoff-spares release-spares clean
+.PHONY: all ci ci-function ci-eco-function ci-eco3-function ci-r2-function ci-r2-flow ci-r2-equiv ci-early signoff \
+	release signoff-spares release-spares clean
 
 all: flow-handoff
 
-# checks of every landing: sources, bench, mutants and coverage, the bench from random values, the flow through
-# placement, equivalence, constraints
-ci: ci-function ci-eco-function ci-eco3-function check-random-start flow-ci equiv ci-early
+# Checks of every landing: sources, bench, mutants and coverage of each release's copy, the bench from random values,
+# and release 2.0's flow through placement with its floorplan checks, equivalence and constraints.
+ci: ci-function ci-eco-function ci-eco3-function ci-r2-function check-random-start ci-r2-flow ci-r2-equiv ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
@@ -40,8 +41,17 @@ ci-eco-function: eco-source
 ci-eco3-function: eco3-source
 	signoff run $(ECO3_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco3_function
 
-ci-early: $(PNR_DIR)/2_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+# the function checks of release 2.0's own copy
+ci-r2-function: r2-source
+	signoff run $(R2_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/r2_function
+
+ci-r2-flow: r2-check r2-refused
+
+ci-r2-equiv: r2-source
+	@$(R2_FLOW) EQUIV_DIR=$(R2_DIR)/equiv_place equiv
+
+ci-early: r2-check
+	signoff run $(R2_SIGNOFF_CONFIG) --early $(R2_PNR)/2_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/r2_early
 
 # The whole sign-off of both releases, each on its routed block with the project's own checks and views: release
 # 1.0 with its own configuration, then release 1.1 (the patched copy) with the ECO's. SIGNOFF_FLAGS=--record renews

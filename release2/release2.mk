@@ -73,3 +73,102 @@ $(addprefix r2-trial-,$(R2_TRIALS)): r2-trial-%: r2-source
 		FLOW_SETTINGS="$(R2_SETTINGS) release2/trial_$*.tcl" FLOW_MACRO_SCRIPT=release2/macros.tcl \
 		FLOW_SPARE_SCRIPT=release2/spares.tcl flow-picture flow-groute \
 		$(R2_DIR)/trial_$*/flow/pnr/first_route_gcells.txt
+
+# the project's own checks on the routed layout, utilization against release 2.0's target
+R2_CHECK_VARS = $(R2_FLOW_VARS) CHECK_DIR=$(R2_DIR)/checks CHECK_DESIGN=$(R2_DESIGN) CHECK_UTILIZATION_TARGET=0.62
+
+.PHONY: r2-checks r2-checks-refused r2-views r2-views-commit r2-handoff r2-equiv r2-abstract r2-pin-order \
+	r2-spare-report r2-spare-report-refused r2-spare-edits r2-picture
+
+r2-checks: r2-flow
+	@$(MAKE) --no-print-directory $(R2_CHECK_VARS) checks
+
+r2-checks-refused: r2-flow
+	@$(MAKE) --no-print-directory $(R2_CHECK_VARS) checks-refused
+
+# Views, with the abstracts corrected as release 1.1's, and release 2.0's pin order, which must keep release 1.0's
+# edges and order while positions and layers change. The changes are listed for the controller top.
+R2_VIEWS := $(R2_DIR)/views
+R2_HANDOFF_RUN ?= 27_r2_signoff_record
+$(eval $(call abstract_correction,$(R2_VIEWS),$(R2_PNR)))
+R2_VIEWS_VARS = $(R2_CHECK_VARS) VIEWS_DIR=$(R2_VIEWS) HANDOFF_DIR=$(R2_DIR)/handoff HANDOFF_RUN=$(R2_HANDOFF_RUN) \
+	HANDOFF_LIBERTY=$(R2_VIEWS)/corrected_%.lib
+r2_pin_order_same = python3 eco/same_pin_order.py --committed views/pin_order.csv --built $(1) \
+	--columns pin,direction,edge,order
+
+r2-pin-order: r2-flow
+	@$(MAKE) --no-print-directory $(R2_VIEWS_VARS) pin-order
+	@$(call r2_pin_order_same,$(R2_VIEWS)/pin_order.csv) --changes $(R2_VIEWS)/pin_changes.csv
+
+r2-views: r2-flow
+	@$(MAKE) --no-print-directory $(R2_VIEWS_VARS) views-rules
+	@$(MAKE) --no-print-directory r2-pin-order
+
+# Copy the built rule report, pin order and pin changes over the committed ones, after a change that moves them.
+r2-views-commit: r2-views
+	cp $(R2_VIEWS)/rules.rpt views/rules_r2.rpt
+	cp $(R2_VIEWS)/pin_order.csv views/pin_order_r2.csv
+	cp $(R2_VIEWS)/pin_changes.csv views/pin_changes_r2.csv
+
+r2-handoff: r2-flow
+	@$(MAKE) --no-print-directory $(R2_VIEWS_VARS) handoff
+	@$(MAKE) --no-print-directory r2-pin-order
+
+r2-abstract: r2-flow
+	@$(MAKE) --no-print-directory $(R2_VIEWS_VARS) views-abstract
+
+# the final netlist against release 2.0's copy of the RTL, by the flow's own rule
+r2-equiv: r2-flow
+	@$(R2_FLOW) EQUIV_DIR=$(R2_DIR)/equiv EQUIV_NETLIST=$(R2_PNR)/6_final.v equiv
+
+# the spare report of release 2.0, and its refusal of a copy with an untied input and a joined output
+$(R2_DIR)/spare_report.txt: $(R2_PNR)/6_final.def scripts/spare_report.py
+	@$(SPARE_REPORT) --def $< --report $@.new > $(R2_DIR)/spare_report.log 2>&1 || (cat $(R2_DIR)/spare_report.log; exit 1)
+	@mv $@.new $@
+	@grep -E "^  ([0-9]+ spares|largest)|^SPARE REPORT" $@
+
+r2-spare-report: r2-flow
+	@$(MAKE) --no-print-directory $(R2_DIR)/spare_report.txt
+
+r2-spare-report-refused: r2-flow
+	@$(MAKE) --no-print-directory ECO2_DIR=$(R2_DIR) ECO2_PNR=$(R2_PNR) eco2-spare-report-refused
+
+# The metal-only edit writer on release 2.0: against release 2.0's own synthesis it must find nothing to change,
+# and against release 1.2's RTL, whose STATUS lacks the fix, it must map that change back onto release 2.0's spares.
+R2_EDITS_REFERENCE_12 := $(R2_DIR)/release12/flow/syn/$(FLOW_TOP).v
+$(R2_EDITS_REFERENCE_12): FORCE
+	@python3 eco/source.py --out $(R2_DIR)/release12/src --design $(R2_DIR)/release12/design.json $(ECO_PATCHES)
+	@$(MAKE) --no-print-directory FLOW_DESIGN=$(R2_DIR)/release12/design.json FLOW_BUILD_DIR=$(R2_DIR)/release12/flow flow-synth
+
+r2_spare_edits = python3 eco/spare_edits.py --layout $(R2_PNR)/6_final.v --def $(R2_PNR)/6_final.def --reference $(1) \
+	$(addprefix --lef ,$(FLOW_LEFS)) $(addprefix --liberty ,$(ECO3_LIBERTY)) --prefix r2_ --reach $(ECO3_REACH) \
+	--work $(R2_DIR)/$(2) --needs $(R2_DIR)/$(2)/needs.txt --out $(R2_DIR)/$(2)/edits.txt > $(R2_DIR)/$(2).log 2>&1 \
+	|| (cat $(R2_DIR)/$(2).log; exit 1)
+
+r2-spare-edits: r2-flow $(R2_EDITS_REFERENCE_12)
+	@mkdir -p $(R2_DIR)/edits_same $(R2_DIR)/edits_release12
+	@$(call r2_spare_edits,$(R2_FLOW_DIR)/syn/$(FLOW_TOP).v,edits_same)
+	@grep -E "^spare_edits: ([0-9]+ endpoints|[0-9]+ edits|nothing|after the edits)" $(R2_DIR)/edits_same.log
+	@$(call r2_spare_edits,$(R2_EDITS_REFERENCE_12),edits_release12)
+	@grep -E "^spare_edits: ([0-9]+ endpoints|mapped patch|[0-9]+ edits|after the edits)" $(R2_DIR)/edits_release12.log
+
+# picture of the routed layout with the spare clusters marked
+$(R2_PNR)/spares.png: $(R2_PNR)/6_final.def eco/spare_picture.tcl
+	@FLOW_BUILD=$(R2_PNR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/spare_picture.tcl \
+		> $(R2_PNR)/spare_picture.log 2>&1 || (tail -20 $(R2_PNR)/spare_picture.log; exit 1)
+	@grep -E "^picture" $(R2_PNR)/spare_picture.log
+
+r2-picture: r2-flow
+	@$(MAKE) --no-print-directory $(R2_PNR)/spares.png
+
+# The whole sign-off of release 2.0 on its routed block with the project's own checks and views. The frozen table
+# compares it with release 1.3's layout, which is built first. SIGNOFF_FLAGS=--record renews its record in
+# runs/signoff.csv.
+.PHONY: signoff-r2 release-r2
+R2_SIGNOFF_CONFIG := signoff/cressida_rce_r2.toml
+signoff-r2: eco3-flow r2-checks r2-views r2-spare-report
+	signoff run $(R2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/r2
+
+# the same with the sign-off's release bars and the hand-off
+release-r2: eco3-flow r2-checks r2-handoff r2-spare-report
+	signoff run $(R2_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/release_r2

@@ -28,6 +28,8 @@ set pin_layers_west_east {M4 M6}
 # M7 landings and the M8 straps stand twice as dense.
 set m7_strap_pitch 5.376
 set m8_strap_pitch 5.12
+# At that pitch an M8 strap of 1 um or more would need 1 um to the next, so the straps are 0.96 um wide.
+set m8_strap_width 0.96
 
 # spare cells
 # Clusters on a staggered lattice, each cell within 30 um of one, placed before the cells.
