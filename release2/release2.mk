@@ -93,12 +93,25 @@ R2_HANDOFF_RUN ?= 27_r2_signoff_record
 $(eval $(call abstract_correction,$(R2_VIEWS),$(R2_PNR)))
 R2_VIEWS_VARS = $(R2_CHECK_VARS) VIEWS_DIR=$(R2_VIEWS) HANDOFF_DIR=$(R2_DIR)/handoff HANDOFF_RUN=$(R2_HANDOFF_RUN) \
 	HANDOFF_LIBERTY=$(R2_VIEWS)/corrected_%.lib
-r2_pin_order_same = python3 eco/same_pin_order.py --committed views/pin_order.csv --built $(1) \
+# The supply pins follow the M9 straps, whose number falls with the die, so only the signal pins, those on the
+# four edges, are compared.
+r2_pin_order_same = grep -v ",area," views/pin_order.csv > $(R2_VIEWS)/pin_order_edges_committed.csv && \
+	grep -v ",area," $(1) > $(1:.csv=_edges.csv) && \
+	python3 eco/same_pin_order.py --committed $(R2_VIEWS)/pin_order_edges_committed.csv --built $(1:.csv=_edges.csv) \
 	--columns pin,direction,edge,order
 
 r2-pin-order: r2-flow
 	@$(MAKE) --no-print-directory $(R2_VIEWS_VARS) pin-order
 	@$(call r2_pin_order_same,$(R2_VIEWS)/pin_order.csv) --changes $(R2_VIEWS)/pin_changes.csv
+
+# The comparison must refuse release 2.0's pin order with two pins swapped.
+.PHONY: r2-pin-order-refused
+r2-pin-order-refused: r2-pin-order
+	@python3 eco/same_pin_order.py --swap-copy $(R2_VIEWS)/pin_order.csv $(R2_VIEWS)/pin_order_swapped.csv
+	@status=0; $(call r2_pin_order_same,$(R2_VIEWS)/pin_order_swapped.csv) > $(R2_VIEWS)/pin_order_swapped.log 2>&1 \
+		|| status=$$?; if [ $$status -eq 1 ]; then tail -1 $(R2_VIEWS)/pin_order_swapped.log; \
+		echo "pin order comparison: refused a swapped pin order as it should be"; \
+	else cat $(R2_VIEWS)/pin_order_swapped.log; echo "pin order comparison: ended with $$status on a swapped pin order"; exit 1; fi
 
 r2-views: r2-flow
 	@$(MAKE) --no-print-directory $(R2_VIEWS_VARS) views-rules
@@ -131,12 +144,19 @@ r2-spare-report: r2-flow
 	@$(MAKE) --no-print-directory $(R2_DIR)/spare_report.txt
 
 r2-spare-report-refused: r2-flow
-	@$(MAKE) --no-print-directory ECO2_DIR=$(R2_DIR) ECO2_PNR=$(R2_PNR) eco2-spare-report-refused
+	@mkdir -p $(R2_CASES)
+	@python3 tests/cases/spare_joined.py $(R2_PNR)/6_final.def $(R2_CASES)/spare_joined.def
+	@status=0; $(SPARE_REPORT) --def $(R2_CASES)/spare_joined.def > $(R2_CASES)/spare_joined.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL: input .* is open" $(R2_CASES)/spare_joined.log \
+		&& grep -q "^FAIL: output .* is connected" $(R2_CASES)/spare_joined.log; then \
+		grep "^FAIL" $(R2_CASES)/spare_joined.log; echo "spare report: refused as it should be"; \
+	else tail -5 $(R2_CASES)/spare_joined.log; echo "spare report: ended with $$status on an untied input and a joined output"; exit 1; fi
 
 # The metal-only edit writer on release 2.0: against release 2.0's own synthesis it must find nothing to change,
 # and against release 1.2's RTL, whose STATUS lacks the fix, it must map that change back onto release 2.0's spares.
 R2_EDITS_REFERENCE_12 := $(R2_DIR)/release12/flow/syn/$(FLOW_TOP).v
-$(R2_EDITS_REFERENCE_12): FORCE
+.PHONY: r2-release12-synth
+r2-release12-synth:
 	@python3 eco/source.py --out $(R2_DIR)/release12/src --design $(R2_DIR)/release12/design.json $(ECO_PATCHES)
 	@$(MAKE) --no-print-directory FLOW_DESIGN=$(R2_DIR)/release12/design.json FLOW_BUILD_DIR=$(R2_DIR)/release12/flow flow-synth
 
@@ -145,10 +165,16 @@ r2_spare_edits = python3 eco/spare_edits.py --layout $(R2_PNR)/6_final.v --def $
 	--work $(R2_DIR)/$(2) --needs $(R2_DIR)/$(2)/needs.txt --out $(R2_DIR)/$(2)/edits.txt > $(R2_DIR)/$(2).log 2>&1 \
 	|| (cat $(R2_DIR)/$(2).log; exit 1)
 
-r2-spare-edits: r2-flow $(R2_EDITS_REFERENCE_12)
+r2-spare-edits: r2-flow r2-release12-synth
 	@mkdir -p $(R2_DIR)/edits_same $(R2_DIR)/edits_release12
-	@$(call r2_spare_edits,$(R2_FLOW_DIR)/syn/$(FLOW_TOP).v,edits_same)
-	@grep -E "^spare_edits: ([0-9]+ endpoints|[0-9]+ edits|nothing|after the edits)" $(R2_DIR)/edits_same.log
+	@status=0; python3 eco/spare_edits.py --layout $(R2_PNR)/6_final.v --def $(R2_PNR)/6_final.def \
+		--reference $(R2_FLOW_DIR)/syn/$(FLOW_TOP).v $(addprefix --lef ,$(FLOW_LEFS)) $(addprefix --liberty ,$(ECO3_LIBERTY)) \
+		--prefix r2_ --reach $(ECO3_REACH) --work $(R2_DIR)/edits_same --needs $(R2_DIR)/edits_same/needs.txt \
+		--out $(R2_DIR)/edits_same/edits.txt > $(R2_DIR)/edits_same.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^spare_edits: FAILED: no endpoint differs" $(R2_DIR)/edits_same.log; then \
+		grep -E "^spare_edits: ([0-9]+ endpoints|FAILED)" $(R2_DIR)/edits_same.log; \
+		echo "spare edits: nothing to change against release 2.0's own synthesis, as it should be"; \
+	else tail -5 $(R2_DIR)/edits_same.log; echo "spare edits: ended with $$status against release 2.0's own synthesis"; exit 1; fi
 	@$(call r2_spare_edits,$(R2_EDITS_REFERENCE_12),edits_release12)
 	@grep -E "^spare_edits: ([0-9]+ endpoints|mapped patch|[0-9]+ edits|after the edits)" $(R2_DIR)/edits_release12.log
 
