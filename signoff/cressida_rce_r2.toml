@@ -95,6 +95,11 @@ reason = "DRAM tag bits 10 to 8 carry no information for any destination"
 committed = "views/rules_r2.rpt"
 built = "build/r2/views/rules.rpt"
 
+# release 2.0's own pin order, the view that chip integration places the block by
+[[rebuilt]]
+committed = "views/pin_order_r2.csv"
+built = "build/r2/views/pin_order.csv"
+
 # the bounds of release 1.1, under the conditions of the specification, section Known limits
 [[goal]]
 figure = "bench_max_flush_cycles"
