@@ -4,7 +4,8 @@ Runs
 Each row is one run that decided something. Setup and TNS are at the slow
 corner (SS) in the functional mode, hold is the worst of SS and FF, in ps.
 The record of each run names its commit and has the report lines. Runs 18
-and up are of release 1.1, run 23 of release 1.2, run 24 of release 1.3, and run 25 of both.
+and up are of release 1.1, run 23 of release 1.2, run 24 of release 1.3, run 25 of both, and run 26 of
+release 2.0 (a partial sign-off of its development build).
 
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
 Run  Record                      Stage         Setup WNS   TNS      Hold    Overflow  DRC     Area (um2)
@@ -34,4 +35,5 @@ Run  Record                      Stage         Setup WNS   TNS      Hold    Over
 23   23_eco2_signoff_record      sign-off      +7.2        0        +12.1   0         0       23,841
 24   24_eco3_signoff_record      sign-off      +7.4        0        +12.1   0         0       23,841
 25   25_release_1_2_1_3          sign-off      +7.2, +7.4  0        +12.1   0         0       23,841
+26   26_r2_trials                final         +7.6        0        +12.5   0         0       23,718
 ===  ==========================  ============  ==========  =======  ======  ========  ======  ================
