@@ -18,7 +18,8 @@ behavior. The block is built flat as one level, ``cressida_rce``, on ASAP7 at
 1.0 GHz, with 12 SRAM macros and about 38,200 standard cells. There is no
 hardened partition, so the timing of the block is its flat timing.
 
-This document describes release 1.3 of the block.
+This document describes release 1.3 of the block, and release 2.0, which
+carries release 1.3's function in a smaller layout.
 
 Releases
 --------
@@ -34,6 +35,8 @@ Releases
    1.2      run 23, commit 021ec00      run 25, commit 5af2d63        spare cells
    1.3      run 24, commit 6c8dab2      run 25, commit 5af2d63        ``STATUS.no_refill`` and ``ID``
                                                                       0x52434502, in metal only
+   2.0      run 27, commit given in     run 28, commit given in       release 1.3's function laid out
+            the README                  the README                    anew in a smaller die
    =======  ==========================  ============================  ==================================
 
 Release 1.1 is signed off by its release run, run 22, which gave SIGNOFF
@@ -42,8 +45,8 @@ PASS for both releases with the release bars from a fresh clone at commit
 bound of section `Host stall bound`_. Commit 15702f7 differs from 75bcb31
 in the bench patch, the sign-off configuration of release 1.1 with its
 faults, the pipeline model of release 1.1, the patch scripts of run 18, the
-DRC window script, documents and run records. Later commits add releases
-1.2 and 1.3 and change nothing of release 1.1 but the form of the abstract
+DRC window script, documents and run records. The commits that add releases
+1.2 and 1.3 change nothing of release 1.1 but the form of the abstract
 correction rules in its make include. The layout of release 1.1 is the same
 as in run 19.
 
@@ -63,8 +66,8 @@ its ports, pins, pin order and outline equal those of release 1.0.
 
 Releases 1.2 and 1.3 are signed off by their release run, run 25, which
 gave SIGNOFF PASS for both with the release bars from a fresh clone at
-commit 5af2d63 and met the records of runs 23 and 24. Later commits change
-only documents and run records.
+commit 5af2d63 and met the records of runs 23 and 24. The commits after it
+up to the work on release 2.0 change only documents and run records.
 
 Release 1.2 is release 1.1 with spare cells (section `Spare cells`_). A
 scripted stage adds them to release 1.1's routed database, so that its RTL,
@@ -102,6 +105,48 @@ meant the bit to stay off that adder, whose path was among release 1.0's
 worst. The path from the ring node's address register to bit 4 of the read
 data, a crossing with a 1,000 ps bound, is now the closest to its limit in
 the scan shift mode.
+
+Release 2.0 carries release 1.3's function in a smaller die. It is
+synthesized, placed and routed anew in a die of 38,176 um2, 14.6% less than
+the 44,694 um2 of releases 1.0 to 1.3 (run 26). ``LOCK_ENTRIES`` stays 48
+and no function is cut, so the ports, the registers, ``ID`` and the behavior
+are those of release 1.3.
+
+Release 2.0 has its own copy of the sources and its own design description,
+which ``make r2-source`` writes into ``build/r2``. The copy is release 1.0's
+sources with the patches of releases 1.1 and 1.3 applied, followed by
+release 2.0's own patches (``release2/*.patch``). There are none, since
+release 2.0 makes no RTL change for timing, and so no register is retimed.
+The bench is release 1.3's. The bench, mutants, coverage, the ``rtl`` check
+and the faults of releases 1.1 and 1.3 run on this copy, so they judge the
+RTL that is built.
+
+The layout runs the stages of the released flow, with these parts of
+release 2.0's own, brought in by its make include
+(``release2/release2.mk``):
+
+- settings (``release2/settings.tcl``), read after the flow's own, which
+  replace the outline, the utilization target and limit, the pin channel,
+  the layers of the west and east pins, the grid pitches and the spare
+  lattice,
+- a macro script (``release2/macros.tcl``), which also places the arranged
+  macros of the trials,
+- a stage of spare cells (``release2/spares.tcl``) between the power grid
+  and the rules.
+
+Section `Release 2.0 layout`_ derives the outline and gives the places of
+macros, pins, grid and spares. The sign-off configuration of release 2.0
+includes the block's locked limits and release 2.0's goals on die area,
+power and drop, carries release 1.3's goals, builds the faults of releases
+1.1 and 1.3 through release 2.0's copy, and checks that the ports and the
+pin order of release 1.3 are kept.
+
+Releases 1.0 to 1.3 still build from the same checkout. The work on release
+2.0 changed scripts that they share, such as the pin, grid and scan stages,
+the floorplan check and the spare edit writer, with the settings of releases
+1.0 to 1.3 left at their values. Releases 1.0 to 1.3 are therefore signed
+off again from a clean clone at commit d90949a (run 29). The README gives
+the results of runs 27 to 29.
 
 Units
 -----
@@ -1085,10 +1130,10 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The core is a rectangle of height to width 4:3, with the long edges west and
-east, sized for 52% utilization of standard cells and macros at the first
-placement. The outline was sized in run 10 from the frozen netlist, in these
-steps:
+In releases 1.0 to 1.3 the core is a rectangle of height to width 4:3, with
+the long edges west and east, sized for 52% utilization of standard cells
+and macros at the first placement. The outline was sized in run 10 from the
+frozen netlist, in these steps:
 
 1. The area of the synthesized cells, the growth of each flop into its scan
    twin, and the area of the macros were added.
@@ -1124,14 +1169,15 @@ failing test or a review finding asked for it: its assertions wait for the
 first reset and check array indexes and the reasoning behind surviving
 mutants, and the command arbiter keeps repack reads behind older front-end
 writes (commit 89c8fcc, run 15). The flow settings hold the die and core at these
-figures, so a later netlist, such as an ECO or a derivative, keeps the die,
-the core and every macro origin. The floorplan stage reports the
+figures, so a later netlist, such as an ECO, keeps the die, the core and
+every macro origin, unless its release replaces those settings as release
+2.0 does. In releases 1.0 to 1.3 the floorplan stage reports the
 utilization that the netlist gives in this core and stops above 55%, since
 the placed design is held within 3 points of 52%. The outline of run 13,
 built with the fixed settings, equals that of run 10. The margin of 2.16 um
 is a whole number of rows and of M4 and M5 pitches, and the row count of 4
 more than a multiple of 8 puts the pins of the north macros on M4 tracks
-too. Standard cells fill only about 27% of the
+too. In releases 1.0 to 1.3 standard cells fill only about 27% of the
 core area outside the macros. The rest is left for the two buses, the
 padding and the reserved tracks.
 
@@ -1146,8 +1192,8 @@ macros by query, with these rules:
 - The eight metadata macros sit in the west half, ways 0 and 1 flush with
   the south edge of the core and ways 2 and 3 flush with the north edge, with
   their address pins toward the middle band.
-- The two banks of a way face each other across a pin channel of 8 um,
-  rounded up to the macro grid of 0.048 um in x.
+- The two banks of a way face each other across a pin channel, 8 um in
+  releases 1.0 to 1.3, rounded up to the macro grid of 0.048 um in x.
 - Neighboring pairs stand back to back, where no macro has pins. Their M4
   obstructions cover the whole macro and count as wide metal, so the pairs
   stand at least 0.072 um apart, rounded up to the grid.
@@ -1157,7 +1203,7 @@ macros by query, with these rules:
   blocked for cells. The cells that drive and take the macro pins sit at the
   mouth of each channel in the middle band.
 
-.. table:: Macro origins in die coordinates, in um, from the final DEF of the layout run on the netlist of synthesis with ``LOCK_ENTRIES`` 48
+.. table:: Macro origins of releases 1.0 to 1.3 in die coordinates, in um, from the final DEF of the layout run on the netlist of synthesis with ``LOCK_ENTRIES`` 48
 
    ======================  =========  =========  ===========
    Instance                x          y          Orientation
@@ -1197,8 +1243,9 @@ Pins
    south     0
    ========  ======  ====================================================
 
-The west and east pins use M4 and lie within the middle band, two tracks
-apart. ``core_clk`` and ``core_rst_n`` sit at the middle of the west edge.
+The west and east pins lie within the middle band, two tracks apart on
+their layer, which is M4 in releases 1.0 to 1.3. ``core_clk`` and
+``core_rst_n`` sit at the middle of the west edge.
 The pin script pairs the west and east ports of each interface slot by slot,
 so each bit of a bus has its west pin and its east pin at the same height,
 and the buses run straight across. The read buses take the south half of the
@@ -1212,7 +1259,7 @@ reserved track. The integration notes give the exact place of every pin.
 Power grid
 ~~~~~~~~~~
 
-.. table::
+.. table:: Grid of releases 1.0 to 1.3
 
    =========  ===========  ==============================================
    Layer      Direction    Use
@@ -1275,17 +1322,19 @@ Spare cells
 ~~~~~~~~~~~
 
 From release 1.2 the block carries spare cells, so that a later fix can be
-made by changing metal and vias only. A scripted stage adds them to release
-1.1's routed database (``eco/spare_cells.tcl``) and moves no cell of it.
+made by changing metal and vias only. In release 1.2 a scripted stage adds
+them to release 1.1's routed database (``eco/spare_cells.tcl``) and moves no
+cell of it.
 
 Clusters sit near the points of a staggered grid over the core: rows of
 points 21 um apart, the points of a row 42 um apart, and every other row
 shifted by 21 um. The diamonds of 21 um Manhattan radius around the points
 tile the core. A point with no free row within 10.5 um lies over a macro and
-gets no cluster, and its neighbors cover the rows around it. The grid gives
-36 clusters, and the largest distance from any point of the standard-cell
-area to a cluster is 28.4 um, under the 30 um that a fix may have to reach.
-Each cluster holds 15 spares, RVT like most of the logic:
+gets no cluster, and its neighbors cover the rows around it. In releases 1.2
+and 1.3 the grid gives 36 clusters, and the largest distance from any point
+of the standard-cell area to a cluster is 28.4 um, under the 30 um that a
+fix may have to reach. Each of their clusters holds 15 spares, RVT like most
+of the logic:
 
 .. table::
 
@@ -1316,7 +1365,9 @@ to a nearby leaf of the tree. Spares are named
 ``spare_<cluster>_<type>_<n>``, such as ``spare_c07_nand2_1``, and the tie
 cells ``spare_<cluster>_tielo_0`` and ``spare_<cluster>_tiehi_0``. They are
 placed, fixed and marked do-not-touch, so that no repair, resize or removal
-touches them.
+touches them. Release 2.0 places its spares before the other cells, in 29
+clusters of 19 spares with more NAND2, NOR2 and inverters (section `Spare
+cells and scan of release 2.0`_).
 
 The padding rule applies to the spares. The AOI22 and the flop have five
 signal pins, so each gets a free site on each side. The routed database does
@@ -1336,6 +1387,285 @@ net ends on clock gates. The nets below the gates may use M2 to M7. The mean
 insertion delay to the port registers is 350 ps within 30 ps at the slow
 corner, so the block balances with its neighbors. A short tree is padded at
 the root. Skew is at most 80 ps.
+
+Release 2.0 layout
+~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps the topology of release 1.0 in a smaller outline, with
+the rules of the subsections above except where this one says otherwise.
+Its figures come from its floorplan stage and first layout (run 26), a
+development build.
+
+Outline of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+The die may take at most 39,000 um2, and the core keeps the shape of about
+4:3 with the long edges west and east. The width follows from the macros,
+not from a utilization figure, and the outline is derived in these steps:
+
+1. The eight metadata macros stay in the west half, so the two pairs of each
+   row must end west of the die middle. From the core edge at 2.16 um, four
+   macros 16.72 um wide, two pin channels of 7.7 um and the gap of 0.072 um
+   between the pairs end at x 84.5 um.
+2. The core is 164.808 um wide (3,052 sites), which puts the die middle at
+   x 84.6 um, just east of the pairs.
+3. The core has 820 rows (221.400 um), 4 more than a multiple of 8 as in
+   release 1.0, so that the pins of the north macros still lie on M4
+   tracks. Height over width is 1.343, within 1% of 4:3.
+4. The die adds the margin of 2.16 um on each side, as before.
+
+.. table:: Outline of release 2.0 from its settings and floorplan stage (run 26)
+
+   ===========================  =============================================
+   Figure                       Value
+   ===========================  =============================================
+   Core                         164.808 um (3,052 sites) by 221.400 um
+                                (820 rows)
+   Die                          169.128 um by 225.720 um, 38,176 um2
+   Die of releases 1.0 to 1.3   183.924 um by 243.000 um, 44,694 um2
+   Area saved                   14.6%
+   Height over width            1.343
+   Planned utilization          61.5%, target 62%, limit 65%
+   Macro rows                   53.4 um apart (70.7 um in releases 1.0 to
+                                1.3)
+   Middle band within halos     49.4 um, y 88.16 to 137.56 um
+   ===========================  =============================================
+
+The planned utilization is the floorplan stage's own figure, as in release
+1.0: the synthesized cells, their growth into scan twins and the macros,
+over the core area. It is 61.5% in this core, where releases 1.0 to 1.3 are
+sized for 52%. The settings give a target of 62% (``core_utilization``
+0.62), and the stage stops above 65% (``utilization_limit`` 0.65), since the
+placed design is held within 3 points of the target. The project's
+utilization check (``scripts/utilization.py``) measured 63.3% on the placed
+DEF (run 26). Release 2.0 leaves the starting utilization of 52% on purpose,
+to recover area, and releases 1.0 to 1.3 keep it.
+
+Macros of release 2.0
+^^^^^^^^^^^^^^^^^^^^^
+
+The macros follow the rules of section `Macros`_, with a pin channel of
+7.7 um in place of 8 um. The first routes of release 1.0 overflowed over the
+macros, not in the channels, and its rip-up cleared them (run 13), so the
+channel could give up 0.3 um to keep both pairs of each row in the west
+half. The macro script places the arrangement that the setting
+``macro_arrangement`` names, ``release10`` for the release (section
+`Trials of release 2.0`_).
+
+.. table:: Macro origins of release 2.0 in die coordinates, in um (run 26)
+
+   ======================  =========  =========  ===========
+   Instance                x          y          Orientation
+   ======================  =========  =========  ===========
+   ``u_way0_bank0``        2.160      2.160      MY
+   ``u_way0_bank1``        26.592     2.160      R0
+   ``u_way1_bank0``        43.392     2.160      MY
+   ``u_way1_bank1``        67.824     2.160      R0
+   ``u_way2_bank0``        2.160      139.560    R180
+   ``u_way2_bank1``        26.592     139.560    MX
+   ``u_way3_bank0``        43.392     139.560    R180
+   ``u_way3_bank1``        67.824     139.560    MX
+   ``u_pool_even``         88.560     181.560    R180
+   ``u_pool_odd``          104.640    181.560    MX
+   ``u_stage_a``           125.760    2.160      MY
+   ``u_stage_b``           150.192    2.160      R0
+   ======================  =========  =========  ===========
+
+The DEF writes these orientations as FN, N, S and FS. Ways 0 and 1 and the
+staging pair are flush with the south edge of the core, ways 2 and 3 and
+the pool pair with the north edge. The pool pair stands 4 um east of the
+way 3 pair, and the staging pair in the south-east corner.
+
+Pins of release 2.0
+^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 keeps release 1.0's port list and pin order, so every pin keeps
+its edge and its place in the order along that edge, and the controller top
+changes only positions and layers. The west and east columns hold 599 rows
+of pins, which span about 57 um at two M4 tracks apart. The middle band of
+release 2.0 is 49.4 um within the halos, so M4 alone does not fit. A band
+tall enough for M4 alone would add about 8 um to the die height and take the
+die over its limit of 39,000 um2.
+
+The pin script (``flow/pins.tcl``) therefore places the west and east pins
+on the layers of the setting ``pin_layers_west_east``, M4 and M6 in release
+2.0, by these rules:
+
+- On M4 every second track, counted from the middle track, is a place.
+- On M6 every second track is a place, on the odd tracks, which are never
+  reserved. The tracks of the M6 supply wires are left free.
+- The places of both layers are merged by height, nearest the middle first,
+  and ``core_clk`` takes the middle track of M4.
+
+M4 and M6 together need 33.6 um. Pins stand at least two tracks apart on
+each layer. Where the places run out, the stage stops with the error "west
+and east pins do not fit ... at 2 tracks apart" and never falls to one
+track. ``make r2-pins-refused`` runs the pin stage with M4 alone on release
+2.0's outline and passes only on that error.
+
+.. table:: Pins of release 2.0 (run 26)
+
+   ========  ======  ==============  ===============================
+   Edge      Pins    Layers          Span
+   ========  ======  ==============  ===============================
+   west      589     344 on M4,      y 97.692 to 130.812 um
+                     245 on M6
+   east      597     349 on M4,      y 97.404 to 131.004 um
+                     248 on M6
+   north     266     M5              x 115.020 to 140.460 um
+   south     0
+   over all  15      M9              7 ``VDD`` and 8 ``VSS`` stripes
+   ========  ======  ==============  ===============================
+
+A west pin and its east pin still stand at the same height, and
+``core_clk`` sits at the middle of the west edge (y 112.86 um). The north
+pins start 2 um east of the pool pair, as before. The die carries 15 supply
+stripes where releases 1.0 to 1.3 carry 17, because their number follows
+the die width.
+
+Release 2.0's pin order is a view of its own, ``views/pin_order_r2.csv``,
+beside release 1.0's. ``make r2-pin-order`` holds it equal to release 1.0's
+in pin, direction, edge and order for the signal pins of the four edges. It
+leaves out the supply stripes, whose number falls with the die, and ``make
+r2-pin-order-refused`` sees it refuse a copy with two pins swapped.
+``views/pin_changes_r2.csv`` lists each signal pin whose layer or place
+differs from release 1.0's, with the old and the new layer, x and y. In run
+26 these were 1,450 of the 1,452 signal pins. ``make r2-views-commit``
+writes both views from the final DEF.
+
+Power grid of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grid keeps its layers and widths, except for the landings on M6 and M7
+and the M8 straps, which stand twice as dense:
+
+.. table:: Grid of release 2.0 where it differs
+
+   =====  ===================================  ===================================
+   Layer  Releases 1.0 to 1.3                  Release 2.0
+   =====  ===================================  ===================================
+   M6     minimum-width wires, a VDD and VSS   the same, a pair every 5.12 um
+          pair every 10.24 um
+   M7     minimum-width wires, a pair every    the same, a pair every 5.376 um
+          10.752 um
+   M8     straps 1.6 um wide, a pair every     straps 0.96 um wide, a pair every
+          10.24 um                             5.12 um
+   =====  ===================================  ===================================
+
+M3, M5 over the cells (10.752 um), M5 over each macro (2.688 um) and M9
+(1.6 um every 21.504 um) are unchanged. The drop of releases 1.1 to 1.3 was
+largest at the macros, 2.11% on ``VDD`` at the pool macros and 2.01% on
+``VSS``. It arose in the thin M6 and M7 landings between the M8 straps and
+the macros' M5 straps, while no cell dropped more than 6.9 mV (runs 24 and
+25). Release 2.0 puts the same macro power into a smaller area, so those
+landings and the M8 straps above them are doubled. At a pitch of 5.12 um an
+M8 strap of 1 um or more would need 1 um to its neighbor by the M8 spacing
+table, and the first route showed those markers, so the straps are 0.96 um
+wide.
+
+The sign-off's power check needs routed nets, and at the first placement it
+stops with "extraction found no routed net". The first drop map was
+therefore read on the first routed database. With the power of the bench's
+workload, that layout dropped 0.883% (6.18 mV) on ``VDD`` and 0.805%
+(5.63 mV) on ``VSS``, worst at the input buffers of the east edge, not at
+the macros (run 26). The block's share of the 2.5% per rail stays 2.11% on
+``VDD`` and 2.01% on ``VSS`` (integration notes, section Power), and the
+sign-off of release 2.0 holds the drop at most 2.11% by a goal.
+
+Spare cells and scan of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 places its spare cells before global placement, in a stage
+between the power grid and the rules (``release2/spares.tcl``), where
+release 1.2 added them to a routed database. The placer places the other
+cells around them, and the rule checker and the router see them like any
+other cell. Every spare is fixed and
+marked do-not-touch, as are the tie nets, which the router routes with the
+rest. The lattice is release 1.2's, with a radius of 21 um and every other
+row shifted, and the stage itself checks that every row site lies within
+30 um of a cluster. The die is smaller and the macros take more of it, so
+the lattice gives 29 clusters.
+
+The fix of release 1.3 needed 14 NAND2, 7 NOR2 and 7 inverters and found
+NAND2 the scarcest, so each cluster of release 2.0 carries more of these:
+
+.. table::
+
+   ==========================  ===========  ==============  ===============
+   Cell                        Release 2.0  Releases 1.2,   Inputs tied
+                                            1.3
+   ==========================  ===========  ==============  ===============
+   NAND2x1                     4            2               low
+   NOR2x1                      3            2               high
+   INVx1                       3            2               low
+   BUFx2                       1            1               low
+   AND2x2                      1            1               low
+   OR2x2                       1            1               high
+   AOI21x1                     1            1               low
+   OAI21x1                     1            1               high
+   AOI22x1                     1            1               low
+   XOR2x2                      1            1               low
+   XNOR2x2                     1            1               low
+   SDFHx1 (the register type)  1            1               low, clock too
+   TIELOx1, TIEHIx1            1 each       1 each          ties the rest
+   ==========================  ===========  ==============  ===============
+
+The placer pads only the cells that it moves, so each pin-dense spare (the
+AOI22 and the flop) gets a hard placement blockage of one site on each side.
+A spare whose M2 or M3 shapes meet the supply straps, which happens to the
+flop, is moved by the stage to the next free place. ``make r2-spare-report``
+found 29 clusters and 551 spares, 1.08% of the 50,855 other standard cells,
+with the farthest point of the standard-cell area 27.47 um from a cluster,
+under the 30 um (run 26). The 29 clusters also hold 58 tie cells.
+
+``make r2-spare-edits`` runs the edit writer of release 1.3
+(``eco/spare_edits.py``) on release 2.0, without applying its edits to any
+layout. Against release 2.0's own synthesis it finds no endpoint that
+differs. Against release 1.2's RTL, which lacks the fix of release 1.3, it
+maps that change back onto 8 spares (an AOI22, 4 inverters, 2 NAND2 and an
+OAI21) with 44 edits, all 16,999 endpoints agree and the 3 patched ones are
+proved (run 26). That run found that the writer read the mapper's one-bit
+constants only in binary form, which commit 11d0967 fixed.
+
+The spare flops' clocks are tied, so scan stitching and the chain check
+leave out the flops whose names match the setting ``spare_pattern``
+(``spare_*``). The 14,295 scan flops form 64 chains of 117 to 226 flops,
+and the floorplan check reports that none of the 29 spare flops lies on a
+chain (run 26).
+
+Trials of release 2.0
+^^^^^^^^^^^^^^^^^^^^^
+
+Three macro arrangements were judged at placement and at the first global
+route, each with its placement picture, the M6 congestion map of its first
+global route and its worst paths (run 26):
+
+- ``release10``, release 1.0's arrangement, as above,
+- ``staging_north``, with the staging pair in the north-east corner north
+  of the east pins, the allocator pair on the south edge east of the
+  metadata pairs, and the north pins starting east of the metadata pairs,
+- ``bank_pairs``, with bank 0 of ways 0 and 1 facing each other across one
+  channel and bank 1 across the next, and likewise ways 2 and 3 in the north
+  row.
+
+``make r2-trial-staging_north`` and ``make r2-trial-bank_pairs`` build the
+other two through the first global route, each in a folder of its own. The
+overflow below is that of the router's first routes, before rip-up.
+
+.. table:: Overflow of the first routes
+
+   ===============================  ============  ===============
+   Arrangement                      Tracks        Gcell edges
+   ===============================  ============  ===============
+   ``release10``                    1,728         640
+   ``staging_north``                7,494         2,889
+   ``bank_pairs``                   3,651         3,150
+   release 1.0 (run 13)             5,899         2,180
+   ===============================  ============  ===============
+
+``release10`` was chosen. It has the least overflow, it needed no SLVT cell
+at placement, and the floorplan check of release 1.0's topology holds for it
+unchanged.
 
 Timing budgets
 --------------
