@@ -11,18 +11,19 @@ interface specification, and the design in the specification.
 Release
 -------
 
-This is release 1.3 of the block, at commit 5af2d63. Release 1.2 added
-540 spare cells in 36 clusters to release 1.1's routed block, and release
-1.3 made its first fix on them in metal and vias alone: ``STATUS`` bit 4,
-``no_refill``, and ``ID`` 0x52434502 (specification, section Releases, and
-the interface specification). Neither release moved a cell of the one
+These notes cover release 1.3 of the block, at commit 5af2d63, and release
+2.0, which carries its function in a smaller die (section `Release 2.0`_).
+Release 1.2 added 540 spare cells in 36 clusters to release 1.1's routed
+block, and release 1.3 made its first fix on them in metal and vias alone:
+``STATUS`` bit 4, ``no_refill``, and ``ID`` 0x52434502 (specification,
+section Releases, and the interface specification). Neither release moved a cell of the one
 before it, and both keep release 1.0's ports, pins, pin order and outline.
 Their sign-offs of record (run 23 at commit 021ec00 and run 24 at
 6c8dab2) and their release run from a fresh clone (run 25 at 5af2d63) gave
 SIGNOFF PASS, the last with the release bars. The README lists every target against its measured figure and
 what stays open.
 
-What changes for the top, against release 1.1 (run 19):
+What release 1.3 changes for the top, against release 1.1 (run 19):
 
 - The pin order, the outline, the pin shapes and the macro places are
   unchanged, so ``views/pin_order.csv`` still holds.
@@ -45,10 +46,42 @@ Release 1.1 (sign-off of record run 19 at commit 75bcb31, release run 22 at
 commit 15702f7) and release 1.0 (run 16 at commit 35813c6, release run 17
 at commit 58c9a11) still build from the same checkout.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 has release 1.3's ports, registers, ``ID`` (0x52434502) and
+behavior. It is synthesized, placed and routed anew in a die of 169.128 um
+by 225.720 um, 38,176 um2 against the 44,694 um2 of releases 1.0 to 1.3,
+with its core 2.16 um inside the die on every side, 164.808 um by
+221.400 um (run 26). The specification derives the outline and gives the
+layout in section Release 2.0 layout. Its sign-off of record is run 27 and
+its release run is run 28, and the README gives their commits and results.
+
+What release 2.0 changes for the top, against release 1.3:
+
+- Every signal pin keeps its edge and its place in the order along that
+  edge, but moves, since the die is smaller. The west and east pins now lie
+  on M4 and M6, and the north pins stay on M5 (section `Outline and pin
+  sides`_).
+- ``views/pin_order_r2.csv`` is release 2.0's pin order, and
+  ``views/pin_order.csv`` stays that of releases 1.0 to 1.3.
+  ``views/pin_changes_r2.csv`` lists each signal pin whose layer or place
+  changed, with its old and its new layer, x and y. ``make
+  r2-views-commit`` writes both from the final DEF.
+- The supply pins are 15 M9 stripes, where releases 1.0 to 1.3 have 17.
+- The layout is new, so the database, GDS, DEF, LEF abstract, netlist,
+  parasitics and timing abstracts are all new, and a top that takes release
+  2.0 needs new masks of the block on every layer.
+- The timing abstracts are corrected by the same script as release 1.1's
+  (section `Timing abstracts`_).
+- The block keeps its share of the static IR drop, and its power goal is
+  45.6 mW at TT (section `Power`_).
+
 Hand-off views
 --------------
 
-``make eco3-handoff`` gathers the routed block of release 1.3 and its views
+``make r2-handoff`` gathers the routed block of release 2.0 and its views
+in ``build/r2/handoff``, ``make eco3-handoff`` those of release 1.3
 in ``build/eco3/handoff``, ``make eco2-handoff`` those of release 1.2 in
 ``build/eco2/handoff``, ``make eco-handoff`` those of release 1.1 in
 ``build/eco/handoff``, and ``make handoff`` those of release 1.0 in
@@ -102,6 +135,17 @@ equal to the ones just built. The rule reports of releases 1.1 to 1.3 are
 ``views/rules_eco1.rpt`` to ``views/rules_eco3.rpt``, and the hand-off of
 each holds its pin order equal to ``views/pin_order.csv``. After a change that moves pins or counts,
 ``make views-commit`` copies the built files over the committed ones.
+
+Release 2.0's rule report and pin order are ``views/rules_r2.rpt`` and
+``views/pin_order_r2.csv``, and its sign-off holds them equal to the ones
+just built. Its hand-off carries its own pin order as ``pin_order.csv``.
+``make r2-pin-order`` holds that pin order equal to release 1.0's in pin,
+direction, edge and order for the signal pins of the four edges, and writes
+the list of moved pins. ``make r2-views-commit`` copies the built rule
+report, pin order and list of moved pins over the committed ones.
+``make release-r2`` builds release 1.3's layout, release 2.0's checks,
+hand-off and spare report, and runs release 2.0's sign-off with the release
+bars.
 
 Timing abstracts
 ~~~~~~~~~~~~~~~~
@@ -184,12 +228,12 @@ only the cells change between the corners.
 Outline and pin sides
 ---------------------
 
-The outline is frozen with the RTL. The die is 183.924 um wide and
-243.000 um tall, and the core lies 2.16 um inside it on every side,
-179.604 um by 238.680 um. The floorplan stage takes these figures as
+In releases 1.0 to 1.3 the outline is frozen with the RTL. The die is
+183.924 um wide and 243.000 um tall, and the core lies 2.16 um inside it on
+every side, 179.604 um by 238.680 um. The floorplan stage takes these figures as
 settings, so a later netlist change does not move the die or any macro.
 
-.. table::
+.. table:: Pin sides of releases 1.0 to 1.3
 
    ========  ======  ======  ==========================================================
    Edge      Pins    Layer   Ports and span
@@ -210,6 +254,33 @@ edge, and the write data and then the request, response and command pins
 lie above. Pins stand two tracks apart. On the north edge the scan pins come
 first from the west, in chain order, then ``scan_en``, ``test_mode``,
 ``ring_clk``, ``ring_rst_n``, ``ring_node_id`` and the ring data.
+
+Release 2.0's die is 169.128 um wide and 225.720 um tall, and its core lies
+2.16 um inside it, 164.808 um by 221.400 um. Its edges and the order along
+them are release 1.0's, so the description above holds for it, but every
+place is new:
+
+.. table:: Pin sides of release 2.0 (run 26)
+
+   ========  ======  ======  ==========================================================
+   Edge      Pins    Layer   Ports and span
+   ========  ======  ======  ==========================================================
+   west      589     M4, M6  ``west_*``, ``core_clk``, ``core_rst_n``, y from 97.692
+                             to 130.812 um, 344 pins on M4 and 245 on M6
+   east      597     M4, M6  ``east_*``, y from 97.404 to 131.004 um, 349 pins on M4
+                             and 248 on M6
+   north     266     M5      ``scan_*``, ``test_mode``, ``ring_*``, x from 115.020
+                             to 140.460 um
+   south     0
+   over all  15      M9      7 ``VDD`` and 8 ``VSS`` stripes
+   ========  ======  ======  ==========================================================
+
+On the west and east edges the M4 and M6 places are merged by height, two
+tracks apart on each layer. The M6 pins lie on odd tracks, which are never
+reserved, and leave the tracks of the block's M6 supply wires free.
+``core_clk`` lies at y 112.860 um. In run 26, 1,450 of the 1,452 signal pins
+differ from release 1.0's in layer or place, and ``views/pin_changes_r2.csv``
+lists each of them.
 
 Pin order
 ~~~~~~~~~
@@ -239,7 +310,10 @@ The script stops with exit 1 and writes no table when the DEF has no pins,
 when a pin has no placement or shape, or when the pin count differs from the
 count that the PINS section declares. ``make pin-order-refused`` runs it on
 a DEF without pins from ``tests/cases`` and passes only when it refuses that
-input in this way.
+input in this way. Release 2.0's view, ``views/pin_order_r2.csv``, has the
+same columns. ``make r2-pin-order-refused`` passes only when the comparison
+of release 2.0's pin order with release 1.0's refuses a copy with two pins
+swapped.
 
 Placing the block
 -----------------
@@ -247,8 +321,10 @@ Placing the block
 Every fourth M6 and M7 track, counted from the first track of each layer's
 grid at the die origin, is kept free across the whole block for the spine of
 the controller top. M6 runs horizontally, so its reserved tracks lie at
-y = 0.016 + 0.256k um, 950 of them. M7 runs vertically, with reserved
-tracks at x = 0.016 + 0.256k um, 719 of them. Place the block with its
+y = 0.016 + 0.256k um, 950 of them in releases 1.0 to 1.3. M7 runs
+vertically, with reserved tracks at x = 0.016 + 0.256k um, 719 of them in
+releases 1.0 to 1.3. Release 2.0's rule report (``views/rules_r2.rpt``)
+gives their number for its smaller die. Place the block with its
 origin on your M6 and M7 track grids, at a multiple of 0.256 um from their
 origin when your grids start as the kit's do, so that the reserved tracks
 fall on every fourth track of your grid too. An origin at another multiple
@@ -261,8 +337,8 @@ the abstract sees these tracks free. The rule checker counts abstract pins
 and obstructions that lie on a reserved track or closer to it than the
 layer's spacing from a minimum-width wire on it, and that count must be
 zero, as must the count of the block's own shapes there in the routed DEF.
-No pin lies on a reserved track. The abstract is about 80 MB, since growing
-any shape would cover a reserved track.
+No pin lies on a reserved track. In releases 1.0 to 1.3 the abstract is
+about 80 MB, since growing any shape would cover a reserved track.
 
 Clocks
 ------
@@ -285,7 +361,11 @@ its pin. In run 19 the mean insertion delay from the ``core_clk`` pin to the
 365.5 ps. Release 1.0 had 341.9 ps to its 3,691 port registers (run 16), so
 the insertion of release 1.1 is 10.0 ps later at the slow corner. Balance
 the neighbors on both sides to these insertions at each
-corner. The timing abstracts are written with propagated clocks,
+corner. In release 2.0's first layout (run 26), a development build, the
+mean insertion to the ``core_clk`` port registers was 330.6 ps at the slow
+corner (324.2 to 340.0 ps), the arrivals at all 14,190 ``core_clk`` clock
+pins spread over 19.7 ps, and ``ring_clk`` reached its port registers at
+363.1 ps. The timing abstracts are written with propagated clocks,
 so their arcs include the block's insertion delay.
 
 Modes and constraints
@@ -381,6 +461,15 @@ for each 256x32 macro at full rate (estimates). In run 19 it was 2.11% on
 release 1.0 at 45.6 mW (run 16), so your grid may drop at most
 0.39% of the supply on ``VDD`` and 0.49% on ``VSS``, from the supply to
 those pins.
+
+Release 2.0 keeps these shares. The block's share of the 2.5% per rail stays
+2.11% on ``VDD`` and 2.01% on ``VSS``, and your grid keeps the rest. Its
+sign-off holds the drop at most 2.11% by a goal and the power of the
+bench's workload at most 45.6 mW at TT, the figure these notes give you for
+release 1.0. Its grid has twice the M6 and M7 landings and M8 straps of
+0.96 um every 5.12 um (specification, section Release 2.0 layout). Its
+first routed layout dropped 0.883% on ``VDD`` and 0.805% on ``VSS``, worst
+at the input buffers of the east edge (run 26).
 
 Known limits
 ------------
