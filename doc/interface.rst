@@ -18,6 +18,11 @@ to release 1.1 and is the same at the ports and registers. Release 1.1 bounds
 the flush time and the host stall (section Known limits), where release 1.0
 gives no bound.
 
+Release 2.0 has release 1.3's ports, registers, ``ID`` (0x52434502) and
+behavior, unchanged. Only its layout differs, with the same pins placed in a
+smaller die (integration notes, section Release 2.0), so what this document
+specifies for release 1.3 holds for release 2.0.
+
 Units and addresses
 -------------------
 
