@@ -18,8 +18,10 @@ release 1.1, which bounds the flush time and the host stall, and rows 40 to
 45 from a review of its design and from its bench. Release 1.1 changes the
 RTL through a patch (section Release 1.1 of the specification). Rows 46 to
 50 come from a review of the plan for releases 1.2 and 1.3, which add spare
-cells and make the first fix in metal alone. The
-specification carries every fix, in the form that the RTL implements.
+cells and make the first fix in metal alone, and rows 51 to 55 from a
+review of the plan for release 2.0, which lays out release 1.3's function
+anew in a smaller die. The specification carries every fix, in the form
+that the RTL implements.
 
 The last column names the runs that cover the case:
 
@@ -37,7 +39,8 @@ The last column names the runs that cover the case:
   skew at each corner), ``check-vt``, ``check-utilization``, ``check-scan``
   (a pattern through every chain of the final netlist) and ``check-x`` (no
   control output unknown after reset, in a four-state simulation).
-- The sign-off run is ``make signoff``.
+- The sign-off run is ``make signoff``, and that of release 2.0 is ``make
+  signoff-r2``.
 
 .. list-table::
    :header-rows: 1
@@ -573,3 +576,82 @@ The last column names the runs that cover the case:
        judged, and fails a case that judges none at 1 or none at 0.
      - Release 1.3 bench, every run (``test=pool`` judged 43 reads at 1
        and 175 at 0 in run 24)
+   * - 51
+     - Release 1.0's pin order puts 275 read pins below ``core_clk`` and 323
+       above it, about 57 um at two M4 tracks (0.096 um) apart. A core of
+       167 x 223 um leaves a band of 55 um, about 51 um within the halos,
+       and the pin script then fell to one track with only a printed note.
+     - high
+     - The columns are fitted before the outline is fixed. The west and
+       east pins take M4 and the unreserved M6 tracks, two apart on each
+       layer (``flow/pins.tcl``, setting ``pin_layers_west_east``), and the
+       pin stage stops where they do not fit rather than fall to one
+       track. Release 2.0's pin order is a view of its own
+       (``views/pin_order_r2.csv``).
+     - ``make r2-pins-refused`` (the stage refuses one-track spacing with
+       M4 alone on release 2.0's outline); ``make r2-pin-order`` (release
+       2.0's pin order against release 1.0's edges and order); pin access
+       of the first detailed route (0 router markers in run 26); routing
+       check of release 2.0's sign-off (run 27)
+   * - 52
+     - Spare flops placed before global placement have tied clocks and no
+       chain. The scan stitcher stops on a flop whose clock does not trace
+       to a port, and the floorplan check in CI requires every scan flop on
+       exactly one chain.
+     - medium
+     - The setting ``spare_pattern`` (``spare_*``) in
+       ``flow/settings.tcl`` names the spares. Scan stitching and
+       ``scripts/check_floorplan.py`` leave out the spare flops by name,
+       with the reason that their clocks are tied.
+     - Release 2.0's scan stitch and floorplan check in CI (``make
+       r2-check``, run 26: none of 29 spare flops lies on a chain, and
+       each of 14,295 scan flops lies on exactly one)
+   * - 53
+     - The 2.5% drop is shared between the levels, and the integration
+       notes give the block 2.11% on ``VDD`` and 2.01% on ``VSS``. The same
+       logic power in about a quarter less cell area raises the current
+       density, and any block drop up to 2.5% passed the plan while block
+       and top together would exceed 2.5%.
+     - high
+     - The M6 and M7 landings are doubled (a pair every 5.12 um and
+       5.376 um) and the M8 straps are 0.96 um wide every 5.12 um, where
+       releases 1.1 to 1.3 dropped most. A locked goal of release 2.0's
+       sign-off holds ``ir_drop_pct`` at most 2.11, and ``VDD`` and ``VSS``
+       are read against 2.11% and 2.01%. The first drop map is read on the
+       first routed database, since the sign-off's power check needs
+       routed nets.
+     - Release 2.0's sign-off, ``ir`` and the drop goal (run 27); first
+       routed layout, ``VDD`` 0.883% and ``VSS`` 0.805% (run 26)
+   * - 54
+     - The power goal said SS, while the sign-off measures power at TT
+       (run 16), and it left 0.01 mW over release 1.3's 45.19 mW. A new
+       synthesis and placement moved power by 0.41 mW between releases 1.0
+       and 1.1, and a shorter clock tree padded to 350 ps adds buffers.
+     - medium
+     - The goal is 45.6 mW at TT, as the sign-off measures it, the figure
+       that the integration notes give the top. The README and the records
+       of runs 23 and 24, which said SS, are corrected (commit bf163ec).
+     - Release 2.0's sign-off, power and the power goal (run 27)
+   * - 55
+     - A timing patch could follow release 1.3's while the ``rtl`` check,
+       bench, mutants and coverage read release 1.3's copy and the faults
+       patch release 1.3's make include. A patch that moves a register
+       fails ``rtl``, and the carried faults leave release 2.0's copy
+       unchanged, so the faults check fails.
+     - medium
+     - Release 2.0 has its own copy and design description (``make
+       r2-source``), and its sign-off configuration
+       (``signoff/cressida_rce_r2.toml``) builds the faults through it. A
+       register that a timing patch moves is listed under ``[[retimed]]``
+       with the report's reason. Release 2.0 has no such patch and moves
+       no register, so it has no ``[[retimed]]`` entry.
+     - Release 2.0's sign-off, ``rtl``, bench and faults (run 27); bench,
+       mutants and coverage of release 2.0's copy in CI
+
+The review of release 2.0's plan could not check whether the pin order item
+of the frozen table counts the M9 supply pins, whose number falls with the
+die. The partial sign-off of run 26 passed ``frozen``, which keeps ports and
+pin order, with 15 supply stripes against 17. Nor could the review check the
+routing of the narrower band, which needs a global route. The trials of
+release 2.0 judged it at the first global route (specification, section
+Release 2.0 layout).
