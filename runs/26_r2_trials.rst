@@ -136,5 +136,6 @@ Not run
 
 The drop maps of the two trials were not made, since the sign-off's drop
 needs a routed layout and the trials stopped at global route. The
-development build ran on six threads, and the sign-off of record builds on
-the default of eight, so its figures (run 27) are those of record.
+development build ran on six threads. A build of the same commit on the
+default of eight threads (``make R2_DIR=build/r2_t8 FLOW_THREADS=8 r2-flow``)
+wrote a byte-identical DEF after the ECO stage.
