@@ -17,10 +17,12 @@ FLOW_STAMP := python3 flow/stamp.py
 FLOW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))')
 FLOW_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)")).get("inc") or []))')
 
-# A later release's layout may replace settings, the macro placement script and add a stage of spare cells.
+# A later release's layout may replace settings and the macro placement script, add a stage of spare cells, and
+# a stage that takes their padding off before the fill.
 FLOW_SETTINGS ?=
 FLOW_MACRO_SCRIPT ?= flow/macros.tcl
 FLOW_SPARE_SCRIPT ?=
+FLOW_UNBLOCK_SCRIPT ?=
 FLOW_SETTINGS_ARGS = $(addprefix --settings ,flow/settings.tcl $(FLOW_SETTINGS))
 
 # environment of synthesis and of the layout stages
@@ -149,7 +151,13 @@ $(eval $(call layout_stage,3_cts,flow/cts.tcl,$(PNR_DIR)/2_place.odb,$(BACK_INPU
 $(eval $(call layout_stage,4_1_groute,flow/route.tcl,$(PNR_DIR)/3_cts.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
 $(eval $(call layout_stage,4_2_route,flow/route.tcl,$(PNR_DIR)/4_1_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
 $(eval $(call layout_stage,5_eco,flow/eco.tcl,$(PNR_DIR)/4_2_route.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
+ifneq ($(FLOW_UNBLOCK_SCRIPT),)
+$(eval $(call layout_stage,5_1_unblock,$(FLOW_UNBLOCK_SCRIPT),$(PNR_DIR)/5_eco.odb,flow/rules.tcl))
+$(eval $(call layout_stage,6_final,flow/final.tcl,$(PNR_DIR)/5_1_unblock.odb,$(BACK_INPUTS)))
+$(PNR_DIR)/6_final.odb: LAYOUT_ENV += FINAL_FROM=5_1_unblock
+else
 $(eval $(call layout_stage,6_final,flow/final.tcl,$(PNR_DIR)/5_eco.odb,$(BACK_INPUTS)))
+endif
 
 # One script routes in two sessions, each saving its database.
 $(PNR_DIR)/4_1_groute.odb: LAYOUT_ENV += ROUTE_STEP=global

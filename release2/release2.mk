@@ -18,7 +18,7 @@ R2_FLOW_DIR := $(R2_DIR)/flow
 R2_PNR := $(R2_FLOW_DIR)/pnr
 R2_SETTINGS ?= release2/settings.tcl
 R2_FLOW_VARS = FLOW_DESIGN=$(R2_DESIGN) FLOW_BUILD_DIR=$(R2_FLOW_DIR) FLOW_SETTINGS="$(R2_SETTINGS)" \
-	FLOW_MACRO_SCRIPT=release2/macros.tcl FLOW_SPARE_SCRIPT=release2/spares.tcl
+	FLOW_MACRO_SCRIPT=release2/macros.tcl FLOW_SPARE_SCRIPT=release2/spares.tcl FLOW_UNBLOCK_SCRIPT=release2/spare_unblock.tcl
 R2_FLOW = $(MAKE) --no-print-directory $(R2_FLOW_VARS)
 
 r2-synth: r2-source
@@ -71,7 +71,7 @@ R2_TRIALS := staging_north bank_pairs
 $(addprefix r2-trial-,$(R2_TRIALS)): r2-trial-%: r2-source
 	@$(MAKE) --no-print-directory FLOW_DESIGN=$(R2_DESIGN) FLOW_BUILD_DIR=$(R2_DIR)/trial_$*/flow \
 		FLOW_SETTINGS="$(R2_SETTINGS) release2/trial_$*.tcl" FLOW_MACRO_SCRIPT=release2/macros.tcl \
-		FLOW_SPARE_SCRIPT=release2/spares.tcl flow-picture flow-groute \
+		FLOW_SPARE_SCRIPT=release2/spares.tcl FLOW_UNBLOCK_SCRIPT=release2/spare_unblock.tcl flow-picture flow-groute \
 		$(R2_DIR)/trial_$*/flow/pnr/first_route_gcells.txt
 
 # the project's own checks on the routed layout, utilization against release 2.0's target
