@@ -1612,6 +1612,11 @@ NAND2 the scarcest, so each cluster of release 2.0 carries more of these:
 
 The placer pads only the cells that it moves, so each pin-dense spare (the
 AOI22 and the flop) gets a hard placement blockage of one site on each side.
+Fill does not enter a blockage, so a stage after the ECO
+(``release2/spare_unblock.tcl``) takes these blockages off, and the final
+fill closes the sites. Without it, a spare flop in a row whose neighbor row
+is cut away beside a macro kept an n-well that reached no tap, and the
+sign-off's LVS check failed (run 27, first attempt).
 A spare whose M2 or M3 shapes meet the supply straps, which happens to the
 flop, is moved by the stage to the next free place. ``make r2-spare-report``
 found 29 clusters and 551 spares, 1.08% of the 50,855 other standard cells,
