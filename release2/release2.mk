@@ -91,6 +91,11 @@ r2-checks-refused: r2-flow
 R2_VIEWS := $(R2_DIR)/views
 R2_HANDOFF_RUN ?= 27_r2_signoff_record
 $(eval $(call abstract_correction,$(R2_VIEWS),$(R2_PNR)))
+# The timing model writer of release 2.0's block differs from the flat timing without arcs between output pins by
+# up to 0.13 ps on its own (scan_out[53] at SS, run 28), which is interpolation in its tables, not the missing arcs
+# that the correction mends. The correction therefore asks agreement within 0.2 ps here, far under the 5 ps that
+# the abstract check allows.
+$(R2_VIEWS)/corrected_%.lib: ABSTRACT_AGREEMENT_PS = 0.2
 R2_VIEWS_VARS = $(R2_CHECK_VARS) VIEWS_DIR=$(R2_VIEWS) HANDOFF_DIR=$(R2_DIR)/handoff HANDOFF_RUN=$(R2_HANDOFF_RUN) \
 	HANDOFF_LIBERTY=$(R2_VIEWS)/corrected_%.lib
 # The supply pins follow the M9 straps, whose number falls with the die, so only the signal pins, those on the
