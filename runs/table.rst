@@ -37,5 +37,6 @@ Run  Record                          Stage      Setup WNS      TNS     Hold     
 24   24_eco3_signoff_record          sign-off   +7.4           0       +12.1           0         0       23,841
 25   25_release_1_2_1_3              sign-off   +7.2, +7.4     0       +12.1           0         0       23,841
 26   26_r2_trials                    final      +7.6           0       +12.5           0         0       23,718
+27   27_r2_signoff_record            sign-off   +7.6           0       +12.5           0         0       23,718
 29   29_releases_1_signed_off_again  sign-off   +7.2 to +32.9  0       +12.1 to +13.1  0         0       23,616 to 23,841
 ===  ==============================  =========  =============  ======  ==============  ========  ======  ==========================
