@@ -7,11 +7,11 @@ blocks of sparse 4 KiB frames into fresh frames while host traffic goes on. It
 sits between the compression engines on the west and the memory fabric on the
 east, with 256-bit buses each way, and is configured through a register ring on
 its own clock. This repository holds one block, `cressida_rce`, at full size on
-ASAP7 at 1.0 GHz, from RTL to GDS, in four releases.
+ASAP7 at 1.0 GHz, from RTL to GDS, in five releases.
 
 ![Placed block](doc/layout.png)
 
-The picture shows the final placement of release 1.1 without wires (run 19):
+The picture shows the final placement of release 2.0 without wires (run 27):
 the eight metadata macros in the west half, the staging pair in the south-east
 corner, the allocator pair on the north edge, the placed cells in grey, and the
 span and count of the pins on each edge. `doc/layout_routed.png` shows the
@@ -25,6 +25,12 @@ routed layout of the same run.
 | 1.1 | 15702f7 | SIGNOFF PASS with the release bars in run 22, `make release` from a fresh clone at 15702f7 (record of run 19 at 75bcb31 met) | bounds the flush time and the host stall, changes the arbitration at P0 and on `east_cmd` |
 | 1.2 | 5af2d63 | SIGNOFF PASS with the release bars in run 25, `make release-spares` from a fresh clone at 5af2d63 (record of run 23 at 021ec00 met) | release 1.1 with 540 spare cells in 36 clusters |
 | 1.3 | 5af2d63 | SIGNOFF PASS with the release bars in run 25, the same run (record of run 24 at 6c8dab2 met) | `STATUS.no_refill` and `ID` 0x52434502, made in metal and vias alone on release 1.2's spares |
+| 2.0 | b8895a6 | SIGNOFF PASS in its sign-off of record, run 27 from a clean clone at b8895a6; its release run with the release bars (run 28) had not ended at this commit | release 1.3's function laid out anew in a die of 38,176 um2, 14.6% smaller |
+
+Releases 1.0 to 1.3 were signed off again with `make signoff` and `make
+signoff-spares` from a clean clone at d90949a (run 29), after the flow's
+shared scripts changed for release 2.0. All four passed and met their
+records in `runs/signoff.csv`.
 
 Release 1.1's host stall goal is the bound that the specification derives
 (section Host stall bound), 2,150 cycles at the conditions with a flush
@@ -43,12 +49,86 @@ routed again by the released flow inside the frozen outline. Its sign-off
 checks that its ports, pins, pin order and outline equal those of release
 1.0.
 
+## Release 2.0
+
+Release 2.0 carries release 1.3's function, with `LOCK_ENTRIES` at 48 and
+no function cut, synthesized, placed and routed anew in a die of
+169.128 x 225.720 um (38,176 um2), 14.6% smaller than the 44,694 um2 of
+releases 1.0 to 1.3. Its ports, registers, `ID` (0x52434502), pin list and
+pin order (edge and order along it) are release 1.3's, and only pin
+positions and layers change for the controller top.
+
+`make r2-source` writes release 2.0's own copy of the sources and its
+design description: release 1.0's sources with the patches of releases 1.1
+and 1.3. No RTL change was needed for timing, so no register moved and the
+sign-off lists none under `[[retimed]]`. The layout runs the released flow's
+stages with the settings of `release2/settings.tcl` over the released ones,
+the macro script `release2/macros.tcl`, and a spare stage
+(`release2/spares.tcl`) between the power grid and the rules, so that
+releases 1.0 to 1.3 still build from the same checkout.
+
+- Outline: core 164.808 x 221.400 um, long edges west and east, 61.5% of it
+  for cells, scan growth and macros by the floorplan's own figure (limit
+  65%). The metadata pairs still end in the west half, with pin channels of
+  7.7 um.
+- Arrangement: release 1.0's topology, chosen over two others at placement
+  and global route for the least overflow of the first routes (run 26:
+  1,728 tracks against 7,494 with the staging pair in the north-east corner
+  and 3,651 with the banks of two ways facing each other).
+- Pins: the 599 rows of west and east pins need 57 um on M4 alone and the
+  band between the macro rows holds 49.4 um, so they take M4 and the odd,
+  unreserved M6 tracks, two tracks apart on each (33.6 um). The pin stage
+  stops instead of falling to one track (`make r2-pins-refused`).
+  `views/pin_order_r2.csv` is release 2.0's pin order and
+  `views/pin_changes_r2.csv` lists each pin's old and new layer and place;
+  `make r2-pin-order` holds the order equal to release 1.0's.
+- Power grid: the M6 and M7 landings and the M8 straps (0.96 um) stand twice
+  as dense, where releases 1.1 to 1.3 dropped most, at the macros.
+- Spares: 29 clusters of 19 spares, placed and fixed before the cells at
+  release 1.2's reach, with 4 NAND2, 3 NOR2 and 3 inverters each where
+  release 1.3's fix found them short. Scan stitching and the chain check
+  leave out the tied spare flops by name. A stage after the ECO
+  (`release2/spare_unblock.tcl`) takes the spares' padding blockages off, so
+  that the fill closes their n-wells. `make r2-spare-report` and `make
+  r2-spare-edits` run on release 2.0.
+
+The figures of release 2.0 come from its sign-off of record, run 27, at
+commit b8895a6 unless a row names another run, and those of release 1.3
+from its sign-off of record, run 24, which run 29 met again.
+
+| Figure | Release 2.0 (run 27) | Release 1.3 (run 24) |
+|---|---|---|
+| Die | 169.128 x 225.720 um, 38,176 um2 (goal at most 39,000) | 183.924 x 243.000 um, 44,694 um2 |
+| Core | 164.808 x 221.400 um, 36,488 um2 | 179.604 x 238.680 um, 42,868 um2 |
+| Utilization: the floorplan's own figure, the placed core (`make r2-checks`), the sign-off's figure | 61.5%, 63.3%, 65.2% | 52.4% and 53.8% (release 1.1's placement, runs 29 and 19), 55.6% |
+| Cells at synthesis | 38,566 | 38,566 |
+| Standard cells in the layout, taps and fill aside | 51,464 | 51,933 |
+| of which hold buffers | 5,811 | 6,290 |
+| of which spares and tie cells | 551 and 58 in 29 clusters | 540 and 72 in 36 clusters |
+| Cell area | 8,970.7 um2 | 8,995.8 um2 |
+| Wire length | 579,609 um | 578,870 um |
+| Setup at SS, functional mode | +7.6 ps | +7.4 ps |
+| Hold at FF | +12.5 ps | +12.1 ps |
+| Setup at SS, scan shift mode | +233.5 ps | +46.0 ps |
+| Insertion at the core_clk port registers, SS (project's clock report) | 330.6 ps (324.2 to 340.0) | 351.9 ps (341.5 to 362.5), release 1.1's tree (run 19) |
+| Clock skew (sign-off) | 20.9 ps | 22.4 ps |
+| Power at TT with the bench's workload (goal at most 45.6 mW) | 45.12 mW | 45.19 mW |
+| Static drop, VDD and VSS (goal at most 2.11%; VSS share 2.01%) | 0.88% and 0.80% | 2.11% and 2.01% |
+| Rule counts | 0, 0, 0 (`views/rules_r2.rpt`) | 0, 0, 0 |
+| Router markers | 0 | 0 |
+| Kit DRC deck | no violation in 79 of 391 windows; 174 of 391 over four draws with seeds 2 to 4 (run 26's placement and routing) | 95 of 475 windows |
+| Longest flush and host stall in the sign-off bench | 9,574 and 345 cycles | 9,574 and 345 cycles |
+| Mutants, all and control; coverage of lines and branches | 28/30, 20/20; 99.32%, 98.28% | 28/30, 20/20; 99.32%, 98.28% |
+| Faults caught | 5 of 5 (releases 1.1's three and 1.3's two, built through release 2.0's copy) | 2 of 2 |
+| Timing abstract against flat timing (within 5 ps) | 0.87 ps at SS, 0.86 at TT, 0.53 at FF, after the correction of `west_rsp_ready`'s setup (`make r2-handoff`, run 28) | within 1.31 ps at SS (run 25) |
+
 ## Releases 1.2 and 1.3
 
-Both are built from the same checkout as releases 1.0 and 1.1, and the
-commits after 5af2d63 change only documents and run records. The figures
+Both are built from the same checkout as releases 1.0 and 1.1. The figures
 below come from the sign-offs of record, runs 23 and 24, and run 25 measured
-the same layouts again.
+the same layouts again at 5af2d63. The commits of release 2.0 changed the
+flow's shared scripts and the spare edit writer, and run 29 signed both
+releases off again.
 
 Release 1.2 gives the block spare cells, so that a later fix needs only new
 metal and via masks. A scripted stage (`eco/spare_cells.tcl`) places 36
@@ -125,6 +205,42 @@ is an estimate with a 10% derate on the macro, and their power is an
 estimate too.
 
 ## What is closed and what is open
+
+Closed in release 2.0:
+
+- Release 2.0 is signed off: its sign-off of record from a clean clone at
+  b8895a6 gave SIGNOFF PASS with every locked goal met (run 27).
+- The die is 38,176 um2, 14.6% below the 44,694 um2 of releases 1.0 to 1.3
+  and within the goal of 39,000 um2, with `LOCK_ENTRIES` at 48 and release
+  1.3's function, bench, goals and faults (run 27).
+- Power at TT is 45.12 mW, within the 45.6 mW that the integration notes
+  give the controller top, and the static drop is 0.88% on `VDD` and 0.80% on
+  `VSS`, within the block's shares of 2.11% and 2.01%, after the M6 and M7
+  landings and the M8 straps were doubled where releases 1.1 to 1.3 dropped
+  most, at the macros (runs 26 and 27).
+- Three macro arrangements were judged at placement and global route, each
+  with its picture, congestion map and worst paths, and release 1.0's
+  topology was chosen for the least overflow of the first routes (run 26).
+- The west and east pins keep release 1.0's edges and order on M4 and M6,
+  two tracks apart on each, the pin stage stops rather than fall to one
+  track (`make r2-pins-refused`), and the router left no marker at the pins.
+  Release 2.0's pin order and the list of moved pins are views of their own.
+- Spares are placed and fixed before the cells at release 1.2's reach (27.47
+  um at most), with more NAND2, NOR2 and inverters, and scan stitching and
+  the chain check leave out the tied spare flops by name. The spare report
+  and the spare edit writer run on release 2.0, and the writer shares its
+  netlist evaluator with `eco/cones.py`. Running it on release 2.0 found a
+  fault in how it read the mapper's constants, now fixed.
+- Clock insertion at the core_clk port registers is 330.6 ps mean (324.2
+  to 340.0 ps), within 350 ps and 30 ps, and skew 20.9 ps; setup +7.6 ps at
+  SS, hold +12.5 ps at FF, shift +233.5 ps, SLVT 0%, rule counts 0, 0, 0,
+  no router marker, and the kit's DRC deck clean in every window drawn
+  (run 27).
+- Releases 1.0 to 1.3 passed their whole sign-offs again with `make signoff`
+  and `make signoff-spares` from a clean clone at d90949a, each meeting its
+  record (run 29).
+- The README and the records of runs 23 and 24 now say that the sign-off
+  measures power at TT.
 
 Closed in releases 1.2 and 1.3:
 
@@ -213,14 +329,27 @@ Open and listed:
   where the plan meant only those nets to be routed. The router has no
   setting that holds the other wires.
 - No fix has used a spare flop, so joining one to the clock tree is
-  untried.
-- Releases 1.0 and 1.1 were not signed off again after the work on releases
-  1.2 and 1.3: the four sign-offs take about three hours in a row, and the
-  time went to the two new ones. Their RTL, bench, constraints, flow and
-  sign-off configurations are unchanged since run 22. Release 1.1's make
-  include changed only in the form of its abstract correction rules, its
-  three faults were still caught in a faults-only run at commit 87efed6,
-  and its bench, mutants and coverage passed in CI.
+  untried, in releases 1.2, 1.3 and 2.0.
+- The drop map was read on the first routed layout, not at the first
+  placement, since the sign-off's power check needs routed nets. The two
+  other arrangements, which stopped at global route, have no drop map.
+- The release run of release 2.0 with the release bars (run 28, from a fresh
+  clone at 0f87c05) had not ended at this commit. The sign-off of record ran at b8895a6;
+  releases 1.0 to 1.3 were signed off at d90949a. Of the commits after
+  d90949a, only 11d0967 changes a file that those releases read (the spare
+  edit writer's reading of constants), and `make eco3-edits` wrote release
+  1.3's committed edits again after it; their sign-offs did not run again.
+- The spare stage left one of the 116 padding blockages out (east of
+  `spare_c24_aoi22_0`), for a cause not found; that site stayed free.
+- The DRC deck ran on 79 of release 2.0's 391 windows in the sign-off, and
+  on 174 over four draws.
+- Release 2.0's abstract correction asks the timing model writer to agree
+  with the flat timing without arcs between output pins within 0.2 ps,
+  where release 1.1's asks 0.05 ps: the writer differs by 0.13 ps at
+  `scan_out[53]` at SS by interpolation alone (run 28).
+- `make ci` took 36 minutes from a clean clone at caab7a8 with 4 sign-off
+  jobs and 4 layout threads beside two sign-off runs, over the aim of 20;
+  it was not timed on a machine to itself.
 
 - The host stall bound of release 1.1, 2,150 cycles, is far above the first
   aim of 256 cycles, by the product decision above. The bench's longest
@@ -265,15 +394,15 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks on release 1.0 and on the patched copies of releases 1.1 and 1.3
+checks on release 1.0 and on the copies of releases 1.1, 1.3 and 2.0
 (release 1.2 has release 1.1's RTL and bench), the bench from random register
-values, the flow through placement with the floorplan and scan check and the
-floorplan's bad inputs, the equivalence proof of the placed netlist, and the
-sign-off command's early check of the placed DEF. `bash .ci/run` passed from
-a clean clone at 6db4545 with an empty `HOME` in 31 minutes, with 3 sign-off
-jobs and 3 layout threads beside two other runs on the machine; at a531cdc,
-without release 1.3's checks and with the machine to itself, it took 11
-minutes 37 seconds.
+values, release 2.0's flow through placement with the floorplan and scan
+check, the floorplan's and the pin stage's bad inputs, the equivalence proof
+of release 2.0's placed netlist, and the sign-off command's early check of its
+placed DEF. `bash .ci/run` passed from a clean clone at caab7a8 with an empty
+`HOME` in 36 minutes, with 4 sign-off jobs and 4 layout threads beside two
+sign-off runs on the machine; at a531cdc, before releases 1.3 and 2.0 and
+with the machine to itself, it took 11 minutes 37 seconds.
 
 Other targets:
 
@@ -298,6 +427,13 @@ Other targets:
 | `make eco3-flow`, `make eco3-checks`, `make eco3-views`, `make eco3-handoff`, `make eco3-equiv` | release 1.3: the metal-only stage on release 1.2's routed block in `build/eco3/flow/pnr`, its checks, views, hand-off and equivalence proof against the reference |
 | `make eco3-seeds` | every randomized run of release 1.3's bench with seeds 1 to 20 |
 | `make signoff-spares`, `make release-spares` | the whole sign-off of releases 1.2 and 1.3 (`SIGNOFF_FLAGS=--record` renews their records), and the same with the release bars and their hand-offs. `make signoff` and `make release` cover releases 1.0 and 1.1 only: each sign-off takes about 45 minutes (run 23), so all four in one target would pass three hours |
+| `make r2-source`, `make r2-flow` | release 2.0's own copy in `build/r2/src`, and its layout from synthesis to GDS in `build/r2/flow/pnr` |
+| `make r2-check`, `make r2-refused`, `make r2-pins-refused` | release 2.0's floorplan and scan check on the placed design, the floorplan's bad inputs, and the pin stage with M4 alone, which must stop |
+| `make r2-trial-staging_north`, `make r2-trial-bank_pairs` | the two other macro arrangements of run 26, through the first global route with their pictures |
+| `make r2-checks`, `make r2-views`, `make r2-views-commit`, `make r2-handoff`, `make r2-equiv` | release 2.0's own checks, rule report and pin order (held to release 1.0's order), the copy of both and of the list of moved pins into `views/`, its hand-off with corrected abstracts in `build/r2/handoff`, and its equivalence proof |
+| `make r2-pin-order-refused`, `make r2-spare-report-refused` | the pin order comparison and the spare report on their bad inputs |
+| `make r2-spare-report`, `make r2-spare-edits` | the spare report of release 2.0, and the spare edit writer on it, against its own synthesis and against release 1.2's RTL |
+| `make signoff-r2`, `make release-r2` | the whole sign-off of release 2.0 (`SIGNOFF_FLAGS=--record` renews its record), and the same with the release bars and its hand-off; both build release 1.3's layout first, which the frozen table compares with |
 | `make eco-patch` to `make eco-patch-final` | the patch into release 1.0's routed database of run 18, kept for the record |
 | `make seeds` | every randomized bench run of release 1.0 with seeds 1 to 20, outside CI |
 | `make model` | the three Murphi protocol models, release 1.1's pipeline model included (needs the Debian package `rumur`) |
@@ -309,7 +445,7 @@ The project needs these installed tools: the `signoff` command (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, Verilator, KLayout with its Python module, Python
 3 with NumPy, GNU make, Yosys with ABC and the Z3 solver for the spare edits of
-release 1.3, and ImageMagick for the pictures. `build/` should be a link to a
+releases 1.3 and 2.0, and ImageMagick for the pictures. `build/` should be a link to a
 folder outside the checkout.
 
 ## Where things are
@@ -324,7 +460,8 @@ folder outside the checkout.
 | `flow/` | layout stages and their settings |
 | `tools/` | everything that names the four tools |
 | `scripts/` | the project's own checks, the hand-off views and the seed runs |
-| `views/` | the committed pin order and the rule reports of each release, generated |
+| `views/` | the committed pin orders of releases 1.0 and 2.0, the pins that release 2.0 moves, and the rule reports of each release, generated |
+| `release2/` | release 2.0: its make include, settings, macro script with the arrangements of the trials, spare stage and the trials' worst path report |
 | `eco/` | releases 1.1 to 1.3: the patches of the RTL and the bench of releases 1.1 and 1.3, their make includes, the abstract correction, the patch scripts of run 18, the spare stage and picture of release 1.2, and the edit writer, edits and metal-only stage of release 1.3 |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
