@@ -5,8 +5,8 @@ Each row is one run that decided something. Setup and TNS are at the slow
 corner (SS) in the functional mode, hold is the worst of SS and FF, in ps.
 The record of each run names its commit and has the report lines. Runs 18
 and up are of release 1.1, run 23 of release 1.2, run 24 of release 1.3, run 25 of both, runs 26 to 28 of
-release 2.0 (run 26 a partial sign-off of its development build), and run 29 of releases 1.0 to
-1.3 again.
+release 2.0 (run 26 a partial sign-off of its development build), run 29 of releases 1.0 to
+1.3 again, and run 30 of them at release 2.0's release commit.
 
 ===  ==============================  =========  =============  ======  ==============  ========  ======  ==========================
 Run  Record                          Stage      Setup WNS      TNS     Hold            Overflow  DRC     Area (um2)
@@ -38,5 +38,6 @@ Run  Record                          Stage      Setup WNS      TNS     Hold     
 25   25_release_1_2_1_3              sign-off   +7.2, +7.4     0       +12.1           0         0       23,841
 26   26_r2_trials                    final      +7.6           0       +12.5           0         0       23,718
 27   27_r2_signoff_record            sign-off   +7.6           0       +12.5           0         0       23,718
+28   28_r2_release                   sign-off   +7.6           0       +12.5           0         0       23,718
 29   29_releases_1_signed_off_again  sign-off   +7.2 to +32.9  0       +12.1 to +13.1  0         0       23,616 to 23,841
 ===  ==============================  =========  =============  ======  ==============  ========  ======  ==========================
