@@ -54,8 +54,10 @@ behavior. It is synthesized, placed and routed anew in a die of 169.128 um
 by 225.720 um, 38,176 um2 against the 44,694 um2 of releases 1.0 to 1.3,
 with its core 2.16 um inside the die on every side, 164.808 um by
 221.400 um (run 26). The specification derives the outline and gives the
-layout in section Release 2.0 layout. Its sign-off of record is run 27 and
-its release run is run 28, and the README gives their commits and results.
+layout in section Release 2.0 layout. Its sign-off of record, run 27 from
+a clean clone at commit b8895a6, and its release run with the release bars
+and this hand-off, run 28 from a fresh clone at commit 17e1be4, gave SIGNOFF
+PASS with every locked goal met; the README gives their figures.
 
 What release 2.0 changes for the top, against release 1.3:
 

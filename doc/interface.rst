@@ -18,7 +18,8 @@ to release 1.1 and is the same at the ports and registers. Release 1.1 bounds
 the flush time and the host stall (section Known limits), where release 1.0
 gives no bound.
 
-Release 2.0 has release 1.3's ports, registers, ``ID`` (0x52434502) and
+Release 2.0, commit 17e1be4 (sign-off of record run 27 at b8895a6, release
+run 28), has release 1.3's ports, registers, ``ID`` (0x52434502) and
 behavior, unchanged. Only its layout differs, with the same pins placed in a
 smaller die (integration notes, section Release 2.0), so what this document
 specifies for release 1.3 holds for release 2.0.

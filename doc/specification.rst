@@ -35,8 +35,8 @@ Releases
    1.2      run 23, commit 021ec00      run 25, commit 5af2d63        spare cells
    1.3      run 24, commit 6c8dab2      run 25, commit 5af2d63        ``STATUS.no_refill`` and ``ID``
                                                                       0x52434502, in metal only
-   2.0      run 27, commit given in     run 28, commit given in       release 1.3's function laid out
-            the README                  the README                    anew in a smaller die
+   2.0      run 27, commit b8895a6      run 28, commit 17e1be4        release 1.3's function laid out
+                                                                      anew in a smaller die
    =======  ==========================  ============================  ==================================
 
 Release 1.1 is signed off by its release run, run 22, which gave SIGNOFF
@@ -110,7 +110,12 @@ Release 2.0 carries release 1.3's function in a smaller die. It is
 synthesized, placed and routed anew in a die of 38,176 um2, 14.6% less than
 the 44,694 um2 of releases 1.0 to 1.3 (run 26). ``LOCK_ENTRIES`` stays 48
 and no function is cut, so the ports, the registers, ``ID`` and the behavior
-are those of release 1.3.
+are those of release 1.3. Release 2.0 is signed off by its release run, run
+28, which gave SIGNOFF PASS with the release bars from a fresh clone at
+commit 17e1be4 and met the record of run 27 (commit b8895a6). The commits
+between the two change documents, pictures, run records, the record of run
+27 in ``runs/signoff.csv`` and the agreement that release 2.0's abstract
+correction asks of the timing model writer.
 
 Release 2.0 has its own copy of the sources and its own design description,
 which ``make r2-source`` writes into ``build/r2``. The copy is release 1.0's

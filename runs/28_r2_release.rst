@@ -4,9 +4,10 @@ Release run of release 2.0 at 17e1be4
 Once release 2.0's sign-off of record was committed (run 27 at b8895a6),
 ``make release-r2 SIGNOFF_JOBS=12`` ran in a fresh clone at commit 17e1be4,
 with an empty ``HOME``, eight layout threads and an empty build folder. The
-commits after b8895a6 change documents, run records and the agreement that
-release 2.0's abstract correction asks of the timing model writer (0.2 ps,
-commit 94872ce). The target built releases 1.1 to 1.3, since the frozen
+commits after b8895a6 change documents, pictures, run records, the record
+of run 27 in ``runs/signoff.csv`` and the agreement that release 2.0's
+abstract correction asks of the timing model writer (0.2 ps, commit
+94872ce). The target built releases 1.1 to 1.3, since the frozen
 table compares release 2.0 with release 1.3's routed DEF, then release
 2.0's layout, its own checks, its hand-off and its spare report, and ran
 the sign-off with the release bars.
@@ -101,6 +102,18 @@ SS      +0.87 ps    -0.01 ps    +0.68 ps             -0.64 ps
 TT      +0.57 ps    -0.01 ps    +0.86 ps             -0.35 ps
 FF      +0.33 ps    -0.01 ps    +0.53 ps             -0.27 ps
 ======  ==========  ==========  ===================  ===================
+
+Release 2.0's correction asks the writer to agree within 0.2 ps with the
+flat timing without arcs between output pins. After the run, the same
+correction on this run's SS files with release 1.1's 0.05 ps refused the
+view on one arc, which is interpolation in the writer's tables and not a
+missing arc::
+
+    correct_abstract: FAULT scan_out[53] clock_to_output_max fall from core_clk: writer 495.48 ps, flat without arcs between outputs 495.61 ps, difference -0.13 ps
+    correct_abstract: 1 faults, nothing corrected
+
+With 0.2 ps it wrote a view equal, byte for byte, to the hand-off's SS
+Liberty.
 
 The sign-off's ``rebuilt`` check held the committed ``views/rules_r2.rpt``
 and ``views/pin_order_r2.csv`` equal to the ones this run built.

@@ -25,7 +25,7 @@ routed layout of the same run.
 | 1.1 | 15702f7 | SIGNOFF PASS with the release bars in run 22, `make release` from a fresh clone at 15702f7 (record of run 19 at 75bcb31 met) | bounds the flush time and the host stall, changes the arbitration at P0 and on `east_cmd` |
 | 1.2 | 5af2d63 | SIGNOFF PASS with the release bars in run 25, `make release-spares` from a fresh clone at 5af2d63 (record of run 23 at 021ec00 met) | release 1.1 with 540 spare cells in 36 clusters |
 | 1.3 | 5af2d63 | SIGNOFF PASS with the release bars in run 25, the same run (record of run 24 at 6c8dab2 met) | `STATUS.no_refill` and `ID` 0x52434502, made in metal and vias alone on release 1.2's spares |
-| 2.0 | b8895a6 | SIGNOFF PASS in its sign-off of record, run 27 from a clean clone at b8895a6; its release run with the release bars (run 28) had not ended at this commit | release 1.3's function laid out anew in a die of 38,176 um2, 14.6% smaller |
+| 2.0 | 17e1be4 | SIGNOFF PASS with the release bars in run 28, `make release-r2` from a fresh clone at 17e1be4 (record of run 27 at b8895a6 met) | release 1.3's function laid out anew in a die of 38,176 um2, 14.6% smaller |
 
 Releases 1.0 to 1.3 were signed off again with `make signoff` and `make
 signoff-spares` from a clean clone at d90949a (run 29), after the flow's
@@ -120,7 +120,7 @@ from its sign-off of record, run 24, which run 29 met again.
 | Longest flush and host stall in the sign-off bench | 9,574 and 345 cycles | 9,574 and 345 cycles |
 | Mutants, all and control; coverage of lines and branches | 28/30, 20/20; 99.32%, 98.28% | 28/30, 20/20; 99.32%, 98.28% |
 | Faults caught | 5 of 5 (releases 1.1's three and 1.3's two, built through release 2.0's copy) | 2 of 2 |
-| Timing abstract against flat timing (within 5 ps) | 0.87 ps at SS, 0.86 at TT, 0.53 at FF, after the correction of `west_rsp_ready`'s setup (`make r2-handoff`, run 28) | within 1.31 ps at SS (run 25) |
+| Timing abstract against flat timing (within 5 ps) | 0.87 ps at SS, 0.86 at TT, 0.53 at FF, after the correction of `west_rsp_ready`'s setup (`make release-r2`, run 28) | within 1.31 ps at SS (run 25) |
 
 ## Releases 1.2 and 1.3
 
@@ -208,8 +208,10 @@ estimate too.
 
 Closed in release 2.0:
 
-- Release 2.0 is signed off: its sign-off of record from a clean clone at
-  b8895a6 gave SIGNOFF PASS with every locked goal met (run 27).
+- Release 2.0 is signed off: `make release-r2` from a fresh clone at
+  17e1be4 gave SIGNOFF PASS with the release bars and its hand-off (run 28),
+  after its sign-off of record from a clean clone at b8895a6 (run 27), each
+  with every locked goal met.
 - The die is 38,176 um2, 14.6% below the 44,694 um2 of releases 1.0 to 1.3
   and within the goal of 39,000 um2, with `LOCK_ENTRIES` at 48 and release
   1.3's function, bench, goals and faults (run 27).
@@ -333,12 +335,16 @@ Open and listed:
 - The drop map was read on the first routed layout, not at the first
   placement, since the sign-off's power check needs routed nets. The two
   other arrangements, which stopped at global route, have no drop map.
-- The release run of release 2.0 with the release bars (run 28, from a fresh
-  clone at 0f87c05) had not ended at this commit. The sign-off of record ran at b8895a6;
-  releases 1.0 to 1.3 were signed off at d90949a. Of the commits after
-  d90949a, only 11d0967 changes a file that those releases read (the spare
-  edit writer's reading of constants), and `make eco3-edits` wrote release
-  1.3's committed edits again after it; their sign-offs did not run again.
+- Releases 1.0 to 1.3 were signed off again at d90949a (run 29). Their
+  sign-offs at release 2.0's release commit 17e1be4, in run 28's clone
+  (run 30), had not ended at this commit. The commits after d90949a change
+  two files that those releases read: 11d0967 the spare edit writer's
+  reading of constants, after which `make eco3-edits` wrote release 1.3's
+  committed edits again, and 1c1d780 the flow's make include, which gains a
+  stage that only release 2.0 sets.
+- The release run's `lock` check was not applicable, since the clone's
+  parent folder held no locked files; `signoff lock` in the same clone, once
+  they were reachable, passed all 13 (run 28).
 - The spare stage left one of the 116 padding blockages out (east of
   `spare_c24_aoi22_0`), for a cause not found; that site stayed free.
 - The DRC deck ran on 79 of release 2.0's 391 windows in the sign-off, and
