@@ -118,8 +118,24 @@ Liberty.
 The sign-off's ``rebuilt`` check held the committed ``views/rules_r2.rpt``
 and ``views/pin_order_r2.csv`` equal to the ones this run built.
 
-Not run
--------
+DRC draws
+---------
 
-The DRC deck drew the same 79 of the 391 windows as run 27. Releases 1.0
-to 1.3 were signed off again after this run, in the same clone (run 30).
+The DRC deck drew the same 79 of the 391 windows as run 27. After the run,
+six draws with ``signoff run signoff/cressida_rce_r2.toml --only drc --seed
+N -j 3``, each with its own output folder, ran on the same build, seeds 2 to
+7, one after the other and beside run 30, in 22 to 24 minutes each. Every
+draw passed with no violation, and ``scripts/drc_windows.py`` counted the
+windows that the seven draws reached::
+
+    build/signoff/release_r2: 79 windows, 79 new, 79 of 391 so far
+    build/signoff/drc_r2_seed2: 79 windows, 54 new, 133 of 391 so far
+    build/signoff/drc_r2_seed3: 79 windows, 25 new, 158 of 391 so far
+    build/signoff/drc_r2_seed4: 79 windows, 16 new, 174 of 391 so far
+    build/signoff/drc_r2_seed5: 79 windows, 12 new, 186 of 391 so far
+    build/signoff/drc_r2_seed6: 79 windows, 14 new, 200 of 391 so far
+    build/signoff/drc_r2_seed7: 79 windows, 7 new, 207 of 391 so far
+    DRC_WINDOWS reached 207 of 391 (17 x 23 windows, the die split evenly into at most 10 um)
+
+The other 184 windows were not drawn. Releases 1.0 to 1.3 were signed off
+again after this run, in the same clone (run 30).

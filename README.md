@@ -116,7 +116,7 @@ from its sign-off of record, run 24, which run 29 met again.
 | Static drop, VDD and VSS (goal at most 2.11%; VSS share 2.01%) | 0.88% and 0.80% | 2.11% and 2.01% |
 | Rule counts | 0, 0, 0 (`views/rules_r2.rpt`) | 0, 0, 0 |
 | Router markers | 0 | 0 |
-| Kit DRC deck | no violation in 79 of 391 windows; 174 of 391 over four draws with seeds 2 to 4 (run 26's placement and routing) | 95 of 475 windows |
+| Kit DRC deck | no violation in 79 of 391 windows; 207 of 391 over the sign-off's draw and six more with seeds 2 to 7 on the released layout (run 28) | 95 of 475 windows |
 | Longest flush and host stall in the sign-off bench | 9,574 and 345 cycles | 9,574 and 345 cycles |
 | Mutants, all and control; coverage of lines and branches | 28/30, 20/20; 99.32%, 98.28% | 28/30, 20/20; 99.32%, 98.28% |
 | Faults caught | 5 of 5 (releases 1.1's three and 1.3's two, built through release 2.0's copy) | 2 of 2 |
@@ -348,7 +348,8 @@ Open and listed:
 - The spare stage left one of the 116 padding blockages out (east of
   `spare_c24_aoi22_0`), for a cause not found; that site stayed free.
 - The DRC deck ran on 79 of release 2.0's 391 windows in the sign-off, and
-  on 174 over four draws.
+  on 207 over seven draws on the released layout, all clean (run 28); 184
+  windows were not drawn.
 - Release 2.0's abstract correction asks the timing model writer to agree
   with the flat timing without arcs between output pins within 0.2 ps,
   where release 1.1's asks 0.05 ps: the writer differs by 0.13 ps at
