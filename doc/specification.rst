@@ -150,8 +150,9 @@ Releases 1.0 to 1.3 still build from the same checkout. The work on release
 2.0 changed scripts that they share, such as the pin, grid and scan stages,
 the floorplan check and the spare edit writer, with the settings of releases
 1.0 to 1.3 left at their values. Releases 1.0 to 1.3 are therefore signed
-off again from a clean clone at commit d90949a (run 29). The README gives
-the results of runs 27 to 29.
+off again from a clean clone at commit d90949a (run 29), and at release
+2.0's release commit 17e1be4 (run 30). The README gives the results of runs
+27 to 30.
 
 Units
 -----

@@ -40,4 +40,5 @@ Run  Record                          Stage      Setup WNS      TNS     Hold     
 27   27_r2_signoff_record            sign-off   +7.6           0       +12.5           0         0       23,718
 28   28_r2_release                   sign-off   +7.6           0       +12.5           0         0       23,718
 29   29_releases_1_signed_off_again  sign-off   +7.2 to +32.9  0       +12.1 to +13.1  0         0       23,616 to 23,841
+30   30_releases_1_at_release_2      sign-off   +7.2 to +32.9  0       +12.1 to +13.1  0         0       23,616 to 23,841
 ===  ==============================  =========  =============  ======  ==============  ========  ======  ==========================

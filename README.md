@@ -29,8 +29,9 @@ routed layout of the same run.
 
 Releases 1.0 to 1.3 were signed off again with `make signoff` and `make
 signoff-spares` from a clean clone at d90949a (run 29), after the flow's
-shared scripts changed for release 2.0. All four passed and met their
-records in `runs/signoff.csv`.
+shared scripts changed for release 2.0, and again at release 2.0's release
+commit 17e1be4, in run 28's fresh clone (run 30). All four passed both times
+and met their records in `runs/signoff.csv`.
 
 Release 1.1's host stall goal is the bound that the specification derives
 (section Host stall bound), 2,150 cycles at the conditions with a flush
@@ -127,8 +128,8 @@ from its sign-off of record, run 24, which run 29 met again.
 Both are built from the same checkout as releases 1.0 and 1.1. The figures
 below come from the sign-offs of record, runs 23 and 24, and run 25 measured
 the same layouts again at 5af2d63. The commits of release 2.0 changed the
-flow's shared scripts and the spare edit writer, and run 29 signed both
-releases off again.
+flow's shared scripts and the spare edit writer, and runs 29 and 30 signed
+both releases off again, run 30 at 17e1be4.
 
 Release 1.2 gives the block spare cells, so that a later fix needs only new
 metal and via masks. A scripted stage (`eco/spare_cells.tcl`) places 36
@@ -239,8 +240,8 @@ Closed in release 2.0:
   no router marker, and the kit's DRC deck clean in every window drawn
   (run 27).
 - Releases 1.0 to 1.3 passed their whole sign-offs again with `make signoff`
-  and `make signoff-spares` from a clean clone at d90949a, each meeting its
-  record (run 29).
+  and `make signoff-spares` from a clean clone at d90949a (run 29) and at
+  release 2.0's release commit 17e1be4 (run 30), each meeting its record.
 - The README and the records of runs 23 and 24 now say that the sign-off
   measures power at TT.
 
@@ -335,13 +336,6 @@ Open and listed:
 - The drop map was read on the first routed layout, not at the first
   placement, since the sign-off's power check needs routed nets. The two
   other arrangements, which stopped at global route, have no drop map.
-- Releases 1.0 to 1.3 were signed off again at d90949a (run 29). Their
-  sign-offs at release 2.0's release commit 17e1be4, in run 28's clone
-  (run 30), had not ended at this commit. The commits after d90949a change
-  two files that those releases read: 11d0967 the spare edit writer's
-  reading of constants, after which `make eco3-edits` wrote release 1.3's
-  committed edits again, and 1c1d780 the flow's make include, which gains a
-  stage that only release 2.0 sets.
 - The release run's `lock` check was not applicable, since the clone's
   parent folder held no locked files; `signoff lock` in the same clone, once
   they were reachable, passed all 13 (run 28).
