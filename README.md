@@ -348,9 +348,8 @@ Open and listed:
   with the flat timing without arcs between output pins within 0.2 ps,
   where release 1.1's asks 0.05 ps: the writer differs by 0.13 ps at
   `scan_out[53]` at SS by interpolation alone (run 28).
-- `make ci` took 37 minutes from a clean clone at 17e1be4 with 4 sign-off
-  jobs and 4 layout threads beside release 2.0's release run, over the aim
-  of 20; it was not timed on a machine to itself.
+- `make ci` took 22 minutes 13 seconds from a clean clone at 21e8a48 with
+  the machine to itself, a little over the aim of 20.
 
 - The host stall bound of release 1.1, 2,150 cycles, is far above the first
   aim of 256 cycles, by the product decision above. The bench's longest
@@ -400,9 +399,10 @@ checks on release 1.0 and on the copies of releases 1.1, 1.3 and 2.0
 values, release 2.0's flow through placement with the floorplan and scan
 check, the floorplan's and the pin stage's bad inputs, the equivalence proof
 of release 2.0's placed netlist, and the sign-off command's early check of its
-placed DEF. `bash .ci/run` passed from a clean clone at 17e1be4 with an empty
-`HOME` in 37 minutes, with 4 sign-off jobs and 4 layout threads beside release
-2.0's release run (run 28) on the machine; at a531cdc, before releases 1.3 and 2.0 and
+placed DEF. `bash .ci/run` passed from a clean clone at 21e8a48 with an empty
+`HOME` in 22 minutes 13 seconds, with the machine to itself and the default 8
+sign-off jobs and 8 layout threads; at 17e1be4, with 4 of each beside release
+2.0's release run (run 28), it took 37 minutes; at a531cdc, before releases 1.3 and 2.0 and
 with the machine to itself, it took 11 minutes 37 seconds.
 
 Other targets:
