@@ -497,8 +497,8 @@ same words. Block 0 of a word is the block whose number has bit 0 clear.
    * - 127:119
      - zero
 
-A word written back to DRAM carries the cache's tag, valid and dirty bits as
-they are, and a fill ignores them. A zero word maps neither block.
+A word written back to DRAM carries the cache's tag and valid bit, with the
+dirty bit at 1, and a fill ignores them. A zero word maps neither block.
 
 Free list
 ~~~~~~~~~
@@ -508,7 +508,10 @@ A stack of frame numbers, eight to a beat, each in the low 25 bits of a
 it and is kept a multiple of 8. The top beat is at unit
 ``{FREE_BASE, 8'b0} + 2 * (FREE_COUNT / 8 - 1)``. Below ``POOL_MARKS.low``
 the pool refills one beat and subtracts 8. Above ``POOL_MARKS.high`` it
-spills one beat and adds 8.
+spills one beat and adds 8. A spill writes bits 31:25 of each lane as 0, and
+a refill ignores them. Software writes ``FREE_COUNT`` only while no refill
+or spill runs or can start, for example while ``STATUS.no_refill`` is 1 and
+``FREE_COUNT`` is below 8, with ``POOL_MARKS`` at its reset value.
 
 Job queue
 ~~~~~~~~~
@@ -537,11 +540,11 @@ destination frame of a staging drain, and never more than eight into one
 frame. Each such frame gets one retire record in the freed-space log (reason
 4 or 5) once its last block is placed, and no block enters it afterwards.
 Software lists a frame in a descriptor only after it has read that frame's
-retire record, and then lists every block that maps into the frame. A
-translation table read after a flush that started after the retire record
-gives those blocks. A frame that software fills itself before it enables the
-engine must hold at most eight blocks. A listed block that no longer lives
-in the source frame is skipped. The source frame is pushed to
+retire record, and then lists every block that maps into the frame, each
+once. A translation table read after a flush that started after the retire
+record gives those blocks. A frame that software fills itself before it
+enables the engine must hold at most eight blocks. A listed block that no
+longer lives in the source frame is skipped. The source frame is pushed to
 the pool when every lock of its job is released. A job whose source frame is
 the append frame or the spare is dropped whole. So is a job whose block
 count is 0 or above 8, and a job whose source frame is the destination of
@@ -610,7 +613,8 @@ ring, and its slot leaves the node idle. Every other flit is passed on with
 one cycle of delay. When the access completes, the response goes out in the
 first idle slot. A request for this node that arrives while an access is
 still open is passed on unchanged, so the sender sees its own request come
-back and sends it again. A write response echoes the written data. While the
+back and sends it again. A response carries the request's write flag and
+register address. A write response echoes the written data. While the
 core is in reset, the node answers every access with status 1 and data 0.
 
 Registers
@@ -643,8 +647,10 @@ reads 0.
      - ``STATUS``
      - RO
      - 0x14
-     - bit 0 flush busy, bit 1 repack busy, bit 2 cache clear in progress
-       after reset, bit 3 a write waits for a frame, bit 4 no refill
+     - bit 0 flush busy, bit 1 repack busy (a job holds a slot, a
+       descriptor read is outstanding, a staging frame holds blocks or
+       drains, or a source frame waits to be pushed), bit 2 cache clear in
+       progress after reset, bit 3 a write waits for a frame, bit 4 no refill
        (release 1.3; reset 0x4 and bit 4 at 0 in releases 1.0 to 1.2)
    * - 0x03
      - ``TABLE_BASE``
@@ -702,7 +708,7 @@ reads 0.
      - ``LOG_MASK``
      - RW
      - 0
-     - bits 15:0 log entries minus one
+     - bits 15:0 log entries minus one, a power of two minus one
    * - 0x0E
      - ``LOG_HEAD``
      - RO

@@ -622,7 +622,7 @@ list every block of a frame. The limit applies also when the blocks are
 small and the frame has room left. The spare register takes a frame
 from the allocator whenever it is empty and the allocator offers one, which
 it does only above its reserve. After a reset neither register is valid, so
-the first append takes the spare.
+the first append takes the spare and logs no retire record.
 
 Freed space is reported as records in the freed-space log, one 32-byte write
 each. These events write a record:
@@ -720,12 +720,12 @@ stale.
 
 - A host write that counts as locked is always appended, never written in
   place, even when it keeps or shrinks the length. It increments the version
-  as every write does, and the entry is marked stale when the write
-  resolves. The block has left the source frame, and its commit will be
-  dropped. A write that a miss or a hold squashes has not resolved and
-  marks nothing. It compares again when it replays, and finds the lock
-  released if the commit has resolved meanwhile, so it then goes to the
-  block's new location.
+  as every write does, and every held entry that matches the block is
+  marked stale when the write resolves. The block has left the source
+  frame, and its commit will be dropped. A write that a miss or a hold
+  squashes has not resolved and marks nothing. It compares again when it
+  replays, and finds the lock released if the commit has resolved
+  meanwhile, so it then goes to the block's new location.
 - A later write to the same block finds the entry stale, does not count as
   locked, and is placed as if the block had no lock. The block no longer
   lives in the source frame, so the relocation has no further claim on it.
@@ -841,7 +841,8 @@ A spill's pops go first, then the destination's, then the spare's. Eight
 places stay free from a refill command until its lanes are written.
 ``FREE_COUNT`` changes one cycle after the arbiter takes the refill or spill
 command, and no new command starts in that cycle. A write of ``FREE_COUNT``
-from the ring goes first.
+from the ring replaces the count, and an update by the engine in the same
+cycle is lost.
 
 The reserve prevents a deadlock between appends and relocation. Blocks come
 from one source frame, so a job fits into an empty staging frame, and a job
@@ -1022,10 +1023,11 @@ data:
 - After a core reset the registers carry out no access until they have seen
   the request low once. A request held high across a core reset is
   therefore never carried out with reset registers.
-- The read data register of the crossing is not reset and is loaded only on
-  a read access, so an acknowledge already on its way through the
-  synchronizer comes with the data from before the reset. A reset that the
-  node sees before the acknowledge falls still fails the access.
+- The read data register of the crossing has no reset value. It is loaded on
+  a read access and in every cycle of a core reset, so an acknowledge
+  already on its way through the synchronizer can come with data read
+  during the reset. A reset that the node sees before the acknowledge falls
+  fails the access, so no data read during a reset reaches software.
 
 ``core_rst_n`` must stay low for at least two ``ring_clk`` periods (20 ns),
 so that the node sees the reset. After a shorter pulse the registers could
@@ -1720,8 +1722,9 @@ limits hold them as goals:
    Figure                      Measured over                                                   Goal
    ==========================  ==============================================================  =============
    ``lookup_rate``             requests accepted per cycle over 64 back-to-back metadata hits  at least 0.95
-                               to random pairs, three reads to each write of unchanged
-                               length, write data following at the full rate of the west bus
+                               to random pairs, blocks of 1 to 24 units, three reads to each
+                               write of unchanged length, write data following at the full
+                               rate of the west bus
    ``write_bytes_per_cycle``   bytes per cycle on ``east_wdata`` while host writes stream,     at least 30
                                each request one cycle or more ahead of its data
    ``read_bytes_per_cycle``    bytes per cycle on ``west_rdata`` while host reads stream       at least 30
