@@ -22,7 +22,12 @@ foreach vt $layout_vts {
 
 if {$step eq "layout"} {
     open_stage_corners $source_stage
-    read_constraints_after_tree $sdc_func
+
+    # Read the functional mode as the sign-off times it, with the clocks propagated. The repairs' free scan enable
+    # stays out, since the constraints written below go to chip integration.
+    set clock_tree_built 1
+    read_constraints $sdc_func
+    set_propagated_clock [all_clocks]
 
     # Fill every row and tie the new cells to the supplies.
     filler_placement $fill_masters

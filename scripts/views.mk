@@ -88,8 +88,25 @@ $(VIEWS_DIR)/abstract_%.rpt: $(HANDOFF_LIBERTY) $(VIEWS_DIR)/port_timing_%.txt s
 	@mv $@.new $@
 	@sed -n '1,/^faults/p' $@
 
+# The hand-off's functional constraints must be the committed functional mode as read after the clock tree. The timer
+# reads each on the routed block and writes it back, and the two are compared.
+mode_sdc = MODE_SDC_LIBS="$(call check_libs,SS) $(call check_libs,FF)" MODE_SDC_LEFS="$(CHECK_LEFS)" MODE_SDC_DEF=$(VIEWS_PNR)/6_final.def \
+	MODE_SDC_IN=$(1) MODE_SDC_OUT=$(2).new MODE_SDC_PROPAGATE=$(3) $(CHECK_TIMER) scripts/write_mode_sdc.tcl > $(2).log 2>&1 \
+	|| (grep -E "write_mode_sdc|ERROR|Error" $(2).log | tail -5; exit 1); mv $(2).new $(2)
+
+$(VIEWS_DIR)/func_committed.sdc: constraints/func.sdc $(VIEWS_PNR)/6_final.def scripts/write_mode_sdc.tcl | $(VIEWS_DIR)
+	@$(call mode_sdc,$<,$@,1)
+
+$(VIEWS_DIR)/func_handoff.sdc: $(VIEWS_PNR)/6_final.sdc $(VIEWS_PNR)/6_final.def scripts/write_mode_sdc.tcl | $(VIEWS_DIR)
+	@$(call mode_sdc,$<,$@,0)
+
+$(VIEWS_DIR)/func_sdc.rpt: $(VIEWS_DIR)/func_committed.sdc $(VIEWS_DIR)/func_handoff.sdc scripts/same_sdc.py
+	@python3 scripts/same_sdc.py --reference $< --candidate $(word 2,$^) --report $@.new
+	@mv $@.new $@
+
 # The folder for chip integration: copies of the final views under the block's name, and a manifest that lists
-# each file with its size and checksum.
+# each file with its size and checksum. The functional constraints are copied only once they equal the committed
+# mode.
 HANDOFF_FILES := \
 	$(VIEWS_PNR)/6_final.odb:cressida_rce.odb \
 	$(VIEWS_PNR)/6_final.gds:cressida_rce.gds \
@@ -97,6 +114,7 @@ HANDOFF_FILES := \
 	$(VIEWS_PNR)/6_final.lef:cressida_rce.lef \
 	$(VIEWS_PNR)/6_final.v:cressida_rce.v \
 	$(VIEWS_PNR)/6_final.sdc:cressida_rce_func.sdc \
+	$(VIEWS_DIR)/func_sdc.rpt:func_sdc.rpt \
 	$(VIEWS_PNR)/6_final_shift.sdc:cressida_rce_shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(corner)):cressida_rce_$(corner).lib \
 		$(VIEWS_PNR)/6_final_$(corner).spef:cressida_rce_$(corner).spef \
@@ -115,6 +133,7 @@ $(call handoff_target,$(1)): $(call handoff_source,$(1)) | $(HANDOFF_DIR)
 	cp -p $$< $$@
 endef
 $(foreach file,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(file))))
+$(HANDOFF_DIR)/cressida_rce_func.sdc: $(VIEWS_DIR)/func_sdc.rpt
 
 $(HANDOFF_DIR)/manifest.txt: $(foreach file,$(HANDOFF_FILES),$(call handoff_target,$(file))) scripts/handoff_manifest.py $(VIEWS_DIR)/run.txt
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
@@ -137,6 +156,7 @@ views-commit: $(VIEWS_DIR)/pin_order.csv $(VIEWS_DIR)/rules.rpt
 handoff-refused: $(VIEWS_PNR)/6_final_SS.lib $(VIEWS_DIR)/port_timing_FF.txt scripts/compare_abstract.py scripts/check_rules.py | $(CHECK_DIR)/cases
 	@$(call refused,python3 scripts/compare_abstract.py --liberty $(VIEWS_PNR)/6_final_SS.lib \
 		--flat $(VIEWS_DIR)/port_timing_FF.txt --tolerance $(ABSTRACT_TOLERANCE_PS),abstract_corner)
+	@$(MAKE) --no-print-directory handoff-sdc-refused
 	python3 tests/cases/rules_layout.py $(CHECK_DIR)/cases
 	@$(CHECK_PYTHON) scripts/check_rules.py $(CHECK_LEF_ARGS) --def $(CHECK_DIR)/cases/rules_good.def \
 		--abstract $(CHECK_DIR)/cases/rules_good.lef --clock core_clk > $(CHECK_DIR)/cases/abstract_good.log 2>&1 \
@@ -145,3 +165,12 @@ handoff-refused: $(VIEWS_PNR)/6_final_SS.lib $(VIEWS_DIR)/port_timing_FF.txt scr
 	@$(call refused,$(CHECK_PYTHON) scripts/check_rules.py $(CHECK_LEF_ARGS) --def $(CHECK_DIR)/cases/rules_good.def \
 		--abstract $(CHECK_DIR)/cases/rules_bad.lef --clock core_clk,abstract_rules)
 	@grep -E "^RULES" $(CHECK_DIR)/cases/abstract_rules.log
+
+# The constraint comparison must refuse functional constraints whose scan enable is free, as the repairs read them.
+.PHONY: handoff-sdc-refused
+handoff-sdc-refused: $(VIEWS_DIR)/func_committed.sdc $(VIEWS_PNR)/6_final.sdc scripts/write_mode_sdc.tcl scripts/same_sdc.py | $(CHECK_DIR)/cases
+	@sed '/^set_case_analysis 0 .*scan_en/d' $(VIEWS_PNR)/6_final.sdc > $(CHECK_DIR)/cases/func_scan_free.sdc
+	@echo 'set_false_path -setup -from [get_ports {scan_en}]' >> $(CHECK_DIR)/cases/func_scan_free.sdc
+	@$(call mode_sdc,$(CHECK_DIR)/cases/func_scan_free.sdc,$(CHECK_DIR)/cases/func_scan_free_read.sdc,0)
+	@$(call refused,python3 scripts/same_sdc.py --reference $(VIEWS_DIR)/func_committed.sdc \
+		--candidate $(CHECK_DIR)/cases/func_scan_free_read.sdc --report $(CHECK_DIR)/cases/func_scan_free.rpt,handoff_sdc)
