@@ -12,6 +12,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include release2/release2.mk
+include release2/release21.mk
 
 SIGNOFF_CONFIG := signoff/cressida_rce.toml
 ECO_SIGNOFF_CONFIG := signoff/cressida_rce_eco1.toml
@@ -20,14 +21,15 @@ ECO3_SIGNOFF_CONFIG := signoff/cressida_rce_eco3.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: all ci ci-function ci-eco-function ci-eco3-function ci-r2-function ci-r2-flow ci-r2-equiv ci-early signoff \
+.PHONY: all ci ci-function ci-eco-function ci-eco3-function ci-r21-function ci-r21-flow ci-r21-equiv ci-early signoff \
 	release signoff-spares release-spares clean
 
 all: flow-handoff
 
 # Checks of every landing: sources, bench, mutants and coverage of each release's copy, the bench from random values,
-# and release 2.0's flow through placement with its floorplan checks, equivalence and constraints.
-ci: ci-function ci-eco-function ci-eco3-function ci-r2-function check-random-start ci-r2-flow ci-r2-equiv ci-early
+# and release 2.1's flow through placement with its floorplan checks, equivalence and constraints. Release 2.0's copy
+# holds release 1.3's RTL and bench, so the function checks of release 1.3 serve it.
+ci: ci-function ci-eco-function ci-eco3-function ci-r21-function check-random-start ci-r21-flow ci-r21-equiv ci-early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
@@ -41,17 +43,16 @@ ci-eco-function: eco-source
 ci-eco3-function: eco3-source
 	signoff run $(ECO3_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco3_function
 
-# the function checks of release 2.0's own copy
-ci-r2-function: r2-source
-	signoff run $(R2_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/r2_function
+# the function checks of release 2.1's own copy
+ci-r21-function: r21-source
+	signoff run $(R21_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/r21_function
 
-ci-r2-flow: r2-check r2-refused
+ci-r21-flow: r21-check r21-refused
 
-ci-r2-equiv: r2-source
-	@$(R2_FLOW) EQUIV_DIR=$(R2_DIR)/equiv_place equiv
+ci-r21-equiv: r21-equiv-place
 
-ci-early: r2-check
-	signoff run $(R2_SIGNOFF_CONFIG) --early $(R2_PNR)/2_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/r2_early
+ci-early: r21-check
+	signoff run $(R21_SIGNOFF_CONFIG) --early $(R21_DIR)/flow/pnr/2_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/r21_early
 
 # The whole sign-off of both releases, each on its routed block with the project's own checks and views: release
 # 1.0 with its own configuration, then release 1.1 (the patched copy) with the ECO's. SIGNOFF_FLAGS=--record renews

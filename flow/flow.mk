@@ -18,11 +18,12 @@ FLOW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLO
 FLOW_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)")).get("inc") or []))')
 
 # A later release's layout may replace settings and the macro placement script, add a stage of spare cells, and
-# a stage that takes their padding off before the fill.
+# a stage that takes their padding off before the fill, and a stage that mends the last route faults.
 FLOW_SETTINGS ?=
 FLOW_MACRO_SCRIPT ?= flow/macros.tcl
 FLOW_SPARE_SCRIPT ?=
 FLOW_UNBLOCK_SCRIPT ?=
+FLOW_ROUTE_FIX_SCRIPT ?=
 FLOW_SETTINGS_ARGS = $(addprefix --settings ,flow/settings.tcl $(FLOW_SETTINGS))
 
 # environment of synthesis and of the layout stages
@@ -150,7 +151,13 @@ flow-handoff: flow-views flow-gds flow-final-picture
 $(eval $(call layout_stage,3_cts,flow/cts.tcl,$(PNR_DIR)/2_place.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
 $(eval $(call layout_stage,4_1_groute,flow/route.tcl,$(PNR_DIR)/3_cts.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
 $(eval $(call layout_stage,4_2_route,flow/route.tcl,$(PNR_DIR)/4_1_groute.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
+ifneq ($(FLOW_ROUTE_FIX_SCRIPT),)
+$(eval $(call layout_stage,4_3_route_fix,$(FLOW_ROUTE_FIX_SCRIPT),$(PNR_DIR)/4_2_route.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
+$(eval $(call layout_stage,5_eco,flow/eco.tcl,$(PNR_DIR)/4_3_route_fix.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
+$(PNR_DIR)/5_eco.odb: LAYOUT_ENV += ECO_FROM=4_3_route_fix
+else
 $(eval $(call layout_stage,5_eco,flow/eco.tcl,$(PNR_DIR)/4_2_route.odb,$(BACK_INPUTS) $(BACK_HOOKS)))
+endif
 ifneq ($(FLOW_UNBLOCK_SCRIPT),)
 $(eval $(call layout_stage,5_1_unblock,$(FLOW_UNBLOCK_SCRIPT),$(PNR_DIR)/5_eco.odb,flow/rules.tcl))
 $(eval $(call layout_stage,6_final,flow/final.tcl,$(PNR_DIR)/5_1_unblock.odb,$(BACK_INPUTS)))

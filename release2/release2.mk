@@ -17,8 +17,10 @@ $(R2_DESIGN): FORCE
 R2_FLOW_DIR := $(R2_DIR)/flow
 R2_PNR := $(R2_FLOW_DIR)/pnr
 R2_SETTINGS ?= release2/settings.tcl
+R2_ROUTE_FIX ?=
 R2_FLOW_VARS = FLOW_DESIGN=$(R2_DESIGN) FLOW_BUILD_DIR=$(R2_FLOW_DIR) FLOW_SETTINGS="$(R2_SETTINGS)" \
-	FLOW_MACRO_SCRIPT=release2/macros.tcl FLOW_SPARE_SCRIPT=release2/spares.tcl FLOW_UNBLOCK_SCRIPT=release2/spare_unblock.tcl
+	FLOW_MACRO_SCRIPT=release2/macros.tcl FLOW_SPARE_SCRIPT=release2/spares.tcl FLOW_UNBLOCK_SCRIPT=release2/spare_unblock.tcl \
+	$(if $(R2_ROUTE_FIX),FLOW_ROUTE_FIX_SCRIPT=$(R2_ROUTE_FIX))
 R2_FLOW = $(MAKE) --no-print-directory $(R2_FLOW_VARS)
 
 r2-synth: r2-source
@@ -45,8 +47,9 @@ r2-refused: r2-source
 	@$(MAKE) --no-print-directory r2-pins-refused
 
 # every randomized bench run of release 2.0 with every seed
+R2_SEEDS_TESTS ?= flush_writes miss_reads
 r2-seeds: r2-source
-	$(MAKE) seeds SEEDS_DESIGN=$(R2_DESIGN) SEEDS_DIR=$(R2_DIR)/seeds SEEDS_TESTS="$(SEEDS_TESTS) flush_writes miss_reads"
+	$(MAKE) seeds SEEDS_DESIGN=$(R2_DESIGN) SEEDS_DIR=$(R2_DIR)/seeds SEEDS_TESTS="$(SEEDS_TESTS) $(R2_SEEDS_TESTS)"
 
 # The pin stage must stop where the west and east pins would stand closer than two tracks: with M4 alone, release
 # 1.0's columns do not fit between release 2.0's macro rows.
@@ -77,7 +80,7 @@ $(addprefix r2-trial-,$(R2_TRIALS)): r2-trial-%: r2-source
 # the project's own checks on the routed layout, utilization against release 2.0's target
 R2_CHECK_VARS = $(R2_FLOW_VARS) CHECK_DIR=$(R2_DIR)/checks CHECK_DESIGN=$(R2_DESIGN) CHECK_UTILIZATION_TARGET=0.62
 
-.PHONY: r2-checks r2-checks-refused r2-views r2-views-commit r2-handoff r2-equiv r2-abstract r2-pin-order \
+.PHONY: r2-checks r2-checks-refused r2-views r2-views-commit r2-handoff r2-equiv r2-equiv-place r2-abstract r2-pin-order \
 	r2-spare-report r2-spare-report-refused r2-spare-edits r2-picture
 
 r2-checks: r2-flow
@@ -123,10 +126,11 @@ r2-views: r2-flow
 	@$(MAKE) --no-print-directory r2-pin-order
 
 # Copy the built rule report, pin order and pin changes over the committed ones, after a change that moves them.
+R2_NAME ?= r2
 r2-views-commit: r2-views
-	cp $(R2_VIEWS)/rules.rpt views/rules_r2.rpt
-	cp $(R2_VIEWS)/pin_order.csv views/pin_order_r2.csv
-	cp $(R2_VIEWS)/pin_changes.csv views/pin_changes_r2.csv
+	cp $(R2_VIEWS)/rules.rpt views/rules_$(R2_NAME).rpt
+	cp $(R2_VIEWS)/pin_order.csv views/pin_order_$(R2_NAME).csv
+	cp $(R2_VIEWS)/pin_changes.csv views/pin_changes_$(R2_NAME).csv
 
 r2-handoff: r2-flow
 	@$(MAKE) --no-print-directory $(R2_VIEWS_VARS) handoff
@@ -138,6 +142,10 @@ r2-abstract: r2-flow
 # the final netlist against release 2.0's copy of the RTL, by the flow's own rule
 r2-equiv: r2-flow
 	@$(R2_FLOW) EQUIV_DIR=$(R2_DIR)/equiv EQUIV_NETLIST=$(R2_PNR)/6_final.v equiv
+
+# the last netlist of the flow through placement against the same copy
+r2-equiv-place: r2-source
+	@$(R2_FLOW) EQUIV_DIR=$(R2_DIR)/equiv_place equiv
 
 # the spare report of release 2.0, and its refusal of a copy with an untied input and a joined output
 $(R2_DIR)/spare_report.txt: $(R2_PNR)/6_final.def scripts/spare_report.py
