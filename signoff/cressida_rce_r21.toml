@@ -112,9 +112,10 @@ figure = "bench_max_host_stall_cycles"
 max = 2150
 
 # The faults of releases 1.1 and 1.3, each built through release 2.1's own copy, whose patches follow theirs.
-# The copy without the arbitration patch is the RTL of release 1.0, on which the bench's bounds must fail.
+# Release 2.1's fixes apply only after the arbitration patch, so the copy without it also leaves them out. It is the
+# RTL of release 1.0 with release 1.3's fix, on which the bench must fail.
 [[fault]]
-patch = "tests/faults/eco1_release10_arbitration.patch"
+patch = "tests/faults/r21_release10_arbitration.patch"
 build = "make r21-source"
 fails = "bench"
 
