@@ -20,16 +20,20 @@ RTL through a patch (section Release 1.1 of the specification). Rows 46 to
 50 come from a review of the plan for releases 1.2 and 1.3, which add spare
 cells and make the first fix in metal alone, and rows 51 to 55 from a
 review of the plan for release 2.0, which lays out release 1.3's function
-anew in a smaller die. The specification carries every fix, in the form
-that the RTL implements.
+anew in a smaller die. Rows 56 to 58 are faults of release 2.0 found after
+its release, two in simulation of its RTL and one in its hand-off, which
+release 2.1 mends. The specification carries every fix, in the form that
+the RTL implements.
 
 The last column names the runs that cover the case:
 
 - ``test=NAME`` is a run of the top-level testbench, started with the
   plusarg ``+test=NAME``. The runs are ``workload``, ``directed``, ``miss``,
   ``relocate``, ``pool``, ``ordering``, ``reset_core``, ``reset_ring``,
-  ``errors`` and ``stalls``, and from release 1.1 on ``flush_writes`` and
-  ``miss_reads``.
+  ``errors`` and ``stalls``, from release 1.1 on ``flush_writes`` and
+  ``miss_reads``, and from release 2.1 on ``reuse_reads`` and
+  ``flush_restart``, each run after an earlier test in one run
+  (``+then=NAME``), with a core reset between the two.
 - The relocation model and the pipeline model are the protocol models of the
   specification, section Protocol models, run by ``make model``.
 - The placed database and the routed database are the flow's stages through
@@ -647,6 +651,54 @@ The last column names the runs that cover the case:
        no register, so it has no ``[[retimed]]`` entry.
      - Release 2.0's sign-off, ``rtl``, bench and faults (run 27); bench,
        mutants and coverage of release 2.0's copy in CI
+   * - 56
+     - Software fills frame S1 with block X and frame S2 with blocks Y and
+       Z, brings the pool to its reserve and lists S1 {X} and S2 {Y, Z}.
+       While the live reads are held, five raw host reads fill the read
+       room and a host read of X resolves against S1 and waits in the
+       command queue. X and Y drain into a new frame and commit, S1 is
+       pushed and becomes the destination, and Z drains into it before the
+       read of X loads on ``east_cmd``. The read returns Z's data.
+     - high
+     - A finished job's source frame is pushed only once every host read
+       that waited in the command queue at the job's last release has
+       loaded on ``east_cmd``: the arbiter counts queued host reads, and
+       each job slot counts down the reads ahead of its last release
+       (``eco/frame_reuse.patch``). Every reuse of a frame passes through
+       the pool, so drains, spills with refills and appends are all behind
+       the reads.
+     - ``test=relocate`` then ``reuse_reads`` (a directed case and 24
+       random rounds); fault ``r21_no_frame_reuse_fix`` of release 2.1's
+       sign-off
+   * - 57
+     - Every cache location holds a dirty word and the host reads cached
+       blocks at full rate. Software starts a flush, starts it again 50 to
+       400 cycles later, and a host read misses 600 to 3,000 cycles after
+       that. When the second start reaches the sweep in a cycle with no
+       step in P0 to P3 and a step being admitted, the old sweep's step
+       joins the new one, and the miss's squash skips a location whose
+       dirty word is never written back before ``STATUS.flush_busy``
+       falls.
+     - high
+     - The new sweep begins only when no step is in flight and none is
+       admitted in that cycle; otherwise the start waits as for a step in
+       flight (``eco/flush_restart.patch``).
+     - ``test=flush_writes`` then ``flush_restart`` (8 rounds, the fabric
+       taking a write beat every sixth cycle around the second start);
+       fault ``r21_no_flush_restart_fix`` of release 2.1's sign-off
+   * - 58
+     - The final layout step read the functional constraints with the
+       repairs' free scan enable and wrote them as the hand-off's
+       ``cressida_rce_func.sdc``, which then had no case analysis on
+       ``scan_en`` and a setup false path from it, unlike the signed-off
+       functional mode.
+     - medium
+     - The final step reads the functional mode as the sign-off does, with
+       the clocks propagated. The hand-off reads the committed mode and its
+       own file on the routed block, writes both back and compares them,
+       and copies the file only when they are equal.
+     - ``func_sdc.rpt`` of every hand-off; ``make handoff-sdc-refused``
+       (a copy with the scan enable freed is refused)
 
 The review of release 2.0's plan could not check whether the pin order item
 of the frozen table counts the M9 supply pins, whose number falls with the

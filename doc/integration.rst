@@ -11,8 +11,9 @@ interface specification, and the design in the specification.
 Release
 -------
 
-These notes cover release 1.3 of the block, at commit 5af2d63, and release
-2.0, which carries its function in a smaller die (section `Release 2.0`_).
+These notes cover release 2.1 of the block (section `Release 2.1`_), release
+2.0, which carries release 1.3's function in a smaller die (section `Release
+2.0`_), and release 1.3, at commit 5af2d63.
 Release 1.2 added 540 spare cells in 36 clusters to release 1.1's routed
 block, and release 1.3 made its first fix on them in metal and vias alone:
 ``STATUS`` bit 4, ``no_refill``, and ``ID`` 0x52434502 (specification,
@@ -79,18 +80,45 @@ What release 2.0 changes for the top, against release 1.3:
 - The block keeps its share of the static IR drop, and its power goal is
   45.6 mW at TT (section `Power`_).
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is release 2.0 with two faults of the function mended: a host
+read that waited in the engine while its block's relocation finished could
+return another block's data once the source frame was reused, and a flush
+start in the cycle in which a flush step was admitted could leave a dirty
+word unwritten (specification, section Releases). Its sign-off of record,
+run 32 from a clean clone at commit eccaa21, gave SIGNOFF PASS with every
+locked goal met; the README gives its figures.
+
+What release 2.1 changes for the top, against release 2.0:
+
+- Nothing at the boundary. The ports, registers, ``ID``, outline, pins
+  and pin order are release 2.0's, and its sign-off holds ports, pin
+  shapes, pin order and outline equal to release 2.0's routed layout.
+  ``views/pin_order_r21.csv`` and ``views/pin_changes_r21.csv`` equal
+  release 2.0's files row for row.
+- The cells and wires inside are laid out again, so the database, GDS,
+  DEF, LEF abstract, netlist, parasitics and timing abstracts are new, and
+  a top that takes release 2.1 needs new masks of the block on every layer.
+- ``cressida_rce_func.sdc`` now holds ``scan_en`` and ``test_mode`` at 0
+  by case analysis, as the signed-off functional mode does. The hand-offs
+  of earlier releases built from this checkout carry the same correction.
+
 Hand-off views
 --------------
 
-``make r2-handoff`` gathers the routed block of release 2.0 and its views
-in ``build/r2/handoff``, ``make eco3-handoff`` those of release 1.3
+``make r21-handoff`` gathers the routed block of release 2.1 and its views
+in ``build/r21/handoff``, ``make r2-handoff`` those of release 2.0 in
+``build/r2/handoff``, ``make eco3-handoff`` those of release 1.3
 in ``build/eco3/handoff``, ``make eco2-handoff`` those of release 1.2 in
 ``build/eco2/handoff``, ``make eco-handoff`` those of release 1.1 in
 ``build/eco/handoff``, and ``make handoff`` those of release 1.0 in
 ``build/handoff``. Neither reruns a stage of the flow whose inputs are
 unchanged. Each fills its folder only when every timing abstract agrees with
-the block's flat timing and the rule checker counts zero on the routed DEF
-and on the LEF abstract. ``manifest.txt`` lists each file with its size,
+the block's flat timing, the rule checker counts zero on the routed DEF
+and on the LEF abstract, and the functional constraints equal the committed
+functional mode. ``manifest.txt`` lists each file with its size,
 checksum and source, and is written only when every copy equals its source.
 
 .. list-table::
@@ -119,7 +147,14 @@ checksum and source, and is written only when every copy equals its source.
      - parasitics of the routed wires
    * - ``cressida_rce_func.sdc``, ``cressida_rce_shift.sdc``
      - constraints of the functional and scan shift modes as the layout read
-       them after the clock tree
+       them after the clock tree, clocks propagated. The functional mode
+       holds ``scan_en`` and ``test_mode`` at 0
+   * - ``func_sdc.rpt``
+     - the functional constraints of the hand-off against
+       ``constraints/func.sdc``, each read on the routed block and written
+       back by the timer. The register that the port budgets refer to
+       depends on the parasitics of the session that reads them, so only
+       its presence is compared
    * - ``scan_chains.txt``
      - each chain with its clock, ports, length and flops in shift order
    * - ``pin_order.csv``
@@ -148,6 +183,12 @@ report, pin order and list of moved pins over the committed ones.
 ``make release-r2`` builds release 1.3's layout, release 2.0's checks,
 hand-off and spare report, and runs release 2.0's sign-off with the release
 bars.
+
+Release 2.1's are ``views/rules_r21.rpt`` and ``views/pin_order_r21.csv``,
+and every ``r2-`` target has an ``r21-`` twin for release 2.1 (``make
+r21-pin-order``, ``make r21-views-commit``). ``make release-r21`` builds
+release 2.0's layout, release 2.1's checks, hand-off and spare report, and
+runs release 2.1's sign-off with the release bars.
 
 Timing abstracts
 ~~~~~~~~~~~~~~~~
@@ -472,6 +513,10 @@ release 1.0. Its grid has twice the M6 and M7 landings and M8 straps of
 0.96 um every 5.12 um (specification, section Release 2.0 layout). Its
 first routed layout dropped 0.883% on ``VDD`` and 0.805% on ``VSS``, worst
 at the input buffers of the east edge (run 26).
+
+Release 2.1 keeps release 2.0's grid, shares and goals. Its sign-off of
+record measured 45.32 mW at TT and a drop of 0.92% on ``VDD`` and 0.81% on
+``VSS`` (run 32).
 
 Known limits
 ------------

@@ -11,18 +11,26 @@ Every data bus is a valid/ready channel. A transfer happens at a rising edge
 of ``core_clk`` where both valid and ready are 1. Valid never waits for
 ready, and a source holds its payload stable while valid is 1 and ready is 0.
 
-This document describes release 1.3, commit 5af2d63 (sign-off of record run
-24, release run 25). Release 1.3 differs from release 1.2 at the ports and
-registers only in ``STATUS`` bit 4 and ``ID``. Release 1.2 adds spare cells
-to release 1.1 and is the same at the ports and registers. Release 1.1 bounds
-the flush time and the host stall (section Known limits), where release 1.0
-gives no bound.
+Release 1.3, commit 5af2d63 (sign-off of record run 24, release run 25),
+differs from release 1.2 at the ports and registers only in ``STATUS`` bit 4
+and ``ID``. Release 1.2 adds spare cells to release 1.1 and is the same at
+the ports and registers. Release 1.1 bounds the flush time and the host
+stall (section Known limits), where release 1.0 gives no bound.
 
 Release 2.0, commit 17e1be4 (sign-off of record run 27 at b8895a6, release
 run 28), has release 1.3's ports, registers, ``ID`` (0x52434502) and
 behavior, unchanged. Only its layout differs, with the same pins placed in a
-smaller die (integration notes, section Release 2.0), so what this document
-specifies for release 1.3 holds for release 2.0.
+smaller die (integration notes, section Release 2.0).
+
+Release 2.1 (sign-off of record run 32 at eccaa21) has
+release 2.0's ports, registers, ``ID`` and pins. It mends two cases in which
+releases 1.0 to 2.0 break this document: a host read that waits in the
+engine while its block's relocation finishes can return another block's
+data once the source frame is reused (section `Requests that meet`_, host
+read of a locked block, and section `Job queue`_), and a flush start in
+the cycle in which a flush step enters can leave a dirty word unwritten
+(section `Requests that meet`_, flush start while a sweep runs). This
+document specifies release 2.1.
 
 Units and addresses
 -------------------
@@ -395,7 +403,10 @@ Requests that meet
        is placed by the rules above, since the block has left the source
        frame.
    * - host read of a locked block
-     - served from the old location
+     - served from the old location. The old location keeps the block until
+       the read's command is on ``east_cmd``, also when the job finishes and
+       its source frame is pushed while the read waits for read room or
+       behind a miss
    * - a miss with younger requests to the same set
      - younger requests wait and are handled after the fill, in order
    * - pool at its reserve, appending write
@@ -407,6 +418,9 @@ Requests that meet
        as written back once its command is on ``east_cmd`` and its beat has
        reached the ``east_wdata`` register, where it may still wait for
        ``east_wdata_ready``.
+   * - flush start while a sweep runs
+     - a new sweep begins once every step in flight, one admitted in the
+       cycle of the start included, has resolved, and visits every location
    * - appends and staging drains taking free frames
      - which free frame each gets is free. A frame has one owner from
        leaving the pool until it is pushed into it again.
@@ -545,7 +559,9 @@ once. A translation table read after a flush that started after the retire
 record gives those blocks. A frame that software fills itself before it
 enables the engine must hold at most eight blocks. A listed block that no
 longer lives in the source frame is skipped. The source frame is pushed to
-the pool when every lock of its job is released. A job whose source frame is
+the pool when every lock of its job is released and every host read that
+waited in the engine at the last release has its command on ``east_cmd``.
+A job whose source frame is
 the append frame or the spare is dropped whole. So is a job whose block
 count is 0 or above 8, and a job whose source frame is the destination of
 the staging drain in progress. A dropped job takes no lock and pushes no

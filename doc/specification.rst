@@ -18,8 +18,9 @@ behavior. The block is built flat as one level, ``cressida_rce``, on ASAP7 at
 1.0 GHz, with 12 SRAM macros and about 38,200 standard cells. There is no
 hardened partition, so the timing of the block is its flat timing.
 
-This document describes release 1.3 of the block, and release 2.0, which
-carries release 1.3's function in a smaller layout.
+This document describes release 2.1 of the block. Release 2.0 carries
+release 1.3's function in a smaller layout, and release 2.1 is release 2.0
+with two faults of the function mended and laid out again.
 
 Releases
 --------
@@ -37,6 +38,8 @@ Releases
                                                                       0x52434502, in metal only
    2.0      run 27, commit b8895a6      run 28, commit 17e1be4        release 1.3's function laid out
                                                                       anew in a smaller die
+   2.1      run 32, commit eccaa21      none                          release 2.0 with a frame reuse
+                                                                      and a flush restart mended
    =======  ==========================  ============================  ==================================
 
 Release 1.1 is signed off by its release run, run 22, which gave SIGNOFF
@@ -145,6 +148,29 @@ includes the block's locked limits and release 2.0's goals on die area,
 power and drop, carries release 1.3's goals, builds the faults of releases
 1.1 and 1.3 through release 2.0's copy, and checks that the ports and the
 pin order of release 1.3 are kept.
+
+Release 2.1 mends two faults that releases 1.0 to 2.0 share. A host read
+that resolved against a relocated block's old location could wait in the
+command queue, for read room or behind a miss chain, while the job finished
+and its source frame went back to the pool and was drained into, so the read
+returned another block's data (section `Normal operation`_, step 7). A
+flush start in the cycle in which a flush step was admitted counted that
+step of the old sweep in the new one, so a location could be skipped
+(section `Operations`_). Its RTL is two patches that apply after release
+1.3's (``eco/frame_reuse.patch`` and ``eco/flush_restart.patch``), with a
+bench patch (``eco/reuse_bench.patch``), in release 2.1's own copy (``make
+r21-source``). The change reaches the command arbiter, the repack path and
+the flush control, and adds a counter per job slot, so it is not made on
+spares: release 2.1 is synthesized, placed and routed again by release
+2.0's flow and settings (``release2/release21.mk``), with a stage after the
+detailed route (``release2/route_fix.tcl``) that mends the faults that the
+route stage leaves. Its die, outline, macros and pins are release 2.0's,
+and its sign-off checks that ports, pins, pin order and outline equal
+release 2.0's routed layout. The sign-off of release 2.1 builds the faults
+of releases 1.1 and 1.3, and a copy without each of its own two fixes,
+through release 2.1's copy. Release 2.1 is signed off by its sign-off of
+record, run 32, which gave SIGNOFF PASS from a clean clone at commit
+eccaa21.
 
 Releases 1.0 to 1.3 still build from the same checkout. The work on release
 2.0 changed scripts that they share, such as the pin, grid and scan stages,
@@ -420,8 +446,8 @@ flight, also while a miss waits for its fill beat. While a freed-space
 record waits to be logged, a step enters P0 only when it leaves one place of
 the front end's write data queue free for the record. A squash drops the
 steps in flight, and the sweep goes on from the last step that resolved. A start
-while a sweep runs begins a new sweep once the steps in flight have
-resolved. ``STATUS.flush_busy`` falls when every step has resolved and the
+while a sweep runs begins a new sweep once the steps in flight, one
+admitted in the cycle of the start included, have resolved. ``STATUS.flush_busy`` falls when every step has resolved and the
 last write-back beat has left the front end for the ``east_wdata`` register.
 
 Forwarding
@@ -704,8 +730,11 @@ Normal operation
    version unchanged, and the old location is logged. A dropped relocation
    logs its new location instead. ``COMMITS`` or ``DROPS`` counts it, and the
    entry is released.
-7. When every entry that the job used has been released, the source frame is
-   pushed into the pool and the slot is free.
+7. When every entry that the job used has been released, and every host
+   read that waited in the command queue at the last release has loaded on
+   ``east_cmd``, the source frame is pushed into the pool and the slot is
+   free. Such a read may have resolved against the frame's old contents,
+   and a frame in the pool can be drained into at once.
 
 A released entry is not filled again for four cycles. The front end holds a
 new lookup meanwhile, so a match registered before the release never points
@@ -742,7 +771,8 @@ that follows a commit addresses the new location, and its command follows the
 drain write that covers that location on ``east_cmd``. Their ranges overlap,
 so the fabric keeps them in order. When the source frame is pushed, every
 listed block has left it, by commit, by a host write or because it was no
-longer there. Software lists the frame only after its retire record and
+longer there, and every host read that resolved against the old contents is
+on ``east_cmd``, ahead of any write into the frame. Software lists the frame only after its retire record and
 then lists every block in it, at most eight, so no block maps into the
 frame any longer.
 
@@ -825,7 +855,8 @@ frames held, because that adder lies on one of the block's worst paths.
      - spare register empty, pool not empty
      - a frame to the spare register, offered above the reserve
    * - push
-     - every lock of a job released
+     - every lock of a job released, and the host reads queued at the last
+       release loaded on ``east_cmd``
      - the source frame, ahead of refill lanes
    * - refill
      - ``POOL_COUNT`` below ``POOL_MARKS.low`` and at most 504,
@@ -1679,6 +1710,20 @@ overflow below is that of the router's first routes, before rip-up.
 ``release10`` was chosen. It has the least overflow, it needed no SLVT cell
 at placement, and the floorplan check of release 1.0's topology holds for it
 unchanged.
+
+Release 2.1 layout
+^^^^^^^^^^^^^^^^^^
+
+Release 2.1 takes release 2.0's settings, macro script, pins, grid, spare
+lattice and stages unchanged, so its outline, macros, pins and spares are
+release 2.0's. Only the netlist differs. Its detailed route left one short
+on M2 under a pin-dense cell after the route stage's three rounds (run 31),
+so a stage on the routed database (``release2/route_fix.tcl``) moves the
+cells at each router marker by one site and routes the nets within a micron
+again, for up to three rounds, and moves a clock load away from any trunk
+wire that leaves M6 and M7. It stops the flow if a marker or such a wire
+remains. It closed the short in two rounds and found no trunk wire off its
+layers.
 
 Timing budgets
 --------------
