@@ -147,3 +147,34 @@ cressida_rce_r2,setup_slack_ns,0.007577
 cressida_rce_r2,synth_cells,38566
 cressida_rce_r2,timed_endpoints,61770
 cressida_rce_r2,wire_length_um,579609
+cressida_rce_r21,bench_cycles,57622
+cressida_rce_r21,bench_flush_cycles,0
+cressida_rce_r21,bench_flush_cycles_backpressure,6599
+cressida_rce_r21,bench_flush_cycles_host_hold,0
+cressida_rce_r21,bench_hit_latency_cycles,5
+cressida_rce_r21,bench_host_stall_cycles,314
+cressida_rce_r21,bench_host_stall_cycles_backpressure,388
+cressida_rce_r21,bench_host_stall_cycles_capacity,0
+cressida_rce_r21,bench_host_stall_cycles_clearing,0
+cressida_rce_r21,bench_host_stall_cycles_disabled,0
+cressida_rce_r21,bench_host_stall_cycles_host_hold,0
+cressida_rce_r21,bench_lookup_rate,1
+cressida_rce_r21,bench_mix_end_ns,38230
+cressida_rce_r21,bench_mix_start_ns,25394
+cressida_rce_r21,bench_read_bytes_per_cycle,31.85
+cressida_rce_r21,bench_read_latency_cycles,4
+cressida_rce_r21,bench_write_bytes_per_cycle,31.87
+cressida_rce_r21,bench_write_latency_cycles,4
+cressida_rce_r21,cell_area_um2,9053.32
+cressida_rce_r21,core_area_um2,36488.5
+cressida_rce_r21,die_area_um2,38175.6
+cressida_rce_r21,excepted_endpoints,1155
+cressida_rce_r21,exceptions,20
+cressida_rce_r21,hold_slack_ns,0.011637
+cressida_rce_r21,max_delays_ns,1
+cressida_rce_r21,period_ns,1
+cressida_rce_r21,power_mw,45.3201
+cressida_rce_r21,setup_slack_ns,0.00063
+cressida_rce_r21,synth_cells,38667
+cressida_rce_r21,timed_endpoints,61914
+cressida_rce_r21,wire_length_um,577253

@@ -7,11 +7,11 @@ blocks of sparse 4 KiB frames into fresh frames while host traffic goes on. It
 sits between the compression engines on the west and the memory fabric on the
 east, with 256-bit buses each way, and is configured through a register ring on
 its own clock. This repository holds one block, `cressida_rce`, at full size on
-ASAP7 at 1.0 GHz, from RTL to GDS, in five releases.
+ASAP7 at 1.0 GHz, from RTL to GDS, in six releases.
 
 ![Placed block](doc/layout.png)
 
-The picture shows the final placement of release 2.0 without wires (run 27):
+The picture shows the final placement of release 2.1 without wires (run 32):
 the eight metadata macros in the west half, the staging pair in the south-east
 corner, the allocator pair on the north edge, the placed cells in grey, and the
 span and count of the pins on each edge. `doc/layout_routed.png` shows the
@@ -26,6 +26,7 @@ routed layout of the same run.
 | 1.2 | 5af2d63 | SIGNOFF PASS with the release bars in run 25, `make release-spares` from a fresh clone at 5af2d63 (record of run 23 at 021ec00 met) | release 1.1 with 540 spare cells in 36 clusters |
 | 1.3 | 5af2d63 | SIGNOFF PASS with the release bars in run 25, the same run (record of run 24 at 6c8dab2 met) | `STATUS.no_refill` and `ID` 0x52434502, made in metal and vias alone on release 1.2's spares |
 | 2.0 | 17e1be4 | SIGNOFF PASS with the release bars in run 28, `make release-r2` from a fresh clone at 17e1be4 (record of run 27 at b8895a6 met) | release 1.3's function laid out anew in a die of 38,176 um2, 14.6% smaller |
+| 2.1 | eccaa21 | SIGNOFF PASS in run 32, its sign-off of record, `make signoff-r21 SIGNOFF_FLAGS=--record` from a clean clone at eccaa21 | release 2.0 with two faults of the function mended, laid out again in release 2.0's die, pins and outline, and a hand-off whose functional constraints equal the signed-off mode |
 
 Releases 1.0 to 1.3 were signed off again with `make signoff` and `make
 signoff-spares` from a clean clone at d90949a (run 29), after the flow's
@@ -49,6 +50,71 @@ new cells and missed setup by 59.5 ps (run 18), so release 1.1 was placed and
 routed again by the released flow inside the frozen outline. Its sign-off
 checks that its ports, pins, pin order and outline equal those of release
 1.0.
+
+## Release 2.1
+
+Release 2.1 mends three faults of release 2.0, the first two shared by
+releases 1.0 to 2.0:
+
+- A host read that resolved against a relocated block's old location could
+  wait in the command queue, for read room or behind a miss chain, while
+  the job finished. The source frame went back to the pool and was drained
+  into, and the read returned another block's data. A finished job's source
+  frame is now pushed only once every host read that waited in the queue at
+  the job's last release has loaded on `east_cmd` (`eco/frame_reuse.patch`).
+- A flush start in the cycle in which a flush step was admitted counted the
+  old sweep's step in the new sweep, so a later squash skipped a location
+  whose dirty word was never written back, or `flush_busy` fell early. The
+  new sweep now waits for that step too (`eco/flush_restart.patch`).
+- The hand-off's `cressida_rce_func.sdc` was written with the repairs' free
+  scan enable, with no case analysis on `scan_en` and a setup false path
+  from it. The final layout step now reads the functional mode as the
+  sign-off does, and every hand-off compares its functional constraints
+  with `constraints/func.sdc` on the routed block (`func_sdc.rpt`) and
+  stops when they differ.
+
+`make r21-source` writes release 2.1's copy: release 2.0's, then the two
+RTL patches and the bench patch `eco/reuse_bench.patch`. The bench gains
+`reuse_reads` and `flush_restart`, which fail on release 2.0's RTL and pass
+on release 2.1's. The sign-off allows twelve bench runs, so each new test
+runs after an existing one in the same run, with a planned core reset
+between them (`+test=relocate +seed=10 +then=reuse_reads` and
+`+test=flush_writes +seed=9 +then=flush_restart +rounds=8`). The change
+adds a counter per job slot and reaches the arbiter, the repack path and
+the flush control, beyond the spares, so release 2.1 is laid out again by
+release 2.0's flow and settings (`make r21-flow`), with a stage after the
+detailed route (`release2/route_fix.tcl`) that closed the one short that
+the route stage left (run 31). Its die, outline, macros, pins and pin order
+are release 2.0's, and its sign-off holds ports, pin shapes, pin order and
+outline equal to release 2.0's routed layout. Every `r2-` target has an
+`r21-` twin.
+
+The figures of release 2.1 come from its sign-off of record, run 32, at
+commit eccaa21, and those of release 2.0 from run 27.
+
+| Figure | Release 2.1 (run 32) | Release 2.0 (run 27) |
+|---|---|---|
+| Die | 169.128 x 225.720 um, 38,176 um2 (goal at most 39,000) | the same |
+| Cells at synthesis | 38,667 | 38,566 |
+| Standard cells placed | 52,525 | 51,464 |
+| Cell area | 9,053.3 um2 | 8,970.7 um2 |
+| Utilization, the sign-off's figure | 65.4% | 65.2% |
+| Wire length | 577,253 um | 579,609 um |
+| Setup at SS, functional mode | +0.6 ps, `east_cmd_ready` into commit control's clock gate | +7.6 ps |
+| Hold at FF | +11.6 ps | +12.5 ps |
+| Setup at SS, scan shift mode | +210.8 ps | +233.5 ps |
+| Insertion at the core_clk port registers, SS (project's clock report) | 332.5 ps (320.6 to 343.4) | 330.6 ps (324.2 to 340.0) |
+| Clock skew (sign-off) | 26.9 ps | 20.9 ps |
+| Power at TT with the bench's workload (goal at most 45.6 mW) | 45.32 mW | 45.12 mW |
+| Static drop, VDD and VSS (goal at most 2.11%; VSS share 2.01%) | 0.92% and 0.81% | 0.88% and 0.80% |
+| Rule counts | 0, 0, 0 (`views/rules_r21.rpt`) | 0, 0, 0 |
+| Router markers | 0 | 0 |
+| Kit DRC deck | no violation in 79 of 391 windows | no violation in 79 of 391 windows |
+| Longest flush and host stall in the sign-off bench | 9,574 and 345 cycles | 9,574 and 345 cycles |
+| Lookup rate, write and read streams | 1.000, 31.87 and 31.85 bytes per cycle | the same |
+| Mutants, all and control; coverage of lines and branches | 28/30, 20/20; 99.51%, 98.44% | 28/30, 20/20; 99.32%, 98.28% |
+| Faults caught | 7 of 7 (releases 1.1's three and 1.3's two through release 2.1's copy, and the copy without each fix) | 5 of 5 |
+| Bench runs | 12, with 36.7 s of simulation together (the sign-off asks under 40 s) | 12 |
 
 ## Release 2.0
 
@@ -207,6 +273,43 @@ estimate too.
 
 ## What is closed and what is open
 
+Closed in release 2.1:
+
+- Release 2.1 is signed off: its sign-off of record, `make signoff-r21
+  SIGNOFF_FLAGS=--record` from a clean clone at eccaa21, gave SIGNOFF PASS
+  with every locked goal met (run 32).
+- A host read that waits in the engine while its block's relocation
+  finishes returns the block as written, also when the source frame is
+  reused at once: the frame is pushed only after every host read queued at
+  the job's last release is on `east_cmd`. The bench's `reuse_reads`
+  (a directed case and 24 random rounds) fails on release 2.0's RTL in 20
+  of 20 seeds and passes on release 2.1's in 20 of 20 (run 31).
+- A flush started again in the cycle in which a step is admitted visits
+  every location: the bench's `flush_restart`, with the fabric taking a
+  write beat every sixth cycle around the second start, fails on release
+  2.0's RTL in 20 of 20 seeds by the sweep assertion, and in 20 of 20 by its
+  own check of the write-backs with the assertion removed, and passes on
+  release 2.1's in 20 of 20 (run 31).
+- The workload's throughput and latency and the longest flush and host
+  stall of the sign-off bench are those of release 2.0 (run 32).
+- Every hand-off now holds `scan_en` and `test_mode` at 0 in
+  `cressida_rce_func.sdc`, as the signed-off functional mode does, and
+  stops unless its functional constraints equal `constraints/func.sdc` as
+  the timer reads both on the routed block (`func_sdc.rpt`; `make
+  handoff-sdc-refused` shows a copy with the scan enable freed refused).
+- Release 2.1's pins, pin order, outline and macros are release 2.0's, and
+  its sign-off holds ports, pin shapes, pin order and outline equal to
+  release 2.0's routed layout (`frozen`, run 32).
+- Seven faults are caught by the bench through release 2.1's copy: the five
+  of releases 1.1 and 1.3 and the copy without each fix (run 32).
+- Eleven statements of the interface specification and the specification
+  were made exact against the RTL: what a ring response carries, the dirty
+  bit of a written-back word, `STATUS` bit 1, the block lengths of the
+  lookup rate, lane bits 31:25 of the free list, the first append after a
+  reset, writes of `FREE_COUNT`, the stale marking of a locked write,
+  `LOG_MASK`, blocks listed once in a job, and the ring's read data
+  register during a core reset.
+
 Closed in release 2.0:
 
 - Release 2.0 is signed off: `make release-r2` from a fresh clone at
@@ -319,6 +422,34 @@ Closed in release 1.1:
 
 Open and listed:
 
+- Setup at SS of release 2.1 has 0.6 ps of margin, on `east_cmd_ready`
+  into commit control's clock gate, with the lock table's gates next at
+  1.0 ps (run 32). The lock table's gates are clocked 88 ps before the mean
+  arrival at the port registers that the input budget counts from, and the
+  global route missed by 63.8 ps before the ECO stage's repair (run 31).
+- The route stage of release 2.1 counted two wires of a trunk net below M6
+  and M7 that the route fix stage, on the saved database, did not find; the
+  rule checker counts none on the final DEF. Why the counts differ was not
+  found (run 31).
+- `flush_restart` catches a skipped location, not a `flush_busy` that falls
+  a few cycles before the last write-back, which a `STATUS` read over the
+  ring cannot time. It lands a start in the failing cycle about once in six
+  rounds, and runs 8 rounds in the sign-off bench.
+- The reference model lets a read taken before its commit record reaches
+  `east_cmd` address the old location, a little looser than "taken before
+  the commit entered P0".
+- The hand-off's constraint comparison leaves out the name of the register
+  that the port budgets refer to, which depends on the parasitics of the
+  session that reads them, and compares its presence only.
+- The DRC deck ran on 79 of release 2.1's 391 windows in the sign-off; the
+  other windows were not drawn for release 2.1.
+- Release 2.1's commits changed scripts that every release shares: the
+  final layout step now reads the functional constraints as the sign-off
+  does, and every hand-off compares them. The step's cells, fill and wires
+  do not depend on the constraints, and release 2.0 rebuilt with it drew a
+  routed picture equal, byte for byte, to run 28's. Releases 1.0 to 1.3
+  were not signed off again after the change.
+
 - The pool count's compare with the low mark in `no_refill` comes from the
   comparator that starts a refill, behind the pool count's adder, which the
   plan meant the bit to stay off. The fix taps its strongest driver, and
@@ -394,12 +525,12 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks on release 1.0 and on the copies of releases 1.1, 1.3 and 2.0
-(release 1.2 has release 1.1's RTL and bench), the bench from random register
-values, release 2.0's flow through placement with the floorplan and scan
-check, the floorplan's and the pin stage's bad inputs, the equivalence proof
-of release 2.0's placed netlist, and the sign-off command's early check of its
-placed DEF. `bash .ci/run` passed from a clean clone at 21e8a48 with an empty
+checks on release 1.0 and on the copies of releases 1.1, 1.3 and 2.1
+(release 1.2 has release 1.1's RTL and bench, and release 2.0 release 1.3's),
+the bench from random register values, release 2.1's flow through placement
+with the floorplan and scan check, the floorplan's and the pin stage's bad
+inputs, the equivalence proof of release 2.1's placed netlist, and the
+sign-off command's early check of its placed DEF. `bash .ci/run` passed from a clean clone at 21e8a48 with an empty
 `HOME` in 22 minutes 13 seconds, with the machine to itself and the default 8
 sign-off jobs and 8 layout threads; at 17e1be4, with 4 of each beside release
 2.0's release run (run 28), it took 37 minutes; at a531cdc, before releases 1.3 and 2.0 and
@@ -435,6 +566,9 @@ Other targets:
 | `make r2-pin-order-refused`, `make r2-spare-report-refused` | the pin order comparison and the spare report on their bad inputs |
 | `make r2-spare-report`, `make r2-spare-edits` | the spare report of release 2.0, and the spare edit writer on it, against its own synthesis and against release 1.2's RTL |
 | `make signoff-r2`, `make release-r2` | the whole sign-off of release 2.0 (`SIGNOFF_FLAGS=--record` renews its record), and the same with the release bars and its hand-off; both build release 1.3's layout first, which the frozen table compares with |
+| `make r21-source`, `make r21-flow`, `make r21-checks`, `make r21-views`, `make r21-views-commit`, `make r21-handoff`, `make r21-equiv`, `make r21-spare-report`, `make r21-seeds` | release 2.1: each `r2-` target with release 2.1's copy, layout (with the route fix stage), views and run name, in `build/r21` |
+| `make signoff-r21`, `make release-r21` | the whole sign-off of release 2.1 (`SIGNOFF_FLAGS=--record` renews its record), and the same with the release bars and its hand-off; both build release 2.0's layout first, which the frozen table compares with |
+| `make handoff-sdc-refused` | the hand-off's comparison of the functional constraints on a copy with the scan enable freed, which it must refuse (also part of `make handoff-refused`) |
 | `make eco-patch` to `make eco-patch-final` | the patch into release 1.0's routed database of run 18, kept for the record |
 | `make seeds` | every randomized bench run of release 1.0 with seeds 1 to 20, outside CI |
 | `make model` | the three Murphi protocol models, release 1.1's pipeline model included (needs the Debian package `rumur`) |
@@ -461,11 +595,11 @@ folder outside the checkout.
 | `flow/` | layout stages and their settings |
 | `tools/` | everything that names the four tools |
 | `scripts/` | the project's own checks, the hand-off views and the seed runs |
-| `views/` | the committed pin orders of releases 1.0 and 2.0, the pins that release 2.0 moves, and the rule reports of each release, generated |
-| `release2/` | release 2.0: its make include, settings, macro script with the arrangements of the trials, spare stage and the trials' worst path report |
-| `eco/` | releases 1.1 to 1.3: the patches of the RTL and the bench of releases 1.1 and 1.3, their make includes, the abstract correction, the patch scripts of run 18, the spare stage and picture of release 1.2, and the edit writer, edits and metal-only stage of release 1.3 |
+| `views/` | the committed pin orders of releases 1.0, 2.0 and 2.1, the pins that releases 2.0 and 2.1 move, and the rule reports of each release, generated |
+| `release2/` | release 2.0: its make include, settings, macro script with the arrangements of the trials, spare stage and the trials' worst path report; release 2.1: its make include and the route fix stage |
+| `eco/` | releases 1.1 to 1.3 and 2.1: the patches of the RTL and the bench of releases 1.1, 1.3 and 2.1, their make includes, the abstract correction, the patch scripts of run 18, the spare stage and picture of release 1.2, and the edit writer, edits and metal-only stage of release 1.3 |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and their records |
 | `tests/cases/` | bad inputs that the own checks must refuse, and the bad RTL copies that the faults apply |
-| `tests/faults/` | the faults of the sign-offs: for release 1.1 the copy without the arbitration patch, a relocation turn that buys sixteen steps, and the chain hold without its lift; for release 1.3 the copy without the fix and a bit that ignores the low mark |
+| `tests/faults/` | the faults of the sign-offs: for release 1.1 the copy without the arbitration patch, a relocation turn that buys sixteen steps, and the chain hold without its lift; for release 1.3 the copy without the fix and a bit that ignores the low mark; for release 2.1 the copy without each fix, and release 1.1's first fault made through release 2.1's copy |
