@@ -88,8 +88,10 @@ read that waited in the engine while its block's relocation finished could
 return another block's data once the source frame was reused, and a flush
 start in the cycle in which a flush step was admitted could leave a dirty
 word unwritten (specification, section Releases). Its sign-off of record,
-run 32 from a clean clone at commit eccaa21, gave SIGNOFF PASS with every
-locked goal met; the README gives its figures.
+run 32 from a clean clone at commit eccaa21, and its release run with the
+release bars and this hand-off, run 33 from a fresh clone at commit
+cc6cbf6, gave SIGNOFF PASS with every locked goal met; the README gives
+their figures.
 
 What release 2.1 changes for the top, against release 2.0:
 

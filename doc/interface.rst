@@ -22,7 +22,8 @@ run 28), has release 1.3's ports, registers, ``ID`` (0x52434502) and
 behavior, unchanged. Only its layout differs, with the same pins placed in a
 smaller die (integration notes, section Release 2.0).
 
-Release 2.1 (sign-off of record run 32 at eccaa21) has
+Release 2.1, commit cc6cbf6 (sign-off of record run 32 at eccaa21, release
+run 33), has
 release 2.0's ports, registers, ``ID`` and pins. It mends two cases in which
 releases 1.0 to 2.0 break this document: a host read that waits in the
 engine while its block's relocation finishes can return another block's

@@ -38,7 +38,7 @@ Releases
                                                                       0x52434502, in metal only
    2.0      run 27, commit b8895a6      run 28, commit 17e1be4        release 1.3's function laid out
                                                                       anew in a smaller die
-   2.1      run 32, commit eccaa21      none                          release 2.0 with a frame reuse
+   2.1      run 32, commit eccaa21      run 33, commit cc6cbf6        release 2.0 with a frame reuse
                                                                       and a flush restart mended
    =======  ==========================  ============================  ==================================
 
@@ -168,9 +168,11 @@ route stage leaves. Its die, outline, macros and pins are release 2.0's,
 and its sign-off checks that ports, pins, pin order and outline equal
 release 2.0's routed layout. The sign-off of release 2.1 builds the faults
 of releases 1.1 and 1.3, and a copy without each of its own two fixes,
-through release 2.1's copy. Release 2.1 is signed off by its sign-off of
-record, run 32, which gave SIGNOFF PASS from a clean clone at commit
-eccaa21.
+through release 2.1's copy. Release 2.1 is signed off by its release run,
+run 33, which gave SIGNOFF PASS with the release bars from a fresh clone at
+commit cc6cbf6 and met the record of run 32 (commit eccaa21). The commits
+between the two change documents, pictures, run records and the record of
+run 32 in ``runs/signoff.csv``.
 
 Releases 1.0 to 1.3 still build from the same checkout. The work on release
 2.0 changed scripts that they share, such as the pin, grid and scan stages,

@@ -44,4 +44,5 @@ Run  Record                          Stage      Setup WNS      TNS     Hold     
 30   30_releases_1_at_release_2      sign-off   +7.2 to +32.9  0       +12.1 to +13.1  0         0       23,616 to 23,841
 31   31_r21_layout                   final      +0.6           0       +11.6           0         0       23,800
 32   32_r21_signoff_record           sign-off   +0.6           0       +11.6           0         0       23,800
+33   33_r21_release                  sign-off   +0.6           0       +11.6           0         0       23,800
 ===  ==============================  =========  =============  ======  ==============  ========  ======  ==========================

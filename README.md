@@ -26,7 +26,7 @@ routed layout of the same run.
 | 1.2 | 5af2d63 | SIGNOFF PASS with the release bars in run 25, `make release-spares` from a fresh clone at 5af2d63 (record of run 23 at 021ec00 met) | release 1.1 with 540 spare cells in 36 clusters |
 | 1.3 | 5af2d63 | SIGNOFF PASS with the release bars in run 25, the same run (record of run 24 at 6c8dab2 met) | `STATUS.no_refill` and `ID` 0x52434502, made in metal and vias alone on release 1.2's spares |
 | 2.0 | 17e1be4 | SIGNOFF PASS with the release bars in run 28, `make release-r2` from a fresh clone at 17e1be4 (record of run 27 at b8895a6 met) | release 1.3's function laid out anew in a die of 38,176 um2, 14.6% smaller |
-| 2.1 | eccaa21 | SIGNOFF PASS in run 32, its sign-off of record, `make signoff-r21 SIGNOFF_FLAGS=--record` from a clean clone at eccaa21 | release 2.0 with two faults of the function mended, laid out again in release 2.0's die, pins and outline, and a hand-off whose functional constraints equal the signed-off mode |
+| 2.1 | cc6cbf6 | SIGNOFF PASS with the release bars in run 33, `make release-r21` from a fresh clone at cc6cbf6 (record of run 32 at eccaa21 met) | release 2.0 with two faults of the function mended, laid out again in release 2.0's die, pins and outline, and a hand-off whose functional constraints equal the signed-off mode |
 
 Releases 1.0 to 1.3 were signed off again with `make signoff` and `make
 signoff-spares` from a clean clone at d90949a (run 29), after the flow's
@@ -115,6 +115,7 @@ commit eccaa21, and those of release 2.0 from run 27.
 | Mutants, all and control; coverage of lines and branches | 28/30, 20/20; 99.51%, 98.44% | 28/30, 20/20; 99.32%, 98.28% |
 | Faults caught | 7 of 7 (releases 1.1's three and 1.3's two through release 2.1's copy, and the copy without each fix) | 5 of 5 |
 | Bench runs | 12, with 36.7 s of simulation together (the sign-off asks under 40 s) | 12 |
+| Timing abstract against flat timing (within 5 ps) | 1.05 ps at SS, 0.85 at TT, 0.59 at FF, after the correction of `west_rsp_ready`'s setup (`make release-r21`, run 33) | 0.87, 0.86, 0.53 ps (run 28) |
 
 ## Release 2.0
 
@@ -275,9 +276,10 @@ estimate too.
 
 Closed in release 2.1:
 
-- Release 2.1 is signed off: its sign-off of record, `make signoff-r21
-  SIGNOFF_FLAGS=--record` from a clean clone at eccaa21, gave SIGNOFF PASS
-  with every locked goal met (run 32).
+- Release 2.1 is signed off: `make release-r21` from a fresh clone at
+  cc6cbf6 gave SIGNOFF PASS with the release bars and its hand-off (run 33),
+  after its sign-off of record from a clean clone at eccaa21 (run 32), each
+  with every locked goal met.
 - A host read that waits in the engine while its block's relocation
   finishes returns the block as written, also when the source frame is
   reused at once: the frame is pushed only after every host read queued at
@@ -479,8 +481,6 @@ Open and listed:
   with the flat timing without arcs between output pins within 0.2 ps,
   where release 1.1's asks 0.05 ps: the writer differs by 0.13 ps at
   `scan_out[53]` at SS by interpolation alone (run 28).
-- `make ci` took 22 minutes 13 seconds from a clean clone at 21e8a48 with
-  the machine to itself, a little over the aim of 20.
 
 - The host stall bound of release 1.1, 2,150 cycles, is far above the first
   aim of 256 cycles, by the product decision above. The bench's longest
@@ -530,11 +530,11 @@ checks on release 1.0 and on the copies of releases 1.1, 1.3 and 2.1
 the bench from random register values, release 2.1's flow through placement
 with the floorplan and scan check, the floorplan's and the pin stage's bad
 inputs, the equivalence proof of release 2.1's placed netlist, and the
-sign-off command's early check of its placed DEF. `bash .ci/run` passed from a clean clone at 21e8a48 with an empty
-`HOME` in 22 minutes 13 seconds, with the machine to itself and the default 8
-sign-off jobs and 8 layout threads; at 17e1be4, with 4 of each beside release
-2.0's release run (run 28), it took 37 minutes; at a531cdc, before releases 1.3 and 2.0 and
-with the machine to itself, it took 11 minutes 37 seconds.
+sign-off command's early check of its placed DEF. `bash .ci/run` passed from a clean clone at cc6cbf6 with an
+empty `HOME` in 18 minutes 12 seconds, with the default 8 sign-off jobs and
+8 layout threads, beside release 2.1's release run (run 33). At 21e8a48,
+which ran release 2.0's copy where release 2.1's now runs, it took 22
+minutes 13 seconds with the machine to itself.
 
 Other targets:
 
