@@ -265,6 +265,11 @@ worst differences, abstract minus flat timing (same run):
 The arcs of the clock pins themselves (pulse width, minimum period) are
 listed in the reports and not compared.
 
+The views of releases 2.0 and 2.1 get the same correction, of
+``west_rsp_ready``'s setup at each corner. Release 2.1's corrected views
+agree with its flat timing within +1.05 ps of setup at SS, +0.66 at TT and
++0.59 at FF, and within 0.85 ps on every other arc (run 33).
+
 The macros have a typical view only, so every arc of the timing abstracts
 that passes through a macro is an estimate. The kit gives one set of
 extraction rules, so the three parasitics files carry the same wires, and
