@@ -569,7 +569,7 @@ Other targets:
 | `make r21-source`, `make r21-flow`, `make r21-checks`, `make r21-views`, `make r21-views-commit`, `make r21-handoff`, `make r21-equiv`, `make r21-spare-report`, `make r21-seeds` | release 2.1: each `r2-` target with release 2.1's copy, layout (with the route fix stage), views and run name, in `build/r21` |
 | `make signoff-r21`, `make release-r21` | the whole sign-off of release 2.1 (`SIGNOFF_FLAGS=--record` renews its record), and the same with the release bars and its hand-off; both build release 2.0's layout first, which the frozen table compares with |
 | `make handoff-sdc-refused` | the hand-off's comparison of the functional constraints on a copy with the scan enable freed, which it must refuse (also part of `make handoff-refused`) |
-| `make eco-patch` to `make eco-patch-final` | the patch into release 1.0's routed database of run 18, kept for the record |
+| `make eco-patch` to `make eco-patch-final` | the patch into release 1.0's routed database of run 18, kept for the record outside every release's build and CI; it ran at commit 52cd1e1 |
 | `make seeds` | every randomized bench run of release 1.0 with seeds 1 to 20, outside CI |
 | `make model` | the three Murphi protocol models, release 1.1's pipeline model included (needs the Debian package `rumur`) |
 | `make model-first-design` | release 1.1's pipeline model without the lift of the chain hold, which must stop |
