@@ -84,10 +84,10 @@ Release 2.1
 ~~~~~~~~~~~
 
 Release 2.1 is release 2.0 with two faults of the function mended: a host
-read that waited in the engine while its block's relocation finished could
-return another block's data once the source frame was reused, and a flush
-start in the cycle in which a flush step was admitted could leave a dirty
-word unwritten (specification, section Releases). Its sign-off of record,
+read that waited in the command queue while its block's relocation finished
+could return another block's data once the source frame was reused, and a
+flush start in the cycle in which a flush step was admitted could leave a
+dirty word unwritten (specification, section Releases). Its sign-off of record,
 run 32 from a clean clone at commit eccaa21, and its release run with the
 release bars and this hand-off, run 33 from a fresh clone at commit
 cc6cbf6, gave SIGNOFF PASS with every locked goal met; the README gives

@@ -534,7 +534,9 @@ Job queue
 A ring of 32-byte descriptors at unit ``{JOB_BASE, 8'b0} + 2 * (index &
 JOB_MASK)``. Software writes descriptors and then ``JOB_TAIL``. The engine
 fetches while ``JOB_HEAD`` differs from ``JOB_TAIL`` and ``CONTROL.repack``
-is 1.
+is 1. A descriptor read that is outstanding when ``CONTROL.repack`` falls
+still goes out on ``east_cmd``, also after the write's response, and its job
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -561,9 +563,9 @@ record gives those blocks. A frame that software fills itself before it
 enables the engine must hold at most eight blocks. A listed block that no
 longer lives in the source frame is skipped. The source frame is pushed to
 the pool when every lock of its job is released and every host read that
-waited in the engine at the last release has its command on ``east_cmd``.
-A job whose source frame is
-the append frame or the spare is dropped whole. So is a job whose block
+waited in the command queue at the last release has its command on
+``east_cmd``. A job whose source frame is the append frame or the spare is
+dropped whole. So is a job whose block
 count is 0 or above 8, and a job whose source frame is the destination of
 the staging drain in progress. A dropped job takes no lock and pushes no
 frame, and ``JOB_HEAD`` counts it like any other.

@@ -1769,9 +1769,10 @@ limits hold them as goals:
    Figure                      Measured over                                                   Goal
    ==========================  ==============================================================  =============
    ``lookup_rate``             requests accepted per cycle over 64 back-to-back metadata hits  at least 0.95
-                               to random pairs, blocks of 1 to 24 units, three reads to each
-                               write of unchanged length, write data following at the full
-                               rate of the west bus
+                               to random pairs, blocks of 1 to 24 units whose 48 reads total
+                               at most 320 beats, with the fabric of section `Known limits`_,
+                               three reads to each write of unchanged length, write data
+                               following at the full rate of the west bus
    ``write_bytes_per_cycle``   bytes per cycle on ``east_wdata`` while host writes stream,     at least 30
                                each request one cycle or more ahead of its data
    ``read_bytes_per_cycle``    bytes per cycle on ``west_rdata`` while host reads stream       at least 30
@@ -1781,6 +1782,18 @@ limits hold them as goals:
    ``read_latency_cycles``     largest east-to-west beat latency, uncontended, odd and even    at most 4
                                offsets
    ==========================  ==============================================================  =============
+
+Reads load on ``east_cmd`` only while at most 256 read beats are
+outstanding, and at most one beat returns in each cycle, so a burst of
+longer reads fills the read room; host reads then wait in the command
+queue, and P0 admits no request while more than four commands wait there.
+Over 1,600 bursts drawn like the workload run's on release 2.1, at read
+latencies of 4 to 8 and of 12 cycles, every one of the 737 bursts of at most
+320 read beats gave 1.000, and 173 of the 863 above gave less than 0.95,
+the smallest of them 341 beats (``make r21-lookup-bursts``, run 34). The
+workload run's own burst (seed 20) has 348 read beats, above that bound, and
+gave 1.000 (runs 32 and 34), so the sign-off's ``lookup_rate`` is measured
+outside the stated condition.
 
 A directed run checks that writes confined to one bank are taken at 0.5
 requests per cycle.

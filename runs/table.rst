@@ -6,8 +6,8 @@ corner (SS) in the functional mode, hold is the worst of SS and FF, in ps.
 The record of each run names its commit and has the report lines. Runs 18
 and up are of release 1.1, run 23 of release 1.2, run 24 of release 1.3, run 25 of both, runs 26 to 28 of
 release 2.0 (run 26 a partial sign-off of its development build), run 29 of releases 1.0 to
-1.3 again, run 30 of them at release 2.0's release commit, and runs 31 to 33 of release 2.1 (run 31
-a partial sign-off of its development build).
+1.3 again, run 30 of them at release 2.0's release commit, runs 31 to 33 of release 2.1 (run 31
+a partial sign-off of its development build), and run 34 of release 2.1's bench alone.
 
 ===  ==============================  =========  =============  ======  ==============  ========  ======  ==========================
 Run  Record                          Stage      Setup WNS      TNS     Hold            Overflow  DRC     Area (um2)
@@ -45,4 +45,5 @@ Run  Record                          Stage      Setup WNS      TNS     Hold     
 31   31_r21_layout                   final      +0.6           0       +11.6           0         0       23,800
 32   32_r21_signoff_record           sign-off   +0.6           0       +11.6           0         0       23,800
 33   33_r21_release                  sign-off   +0.6           0       +11.6           0         0       23,800
+34   34_lookup_bursts                bench      n/a            n/a     n/a             n/a       n/a     n/a
 ===  ==============================  =========  =============  ======  ==============  ========  ======  ==========================

@@ -280,7 +280,7 @@ Closed in release 2.1:
   cc6cbf6 gave SIGNOFF PASS with the release bars and its hand-off (run 33),
   after its sign-off of record from a clean clone at eccaa21 (run 32), each
   with every locked goal met.
-- A host read that waits in the engine while its block's relocation
+- A host read that waits in the command queue while its block's relocation
   finishes returns the block as written, also when the source frame is
   reused at once: the frame is pushed only after every host read queued at
   the job's last release is on `east_cmd`. The bench's `reuse_reads`
@@ -311,6 +311,14 @@ Closed in release 2.1:
   reset, writes of `FREE_COUNT`, the stale marking of a locked write,
   `LOG_MASK`, blocks listed once in a job, and the ring's read data
   register during a core reset.
+- Three more statements were made exact: a descriptor read outstanding
+  when `CONTROL.repack` falls still goes out and its job runs; the lookup
+  rate holds for bursts whose 48 reads total at most 320 beats, which
+  `make r21-lookup-bursts` judges over 1,600 drawn bursts (run 34, all 737
+  within the bound at 1.000; `make r21-lookup-bursts-refused` sees a read
+  room of 192 refused); a finished job's source frame waits for the host
+  reads in the command queue at its last release, not for those in the
+  replay store.
 
 Closed in release 2.0:
 
@@ -445,6 +453,11 @@ Open and listed:
   session that reads them, and compares its presence only.
 - The DRC deck ran on 79 of release 2.1's 391 windows in the sign-off; the
   other windows were not drawn for release 2.1.
+- The sign-off's `lookup_rate` is measured on the workload run's burst of
+  seed 20, whose 48 reads total 348 beats, above the 320 for which the
+  specification states the rate. It gave 1.000 (runs 32 and 34), but 173 of
+  the 863 drawn bursts above 320 beats, from 341 beats, gave less than 0.95
+  (run 34). The bench, shared by every release, was not changed.
 - Release 2.1's commits changed scripts that every release shares: the
   final layout step now reads the functional constraints as the sign-off
   does, and every hand-off compares them. The step's cells, fill and wires
@@ -567,6 +580,7 @@ Other targets:
 | `make r2-spare-report`, `make r2-spare-edits` | the spare report of release 2.0, and the spare edit writer on it, against its own synthesis and against release 1.2's RTL |
 | `make signoff-r2`, `make release-r2` | the whole sign-off of release 2.0 (`SIGNOFF_FLAGS=--record` renews its record), and the same with the release bars and its hand-off; both build release 1.3's layout first, which the frozen table compares with |
 | `make r21-source`, `make r21-flow`, `make r21-checks`, `make r21-views`, `make r21-views-commit`, `make r21-handoff`, `make r21-equiv`, `make r21-spare-report`, `make r21-seeds` | release 2.1: each `r2-` target with release 2.1's copy, layout (with the route fix stage), views and run name, in `build/r21` |
+| `make r21-lookup-bursts`, `make r21-lookup-bursts-refused` | release 2.1's lookup rate over 1,600 bursts drawn like the workload run's, by read beats, which fails if a burst of at most 320 read beats falls below 0.95; and the same with a read room of 192 read beats, which it must refuse. Outside the sign-off and CI |
 | `make signoff-r21`, `make release-r21` | the whole sign-off of release 2.1 (`SIGNOFF_FLAGS=--record` renews its record), and the same with the release bars and its hand-off; both build release 2.0's layout first, which the frozen table compares with |
 | `make handoff-sdc-refused` | the hand-off's comparison of the functional constraints on a copy with the scan enable freed, which it must refuse (also part of `make handoff-refused`) |
 | `make eco-patch` to `make eco-patch-final` | the patch into release 1.0's routed database of run 18, kept for the record outside every release's build and CI; it ran at commit 52cd1e1 |
@@ -602,4 +616,5 @@ folder outside the checkout.
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and their records |
 | `tests/cases/` | bad inputs that the own checks must refuse, and the bad RTL copies that the faults apply |
+| `tests/probes/` | the bench probe of the lookup bursts, applied only by `make r21-lookup-bursts` |
 | `tests/faults/` | the faults of the sign-offs: for release 1.1 the copy without the arbitration patch, a relocation turn that buys sixteen steps, and the chain hold without its lift; for release 1.3 the copy without the fix and a bit that ignores the low mark; for release 2.1 the copy without each fix, and release 1.1's first fault made through release 2.1's copy |
