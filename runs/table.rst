@@ -7,7 +7,7 @@ The record of each run names its commit and has the report lines. Runs 18
 and up are of release 1.1, run 23 of release 1.2, run 24 of release 1.3, run 25 of both, runs 26 to 28 of
 release 2.0 (run 26 a partial sign-off of its development build), run 29 of releases 1.0 to
 1.3 again, run 30 of them at release 2.0's release commit, runs 31 to 33 of release 2.1 (run 31
-a partial sign-off of its development build), and run 34 of release 2.1's bench alone.
+a partial sign-off of its development build), run 34 of release 2.1's bench alone, and run 35 of releases 1.0 to 2.0 again after release 2.1's shared changes.
 
 ===  ==============================  =========  =============  ======  ==============  ========  ======  ==========================
 Run  Record                          Stage      Setup WNS      TNS     Hold            Overflow  DRC     Area (um2)
@@ -46,4 +46,5 @@ Run  Record                          Stage      Setup WNS      TNS     Hold     
 32   32_r21_signoff_record           sign-off   +0.6           0       +11.6           0         0       23,800
 33   33_r21_release                  sign-off   +0.6           0       +11.6           0         0       23,800
 34   34_lookup_bursts                bench      n/a            n/a     n/a             n/a       n/a     n/a
+35   35_releases_at_r21              sign-off   +7.2 to +32.9  0       +12.1 to +13.1  0         0       23,616 to 23,841; 23,718
 ===  ==============================  =========  =============  ======  ==============  ========  ======  ==========================

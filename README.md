@@ -32,7 +32,11 @@ Releases 1.0 to 1.3 were signed off again with `make signoff` and `make
 signoff-spares` from a clean clone at d90949a (run 29), after the flow's
 shared scripts changed for release 2.0, and again at release 2.0's release
 commit 17e1be4, in run 28's fresh clone (run 30). All four passed both times
-and met their records in `runs/signoff.csv`.
+and met their records in `runs/signoff.csv`. After release 2.1 changed the
+final layout step and the hand-off, which every release shares, releases
+1.0 to 2.0 were signed off again with `make signoff-r2`, `make signoff` and
+`make signoff-spares` from a clean clone at 36630e8 (run 35): all five gave
+SIGNOFF PASS and met their records.
 
 Release 1.1's host stall goal is the bound that the specification derives
 (section Host stall bound), 2,150 cycles at the conditions with a flush
@@ -304,6 +308,11 @@ Closed in release 2.1:
   release 2.0's routed layout (`frozen`, run 32).
 - Seven faults are caught by the bench through release 2.1's copy: the five
   of releases 1.1 and 1.3 and the copy without each fix (run 32).
+- Release 2.1's commits changed scripts that every release shares: the
+  final layout step now reads the functional constraints as the sign-off
+  does, and every hand-off compares them. Releases 1.0 to 2.0 were signed
+  off again after the change, from a clean clone at 36630e8: each gave
+  SIGNOFF PASS and met its record (run 35).
 - Eleven statements of the interface specification and the specification
   were made exact against the RTL: what a ring response carries, the dirty
   bit of a written-back word, `STATUS` bit 1, the block lengths of the
@@ -458,12 +467,6 @@ Open and listed:
   specification states the rate. It gave 1.000 (runs 32 and 34), but 173 of
   the 863 drawn bursts above 320 beats, from 341 beats, gave less than 0.95
   (run 34). The bench, shared by every release, was not changed.
-- Release 2.1's commits changed scripts that every release shares: the
-  final layout step now reads the functional constraints as the sign-off
-  does, and every hand-off compares them. The step's cells, fill and wires
-  do not depend on the constraints, and release 2.0 rebuilt with it drew a
-  routed picture equal, byte for byte, to run 28's. Releases 1.0 to 1.3
-  were not signed off again after the change.
 
 - The pool count's compare with the low mark in `no_refill` comes from the
   comparator that starts a refill, behind the pool count's adder, which the
