@@ -546,9 +546,11 @@ checks on release 1.0 and on the copies of releases 1.1, 1.3 and 2.1
 the bench from random register values, release 2.1's flow through placement
 with the floorplan and scan check, the floorplan's and the pin stage's bad
 inputs, the equivalence proof of release 2.1's placed netlist, and the
-sign-off command's early check of its placed DEF. `bash .ci/run` passed from a clean clone at cc6cbf6 with an
-empty `HOME` in 18 minutes 12 seconds, with the default 8 sign-off jobs and
-8 layout threads, beside release 2.1's release run (run 33). At 21e8a48,
+sign-off command's early check of its placed DEF. `bash .ci/run` passed from
+a clean clone at f7520ff with an empty `HOME` in 17 minutes 57 seconds, with
+the default 8 sign-off jobs and 8 layout threads and the machine to itself,
+and at cc6cbf6 in 18 minutes 12 seconds beside release 2.1's release run
+(run 33). At 21e8a48,
 which ran release 2.0's copy where release 2.1's now runs, it took 22
 minutes 13 seconds with the machine to itself.
 
