@@ -1783,10 +1783,9 @@ limits hold them as goals:
                                offsets
    ==========================  ==============================================================  =============
 
-Reads load on ``east_cmd`` only while at most 256 read beats are
-outstanding, and at most one beat returns in each cycle, so a burst of
-longer reads fills the read room; host reads then wait in the command
-queue, and P0 admits no request while more than four commands wait there.
+A burst of longer reads fills the read room (section `DRAM commands and
+write order`_), since at most one beat returns in each cycle, and the host
+reads that wait in the command queue then hold P0 (section `Flush bound`_).
 Over 1,600 bursts drawn like the workload run's on release 2.1, at read
 latencies of 4 to 8 and of 12 cycles, every one of the 737 bursts of at most
 320 read beats gave 1.000, and 173 of the 863 above gave less than 0.95,
